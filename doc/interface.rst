@@ -13,7 +13,8 @@ effect and the outcome wherever two requests meet on one entry, slot or port.
 A cycle is one period of ``clk``. "Cycle t" is the cycle in which a signal is
 seen at the block's pins. Every input is registered at the end of the cycle in
 which it is seen, except ``exe_wb_*``, which are used in their own cycle.
-Every output leaves from a register.
+Every output leaves from a register. Every output field whose valid bit is low
+is zero, except ``exe_opd_data``.
 
 .. contents::
    :local:
@@ -66,8 +67,11 @@ writer) and an end tag (the epoch of the instruction that renamed its logical
 register again). Each stored tag has a settled bit. A tag t is settled at reset
 and in every cycle in which ``(t - oldest) mod 64`` is zero or larger than
 ``(next_tag - oldest) mod 64``. A settled start tag is older than every branch,
-and a settled end tag is younger than none. A tag that is settled stays settled
-until it is written again.
+and a settled end tag is younger than none. A stored tag is settled in a cycle
+if its settled bit was set at the end of the cycle before, or if the rule holds
+with the values of ``oldest`` and ``next_tag`` in this cycle; the bit is stored
+at the end of the cycle. A tag written at the end of a cycle starts unsettled,
+unless the action that writes it says otherwise. An open end tag is settled.
 
 Read ports
 ~~~~~~~~~~
@@ -95,8 +99,8 @@ by a read in t+1.
 
 ``exe_opd_data[p]`` changes only when port p carried a read or a spill in the
 cycle before. With a spill (see `Spill`_) it carries the spilled value while
-``exe_opd_valid[p]`` is low. Otherwise it holds its last value, which is zero
-after a core reset.
+``exe_opd_valid[p]`` is low, also when the spill is cancelled after its port was
+granted. Otherwise it holds its last value, which is zero after a core reset.
 
 Write ports
 ~~~~~~~~~~~
@@ -170,9 +174,9 @@ the map and their entries are free in it.
 
 - the block is out of reset and in no recovery (see `Mispredict`_ and
   `Exception walk`_);
-- the number of free L1 entries, less the destinations of the group in t+1's
-  stage (accepted in t-1) and less the destinations of the group offered and
-  accepted in t, is at least 4;
+- the number of free L1 entries in cycle t, less the destinations of the group
+  being renamed in t (accepted in t-1) and less the destinations of the group
+  offered and accepted in t, is at least 4;
 - ``(next_tag - oldest) mod 64``, plus one for each of those two groups that
   has a branch, is at most 31.
 
@@ -236,8 +240,9 @@ no free slot.
        and ``rob_move_l2_slot[k]`` report the move
 
 A lane starts a new spill in the cycle after its previous one has left s1.
-No victim is picked in cycles 0 and 1 of a mispredict, nor while an exception
-walk is open. A mispredict seen in cycle 0 cancels every spill that has not
+No victim is picked in cycle 1 of a mispredict (the compare cycle), nor while
+an exception walk is open. A pick counts as a lane's start for the choice
+between lanes even when the spill is later cancelled. A mispredict seen in cycle 0 cancels every spill that has not
 completed s3 by the end of cycle 0. A ``rob_free`` or an undo step that frees
 or restores the victim's row in s3 or earlier cancels that spill too. A
 cancelled spill makes no free, no record and no move, and its slot stays free.
@@ -277,7 +282,8 @@ branch unit never raises ``br_mispredict`` and ``br_resolve`` in one cycle.
      - the mispredict is registered; ``rn_ready`` is low in cycles 1 to 3
    * - 1
      - the group accepted in cycle 0 is dropped; the group in the answer
-       registers is dropped, with ``rn_out_valid`` low and no count increments;
+       registers is dropped, with ``rn_out_valid`` low, no count increments and
+       no checkpoint write;
        the checkpoint at slot ``b[4:0]`` is read; every usage row and copy
        record compares its tags with b; ``next_tag`` becomes b+1; tags younger
        than b become resolved
@@ -377,12 +383,21 @@ Registers
 The control port is an AXI4-Lite slave on ``ctl_clk``, with a 12-bit byte
 address and 32-bit data. Registers are word-aligned; ``axi_wstrb`` is
 ignored and a write writes the whole word. The port takes one write and one
-read at a time: ``axi_awready`` and ``axi_wready`` are high when no write is in
-progress, and the write is done once both its address and data have been
-taken, in either order; ``axi_bvalid`` rises at the next ``ctl_clk`` edge.
-``axi_arready`` is high when no read is in progress and ``axi_rvalid`` rises at
-the next ``ctl_clk`` edge. An unmapped address answers OKAY, reads 0 and
-ignores writes.
+read at a time. All edges below are ``ctl_clk`` edges.
+
+- ``axi_awready`` is high while no write address is held and ``axi_bvalid`` is
+  low; ``axi_wready`` likewise for write data. Address and data may be taken at
+  one edge or in either order.
+- At the first edge at which both are held, the register is written, both are
+  released and ``axi_bvalid`` rises with ``axi_bresp``. ``axi_bvalid`` falls at
+  the edge at which ``axi_bready`` is high.
+- ``axi_arready`` is high while no read address is held and ``axi_rvalid`` is
+  low. At the edge after the address is taken, ``axi_rdata`` and ``axi_rresp``
+  are loaded with the register's value at that edge, and ``axi_rvalid`` rises.
+  It falls at the edge at which ``axi_rready`` is high.
+
+``axi_rdata``, ``axi_rresp`` and ``axi_bresp`` are zero while their valid is
+low. An unmapped address answers OKAY, reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +421,8 @@ ignores writes.
      - ``CTRL``
      - RW
      - control
-     - bit 0 ``spill_enable``, reset 1
+     - bit 0 ``spill_enable``, reset 1; bit 1 ``gates_open``, reset 0, holds
+       every clock gate of the core domain open (power characterization)
    * - 0x010
      - ``PARITY_LOG``
      - RO, W1C
@@ -430,8 +446,9 @@ ignores writes.
      - copy-backs landed, 32 bits, wrapping
 
 Core-domain registers count on ``clk``, so no event is missed, and are read
-over the synchronous path at the ``ctl_clk`` edge. A write that clears one
-takes effect in one core cycle; an event in that cycle is lost.
+over the synchronous path at the ``ctl_clk`` edge. A write that clears one,
+performed at a ``ctl_clk`` edge, clears it at the next ``clk`` edge; an event
+in the cycle between is lost.
 
 While the core domain is in reset, a read of a core-domain register answers
 SLVERR with data 0 and a write to one answers SLVERR and has no effect.
