@@ -182,6 +182,7 @@ module prf_l1_bank #(
   // ENTRY CLOCK GATES
   wire [ENTRIES-1:0] port0_hit;
   wire [ENTRIES-1:0] port1_hit;
+  wire [ENTRIES-1:0] take_port1;
   wire [ENTRIES-1:0] entry_clk;
 
   generate
@@ -189,9 +190,11 @@ module prf_l1_bank #(
       assign port0_hit[e] = (wb_low[e % 8] & wb_high[e / 8]) | (cb_low[e % 8] & cb_high[e / 8] & ~wb_valid[0]);
       assign port1_hit[e] = (wb_low[8 + e % 8] & wb_high[GROUPS + e / 8]) | (cb_low[8 + e % 8] & cb_high[GROUPS + e / 8] & ~wb_valid[1]);
 
+      assign take_port1[e] = port1_hit[e] | rst;
+
       prf_clkgate gate (
         .clk     (clk),
-        .en      (port0_hit[e] | port1_hit[e] | rst),
+        .en      (port0_hit[e] | take_port1[e]),
         .test_en (scan_en),
         .gclk    (entry_clk[e])
       );
@@ -204,11 +207,16 @@ module prf_l1_bank #(
       wire [ENTRIES-1:0] cells;
 
       // storage
+      // An entry holds its value when its gate is open without a write, so
+      // that the test enable may also hold every gate open in functional mode.
       for (e = 0; e < ENTRIES; e = e + 1) begin : row
         reg value_q;
 
         always @(posedge entry_clk[e]) begin
-          value_q <= port0_hit[e] ? write_data[b] : write_data[64 + b];
+          if (port0_hit[e])
+            value_q <= write_data[b];
+          else if (take_port1[e])
+            value_q <= write_data[64 + b];
         end
 
         assign cells[e] = value_q;
