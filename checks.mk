@@ -1,0 +1,84 @@
+# PROJECT SIGN-OFF CHECKS
+# Each target runs one script on the files of the last sign-off run and keeps
+# its output in build/checks/. check-cases runs every script on its bad input
+# under tests/cases/ and passes only when each of them fails as it should.
+-include tools/sim_checks.mk
+
+CHECKS_OUT = build/checks
+SIGNOFF_OUT ?= build/signoff/prf
+CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+CHECK_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+CHECK_IR ?= $(SIGNOFF_OUT)/ir
+CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CHECK_SDC ?= constraints/prf_func.sdc
+CHECK_RTL ?= rtl/files.f
+
+.PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases
+
+checks: check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
+
+# ONE TARGET PER SCRIPT
+# $(call check_run,LOG,COMMAND) keeps the output and the command's exit status.
+check_run = mkdir -p $(CHECKS_OUT) && $(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; cat $(CHECKS_OUT)/$(1).log; exit $$status
+
+check-skew:
+	@status=0; \
+	for corner in SS FF; do \
+	  ( $(call check_run,skew_$$corner,python3 scripts/check_skew.py --netlist $(CHECK_NETLIST) \
+	    --spef $(CHECK_SPEF_DIR)/$$corner.spef --sdc $(CHECK_SDC) --corner $$corner --work $(CHECKS_OUT)/skew) ) || status=1; \
+	done; \
+	exit $$status
+
+check-clock-drop:
+	@$(call check_run,clock_drop,python3 scripts/check_clock_drop.py --def $(CHECK_DEF) \
+	  --vdd $(CHECK_IR)/VDD.voltage.csv --vss $(CHECK_IR)/VSS.voltage.csv)
+
+check-vt-mix:
+	@$(call check_run,vt_mix,python3 scripts/check_vt_mix.py $(CHECK_DEF))
+
+scan-shift-sim:
+	@$(call check_run,scan_shift,scripts/scan_shift_sim $(CHECK_NETLIST) --simulator '$(SCAN_SIMULATOR)' \
+	  --work $(CHECKS_OUT)/scan)
+
+# The same run on a copy of the netlist with one scan connection swapped must fail.
+scan-shift-break:
+	@( $(call check_run,scan_shift_break,scripts/scan_shift_sim $(CHECK_NETLIST) --break \
+	  --simulator '$(SCAN_SIMULATOR)' --work $(CHECKS_OUT)/scan_break) ); \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL chain/0 ' $(CHECKS_OUT)/scan_shift_break.log; then \
+	  echo "broken chain caught"; \
+	else \
+	  echo "broken chain NOT caught"; exit 1; \
+	fi
+
+reset-x-sim:
+	@$(call check_run,reset_x,scripts/reset_x_sim --files $(CHECK_RTL) --simulator '$(RESET_SIMULATOR)' \
+	  --work $(CHECKS_OUT)/xprop)
+
+# BAD INPUTS
+# $(call expect_fail,NAME,PATTERN,COMMAND): the command must exit with 1 and print PATTERN.
+expect_fail = mkdir -p $(CHECKS_OUT)/cases; \
+	$(3) > $(CHECKS_OUT)/cases/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '$(2)' $(CHECKS_OUT)/cases/$(1).log; then \
+	  echo "case $(1): failed as expected"; \
+	else \
+	  cat $(CHECKS_OUT)/cases/$(1).log; echo "case $(1): NOT caught (exit $$status)"; failed=1; \
+	fi
+
+check-cases:
+	@failed=0; \
+	$(call expect_fail,skew_unbalanced,^FAIL skew/SS ,python3 scripts/check_skew.py \
+	  --netlist tests/cases/skew_unbalanced.v --spef tests/cases/skew_unbalanced.spef \
+	  --sdc tests/cases/skew_unbalanced.sdc --corner SS --top skew_case --clocks clk \
+	  --work $(CHECKS_OUT)/cases/skew); \
+	$(call expect_fail,clock_drop_hot,^FAIL drop/VDD ,python3 scripts/check_clock_drop.py \
+	  --def tests/cases/clock_drop_hot.def --vdd tests/cases/clock_drop_hot.VDD.csv \
+	  --vss tests/cases/clock_drop_hot.VSS.csv); \
+	$(call expect_fail,vt_mix_slvt_heavy,^FAIL vt/slvt ,python3 scripts/check_vt_mix.py \
+	  tests/cases/vt_mix_slvt_heavy.def); \
+	$(call expect_fail,scan_enable_tied_low,^FAIL chain/11 ,scripts/scan_shift_sim \
+	  tests/cases/scan_enable_tied_low.v --simulator '$(SCAN_SIMULATOR)' --work $(CHECKS_OUT)/cases/scan); \
+	$(call expect_fail,reset_x_ctl_rst_dropped,^FAIL xprop/axi_bvalid ,scripts/reset_x_sim \
+	  --files $(CHECK_RTL) --patch tests/cases/reset_x_ctl_rst_dropped.patch \
+	  --simulator '$(RESET_SIMULATOR)' --work $(CHECKS_OUT)/cases/xprop); \
+	exit $$failed
