@@ -1,0 +1,57 @@
+source flow/common.tcl
+
+load_stage scan_stitch
+set_dont_use [env_list DONT_USE_CELLS]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# REPAIR
+# Slew, capacitance and fanout, which also gives scan enable its buffer tree
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/placement.rpt
+global_connect
+
+# SUPPLY
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
+}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# TIMING
+# Every gap is reported; an endpoint without a constraint, a register
+# without a clock, a broken generated clock or a loop stops the flow.
+estimate_parasitics -placement
+check_setup -verbose > $report_dir/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops \
+  > $report_dir/check_setup_fatal.rpt
+set check [open $report_dir/check_setup_fatal.rpt]
+set problems [string trim [read $check]]
+close $check
+if {$problems ne ""} {
+  puts $problems
+  fail "the constraints leave endpoints untimed, see $report_dir/check_setup_fatal.rpt"
+}
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/placed_endpoints.rpt
+set summary [open $report_dir/placed_timing.rpt w]
+puts $summary "worst setup slack [format %.1f [sta::worst_slack -max]]"
+puts $summary "total negative setup slack [format %.1f [sta::total_negative_slack -max]]"
+close $summary
+puts [exec cat $report_dir/placed_timing.rpt]
+
+# OUTPUTS
+save_stage placed
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $build_dir/placed.v
