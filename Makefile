@@ -13,7 +13,7 @@ export SDC_FILE ?= constraints/prf_func.sdc
 export SHIFT_SDC_FILE ?= constraints/prf_shift.sdc
 export SYNTH_NETLIST = $(BUILD)/synth.v
 
-RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(VERILOG_FILELIST) | grep -v '^\s*[-+]' | grep -v '^\s*$$')
+RTL_FILES = $(if $(wildcard $(VERILOG_FILELIST)),$(shell sed -e 's://.*::' -e 's:#.*::' $(VERILOG_FILELIST) | grep -v '^\s*[-+]' | grep -v '^\s*$$'))
 
 include tools/flow.mk
 -include ci.mk
@@ -98,6 +98,8 @@ check-floorplan: $(BUILD)/placed.def $(BUILD)/scan_swap.def
 	  --start $(BUILD)/scan_swap.def --placed $(BUILD)/placed.def
 
 # VIEWS
+# The kit's macro view carries placeholder internal power; sign-off reads a
+# copy without it and adds each macro's power from the limits instead.
 power-view: build/views/fakeregfile_32x46.lib
 
 build/views/fakeregfile_32x46.lib: scripts/lib_power_view.py $(MACRO_LIB)
