@@ -1,0 +1,1082 @@
+Physical plan of prf
+====================
+
+``prf`` is built as one flat ASAP7 block that closes at 900 MHz (1.111 ns) at
+the slow corner. It holds the first-level bank of 48 entries in flops, ten
+32x46 register-file macros for the second level and the checkpoints, and the
+logic that renames, tracks consumers and moves values between the two levels.
+The organization follows "A High Performance Two-Level Register File
+Organization" (Balasubramonian, Dwarkadas and Albonesi), Sections 2.2 to 2.4.
+Everything seen at the pins and registers is specified in doc/interface.rst.
+
+Figures in this note are estimates from cell counts and the kit's Liberty
+tables. The first synthesis replaces them, and the flow engineers record its
+figures in runs/. Every figure that rests on the macro's typical-only view or
+on the 1.5 mW macro power is marked as an estimate where it appears.
+
+The design is one flat level, so flat timing across a hierarchy does not apply
+to it. In a hierarchy the IR limit would be shared between the levels, because
+their drops add. Here it is shared only with the chip's M8/M9 mesh above the
+block (see `IR budget`_).
+
+Block and sizes
+---------------
+
+``L1_ENTRIES`` is 48, and 40 to 56 are allowed after the first synthesis. Port
+counts and per-cycle rates do not change with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - Cells (estimate)
+   * - ``prf_l1_bank``
+     - 48 x 64 storage, one clock gate per entry, four 48:1 read muxes,
+       bypass, four operand registers, write-port muxes
+     - 32,000
+   * - ``prf_usage``
+     - usage rows, dead vector, ready bits
+     - 6,000
+   * - ``prf_rename``
+     - map, L1 free list, 4-wide rename, checkpoint write and restore, undo
+     - 5,000
+   * - ``prf_copy``
+     - victim pick, spill and copy-back lanes, 64 copy records, L2 free
+       list, parity
+     - 5,000
+   * - ``prf_l2``
+     - two banks of two macros and their muxes
+     - 500
+   * - ``prf_ctl``
+     - AXI4-Lite slave and registers
+     - 1,500
+   * - ``prf_clocks``
+     - control clock gate, reset synchronizers, test controls
+     - 100
+
+That is about 50,000 cells and 6,800 flops. The bank holds 3,400 of the flops
+(3,072 storage, 256 operand registers, read names and spill lanes), the control
+zone 3,200 and the control bus zone 200.
+
+A count of the bank from its structure gives fewer cells than the 32,000 above.
+Storage and its write-port muxes take 2 x 3,072. The read muxes take
+4 ports x 64 bits x 33 gates (24 AOI22, 6 NAND4, 2 NOR3, 1 NAND2) = 8,448.
+Decoders, select drivers, bypass and spill muxes add about 2,300, which gives
+about 17,000 before buffering and hold repair. We keep 32,000 in the budgets
+until synthesis, so the outline below is on the safe side.
+
+Each entry adds about 670 cells (32,000 / 48). Moving from 48 to 40 or 56
+entries changes the cell area by about 8 x 64 scan flops (187 um2) plus
+4,850 other cells (393 um2), which at 46% and 62 um of height is about 20 um
+of strip length.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - func
+   * - ``ctl_clk``
+     - clock gate on ``clk`` enabled by ``ctl_phase``, generated clock with
+       edges 1, 2 and 5 of ``clk``
+     - 2.222 ns
+     - func
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - shift
+
+``ctl_clk`` is ``clk`` passed through one clock gate that opens every other
+cycle. We do not divide the clock with a flop, because a divided clock would
+need its own tree and a phase that the tools cannot relate to ``clk``. A gated
+pulse of ``clk`` shares the core tree down to the gate, so every control-bus
+register is clocked by a ``clk`` edge. Transfers between the control registers
+and the core registers are then ordinary synchronous paths of one core period
+each way, timed by STA with no synchronizer. The bus master takes the same
+phase from the chip's clock controller, which drives ``ctl_phase`` high in the
+core cycle before each control-clock edge, so the AXI pins see a clock whose
+edges are known at the boundary.
+
+``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through a
+two-stage synchronizer on ``clk``. Every other flop resets synchronously,
+because ASAP7's scan flops have no asynchronous reset. The synchronized core
+reset reaches about 6,800 flops through five levels of buffers (8^5 > 6,800),
+about 340 ps with 40 ps of wire along the strip. With clock-to-Q and the reset
+gate at the flop it needs (106 + 340 + 50) x 1.05 + 33 = 554 ps and fits one
+cycle with about 480 ps to spare. No stage is added after the synchronizer,
+because doc/interface.rst ('Resets') fixes the release at the third rising
+edge of ``clk``.
+
+The modes are ``func`` and ``shift``, with one SDC each in constraints/. In
+shift, ``test_mode`` opens the control clock gate and holds both resets
+released, and ``scan_en`` opens every entry gate.
+
+Timing budgets
+--------------
+
+Every budget below is taken at SS (0.63 V, 100 C) against the same frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - Basis
+   * - Period
+     - 1,111
+     - 900 MHz
+   * - Setup uncertainty
+     - -30
+     - the specification's figure
+   * - Clock OCV
+     - -30
+     - 5% on both sides of about 300 ps of clock path that launch and
+       capture do not share (2 x 0.05 x 300)
+   * - Local skew
+     - -20
+     - neighbouring leaves of the tree (estimate)
+   * - Left for clock-to-Q, logic and setup
+     - 1,031
+     - logic and wire delays are derated by 1.05
+
+Port budgets are taken from the mean clock arrival at the registers, as the
+constraints do, so clock latency gives no margin at the pins.
+
+The cell delays are read from the kit's NLDM Liberty at SS (the SEQ, SIMPLE,
+AO and INVBUF libraries) at 40 ps input slew and 2.88 fF load, the worse of
+rise and fall, unless the load is given. They are estimates for budgeting and
+leave out wire except where a stage names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Arc
+     - RVT ps
+     - LVT ps
+   * - SDFHx1 (every flop after the scan swap)
+     - CLK to QN
+     - 106
+     - 78
+   * - SDFHx1
+     - setup of D
+     - 33
+     - 25
+   * - ICGx4, 46 fF
+     - CLK to GCLK
+     - 110
+     - 86
+   * - ICGx1 and ICGx4
+     - setup of ENA
+     - 71
+     - 52
+   * - INVx1
+     - A to Y
+     - 37
+     - 30
+   * - NAND2xp5
+     - A to Y
+     - 49
+     - 39
+   * - NOR2xp33
+     - A to Y
+     - 74
+     - 58
+   * - NAND3xp33
+     - A to Y
+     - 57
+     - 43
+   * - NOR3xp33
+     - A to Y
+     - 78
+     - 59
+   * - NAND4xp25
+     - A to Y
+     - 72
+     - 53
+   * - AOI22xp5
+     - A1 to Y
+     - 60
+     - 47
+   * - AO22x1
+     - A1 to Y
+     - 61
+     - 48
+   * - XNOR2xp5
+     - A to Y
+     - 62
+     - 48
+   * - FAx1
+     - A to SN
+     - 133
+     - 99
+   * - FAx1
+     - CI to CON
+     - 70
+     - 55
+   * - BUFx2
+     - A to Y
+     - 45
+     - 35
+   * - INVx4, 11.5 fF
+     - A to Y
+     - 36
+     - 30
+   * - BUFx8, 23 fF
+     - A to Y
+     - 65
+     - 51
+
+The macro's view gives 218 ps from ``rclk`` to ``rdata_out`` and 50 ps of setup.
+That view is typical-only, so the constraints stretch it by 10% (240 ps and
+55 ps), and every figure below that uses it is an estimate.
+
+Read and bypass
+~~~~~~~~~~~~~~~
+
+This path runs from the registered read name to the registered operand and is
+never pipelined. The read-name registers sit at the north end of the two centre
+columns of the bank, the decoders below them, and each entry's select drivers
+drive 32 bit slices east and 32 west (59 um, about 26 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RVT ps
+     - LVT ps
+   * - read-name register, clock to Q
+     - 106
+     - 78
+   * - predecode 3 to 8 (INV, NAND3)
+     - 94
+     - 73
+   * - predecoded line down the centre columns (INVx4 and wire)
+     - 41
+     - 35
+   * - final decode (NOR2)
+     - 74
+     - 58
+   * - select driver (BUFx8 and 59 um of wire)
+     - 75
+     - 61
+   * - 48:1 mux (AOI22, NAND4, NOR3, NAND2) and column wire
+     - 289
+     - 223
+   * - bypass (AOI22, NAND2)
+     - 109
+     - 86
+   * - sum, times 1.05, plus setup
+     - 860
+     - 670
+   * - slack against 1,031
+     - +171
+     - +361
+
+The bypass select comes from the late input ``exe_wb_name`` at 556 ps (50%).
+Pin buffer 45, wire 10, XNOR2 62, NAND3 57, NOR3 with the valid 78, hit driver
+75 and the bypass 109 give 436 ps in RVT, so 556 + 436 x 1.05 + 33 = 1,047 ps
+and the slack is -16 ps. In LVT the same chain is 342 ps, 556 + 359 + 25 = 940
+and the slack is +91 ps. The compare and the bypass gates are built in LVT.
+
+Writeback write enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+``exe_wb_name`` at 556 ps is decoded into the enable of each entry's clock gate.
+The gate's clock leads its flops by the gate's own delay and its output wire.
+An ICGx4-class gate drives its 64 flops directly (64 x 0.45 fF of pins and
+2 x 59 um of wire, about 46 fF), which gives a lead of 110 + 10 = 120 ps in RVT
+and 86 + 10 = 96 ps in LVT. No buffer follows the gate, because each one would
+add to the lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RVT ps
+     - LVT ps
+   * - pin buffer and inverter in parallel, both polarities
+     - 45
+     - 35
+   * - wire to the centre columns
+     - 10
+     - 10
+   * - predecode (NAND4 of three bits and the valid)
+     - 72
+     - 53
+   * - predecoded line (INVx4 and wire)
+     - 41
+     - 35
+   * - final decode per port (NAND2)
+     - 49
+     - 39
+   * - enable of two ports and the copy-back (NAND3)
+     - 57
+     - 43
+   * - arrival, 556 plus sum times 1.05
+     - 844
+     - 782
+   * - required, 1,031 less lead less gate setup
+     - 840
+     - 883
+   * - slack
+     - -4
+     - +101
+
+The gate is built in LVT. The enable is taken from the name and valid alone.
+The bank may write an entry whose row is freed or restored in the same cycle,
+because nothing reads that value before the copy-back lands, and only the
+written flag in the usage table follows the row rule of doc/interface.rst
+('Write ports'). This keeps the mispredict compare off the gate enable.
+
+Rename loop
+~~~~~~~~~~~
+
+Each destination takes the lowest free entry not taken by an earlier operation
+of its group. We keep the four lowest free entries in candidate registers, so
+the group in t+1 only selects among them. The loop that closes in one cycle is
+the next free vector (taken entries removed, freed entries added) to the next
+four candidates. It counts free entries in groups of four as thermometer codes
+and merges them in a prefix over 12 groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RVT ps
+     - LVT ps
+   * - free-vector register, clock to Q
+     - 106
+     - 78
+   * - next free vector (AOI22, INV)
+     - 97
+     - 77
+   * - count in each group of four (two gates)
+     - 120
+     - 94
+   * - prefix over 12 groups (four merge levels of two gates)
+     - 480
+     - 376
+   * - merge with the count inside the group (two gates)
+     - 120
+     - 94
+   * - k-th pick (NOR2)
+     - 74
+     - 58
+   * - sum, times 1.05, plus setup
+     - 1,080
+     - 841
+   * - slack against 1,031
+     - -49
+     - +190
+
+The loop is built in LVT. The names taken by a group come from the candidate
+registers through a select by destination count and an encoder, about 470 ps
+in RVT, so the map update and the answer registers are not critical. The
+``rn_ready`` register takes the group offered in the same cycle. From
+``rn_valid`` at 445 ps (40%) the chain is pin buffer 45, wire 10, NAND2 49,
+destination count 110, threshold select 120 and NAND3 57, which is 391 ps, and
+445 + 411 + 33 = 889 ps leaves +142 ps in RVT.
+
+Count update
+~~~~~~~~~~~~
+
+Every entry's count takes up to eight increments from the answer registers and
+up to four decrements from the read names in one cycle, and saturates at 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RVT ps
+     - LVT ps
+   * - answer-name register, clock to Q
+     - 106
+     - 78
+   * - decode 6 to 48 (NAND3, INVx4 line, NOR2)
+     - 172
+     - 136
+   * - count of eight matches (three full-adder levels)
+     - 399
+     - 297
+   * - count plus increments less decrements (one carry-save level and a
+       four-step carry chain)
+     - 413
+     - 319
+   * - clamp to 0 and 7 (AO22, NAND2)
+     - 110
+     - 87
+   * - sum, times 1.05, plus setup
+     - 1,293
+     - 988
+   * - slack against 1,031
+     - -262
+     - +43
+
+The count update is built in LVT and is the tightest path of the plan. If the
+first synthesis misses it, the decoded source names are registered with the
+answer (8 x 48 = 384 flops, about 140 um2), which removes the decode and gives
++186 ps in LVT. The decrement count runs in parallel with the increment count
+and is shorter.
+
+Mispredict compare and free-list restore
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle 1 the registered tag b is compared with the start and end tags of 48
+usage rows and 64 copy records, 224 comparators in the control zone. Each one
+compares the stored tag with b and both with ``oldest`` in parallel and selects
+by the wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RVT ps
+   * - tag register, clock to Q
+     - 106
+   * - broadcast to 224 comparators (two BUFx4 levels, 15 ps of wire)
+     - 149
+   * - 6-bit compares (XNOR2, AOI22, AOI22, NAND2)
+     - 231
+   * - wrap select (AOI22, NAND2)
+     - 110
+   * - decision with valid and settled bits (AOI21, INV)
+     - 95
+   * - next state of valid, overwritten and pending (AO22)
+     - 61
+   * - sum, times 1.05, plus setup
+     - 823
+   * - slack against 1,031
+     - +208
+
+The free-list restore joins the checkpoint's free list with every entry that
+has no valid row. The checkpoint read is registered at the end of cycle 1
+(240 + 10 of wire, times 1.05, plus 33, which is 296 ps, an estimate), and the
+join is one NAND2 in cycle 2.
+
+Checkpoint restore to rename
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flush must restore the map and accept a group within five cycles. The free
+count that ``rn_ready`` needs is rebuilt from the restored free list in two
+steps, because one 48-bit count does not fit a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Critical path
+     - Slack
+   * - 0
+     - ``br_mispredict_tag`` at 612 ps (55%) is registered and drives the
+       checkpoint macros' read address
+     - 612 + 55 x 1.05 + 55 of macro setup
+     - +306 (estimate)
+   * - 1
+     - checkpoint read and registered, every row and record compared
+     - the compare above
+     - +208
+   * - 2
+     - map and free list restored, counts of eight bits registered
+     - 106 + 49 + 399, times 1.05, plus 33
+     - +416
+   * - 3
+     - the six counts and the cycle's frees summed into the free count,
+       ``rn_ready`` set for cycle 4 from at least four free entries
+     - 106 + 532 + 483 in RVT, 849 in LVT
+     - -179 RVT, +115 LVT
+   * - 4
+     - ``rn_ready`` high, a group offered is accepted
+     -
+     -
+
+Rename restarts in cycle 4, one cycle inside the limit. The sum in cycle 3 is
+built in LVT.
+
+Summary and hold
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - RVT slack ps
+     - LVT slack ps
+     - Built in
+   * - read and bypass, from the registered name
+     - +171
+     - +361
+     - RVT
+   * - bypass select from ``exe_wb_name``
+     - -16
+     - +91
+     - LVT
+   * - writeback write enable
+     - -4
+     - +101
+     - LVT
+   * - rename loop
+     - -49
+     - +190
+     - LVT
+   * - count update
+     - -262
+     - +43
+     - LVT
+   * - mispredict compare
+     - +208
+     - +390
+     - RVT
+   * - free count after a restore
+     - -179
+     - +115
+     - LVT
+
+No path needs SLVT by this estimate, so the 25% SLVT limit is left for repair.
+Hold is checked at FF (0.77 V, 0 C) with 10 ps of uncertainty. Inputs have a
+minimum delay of 0, so short paths from a pin to its register, the scan chains
+and the macro inputs (50 ps of hold in the typical-only view, an estimate) get
+hold buffers where the wire does not cover them.
+
+Port budgets
+------------
+
+The time left in the block is 1,031 ps less the outside share for core-clock
+ports, and 2,222 - 80 = 2,142 ps less the outside share for the AXI port.
+Outputs leave from a register through a pin buffer, (106 + 45) x 1.05 = 159 ps
+in RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Outside share
+     - Left in the block
+     - Worst use
+     - Slack ps
+   * - North
+     - ``sch_*``, ``rn_*`` in
+     - 40%, 445 ps
+     - 586
+     - ``rn_valid`` to ``rn_ready``
+     - +142
+   * - North
+     - ``sch_*``, ``rn_*`` out
+     - 40%, 445 ps
+     - 586
+     - register to pin
+     - +427
+   * - South
+     - ``exe_wb_*`` in
+     - 50%, 556 ps
+     - 475
+     - write enable, bypass select (LVT)
+     - +91
+   * - South
+     - ``exe_opd_*`` out
+     - 45%, 500 ps
+     - 531
+     - register to pin
+     - +372
+   * - West
+     - ``br_*``, ``rob_*`` in
+     - 55%, 612 ps
+     - 419
+     - tag to the macro address
+     - +306 (estimate)
+   * - West
+     - ``rob_*`` out
+     - 55%, 612 ps
+     - 419
+     - register to pin
+     - +260
+   * - East
+     - ``axi_*`` in and out
+     - 40% of ``ctl_clk``, 889 ps
+     - 1,253
+     - register to pin
+     - over +1,000
+   * - East
+     - ``ctl_phase``
+     - 40%, 445 ps
+     - 586 less the gate lead
+     - pin to the control clock gate (lead about 250 ps)
+     - +207
+   * - East
+     - ``scan_*``
+     - 40% of 10 ns
+     - over 5,000
+     - register to pin
+     - over +4,000
+
+The write data from ``exe_wb_data`` runs through the port mux, a column driver
+and 62 um of M5 to the entry muxes, 259 ps in RVT, and keeps +170 ps.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area um2
+   * - scan flops (SDFHx1, 0.3645 um2)
+     - 6,800
+     - 2,479
+   * - other cells (about 0.081 um2 each)
+     - 43,200
+     - 3,500
+   * - macros (6.08 x 16.8 um)
+     - 10
+     - 1,021
+   * - cells and macros
+     -
+     - 7,000
+   * - core at 46% (7,000 / 0.46)
+     -
+     - 15,217
+
+Rows are cut 1.08 um beside and 0.54 um above and below each macro. That takes
+(8.24 x 17.88 - 102.1) = 45 um2 a macro, at most 450 um2 (3% of the core),
+and is not counted in the utilization.
+
+As a 4:1 strip the core is sqrt(15,217 / 4) = 61.7 um tall, which rounds to
+229 rows of 0.27 um (61.83 um), and 15,217 / 61.83 = 246.1 um long. All of
+these are estimates until the first synthesis, whose area the flow engineers
+will give. The outline is then fixed from that area at RTL freeze.
+
+Zones
+-----
+
+The strip is cut along its length into three zones, west to east. Each is
+sized to start near the block's 46%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Length
+     - Area um2
+     - Contents
+     - Cells and macros um2
+     - Density
+   * - Control
+     - 45%, 110.7 um
+     - 6,845
+     - branch and ROB pins on the west edge, the ten macros in five columns
+       of two at the west end, rename, usage table and copy engine between
+       them and the bank, rename and wakeup pins on the north edge above
+     - 1,166 flops + 1,077 other + 1,021 macros = 3,264
+     - 47.7%
+   * - Bank
+     - 48%, 118.1 um
+     - 7,302
+     - 64 bit slices and two centre columns, read pins north, operand and
+       writeback pins south over their bits
+     - 1,239 flops + 2,317 other = 3,556
+     - 48.7%
+   * - Control bus
+     - 7%, 17.2 um
+     - 1,063
+     - AXI slave, control clock gate, reset synchronizers, scan pins, clock
+       entry
+     - 73 flops + 113 other = 186
+     - 17.5%
+
+The macro columns alternate between the north and south edges of the core,
+flush with the edge, and their pin edge faces east toward the logic. The
+checkpoint macros are the western columns and the L2 macros the eastern ones,
+nearest the bank. The control bus zone is light on purpose, because it holds
+the clock entry and feed driver, the reset synchronizers and 144 pins on a
+62 um edge.
+
+Pins
+----
+
+North and south pins are on M5 and west and east pins on M4, both on a
+0.048 um pitch in the kit's technology LEF. Edge lengths are the die's (the
+core plus 1.08 um of margin on each side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length um
+     - Pins
+     - Tracks
+     - Share of tracks
+   * - North
+     - 248.3
+     - 242
+     - 5,172
+     - 4.7%
+   * - South
+     - 118.1 over the bank
+     - 402
+     - 2,460
+     - 16%
+   * - West
+     - 64.0
+     - 111
+     - 1,333
+     - 8.3%
+   * - East
+     - 64.0
+     - 144
+     - 1,333
+     - 10.8%
+
+The south pins that matter are the 384 data pins. Each bit slice carries four
+operand pins and two writeback pins in its 37 M5 tracks. The writeback names
+and valids and the operand valids sit over the two centre columns, next to the
+decoders. Read requests enter on the north edge over the bank, and the other
+north pins over the control zone.
+
+Bank bit slices
+---------------
+
+The bank zone holds 64 bit slices and two centre columns of the same width,
+118.1 / 66 = 1.79 um. Bit b of every entry is in slice b, entries are stacked
+north to south at about 1.0 um each, and the operand registers, bypass and
+write-port muxes sit at the south end of each slice. Select lines and entry
+clocks run east-west, write data and mux outputs north-south.
+
+Straps are placed on slice boundaries. An M5 strap 0.12 um wide sits on every
+boundary, VDD and VSS alternating, and blocks 5 tracks. An M7 strap 0.288 um
+wide sits on every second boundary and blocks 7 tracks. M6 is horizontal, so
+its straps cross every slice. They are 0.288 um wide, VDD and VSS alternating
+every 2.7 um, and each blocks 7 of the 42 M6 tracks in that height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch um
+     - Tracks per slice or entry
+     - Taken by straps
+     - Left
+   * - M3
+     - vertical
+     - 0.036
+     - 49
+     - 0
+     - 49
+   * - M5
+     - vertical
+     - 0.048
+     - 37
+     - 5
+     - 32
+   * - M7
+     - vertical
+     - 0.064
+     - 28
+     - 3.5
+     - 24.5
+   * - M4
+     - horizontal
+     - 0.048
+     - 21 per entry
+     - 0
+     - 21
+   * - M6
+     - horizontal
+     - 0.064
+     - 16 per entry
+     - 2.7 (17%)
+     - 13
+
+A slice needs about 20 long vertical wires (two write-data lines and about four
+mux wires per read port), against 56 tracks left on M5 and M7. An entry row
+needs six horizontal wires (four selects, the write-port select and the gated
+clock) against 34. The spill and copy-back buses (2 x 64 each way) run
+east-west in the southern half of the bank, 256 wires over 31 um, which is
+8.3 wires per um against 34 tracks per um on M4 and M6 after straps.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on the cell rows, straps on M5, M6 and M7, and
+the chip's M8/M9 mesh over the block, fed at the bumps. M3 and M4 carry no
+straps. The stacks from M2 to M5 pass through them, and M4 holds the macros'
+own rails. M3 is kept for pin access and the bank's local wiring, and the
+rails and stacks use 0.06% by the estimate below, so M3 straps would buy
+little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Logic and bank
+     - Over the macro columns
+   * - M1, M2
+     - horizontal
+     - rails on every row, 0.54 um a net
+     - none (the macro has its own)
+   * - M5
+     - vertical
+     - 0.12 um, 3.58 um a net
+     - 0.216 um, 1.79 um a net
+   * - M6
+     - horizontal
+     - 0.288 um, 5.4 um a net
+     - 0.288 um, 2.7 um a net
+   * - M7
+     - vertical
+     - 0.288 um, 7.16 um a net
+     - 0.544 um, 3.58 um a net
+   * - M8, M9
+     - horizontal, vertical
+     - the chip's mesh, assumed 0.48 um straps on a 0.56 um pitch, VDD and
+       VSS alternating (43% of each layer a net)
+     - the same
+
+M8 and M9 straps stay below 0.5 um, where the kit's spacing is 0.04 um. Wider
+straps need 0.5 um or 1.0 um of spacing and cover less of the layer.
+
+Bumps sit on a 50 um pitch in two rows 25 um either side of the strip's
+midline, VDD and VSS alternating. Over a 248 um die that is five bumps a net,
+VDD at x = 25, 125 and 225 um in the south row and at 75 and 175 um in the
+north row, VSS at the mirrored places.
+
+Virus power
+~~~~~~~~~~~
+
+IR is judged at the typical corner (0.7 V). The virus power below is an
+estimate, and 15 mW of it is the requirement's 1.5 mW for each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Arithmetic
+     - mW
+   * - SRAM macros
+     - 10 x 1.5, at full port activity
+     - 15.0
+   * - flop clock pins
+     - 6,800 x (0.74 fJ internal + 0.48 fF x 0.7^2 V^2) = 6.6 pJ a cycle
+     - 6.0
+   * - clock tree and gates
+     - about 35% of the flop clock pins
+     - 2.1
+   * - bank data, complementing every cycle
+     - write data 128 x 35 fF, read paths 256 x 4 x 2 fF, 256 operand pins
+       at 5 fF, each rising every other cycle, about 2.3 pJ
+     - 2.1
+   * - other logic
+     - 15,000 cells x 15% x 1.5 fJ = 3.4 pJ
+     - 3.0
+   * - leakage
+     - TT, 25 C
+     - 0.3
+   * - total
+     - 40.7 mA a rail at 0.7 V
+     - 28.5
+
+The control zone draws 21.3 mW (15 of it in the macros) and the bank 6.5 mW.
+By this estimate the macro columns, not the bank, carry the most current per
+unit length, 0.19 mW/um against 0.055 mW/um. That rests on the assumed 1.5 mW.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
+virus power because static drop is linear in current. At clock-tree cells it is
+2% at 1.25 times, so 1.6% (11.2 mV) at the virus power. Clock cells sit
+everywhere (leaf buffers, the 48 entry gates, the taps), so the clock limit
+binds the whole grid and we design every layer for 1.6%. We read the clock
+limit per rail, like the 3% limit.
+
+The drops add from the bump down to the cell. The logic figures are for a
+cluster of clock gates and buffers at 4 uA/um2, about twice the control zone's
+average. Wire resistances are the platform's (M1 31.3, M2 29.7, M5 19.0 ohm/um
+at minimum width, M6 0.38 and M7 0.40 ohm/sq), via cuts 17.2 ohm (V2, V3),
+11.8 ohm (V4, V5) and 8.2 ohm (V6, V7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - mV
+     - Estimate mV
+     - Arithmetic
+   * - bump pads and the chip's M8/M9 mesh
+     - 0.80%
+     - 5.6
+     - 5.2
+     - sheet model of the strip on a 0.5 um grid with the zone currents
+       above and the macros as their own loads, worst at the north-west
+       macro column
+   * - M7 and its vias to M8
+     - 0.10%
+     - 0.7
+     - 0.14
+     - 4 uA/um2 x 7.16 x 1.12 um = 32 uA through two V7 cuts (4.1 ohm)
+   * - M6 and its vias to M7
+     - 0.15%
+     - 1.05
+     - 0.50
+     - 4 uA/um2 x 5.4 x 1.32 ohm/um x 7.16^2 / 8 = 0.18, plus 155 uA
+       through four V6 cuts (2.05 ohm) = 0.32
+   * - M5 and its vias to M6
+     - 0.15%
+     - 1.05
+     - 0.65
+     - 4 uA/um2 x 3.58 x 3.8 ohm/um x 5.4^2 / 8 = 0.20, plus 77 uA through
+       two V5 cuts (5.9 ohm) = 0.45
+   * - stacks from M2 to M5, M1/M2 rails
+     - 0.10%
+     - 0.7
+     - 0.41
+     - 7.7 uA through V2, V3 and V4 (46.2 ohm) = 0.36, plus the rail
+       between straps 0.05
+   * - margin for the power estimate
+     - 0.30%
+     - 2.1
+     -
+     -
+   * - total at clock cells
+     - 1.60%
+     - 11.2
+     - 6.9
+     -
+
+At the macros each one draws 2.1 mA through its own M4 rails. With the denser
+straps over the columns the path from M7 to the macro pins is about 1.5 mV
+(V4 0.34, V5 0.30, V6 0.42, the rest small), so a macro pin sees about
+5.2 + 1.5 = 6.7 mV (0.96%) against the rail limit of 16.8 mV. Spreading the
+macro columns 18 um in from the west edge instead of 8 um would lower the mesh
+part to about 4.6 mV.
+
+Every IR figure here is an estimate. It rests on the assumed 1.5 mW a macro,
+on a macro view that is typical-only and on our virus power, which the first
+power run replaces.
+
+Power-virus activity
+~~~~~~~~~~~~~~~~~~~~
+
+The simulated workload cannot open every clock gate. Two writes a cycle open
+two of 48 entry gates, L2 reads occur only in copy-backs after mispredicts, and
+rename stops during recoveries. The activity used for IR therefore follows
+this rule:
+
+- Every clock-gate output runs at the full clock rate.
+- The L2 and checkpoint macro ports see one access a cycle.
+- All other activity comes from the workload run (four reads and two writes a
+  cycle with complementing data, spills among the reads).
+
+The workload run sets ``CTRL.gates_open`` (doc/interface.rst, 'Registers'),
+which holds every core-domain gate open, so the first part comes from the run
+itself. The macros' own power is the 1.5 mW figure, which the requirement
+gives at full port activity. The nets at the macro pins keep the run's
+activity, which understates them by about 0.2 mW (184 read-data nets at 5 fF
+toggling every other cycle), inside the margin.
+
+Clock tree
+----------
+
+The clock enters at the middle of the east edge. A buffered feed of three
+buffers carries it 123 um west along the midline to the middle of the strip.
+From there a balanced spine runs both ways along the midline to six tap
+buffers about 40 um apart, at x = 23, 63, 103, 143, 183 and 223 um.
+
+The feed and spine run on M6, which is horizontal in the kit, at double width
+and spacing. With 0.38 ohm/sq on 0.064 um (5.9 ohm/um) and about 0.2 fF/um,
+the spine's own skew between the inner and outer taps is
+0.5 x 5.9 x 0.2 x 100^2 = 5.9 ps plus the tap loads, about 10 ps. A trunk fed
+from one end of the strip would give 0.5 x 5.9 x 0.2 x 246^2 = 36 ps plus its
+loads, about 45 ps.
+
+Below the taps the tree builder builds and balances the branches, including
+the 48 entry gates and the control clock gate. The macros' clock pins
+(``rclk`` and ``wclk``, 25 fF each) hang on the register tree, so macro reads
+and writes are timed against the same edges as the flops. The insertion delay
+is about 440 ps (feed 150, spine 50, tap 45, two levels 100, entry gate 96),
+of which about 300 ps is not shared between two taps. That is the clock path
+the OCV line of the timing frame rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the skew
+     - ps
+   * - spine, inner to outer tap
+     - 10
+   * - tap buffers
+     - 5
+   * - trees below the taps, bounded in the tree builder
+     - 40
+   * - margin for gated branches and macro clock pins
+     - 25
+   * - limit in the core domain
+     - 80
+
+Scan
+----
+
+Scan is full, with 16 chains of about 425 flops (6,800 / 16). Their ports are
+on the east edge. Flops are swapped for SDFH scan flops after the floorplan, so
+that the outline is sized with scan flops from the start. The chains are
+stitched by location after global placement, each over one of 16 regions of
+about equal flop count cut along the strip, with both ends routed back to the
+east edge. Shift runs at 100 MHz, so the chains only need hold repair at FF.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Where it is judged
+   * - 900 MHz at SS with 5% OCV and 30 ps setup uncertainty, hold at FF
+       with 10 ps, both modes
+     - sign-off command, timing checks
+   * - port budgets, drivers (BUFx2) and loads (5 fF)
+     - sign-off command, SDC check against the locked limits
+   * - static IR 2.4% a rail at the virus power, macros at 1.5 mW each, fed at
+       the bumps
+     - sign-off command, IR check at the typical corner
+   * - 1.6% at every clock-tree cell at the virus power
+     - own script on the per-pin voltages of the IR check
+   * - skew 80 ps in the core domain
+     - own script
+   * - SLVT on at most 25% of cells
+     - own script
+   * - 46% start utilization, 4:1 outline, zones, pin sides, macro
+       orientation, chains, routing layers
+     - own floorplan check in CI
+   * - four L1 reads a cycle sustained in the workload
+     - locked goal on the workload run's figure
+   * - rename accepted within five cycles of a mispredict, copy-back two a
+       cycle from a split live set with idle write ports, one owner for every
+       L1 entry and L2 slot
+     - testbench assertions
+   * - every scan chain shifts
+     - own scan shift simulation
+   * - no control output unknown after reset
+     - own four-state simulation
+
+RTL freeze
+----------
+
+RTL freeze is not yet declared. The outline above is an estimate, and it will
+be fixed from the area of the first synthesis, at the 46% start utilization
+and the 4:1 ratio. From then on the outline and the pin sides do not change,
+and they join the locked targets.
