@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each row below gives a failing case that they showed,
+its severity, the fix now in the specification or the plan, and the test or
+run that covers it. Rows R1 to R16 come from the first review. Rows S1 to S6
+come from a second review of the specification as later changed, whose fixes
+are in doc/interface.rst unless the row says otherwise.
+
+Tests are runs of the testbench (tb/prf_tb.sv), named by the test they select:
+workload, random, mispredict, exception, branches, release, reset, axi,
+parity, meetings and full. Physical rows are covered by a flow run or one of
+the project's own checks. Section names in quotes are those of
+doc/interface.rst, and "plan" means doc/plan.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A value written at tag 2 is never overwritten while tags 0 to 39
+       resolve. When tag 41 mispredicts, the wrapped start tag 2 reads as
+       younger than the branch, and the row is freed while the restored map
+       still names it.
+     - serious
+     - Every stored tag has a settled bit, set at reset and once the oldest
+       unresolved tag has passed it. A settled start tag is older than every
+       branch and a settled end tag covers none ('Branch tags and epochs').
+     - branches
+   * - R2
+     - With seven entries free, a group of four destinations is accepted, and
+       the registered ``rn_ready`` still sees seven and lets a second group of
+       four in, which finds three. A group can also slip in during the
+       mispredict cycle.
+     - serious
+     - ``rn_ready`` counts the groups already accepted. A group accepted but
+       not answered at a mispredict is dropped without count increments
+       ('Rename', 'Mispredict').
+     - full, mispredict
+   * - R3
+     - 33 groups with one branch each wait behind a load miss. Tag O+32
+       writes checkpoint slot O[4:0], so a mispredict of O restores the map
+       of the 33rd branch.
+     - serious
+     - ``rn_ready`` is low while 32 branches are unresolved, counting the
+       groups in flight ('Rename'). S4 later tightened the rule.
+     - branches
+   * - R4
+     - Entry Y of a squashed writer is freed and given to a new writer whose
+       consumer raises the count to 1. A late release from a squashed
+       consumer of the old Y drops it to 0, and Y is spilled while its
+       consumer still waits.
+     - serious
+     - The first fix held squashed entries until ``sch_squash_done`` and
+       ignored releases to free entries. S1 and S2 replaced it. Counts are
+       kept across owners, so the late release cancels the increment it
+       belongs to ('Counts').
+     - release
+   * - R5
+     - The copy engine reads X in the cycle of a mispredict. X has no record
+       yet, so it is not in the live set, and the spill then frees X and
+       reports a move for a squashed overwriter. The slot leaks and the
+       restored map names a free entry.
+     - serious
+     - A mispredict cancels every spill that has not yet freed its entry, and
+       no victim is picked in the compare cycle ('Spill').
+     - mispredict, with a mispredict in each stage of a spill
+   * - R6
+     - A faulting load is followed by branch tag 3, which resolved early, and
+       tag 35 has since reused slot 3. A mispredict raised on tag 3 restores
+       the map of tag 35.
+     - serious
+     - The ROB raises the mispredict on the oldest unresolved branch after the
+       excepting instruction, or walks back from the youngest instruction when
+       there is none ('Exception walk').
+     - exception
+   * - R7
+     - A younger mispredict makes record R live, so its former entry E waits
+       for a copy-back. An older mispredict then frees R, but E has no row and
+       is in no live set, so it is lost. Thirteen such losses stop rename for
+       good.
+     - serious
+     - A live record's former entry gets its usage row at once, so a later
+       compare frees it like any other row, and the copy-back of a freed
+       record is dropped ('Mispredict', 'Copy-back').
+     - mispredict, with the ownership check after every recovery
+   * - R8
+     - Copied-back records keep their L2 slots. After 64 copy-backs L2 is
+       full, spills stop and rename stalls for good. It was raised as minor.
+     - serious
+     - A copy-back frees its record and slot when it lands ('Copy-back').
+     - mispredict, with more than 64 copy-backs and the L2 slot count checked
+   * - R9
+     - With bump rows at 6 and 56 um and the clock trunk at 31 um, no tap is
+       near a bump, and leaf buffers and entry gates sit everywhere. A grid
+       that just meets 2.4% puts clock cells at 1.7% to 2.4% against 1.6%.
+     - serious
+     - The grid is designed for 1.6% at the virus power over the whole block
+       (plan, 'IR budget').
+     - clock-cell drop check on every IR run
+   * - R10
+     - A control zone a third of the strip long holds ten macros and about
+       16,500 cells, 61% full before halos and 70% of the free area with
+       them, while the bank zone sits at 43%.
+     - serious
+     - Zones of about 45%, 48% and 7% of the length, each near 46% (plan,
+       'Zones').
+     - per-zone density of the first placement in the floorplan check
+   * - R11
+     - A 245 um trunk fed from the east end has about 42 ps between its first
+       and last tap before the gated branches add their own skew.
+     - serious
+     - A buffered feed to the middle of the strip and a balanced spine both
+       ways, about 10 ps (plan, 'Clock tree'). The spine is on M6, because M7
+       runs north-south in the kit.
+     - skew check after the first clock tree
+   * - R12
+     - Copy counters and the parity log on ``ctl_clk`` miss a spill in a core
+       cycle that ends without a control-clock edge.
+     - minor
+     - Counters and error capture run on ``clk`` and are read over the
+       synchronous path ('Registers').
+     - axi, with spills in consecutive core cycles counted exactly
+   * - R13
+     - M6 is horizontal, so its straps cross every bit slice, and M5 and M7
+       straps on slice boundaries take tracks from the operand and write-data
+       bits.
+     - minor
+     - The plan counts the tracks left per slice and layer (plan, 'Bank bit
+       slices').
+     - congestion over the bank in the first global route
+   * - R14
+     - ``exe_wb_name`` arrives at 50% and is decoded into each entry's
+       clock-gate enable, whose clock leads its flops. The gate's setup fails
+       in RVT.
+     - minor
+     - The path is budgeted with the bypass and built in LVT, with the gate
+       driving its flops directly (plan, 'Writeback write enable').
+     - placed timing at SS
+   * - R15
+     - A live set in slots 0, 2 and 4 copies back one a cycle, and two
+       writebacks a cycle stop copy-back altogether.
+     - minor
+     - Spills alternate L2 banks, and the rate is one copy-back per bank per
+       cycle on idle write ports ('Spill', 'Copy-back').
+     - mispredict, rate assertion on a split set and measured rate on a
+       one-bank set
+   * - R16
+     - The review asked for a locked cell count of 50,000 and a locked goal on
+       the command's clock skew figure.
+     - not taken
+     - The locked cell count is a ceiling against a runaway netlist, set at
+       twice the estimate because synthesis settings alone move the count by
+       half. The size target is met through ``L1_ENTRIES``. The command's skew
+       figure counts one level's registers and leaves out the macros' clock
+       pins, so the 80 ps target is judged by the project's own skew check.
+     - size check of the sign-off command, skew check
+   * - S1
+     - A squashed consumer's release arrives after the mispredict, when its
+       entry holds a restored value again. With counts cleared at a free, the
+       release lowers the restored value's count, which can then reach zero
+       and be spilled while a real consumer waits.
+     - serious
+     - Each entry's count is kept across owners and is not cleared when a
+       mispredict frees the entry, so every increment meets exactly one
+       decrement ('Counts').
+     - release
+   * - S2
+     - Holding squashed entries out of the free list until
+       ``sch_squash_done`` can leave fewer than four free entries after a
+       flush, because the scheduler's releases may take longer than five
+       cycles, so rename cannot restart in time.
+     - serious
+     - Entries freed by the compare return to the free list in cycle 2 with
+       their counts kept. ``sch_squash_done`` now only gates the clearing of
+       saturated counts ('Mispredict', 'Counts').
+     - mispredict, flush-to-rename assertion
+   * - S3
+     - The workload opens two of 48 entry gates a cycle, reads L2 only in
+       copy-backs after mispredicts and stops rename during recoveries, so no
+       simulated run reaches the virus activity and the IR figure comes out
+       low.
+     - serious
+     - For IR every clock-gate output runs at the full clock rate and the L2
+       and checkpoint macro ports at one access a cycle, with the rest taken
+       from the workload (plan, 'Power-virus activity'). The specification
+       adds ``CTRL.gates_open`` for it ('Registers').
+     - workload, with ``gates_open`` set, feeding the IR check
+   * - S4
+     - Counting unresolved branches lets tags run ahead of the oldest one.
+       With O unresolved and O+1 to O+31 resolved, the count is 1, yet the
+       next branch gets O+32 and overwrites the live checkpoint of O.
+     - serious
+     - ``rn_ready`` limits the distance from ``oldest`` to ``next_tag``,
+       counting the groups in flight, so at most 32 tags are outstanding
+       ('Rename').
+     - branches
+   * - S5
+     - A commit frees an entry whose copy-back is still pending. The entry is
+       reallocated, and the copy-back then lands on its new owner's value.
+     - serious
+     - A free that names an entry with a copy-back pending or in flight
+       cancels the copy-back and frees its record and slot ('Commit').
+     - meetings
+   * - S6
+     - A squashed instruction's writeback arrives after the mispredict and
+       lands on an entry whose restored value has already been copied back.
+     - serious
+     - Execution sends no squashed result from cycle 2 after the mispredict,
+       and no copy-back lands before cycle 3 ('Mispredict', 'Integration
+       rules').
+     - mispredict
