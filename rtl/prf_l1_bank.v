@@ -77,27 +77,45 @@ module prf_l1_bank #(
   assign read_q = valid_q & ~release_q;
   assign load = read_q | spill_q;
 
+  // The name is also registered as two one-hot groups, so that the read
+  // cycle starts from the decoded select and only ANDs one line of each.
   generate
     for (p = 0; p < 4; p = p + 1) begin : read_port
       localparam [1:0] PORT = p;
 
-      reg  [5:0] name_q;
+      reg  [5:0]        name_q;
+      reg  [7:0]        low_q;            // one-hot name[2:0]
+      reg  [GROUPS-1:0] high_q;           // one-hot name[5:3]
+      wire [5:0]        next_name;
+      wire [7:0]        next_low;
+      wire [GROUPS-1:0] next_high;
 
       assign spill_port[p] = (spill_grant[0] & (lowest_idle == PORT)) | (spill_grant[1] & (highest_idle == PORT));
       assign spill_lane1[p] = spill_grant[1] & (highest_idle == PORT);
+      assign next_name = rd_valid[p] ? rd_name[6*p +: 6] : spill_lane1[p] ? spill_name[11:6] : spill_name[5:0];
+
+      for (g = 0; g < 8; g = g + 1) begin : low
+        localparam [2:0] LOW = g;
+        assign next_low[g] = next_name[2:0] == LOW;
+      end
+
+      for (g = 0; g < GROUPS; g = g + 1) begin : high
+        localparam [2:0] HIGH = g;
+        assign next_high[g] = next_name[5:3] == HIGH;
+      end
 
       always @(posedge clk) begin
-        if (rd_valid[p])
-          name_q <= rd_name[6*p +: 6];
-        else if (spill_port[p])
-          name_q <= spill_lane1[p] ? spill_name[11:6] : spill_name[5:0];
+        if (rd_valid[p] | spill_port[p]) begin
+          name_q <= next_name;
+          low_q  <= next_low;
+          high_q <= next_high;
+        end
       end
 
       assign rdq_name[6*p +: 6] = name_q;
 
       for (e = 0; e < ENTRIES; e = e + 1) begin : decode
-        localparam [5:0] ENTRY = e;
-        assign select[ENTRIES*p + e] = name_q == ENTRY;
+        assign select[ENTRIES*p + e] = low_q[e % 8] & high_q[e / 8];
       end
 
       assign bypass0[p] = wb_valid[0] & (wb_name[5:0] == name_q);
