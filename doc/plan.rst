@@ -1054,14 +1054,14 @@ Targets
        the bumps
      - sign-off command, IR check at the typical corner
    * - 1.6% at every clock-tree cell at the virus power
-     - own script on the per-pin voltages of the IR check
+     - ``make check-clock-drop`` on the per-pin voltages of the IR check
    * - skew 80 ps in the core domain
-     - own script
+     - ``make check-skew`` at SS and FF
    * - SLVT on at most 25% of cells
-     - own script
+     - ``make check-vt-mix``
    * - 46% start utilization, 4:1 outline, zones, pin sides, macro
        orientation, chains, routing layers
-     - own floorplan check in CI
+     - ``make check-floorplan`` in CI
    * - four L1 reads a cycle sustained in the workload
      - locked goal on the workload run's figure
    * - rename accepted within five cycles of a mispredict, copy-back two a
@@ -1069,9 +1069,9 @@ Targets
        L1 entry and L2 slot
      - testbench assertions
    * - every scan chain shifts
-     - own scan shift simulation
+     - ``make scan-shift-sim`` on the final netlist
    * - no control output unknown after reset
-     - own four-state simulation
+     - ``make reset-x-sim``, a four-state simulation of the RTL
 
 RTL freeze
 ----------
