@@ -59,14 +59,14 @@ module prf_l1_bank #(
   assign spill_grant[1] = spill_req[1] & (spill_req[0] ? two_idle : any_idle) & ~rst;
 
   // READ-NAME REGISTERS
-  reg  [3:0]          valid_q;
-  reg  [3:0]          release_q;
-  reg  [3:0]          spill_q;
-  wire [3:0]          read_q;
-  wire [3:0]          load;
+  reg  [3:0]           valid_q;
+  reg  [3:0]           release_q;
+  reg  [3:0]           spill_q;
+  wire [3:0]           read_q;
+  wire [3:0]           load;
   wire [4*ENTRIES-1:0] select;
-  wire [3:0]          bypass0;
-  wire [3:0]          bypass1;
+  wire [3:0]           bypass0;
+  wire [3:0]           bypass1;
 
   always @(posedge clk) begin
     valid_q   <= rd_valid & ~{4{rst}};
@@ -177,8 +177,8 @@ module prf_l1_bank #(
   // The writeback name arrives at half the period and ends at the entry gate
   // enables, so it is split into a low and a high group of one-hot lines and
   // each entry ANDs one line of each.
-  wire [15:0]       wb_low;
-  wire [15:0]       cb_low;
+  wire [15:0]         wb_low;
+  wire [15:0]         cb_low;
   wire [2*GROUPS-1:0] wb_high;
   wire [2*GROUPS-1:0] cb_high;
 
@@ -224,7 +224,6 @@ module prf_l1_bank #(
     for (b = 0; b < 64; b = b + 1) begin : column
       wire [ENTRIES-1:0] cells;
 
-      // storage
       // An entry holds its value when its gate is open without a write, so
       // that the test enable may also hold every gate open in functional mode.
       for (e = 0; e < ENTRIES; e = e + 1) begin : row
