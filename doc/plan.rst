@@ -244,8 +244,12 @@ Read and bypass
 ~~~~~~~~~~~~~~~
 
 This path runs from the registered read name to the registered operand and is
-never pipelined. The read-name registers sit at the north end of the two centre
-columns of the bank, the decoders below them, and each entry's select drivers
+never pipelined. Each read port registers its name twice, as six bits for the
+bypass compare and predecoded into a one-hot group of eight (name bits 2:0)
+and one of six (bits 5:3). The predecode therefore sits in the cycle before,
+where the request arrives at 445 ps and has +391 ps to spare
+(445 + (45 + 15 + 94) x 1.05 + 33 = 640 ps). The registers sit at the north
+end of the two centre columns of the bank, and each entry's select drivers
 drive 32 bit slices east and 32 west (59 um, about 26 fF).
 
 .. list-table::
@@ -254,16 +258,13 @@ drive 32 bit slices east and 32 west (59 um, about 26 fF).
    * - Stage
      - RVT ps
      - LVT ps
-   * - read-name register, clock to Q
+   * - one-hot select register, clock to Q
      - 106
      - 78
-   * - predecode 3 to 8 (INV, NAND3)
-     - 94
-     - 73
-   * - predecoded line down the centre columns (INVx4 and wire)
+   * - one-hot line down the centre columns (INVx4 and wire)
      - 41
      - 35
-   * - final decode (NOR2)
+   * - final decode, one line of each group (NOR2)
      - 74
      - 58
    * - select driver (BUFx8 and 59 um of wire)
@@ -276,11 +277,14 @@ drive 32 bit slices east and 32 west (59 um, about 26 fF).
      - 109
      - 86
    * - sum, times 1.05, plus setup
-     - 860
-     - 670
+     - 762
+     - 593
    * - slack against 1,031
-     - +171
-     - +361
+     - +269
+     - +438
+
+An unplaced synthesis of the bank at SS gave 512 ps for this path, which is
+inside the estimate because it carries no wire.
 
 The bypass select comes from the late input ``exe_wb_name`` at 556 ps (50%).
 Pin buffer 45, wire 10, XNOR2 62, NAND3 57, NOR3 with the valid 78, hit driver
@@ -423,10 +427,12 @@ up to four decrements from the read names in one cycle, and saturates at 7.
      - +43
 
 The count update is built in LVT and is the tightest path of the plan. If the
-first synthesis misses it, the decoded source names are registered with the
-answer (8 x 48 = 384 flops, about 140 um2), which removes the decode and gives
-+186 ps in LVT. The decrement count runs in parallel with the increment count
-and is shorter.
+first synthesis misses it, the answer names are registered predecoded into two
+one-hot groups, as the read names are (8 x 14 = 112 flops), which leaves a
+line driver and one gate of the decode and gives about +88 ps in LVT. Fully
+decoded names (8 x 48 = 384 flops, about 140 um2) give +186 ps. The decrement
+count starts from the registered read selects, runs in parallel with the
+increment count and is shorter.
 
 Mispredict compare and free-list restore
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,8 +520,8 @@ Summary and hold
      - LVT slack ps
      - Built in
    * - read and bypass, from the registered name
-     - +171
-     - +361
+     - +269
+     - +438
      - RVT
    * - bypass select from ``exe_wb_name``
      - -16
