@@ -72,6 +72,8 @@ module prf_ctl (
   wire       write_go;
   wire       write_core;
 
+  // Ready, valid and response outputs are gated with ctl_rst itself, so that
+  // they fall as soon as the reset asserts and not at the next ctl_clk edge.
   assign axi_awready = ~aw_held & ~bvalid_q & ~ctl_rst;
   assign axi_wready = ~w_held & ~bvalid_q & ~ctl_rst;
   assign aw_take = axi_awvalid & axi_awready;
