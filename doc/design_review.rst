@@ -45,7 +45,7 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - full, mispredict
    * - R3
      - 33 groups with one branch each wait behind a load miss. Tag O+32
-       writes checkpoint slot O[4:0], so a mispredict of O restores the map
+       writes checkpoint slot O[4:0], and a mispredict of O restores the map
        of the 33rd branch.
      - serious
      - ``rn_ready`` is low while 32 branches are unresolved, counting the
@@ -59,12 +59,12 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - serious
      - The first fix held squashed entries until ``sch_squash_done`` and
        ignored releases to free entries. S1 and S2 replaced it. Counts are
-       kept across owners, so the late release cancels the increment it
+       kept across owners, and the late release cancels the increment it
        belongs to ('Counts').
      - release
    * - R5
      - The copy engine reads X in the cycle of a mispredict. X has no record
-       yet, so it is not in the live set, and the spill then frees X and
+       yet and is not in the live set. The spill then frees X and
        reports a move for a squashed overwriter. The slot leaks and the
        restored map names a free entry.
      - serious
@@ -81,12 +81,12 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        there is none ('Exception walk').
      - exception
    * - R7
-     - A younger mispredict makes record R live, so its former entry E waits
+     - A younger mispredict makes record R live, and its former entry E waits
        for a copy-back. An older mispredict then frees R, but E has no row and
-       is in no live set, so it is lost. Thirteen such losses stop rename for
+       is in no live set. E is lost. Thirteen such losses stop rename for
        good.
      - serious
-     - A live record's former entry gets its usage row at once, so a later
+     - A live record's former entry gets its usage row at once. A later
        compare frees it like any other row, and the copy-back of a freed
        record is dropped ('Mispredict', 'Copy-back').
      - mispredict, with the ownership check after every recovery
@@ -128,7 +128,7 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        synchronous path ('Registers').
      - axi, with spills in consecutive core cycles counted exactly
    * - R13
-     - M6 is horizontal, so its straps cross every bit slice, and M5 and M7
+     - M6 is horizontal, and its straps cross all 64 bit slices, and M5 and M7
        straps on slice boundaries take tracks from the operand and write-data
        bits.
      - minor
@@ -159,7 +159,8 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        twice the estimate because synthesis settings alone move the count by
        half. The size target is met through ``L1_ENTRIES``. The command's skew
        figure counts one level's registers and leaves out the macros' clock
-       pins, so the 80 ps target is judged by the project's own skew check.
+       pins. The 80 ps target is therefore judged by the project's own skew
+       check.
      - size check of the sign-off command, skew check
    * - S1
      - A squashed consumer's release arrives after the mispredict, when its
@@ -168,14 +169,14 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        and be spilled while a real consumer waits.
      - serious
      - Each entry's count is kept across owners and is not cleared when a
-       mispredict frees the entry, so every increment meets exactly one
-       decrement ('Counts').
+       mispredict frees the entry. Each increment then meets one decrement
+       ('Counts').
      - release
    * - S2
      - Holding squashed entries out of the free list until
        ``sch_squash_done`` can leave fewer than four free entries after a
        flush, because the scheduler's releases may take longer than five
-       cycles, so rename cannot restart in time.
+       cycles. Rename then cannot restart in time.
      - serious
      - Entries freed by the compare return to the free list in cycle 2 with
        their counts kept. ``sch_squash_done`` now only gates the clearing of
@@ -183,11 +184,11 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - mispredict, flush-to-rename assertion
    * - S3
      - The workload opens two of 48 entry gates a cycle, reads L2 only in
-       copy-backs after mispredicts and stops rename during recoveries, so no
+       copy-backs after mispredicts and stops rename during recoveries. No
        simulated run reaches the virus activity and the IR figure comes out
        low.
      - serious
-     - For IR every clock-gate output runs at the full clock rate and the L2
+     - For IR each clock-gate output runs at the full clock rate and the L2
        and checkpoint macro ports at one access a cycle, with the rest taken
        from the workload (plan, 'Power-virus activity'). The specification
        adds ``CTRL.gates_open`` for it ('Registers').
@@ -198,7 +199,7 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        next branch gets O+32 and overwrites the live checkpoint of O.
      - serious
      - ``rn_ready`` limits the distance from ``oldest`` to ``next_tag``,
-       counting the groups in flight, so at most 32 tags are outstanding
+       counting the groups in flight. At most 32 tags are outstanding
        ('Rename').
      - branches
    * - S5

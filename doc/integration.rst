@@ -22,8 +22,8 @@ sections 'Rename', 'Commit', 'Mispredict' and 'Exception walk'.
 
 Each neighbour must also meet its share of the clock period at the pins. The
 shares are taken from the mean clock arrival at the registers on both sides.
-The block's budgets assume a BUFx2_ASAP7_75t_R driving every input and 5 fF on
-every output.
+The block's budgets assume a BUFx2_ASAP7_75t_R driving each input and 5 fF on
+each output.
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +93,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
 active low, asserted asynchronously and released through a two-stage
-synchronizer on ``clk``, so a domain leaves reset at the third rising edge of
+synchronizer on ``clk``. A domain leaves reset at the third rising edge of
 ``clk`` after its pin rises. The chip may drive them from any clock domain.
 
-Every flop except the synchronizers resets synchronously, so ``clk`` must run
+All flops except the synchronizers reset synchronously, and ``clk`` must run
 while a reset is asserted. We hold each reset low over at least two rising
 edges of ``clk``, because the first edge after an asynchronous assertion may
 come before the reset has crossed the reset tree. doc/interface.rst does not
@@ -146,7 +146,7 @@ Pin sides
      - M4
      - ``clk`` at the middle, the rest either side
 
-The neighbours' floorplans are frozen, so their pins should line up with
+The neighbours' floorplans are frozen, and their pins should line up with
 these. The operand and writeback bits run from bit 0 at the west end of the bank
 to bit 63 at the east end. Exact positions are in the hand-off LEF.
 
@@ -209,8 +209,8 @@ so the limit is shared between the two.
 
 The rail limit (2.4% at the virus power) leaves a further 0.8% over this table
 at every cell that is not in the clock tree. The chip must hold the drop of
-its mesh over the block's footprint within its 0.80%. Every figure here is an
-estimate, because it rests on the assumed 1.5 mW a macro and on the macro's
+its mesh over the block's footprint within its 0.80%. The figures here are
+estimates, because it rests on the assumed 1.5 mW a macro and on the macro's
 typical-only view.
 
 Hand-off views
@@ -251,4 +251,4 @@ database that the sign-off run judged.
      - the power-virus activity and the drop map of each rail
 
 Arcs that pass through a macro come from its typical-only view, stretched by
-10% at SS, so they are estimates in every corner's Liberty view.
+10% at SS. They are estimates in each corner's Liberty view.

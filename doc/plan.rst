@@ -11,8 +11,8 @@ Everything seen at the pins and registers is specified in doc/interface.rst.
 
 Figures in this note are estimates from cell counts and the kit's Liberty
 tables. The first synthesis replaces them, and the flow engineers record its
-figures in runs/. Every figure that rests on the macro's typical-only view or
-on the 1.5 mW macro power is marked as an estimate where it appears.
+figures in runs/. Figures that rest on the macro's typical-only view or on
+the 1.5 mW macro power are marked as estimates where they appear.
 
 The design is one flat level, so flat timing across a hierarchy does not apply
 to it. In a hierarchy the IR limit would be shared between the levels, because
@@ -64,7 +64,7 @@ Storage and its write-port muxes take 2 x 3,072. The read muxes take
 4 ports x 64 bits x 33 gates (24 AOI22, 6 NAND4, 2 NOR3, 1 NAND2) = 8,448.
 Decoders, select drivers, bypass and spill muxes add about 2,300, which gives
 about 17,000 before buffering and hold repair. We keep 32,000 in the budgets
-until synthesis, so the outline below is on the safe side.
+until synthesis, which keeps the outline below on the safe side.
 
 Each entry adds about 670 cells (32,000 / 48). Moving from 48 to 40 or 56
 entries changes the cell area by about 8 x 64 scan flops (187 um2) plus
@@ -98,16 +98,16 @@ Clocks, resets and modes
 ``ctl_clk`` is ``clk`` passed through one clock gate that opens every other
 cycle. We do not divide the clock with a flop, because a divided clock would
 need its own tree and a phase that the tools cannot relate to ``clk``. A gated
-pulse of ``clk`` shares the core tree down to the gate, so every control-bus
+pulse of ``clk`` shares the core tree down to the gate, and each control-bus
 register is clocked by a ``clk`` edge. Transfers between the control registers
 and the core registers are then ordinary synchronous paths of one core period
 each way, timed by STA with no synchronizer. The bus master takes the same
 phase from the chip's clock controller, which drives ``ctl_phase`` high in the
-core cycle before each control-clock edge, so the AXI pins see a clock whose
-edges are known at the boundary.
+core cycle before each control-clock edge. The AXI pins therefore see a clock
+whose edges are known at the boundary.
 
 ``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through a
-two-stage synchronizer on ``clk``. Every other flop resets synchronously,
+two-stage synchronizer on ``clk``. All other flops reset synchronously,
 because ASAP7's scan flops have no asynchronous reset. The synchronized core
 reset reaches about 6,800 flops through five levels of buffers (8^5 > 6,800),
 about 340 ps with 40 ps of wire along the strip. With clock-to-Q and the reset
@@ -123,7 +123,7 @@ released, and ``scan_en`` opens every entry gate.
 Timing budgets
 --------------
 
-Every budget below is taken at SS (0.63 V, 100 C) against the same frame.
+The budgets below are taken at SS (0.63 V, 100 C) against one frame.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Every budget below is taken at SS (0.63 V, 100 C) against the same frame.
      - logic and wire delays are derated by 1.05
 
 Port budgets are taken from the mean clock arrival at the registers, as the
-constraints do, so clock latency gives no margin at the pins.
+constraints do. Clock latency then gives no margin at the pins.
 
 The cell delays are read from the kit's NLDM Liberty at SS (the SEQ, SIMPLE,
 AO and INVBUF libraries) at 40 ps input slew and 2.88 fF load, the worse of
@@ -163,7 +163,7 @@ leave out wire except where a stage names it.
      - Arc
      - RVT ps
      - LVT ps
-   * - SDFHx1 (every flop after the scan swap)
+   * - SDFHx1 (all flops after the scan swap)
      - CLK to QN
      - 106
      - 78
@@ -237,8 +237,8 @@ leave out wire except where a stage names it.
      - 51
 
 The macro's view gives 218 ps from ``rclk`` to ``rdata_out`` and 50 ps of setup.
-That view is typical-only, so the constraints stretch it by 10% (240 ps and
-55 ps), and every figure below that uses it is an estimate.
+That view is typical-only. The constraints stretch it by 10% (240 ps and
+55 ps), and the figures below that use it are estimates.
 
 Read and bypass
 ~~~~~~~~~~~~~~~
@@ -288,8 +288,8 @@ inside the estimate because it carries no wire.
 
 The bypass select comes from the late input ``exe_wb_name`` at 556 ps (50%).
 Pin buffer 45, wire 10, XNOR2 62, NAND3 57, NOR3 with the valid 78, hit driver
-75 and the bypass 109 give 436 ps in RVT, so 556 + 436 x 1.05 + 33 = 1,047 ps
-and the slack is -16 ps. In LVT the same chain is 342 ps, 556 + 359 + 25 = 940
+75 and the bypass 109 give 436 ps in RVT. With 556 + 436 x 1.05 + 33 = 1,047 ps
+the slack is -16 ps. In LVT the same chain is 342 ps, 556 + 359 + 25 = 940
 and the slack is +91 ps. The compare and the bypass gates are built in LVT.
 
 Writeback write enable
@@ -385,7 +385,7 @@ and merges them in a prefix over 12 groups.
 
 The loop is built in LVT. The names taken by a group come from the candidate
 registers through a select by destination count and an encoder, about 470 ps
-in RVT, so the map update and the answer registers are not critical. The
+in RVT, and the map update and the answer registers are not critical. The
 ``rn_ready`` register takes the group offered in the same cycle. From
 ``rn_valid`` at 445 ps (40%) the chain is pin buffer 45, wire 10, NAND2 49,
 destination count 110, threshold select 120 and NAND3 57, which is 391 ps, and
@@ -394,7 +394,7 @@ destination count 110, threshold select 120 and NAND3 57, which is 391 ps, and
 Count update
 ~~~~~~~~~~~~
 
-Every entry's count takes up to eight increments from the answer registers and
+The count of an entry takes up to eight increments from the answer registers and
 up to four decrements from the read names in one cycle, and saturates at 7.
 
 .. list-table::
@@ -464,8 +464,8 @@ by the wrap.
    * - slack against 1,031
      - +208
 
-The free-list restore joins the checkpoint's free list with every entry that
-has no valid row. The checkpoint read is registered at the end of cycle 1
+The free-list restore joins the checkpoint's free list with the entries that
+have no valid row. The checkpoint read is registered at the end of cycle 1
 (240 + 10 of wire, times 1.05, plus 33, which is 296 ps, an estimate), and the
 join is one NAND2 in cycle 2.
 
@@ -548,9 +548,10 @@ Summary and hold
      - +115
      - LVT
 
-No path needs SLVT by this estimate, so the 25% SLVT limit is left for repair.
+No path needs SLVT by this estimate, and the 25% SLVT allowance is left for
+repair.
 Hold is checked at FF (0.77 V, 0 C) with 10 ps of uncertainty. Inputs have a
-minimum delay of 0, so short paths from a pin to its register, the scan chains
+minimum delay of 0. Short paths from a pin to its register, the scan chains
 and the macro inputs (50 ps of hold in the typical-only view, an estimate) get
 hold buffers where the wire does not cover them.
 
@@ -754,15 +755,15 @@ Bank bit slices
 ---------------
 
 The bank zone holds 64 bit slices and two centre columns of the same width,
-118.1 / 66 = 1.79 um. Bit b of every entry is in slice b, entries are stacked
+118.1 / 66 = 1.79 um. Bit b of all entries is in slice b, entries are stacked
 north to south at about 1.0 um each, and the operand registers, bypass and
 write-port muxes sit at the south end of each slice. Select lines and entry
 clocks run east-west, write data and mux outputs north-south.
 
 Straps are placed on slice boundaries. An M5 strap 0.12 um wide sits on every
 boundary, VDD and VSS alternating, and blocks 5 tracks. An M7 strap 0.288 um
-wide sits on every second boundary and blocks 7 tracks. M6 is horizontal, so
-its straps cross every slice. They are 0.288 um wide, VDD and VSS alternating
+wide sits on every second boundary and blocks 7 tracks. M6 is horizontal, and
+its straps cross all 64 slices. They are 0.288 um wide, VDD and VSS alternating
 every 2.7 um, and each blocks 7 of the 42 M6 tracks in that height.
 
 .. list-table::
@@ -819,8 +820,7 @@ The grid has M1 and M2 rails on the cell rows, straps on M5, M6 and M7, and
 the chip's M8/M9 mesh over the block, fed at the bumps. M3 and M4 carry no
 straps. The stacks from M2 to M5 pass through them, and M4 holds the macros'
 own rails. M3 is kept for pin access and the bank's local wiring, and the
-rails and stacks use 0.06% by the estimate below, so M3 straps would buy
-little.
+rails and stacks use 0.06% by the estimate below. M3 straps would buy little.
 
 .. list-table::
    :header-rows: 1
@@ -903,9 +903,9 @@ IR budget
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power because static drop is linear in current. At clock-tree cells it is
-2% at 1.25 times, so 1.6% (11.2 mV) at the virus power. Clock cells sit
-everywhere (leaf buffers, the 48 entry gates, the taps), so the clock limit
-binds the whole grid and we design every layer for 1.6%. We read the clock
+2% at 1.25 times, which is 1.6% (11.2 mV) at the virus power. Clock cells sit
+everywhere (leaf buffers, the 48 entry gates, the taps). The clock limit
+therefore binds the whole grid, and we design each layer for 1.6%. We read the clock
 limit per rail, like the 3% limit.
 
 The drops add from the bump down to the cell. The logic figures are for a
@@ -965,12 +965,12 @@ at minimum width, M6 0.38 and M7 0.40 ohm/sq), via cuts 17.2 ohm (V2, V3),
 
 At the macros each one draws 2.1 mA through its own M4 rails. With the denser
 straps over the columns the path from M7 to the macro pins is about 1.5 mV
-(V4 0.34, V5 0.30, V6 0.42, the rest small), so a macro pin sees about
+(V4 0.34, V5 0.30, V6 0.42, the rest small), and a macro pin sees about
 5.2 + 1.5 = 6.7 mV (0.96%) against the rail limit of 16.8 mV. Spreading the
 macro columns 18 um in from the west edge instead of 8 um would lower the mesh
 part to about 4.6 mV.
 
-Every IR figure here is an estimate. It rests on the assumed 1.5 mW a macro,
+The IR figures here are estimates. They rest on the assumed 1.5 mW a macro,
 on a macro view that is typical-only and on our virus power, which the first
 power run replaces.
 
@@ -988,8 +988,8 @@ this rule:
   cycle with complementing data, spills among the reads).
 
 The workload run sets ``CTRL.gates_open`` (doc/interface.rst, 'Registers'),
-which holds every core-domain gate open, so the first part comes from the run
-itself. The macros' own power is the 1.5 mW figure, which the requirement
+which holds all core-domain gates open. The first part therefore comes from
+the run itself. The macros' own power is the 1.5 mW figure, which the requirement
 gives at full port activity. The nets at the macro pins keep the run's
 activity, which understates them by about 0.2 mW (184 read-data nets at 5 fF
 toggling every other cycle), inside the margin.
@@ -1011,7 +1011,7 @@ loads, about 45 ps.
 
 Below the taps the tree builder builds and balances the branches, including
 the 48 entry gates and the control clock gate. The macros' clock pins
-(``rclk`` and ``wclk``, 25 fF each) hang on the register tree, so macro reads
+(``rclk`` and ``wclk``, 25 fF each) hang on the register tree, and macro reads
 and writes are timed against the same edges as the flops. The insertion delay
 is about 440 ps (feed 150, spine 50, tap 45, two levels 100, entry gate 96),
 of which about 300 ps is not shared between two taps. That is the clock path
@@ -1041,7 +1041,7 @@ on the east edge. Flops are swapped for SDFH scan flops after the floorplan, so
 that the outline is sized with scan flops from the start. The chains are
 stitched by location after global placement, each over one of 16 regions of
 about equal flop count cut along the strip, with both ends routed back to the
-east edge. Shift runs at 100 MHz, so the chains only need hold repair at FF.
+east edge. Shift runs at 100 MHz, and the chains need only hold repair at FF.
 
 Targets
 -------
@@ -1071,10 +1071,10 @@ Targets
    * - four L1 reads a cycle sustained in the workload
      - locked goal on the workload run's figure
    * - rename accepted within five cycles of a mispredict, copy-back two a
-       cycle from a split live set with idle write ports, one owner for every
+       cycle from a split live set with idle write ports, one owner for each
        L1 entry and L2 slot
      - testbench assertions
-   * - every scan chain shifts
+   * - each scan chain shifts
      - ``make scan-shift-sim`` on the final netlist
    * - no control output unknown after reset
      - ``make reset-x-sim``, a four-state simulation of the RTL
