@@ -905,8 +905,8 @@ The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power because static drop is linear in current. At clock-tree cells it is
 2% at 1.25 times, which is 1.6% (11.2 mV) at the virus power. Clock cells sit
 everywhere (leaf buffers, the 48 entry gates, the taps). The clock limit
-therefore binds the whole grid, and we design each layer for 1.6%. We read the clock
-limit per rail, like the 3% limit.
+therefore binds the whole grid, and we design each layer for 1.6%. We read
+the clock limit per rail, like the 3% limit.
 
 The drops add from the bump down to the cell. The logic figures are for a
 cluster of clock gates and buffers at 4 uA/um2, about twice the control zone's
@@ -989,8 +989,8 @@ this rule:
 
 The workload run sets ``CTRL.gates_open`` (doc/interface.rst, 'Registers'),
 which holds all core-domain gates open. The first part therefore comes from
-the run itself. The macros' own power is the 1.5 mW figure, which the requirement
-gives at full port activity. The nets at the macro pins keep the run's
+the run itself. The macros' own power is the 1.5 mW figure, which the
+requirement gives at full port activity. The nets at the macro pins keep the run's
 activity, which understates them by about 0.2 mW (184 read-data nets at 5 fF
 toggling every other cycle), inside the margin.
 
