@@ -44,7 +44,7 @@ set sinks [all_registers -clock_pins]
 foreach cell [get_cells -hierarchical *] {
     if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
         foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-            if {[get_property [get_lib_pins -of_objects $pin] is_clock]} { lappend sinks $pin }
+            if {[get_property $pin is_clock]} { lappend sinks $pin }
         }
     }
 }
