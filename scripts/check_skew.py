@@ -49,7 +49,7 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 
-foreach pin $sinks {
+foreach pin [lsort -unique $sinks] {
     set gate 0
     foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
         if {[llength [get_property $out clocks]]} { set gate 1 }
