@@ -32,4 +32,24 @@ synth-count: $(STAMPS)/synth.sum
 run_layout = @mkdir -p $(LOGS); \
   $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
-.PHONY: synth-count
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. The checker refuses paths
+# through links and inputs beside its job, so it runs in the real build
+# folder with its inputs one level down. Scan is held off, and the scan
+# outputs, tied low in the RTL and stitched in the layout, leave both sides.
+EQUIV_NETLIST ?= $(BUILD)/placed.v
+EQUIV_BUDGET_S = 1800
+
+equiv-place: $(EQUIV_NETLIST) $(BUILD)/synth.v
+	@rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in $(LOGS)
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G L1_ENTRIES=$(L1_ENTRIES) -f $(VERILOG_FILELIST) \
+	  $(foreach lib,$(LIB_FILES) $(MACRO_LIB),--lib $(lib)) --remove-port scan_out \
+	  --findings $(BUILD)/equiv/findings.txt -o $(BUILD)/equiv/in/ref.v 2>&1 | tee $(LOGS)/equiv_ref.log
+	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $(BUILD)/equiv/in/netlist.v
+	cp -r $(SYNTH_OUT_DIR)/stages $(BUILD)/equiv/in/stages
+	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	  -e "s|@LIBS@|$(foreach lib,$(LIB_FILES) $(MACRO_LIB),'$(lib)',)|" -e 's|,]|]|' \
+	  tools/equiv.yaml.in > $(BUILD)/equiv/job.yaml
+	cd $$(realpath $(BUILD)/equiv) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/equiv.log
+
+.PHONY: synth-count equiv-place
