@@ -20,7 +20,7 @@ include tools/flow.mk
 -include tools/sim.mk
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
-        check-floorplan power-view clean-flow FORCE
+        check-floorplan check-floorplan-case power-view clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -48,7 +48,7 @@ INPUTS_scan_swap = flow/scan_swap.tcl $(STAGE_SCRIPTS) $(BUILD)/pdn.odb
 VARS_scan_swap = SCAN_CHAINS
 
 INPUTS_global_place = flow/global_place.tcl $(STAGE_SCRIPTS) $(BUILD)/scan_swap.odb
-VARS_global_place = PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+VARS_global_place = BANK_NORTH_SHARE BANK_SOUTH_SHARE PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 INPUTS_scan_stitch = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/global_place.odb
 VARS_scan_stitch = SCAN_CHAINS
@@ -93,9 +93,30 @@ $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/detail_pl
 	$(call run_layout,detail_place)
 
 # CHECKS
-check-floorplan: $(BUILD)/placed.def $(BUILD)/scan_swap.def
+# The floorplan check runs on the placed design, and must also be seen to
+# fail on a bad input: each item below has to fail there.
+FLOORPLAN_CASE = tests/cases/floorplan_bad
+FLOORPLAN_CASE_FAILS = utilization/start outline/aspect pins/edges macros/count \
+  macros/ckpt_macro/orientation macros/l2_macro/zone keepouts/cells keepouts/rows \
+  scan/swapped scan/chains scan/balance layers/settings
+
+check-floorplan: check-floorplan-case $(BUILD)/placed.def $(BUILD)/scan_swap.def
 	python3 scripts/check_floorplan.py --settings flow/settings.mk \
-	  --start $(BUILD)/scan_swap.def --placed $(BUILD)/placed.def
+	  --start $(BUILD)/scan_swap.def --placed $(BUILD)/placed.def | tee $(BUILD)/reports/check_floorplan.rpt
+
+check-floorplan-case:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/check_floorplan.py --settings $(FLOORPLAN_CASE).mk \
+	  --start $(FLOORPLAN_CASE).def --placed $(FLOORPLAN_CASE).def > $(BUILD)/reports/floorplan_case.rpt; \
+	status=$$?; missing=; \
+	for item in $(FLOORPLAN_CASE_FAILS); do \
+	  grep -q "^FAIL $$item " $(BUILD)/reports/floorplan_case.rpt || missing="$$missing $$item"; \
+	done; \
+	if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+	  echo "bad floorplan case: failed as expected"; \
+	else \
+	  cat $(BUILD)/reports/floorplan_case.rpt; echo "bad floorplan case: NOT caught:$$missing"; exit 1; \
+	fi
 
 # VIEWS
 # The kit's macro view carries placeholder internal power; sign-off reads a

@@ -50,6 +50,16 @@ set summary [open $report_dir/placed_timing.rpt w]
 puts $summary "worst setup slack [format %.1f [sta::worst_slack -max]]"
 puts $summary "total negative setup slack [format %.1f [sta::total_negative_slack -max]]"
 close $summary
+
+# The bank's own paths: the read into the operand registers, the writes into
+# the entries and the late write enable into the entry clock gates
+foreach {group pattern} {operands *operand_q*/D storage *value_q*/D gates *entry*/ENA} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] > 0} {
+    report_checks -path_delay max -to $pins -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup_$group.rpt
+  }
+}
 puts [exec cat $report_dir/placed_timing.rpt]
 
 # OUTPUTS

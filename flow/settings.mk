@@ -79,6 +79,10 @@ export PDN_TCL = flow/pdn.tcl
 export SCAN_CHAINS = 16
 
 # PLACEMENT
+# Shares of the bank's rows for the read-name registers and decoders (north)
+# and for the operand registers and bypass (south)
+export BANK_NORTH_SHARE = 0.10
+export BANK_SOUTH_SHARE = 0.06
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
 

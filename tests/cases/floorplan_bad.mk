@@ -1,0 +1,2 @@
+include flow/settings.mk
+export MAX_ROUTING_LAYER = M9
