@@ -990,9 +990,9 @@ this rule:
 The workload run sets ``CTRL.gates_open`` (doc/interface.rst, 'Registers'),
 which holds all core-domain gates open. The first part therefore comes from
 the run itself. The macros' own power is the 1.5 mW figure, which the
-requirement gives at full port activity. The nets at the macro pins keep the run's
-activity, which understates them by about 0.2 mW (184 read-data nets at 5 fF
-toggling every other cycle), inside the margin.
+requirement gives at full port activity. The nets at the macro pins keep the
+run's activity, which understates them by about 0.2 mW (184 read-data nets at
+5 fF toggling every other cycle), inside the margin.
 
 Clock tree
 ----------
