@@ -22,6 +22,7 @@ link_design $::env(SKEW_TOP)
 read_spef $::env(SKEW_SPEF)
 read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
+# Skew is the tree's own spread, so the OCV derates of the timing sign-off are removed.
 unset_timing_derate
 
 # Drivers with no load (unused half-adder outputs, dummy clock loads) are never annotated.
