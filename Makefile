@@ -20,7 +20,7 @@ include tools/flow.mk
 -include tools/sim.mk
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place \
-        check-floorplan check-floorplan-case power-view clean-flow FORCE
+        check-floorplan check-floorplan-case ir-estimate power-view clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -117,6 +117,10 @@ check-floorplan-case:
 	else \
 	  cat $(BUILD)/reports/floorplan_case.rpt; echo "bad floorplan case: NOT caught:$$missing"; exit 1; \
 	fi
+
+# POWER GRID ESTIMATE
+ir-estimate: $(BUILD)/placed.odb build/views/fakeregfile_32x46.lib
+	$(call run_layout,ir_estimate)
 
 # VIEWS
 # The kit's macro view carries placeholder internal power; sign-off reads a

@@ -74,6 +74,11 @@ export BUMP_PITCH = 50
 export BUMP_ROW_OFFSET = 25
 export BUMP_PAD_WIDTH = 16
 export PDN_TCL = flow/pdn.tcl
+# Drop estimate: typical corner as in sign-off, virus activity on every
+# data net, and each macro at the power that the limits give it
+export IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) build/views/fakeregfile_32x46.lib
+export IR_ACTIVITY = 0.5
+export IR_MACRO_MW = 1.5
 
 # SCAN
 export SCAN_CHAINS = 16
