@@ -33,34 +33,26 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Vertical straps sit on bit-slice boundaries, so that over the bank they
-# take tracks only between bits. M5 takes every second boundary (VDD and VSS
-# alternating), M3 the boundaries between them, which halves the rail
-# length between vias, and M7 every fourth.
-set width 0.09
-add_pdn_stripe -grid core -layer M3 -width $width -pitch [expr {4 * $column}] \
-  -spacing [expr {2 * $column - $width}] -offset [slice_offset 4 1 $width]
+# take tracks only between bits: M5 on every boundary and M7 on every
+# second one, VDD and VSS alternating. M3 and M4 carry none and stay free
+# for pin access and the bank's local wiring.
 set width 0.12
-add_pdn_stripe -grid core -layer M5 -width $width -pitch [expr {4 * $column}] \
+add_pdn_stripe -grid core -layer M5 -width $width -pitch [expr {2 * $column}] \
+  -spacing [expr {$column - $width}] -offset [slice_offset 2 0 $width]
+set width 0.288
+add_pdn_stripe -grid core -layer M7 -width $width -pitch [expr {4 * $column}] \
   -spacing [expr {2 * $column - $width}] -offset [slice_offset 4 0 $width]
-set width 0.544
-add_pdn_stripe -grid core -layer M7 -width $width -pitch [expr {8 * $column}] \
-  -spacing [expr {4 * $column - $width}] -offset [slice_offset 8 0 $width]
 
 # Horizontal straps run with the select lines over the bank.
-add_pdn_stripe -grid core -layer M4 -width 0.12 -pitch 10.8 -spacing 5.28 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -spacing 2.412 -offset 1.35
 
-# The chip's mesh, which the bumps feed. M9 is thin and the bumps stand
-# 50 um apart, so each net covers 40% of both layers, in straps of the
-# width that passed the GDS rules.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 4.0 -spacing 0.4 -offset 0.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 4.0 -spacing 0.4 -offset 0.8
+# The chip's mesh, which the bumps feed. Straps stay under 0.5 um wide,
+# where the spacing rule is 0.04 um, so each net covers 43% of both layers.
+add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 1.12 -spacing 0.08 -offset 0.2
+add_pdn_stripe -grid core -layer M9 -width 0.48 -pitch 1.12 -spacing 0.08 -offset 0.2
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M3 M4}
-add_pdn_connect -grid core -layers {M4 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 arrays stand closer than the deck allows
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
@@ -69,14 +61,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The macro's supply pins run across it on M4; closely spaced M5 straps
-# pick every one of them up and meet the core M6 straps above. Each macro
-# draws as much as a few hundred cells, so it gets M7 straps of both nets
-# of its own, which the bit-slice pitch of the core M7 would not give it.
+# The macro's supply pins run across it on M4. Each macro draws as much as
+# a few hundred cells, so the straps over it are twice as dense as over the
+# logic on M5, M6 and M7, and M5 picks up every one of its rails.
+# The macros of a column abut, so their grids take no halo north and south,
+# where it would overlap the neighbour's and cut its top rail off.
 define_pdn_grid -name macros -macro -cells $::env(MACRO_MASTER) -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 1.5 -spacing 0.63 -offset 0.3
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 3.04 -spacing 0.976 -offset 0.2
+  -halo [list $::env(MACRO_ROWS_HALO_X) 0] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 1.79 -spacing 0.679 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 2.7 -spacing 1.062 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 3.58 -spacing 1.246 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
