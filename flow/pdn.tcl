@@ -129,4 +129,19 @@ foreach {row y} [list north [expr {$middle + $::env(BUMP_ROW_OFFSET)}] south [ex
 }
 close $bumps
 
+# The same points as sign-off's power sources
+set bumps [open $report_dir/bumps.txt]
+set points [dict create VDD {} VSS {}]
+foreach line [split [read $bumps] "\n"] {
+  if {[regexp {^(VDD|VSS) (M9) (\S+) (\S+)$} $line -> net layer x y]} {
+    dict lappend points $net "\[\"$layer\", $x, $y\]"
+  }
+}
+close $bumps
+set sources [open $report_dir/power_sources.toml w]
+foreach net {VDD VSS} {
+  puts $sources "sources.$net = \[[join [dict get $points $net] ", "]\]"
+}
+close $sources
+
 save_stage pdn
