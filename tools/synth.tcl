@@ -47,7 +47,7 @@ set_design_rules -same_polarity
 # The netlist for layout is flat, so that constraints name the same cells in
 # synthesis, layout and sign-off. The count run keeps the units as modules.
 if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY) eq "units"} {
-  set_keep_hierarchy -all -across
+  set_keep_hierarchy -all
 }
 
 # CONSTRAINTS
