@@ -4,7 +4,7 @@ SHELL = /bin/bash
 
 include flow/settings.mk
 
-export FLOW_BUILD_DIR = build/flow
+export FLOW_BUILD_DIR ?= build/flow
 BUILD = $(FLOW_BUILD_DIR)
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
@@ -48,13 +48,13 @@ INPUTS_scan_swap = flow/scan_swap.tcl $(STAGE_SCRIPTS) $(BUILD)/pdn.odb
 VARS_scan_swap = SCAN_CHAINS
 
 INPUTS_global_place = flow/global_place.tcl $(STAGE_SCRIPTS) $(BUILD)/scan_swap.odb
-VARS_global_place = BANK_NORTH_SHARE BANK_SOUTH_SHARE PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+VARS_global_place = BANK_NORTH_SHARE BANK_SOUTH_SHARE PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE
 
 INPUTS_scan_stitch = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/global_place.odb
 VARS_scan_stitch = SCAN_CHAINS
 
 INPUTS_detail_place = flow/detail_place.tcl $(STAGE_SCRIPTS) $(BUILD)/scan_stitch.odb
-VARS_detail_place = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+VARS_detail_place = LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 STAGES = synth floorplan pdn scan_swap global_place scan_stitch detail_place
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))

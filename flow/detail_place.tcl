@@ -1,14 +1,16 @@
 source flow/common.tcl
 
 load_stage scan_stitch
-set_dont_use [env_list DONT_USE_CELLS]
+set_dont_use [env_list LAYOUT_DONT_USE]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # REPAIR
-# Slew, capacitance and fanout, which also gives scan enable its buffer tree
+# Slew, capacitance and fanout, which also gives scan enable its buffer
+# tree, then setup against ideal clocks
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 load_stage scan_swap
-set_dont_use [env_list DONT_USE_CELLS]
+set_dont_use [env_list LAYOUT_DONT_USE]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

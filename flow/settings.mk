@@ -64,7 +64,7 @@ export PINS_EAST = axi_* scan_* test_mode clk ctl_phase rst_n ctl_rst_n
 # Read names north over the bank, wakeups at the east end of the control zone
 export PINS_NORTH_BANK = sch_rd_*
 # Macros sorted west to east by these name patterns: checkpoints, then L2
-export MACRO_ORDER = u_rename.* u_l2.*
+export MACRO_ORDER = rename.* l2.*
 # North and south pins on vertical M5, east and west pins on horizontal M4
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -84,6 +84,9 @@ export IR_MACRO_MW = 1.5
 export SCAN_CHAINS = 16
 
 # PLACEMENT
+# Repairs in layout take RVT and LVT cells only. SLVT comes from synthesis
+# alone, which keeps it well under the cap of a quarter of the cells.
+export LAYOUT_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
 # Shares of the bank's rows for the read-name registers and decoders (north)
 # and for the operand registers and bypass (south)
 export BANK_NORTH_SHARE = 0.10
