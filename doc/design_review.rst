@@ -8,10 +8,10 @@ run that covers it. Rows R1 to R16 come from the first review. Rows S1 to S6
 come from a second review of the specification as later changed, whose fixes
 are in doc/interface.rst unless the row says otherwise.
 
-Tests are runs of the testbench (tb/prf_tb.sv), named by the test they select:
-workload, random, mispredict, exception, branches, release, reset, axi,
-parity, meetings and full. Physical rows are covered by a flow run or one of
-the project's own checks. Section names in quotes are those of
+Tests are the testbench's planned runs (tb/prf_tb.sv, selected with
+``+test=NAME``): workload, random, mispredict, exception, branches, release,
+reset, axi, parity, meetings and full. Physical rows are covered by a flow run
+or one of the project's own checks. Section names in quotes are those of
 doc/interface.rst, and "plan" means doc/plan.rst.
 
 .. list-table::
