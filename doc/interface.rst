@@ -106,8 +106,9 @@ Write ports
 ~~~~~~~~~~~
 
 A result on ``exe_wb_valid[w]``, ``exe_wb_name[w]`` and ``exe_wb_data[w]`` in
-cycle t is written at the end of t and sets the entry's written flag, if the
-entry has a valid usage row that is not freed or restored in the same cycle.
+cycle t is written at the end of t. It also sets the entry's written flag, if
+the entry has a valid usage row that is not freed or restored in the same
+cycle; the data is written in either case.
 The two ports never name one entry in one cycle. Write port w carries a
 copy-back from L2 bank w in any cycle in which ``exe_wb_valid[w]`` is low; a
 writeback always has the port. If a copy-back on one port and a writeback on
@@ -459,7 +460,9 @@ Resets
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is
 asserted asynchronously and released through a two-stage synchronizer on
 ``clk``; the domain leaves reset in the third rising edge of ``clk`` after the
-pin rises.
+pin rises. A reset pin must stay low for at least two rising edges of ``clk``,
+and for a control reset at least two ``ctl_clk`` edges, because the registers
+behind the synchronizers reset synchronously.
 
 A core reset alone sets the map to the identity (logical r on entry r), gives
 entries 0 to 31 a row (valid, written, count 0, tags settled) and a value of
