@@ -37,6 +37,9 @@ run_layout = @mkdir -p $(LOGS); \
 # through links and inputs beside its job, so it runs in the real build
 # folder with its inputs one level down. Scan is held off, and the scan
 # outputs, tied low in the RTL and stitched in the layout, leave both sides.
+# Where the reference holds x (a read past the end of an array of 48
+# entries, say), the netlist may take any value there, as the findings of
+# the reference tell; otherwise it must agree whatever the x holds.
 EQUIV_NETLIST ?= $(BUILD)/placed.v
 EQUIV_BUDGET_S = 1800
 
@@ -47,7 +50,9 @@ equiv-place: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	  --findings $(BUILD)/equiv/findings.txt -o $(BUILD)/equiv/in/ref.v 2>&1 | tee $(LOGS)/equiv_ref.log
 	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $(BUILD)/equiv/in/netlist.v
 	cp -r $(SYNTH_OUT_DIR)/stages $(BUILD)/equiv/in/stages
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/equiv/findings.txt && echo dont_care || echo free); \
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" \
 	  -e "s|@LIBS@|$(foreach lib,$(LIB_FILES) $(MACRO_LIB),'$(lib)',)|" -e 's|,]|]|' \
 	  tools/equiv.yaml.in > $(BUILD)/equiv/job.yaml
 	cd $$(realpath $(BUILD)/equiv) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/equiv.log
