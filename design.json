@@ -55,8 +55,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/prf_func.sdc",
-      "constraints/prf_shift.sdc"
+      "constraints/prf_func.sdc"
     ]
   },
   "goal": {
