@@ -347,13 +347,14 @@ def main():
             loads[net].append((instance, pin))
             driver_net[(instance, pin)] = net
 
+    # Repairs may put buffers or inverter pairs between two flops of a chain.
     def follow(net, seen):
         found = []
         for instance, pin in loads[net]:
             master = design.components.get(instance, {}).get("master", "")
             if instance == "PIN" or pin == "SI":
                 found.append((instance, pin))
-            elif re.match(r"(BUF|HB)", master) and pin == "A" and instance not in seen:
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and instance not in seen:
                 seen.add(instance)
                 output = driver_net.get((instance, "Y"))
                 if output:
