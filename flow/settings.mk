@@ -23,11 +23,13 @@ export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 # SYNTHESIS
 export DESIGN_NAME = prf
 export VERILOG_FILELIST = rtl/files.f
+# The planned entry count; the outline is sized from what it synthesizes to
 export L1_ENTRIES = 48
 # Weak cells are barred as in the kit, to ease congestion. Flops without a
 # scan twin are barred so that every flop can later become an SDFH cell, and
 # scan and latch cells come only from the scan swap.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF*
+# Tie cells of the flops' threshold; the floorplan gives each load its own
 export TIE_HI_CELL = TIEHIx1_ASAP7_75t_R H
 export TIE_LO_CELL = TIELOx1_ASAP7_75t_R L
 
@@ -41,6 +43,7 @@ export CORE_MARGIN = 1.08
 export ZONE_CONTROL = 0.45
 export ZONE_BANK = 0.48
 export ZONE_BUS = 0.07
+# One bank column per bit of an entry
 export L1_BITS = 64
 # Columns kept free between bit 31 and bit 32 for the writeback name and valid pins
 export BANK_CENTER_COLUMNS = 2
@@ -48,12 +51,15 @@ export BANK_CENTER_COLUMNS = 2
 export MACRO_WEST_SPACE = 8.1
 # Routing channel east of each macro column, facing its pins
 export MACRO_CHANNEL = 8.1
+# Ten macros in five columns of two; a pair is 33.6 um tall and leaves rows
+# tall enough for taps beside it
 export MACROS_PER_COLUMN = 2
 # Rows are cut this far from a macro, so cells keep off its pins and edges
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
-# The rule is 30 um to a tap along both wells
+# The rule is 30 um to a tap along both wells, which sign-off's early run
+# checks on the placed design
 export TAP_DISTANCE = 25
 # Pins by neighbour: scheduler and rename north, execution south, branch
 # unit and ROB west, control bus, test, clock and resets east
@@ -70,10 +76,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # POWER GRID
+# The chip's bumps: 50 um apart along two rows, each 25 um off the strip's
+# midline, with pads 16 um wide
 export BUMP_PITCH = 50
 export BUMP_ROW_OFFSET = 25
 export BUMP_PAD_WIDTH = 16
-export PDN_TCL = flow/pdn.tcl
 # Drop estimate: typical corner as in sign-off, virus activity on every
 # data net, and each macro at the power that the limits give it
 export IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) build/views/fakeregfile_32x46.lib
@@ -81,6 +88,7 @@ export IR_ACTIVITY = 0.5
 export IR_MACRO_MW = 1.5
 
 # SCAN
+# The chains that the scan ports of the RTL provide for
 export SCAN_CHAINS = 16
 
 # PLACEMENT
@@ -91,14 +99,19 @@ export LAYOUT_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
 # and for the operand registers and bypass (south)
 export BANK_NORTH_SHARE = 0.10
 export BANK_SOUTH_SHARE = 0.06
+# Cells may gather to 62% in any bin, room for the bank's muxes around its
+# held registers without crowding the routes over them
 export PLACE_DENSITY = 0.62
+# The placer's only random draw, fixed so that runs repeat
 export PLACE_SEED = 1
 
 # ROUTING
 # Signals stay on M1 to M7; M8 and M9 belong to the chip's supply mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock wires start above the layers that reach the cells' pins
 export MIN_CLK_ROUTING_LAYER = M4
 
 # RUN
+# Threads for every tool run, also in CI
 export NUM_CORES = 4
