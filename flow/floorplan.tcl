@@ -41,8 +41,8 @@ set margin $::env(CORE_MARGIN)
 set aspect $::env(DIE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
-set side_terms [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$side_terms + sqrt($side_terms ** 2 + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
+set extra_width [expr {2.0 * $margin * ($aspect - 1.0)}]
+set core_height [expr {(-$extra_width + sqrt($extra_width ** 2 + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
 set rows [expr {round($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
@@ -142,7 +142,6 @@ proc spread_pins {names edge from to} {
   set count [llength $names]
   if {$count == 0} { return }
   set step [expr {double($to - $from) / $count}]
-  set die [[block] getDieArea]
   set index 0
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
