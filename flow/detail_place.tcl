@@ -53,16 +53,24 @@ puts $summary "worst setup slack [format %.1f [sta::worst_slack -max]]"
 puts $summary "total negative setup slack [format %.1f [sta::total_negative_slack -max]]"
 close $summary
 
-# The bank's own paths: the read into the operand registers, the writes into
-# the entries and the late write enable into the entry clock gates
-foreach {group pattern} {operands *operand_q*/D storage *value_q*/D gates *entry*/ENA} {
-  set pins [get_pins -quiet $pattern]
-  if {[llength $pins] > 0} {
-    report_checks -path_delay max -to $pins -format full_clock_expanded \
+# The bank's own paths: the read from the registered names and the bypass
+# into the operand registers, the writes into the entries and the late
+# write enable into the entry clock gates
+foreach {group from to} {
+  reads    *read_port*_q*/CLK *operand_q*/D
+  operands {}                 *operand_q*/D
+  storage  {}                 *value_q*/D
+  gates    {}                 *entry*/ENA
+} {
+  set options [list -to [get_pins -quiet $to]]
+  if {$from ne ""} {
+    lappend options -from [get_pins -quiet $from]
+  }
+  if {[llength [lindex $options 1]] > 0} {
+    report_checks -path_delay max {*}$options -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup_$group.rpt
   }
 }
-puts [exec cat $report_dir/placed_timing.rpt]
 
 # OUTPUTS
 save_stage placed

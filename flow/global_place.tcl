@@ -7,10 +7,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # BANK REGISTERS
 # The bank is laid out as bit slices: bit b of every entry in column b,
-# entries stacked north to south, the read-name registers along the north
-# edge and the operand registers at the south edge under their bits. The
-# registers are placed here and held while the placer puts the read muxes,
-# bypass and write muxes around them.
+# entries stacked north to south, the operand registers at the south edge
+# under their bits. The read-name registers and their one-hot copies sit at
+# the north end of the two centre columns, and each entry's clock gate in
+# the centre columns on its entry's row, so that its clock reaches 32
+# slices each way. These cells are placed here and held while the placer
+# puts the read muxes, bypass and write muxes around them.
 set zones [zone_geometry]
 set column_width [dict get $zones column_width]
 set core_y0 [dict get $zones core_y0]
@@ -21,6 +23,7 @@ set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 set storage {}
 set operands {}
 set read_names {}
+set gates {}
 set entries 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
@@ -29,8 +32,10 @@ foreach inst [[block] getInsts] {
     set entries [expr {max($entries, $entry + 1)}]
   } elseif {[regexp {column\\?\[(\d+)\\?\]\.port\\?\[(\d+)\\?\]\.operand_q} $name -> bit port]} {
     lappend operands [list $inst $bit $port]
-  } elseif {[regexp {read_port\\?\[(\d+)\\?\]\.name_q\\?\[(\d+)\\?\]} $name -> port bit]} {
-    lappend read_names [list $inst $port $bit]
+  } elseif {[regexp {read_port\\?\[(\d+)\\?\]\.(name|low|high)_q\\?\[(\d+)\\?\]} $name]} {
+    lappend read_names $inst
+  } elseif {[regexp {entry\\?\[(\d+)\\?\]\.gate\.gate$} $name -> entry] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list $inst $entry]
   }
 }
 if {$entries == 0 || [llength $operands] == 0} {
@@ -91,13 +96,25 @@ foreach entry $operands {
   hold_at $inst [column_centre $zones $bit [[$inst getMaster] getWidth]] [expr {$port + 1}]
 }
 
-# Each read port's name register sits over its quarter of the bank.
-lassign [dict get $zones bank] bank_x0 bank_x1
-set quarter [expr {($bank_x1 - $bank_x0) / 4}]
-foreach entry $read_names {
-  lassign $entry inst port bit
-  set x [expr {$bank_x0 + $port * $quarter + $quarter / 2 + ($bit - 3) * 2 * [[$inst getMaster] getWidth]}]
-  hold_at $inst $x [expr {$rows - 2}]
+set centre_x0 [column_x0 $zones [expr {$::env(L1_BITS) / 2}]]
+set centre_width [expr {$::env(BANK_CENTER_COLUMNS) * $column_width}]
+
+foreach entry $gates {
+  lassign $entry inst index
+  set row [expr {$rows - $north_rows - int(($index + 0.5) * $entry_rows) - 1}]
+  hold_at $inst [expr {$centre_x0 + ($centre_width - [[$inst getMaster] getWidth]) / 2}] $row
+}
+
+set x $centre_x0
+set row [expr {$rows - 1}]
+foreach inst $read_names {
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $centre_x0 + $centre_width} {
+    set x $centre_x0
+    incr row -1
+  }
+  hold_at $inst $x $row
+  set x [expr {$x + $width + $site_width}]
 }
 
 # PLACEMENT
@@ -107,8 +124,11 @@ global_placement -timing_driven -routability_driven \
 # The bank registers were held for global placement only. Legalization
 # moves them onto free sites clear of the grid's vias, and later stages may
 # size them like any other cell.
-foreach entry [concat $storage $operands $read_names] {
+foreach entry [concat $storage $operands $gates] {
   [lindex $entry 0] setPlacementStatus PLACED
+}
+foreach inst $read_names {
+  $inst setPlacementStatus PLACED
 }
 
 save_stage global_place
