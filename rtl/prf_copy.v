@@ -133,7 +133,7 @@ module prf_copy #(
   wire squash_open;
   wire walk_open;
 
-  assign squash_open = (squash_open_q | compare | (|undo_valid_q)) & ~squash_done_q;
+  assign squash_open = (squash_open_q & ~squash_done_q) | compare | (|undo_valid_q);
   assign walk_open = (|rob_undo_valid) | (|undo_valid_q) | undo_before_q;
   assign count_clear = ~squash_open;
 
@@ -381,21 +381,22 @@ module prf_copy #(
   end
 
   wire       spill_go;
+  wire [1:0] lane_ready;
   wire       chosen_lane;
   reg  [1:0] pick;
   reg  [11:0] pick_victim;
 
   assign spill_go = spill_enable & ~compare & ~walk_open & ({1'b0, free_count} < {1'b0, watermark});
-  assign chosen_lane = has_slot[next_lane_q] ? next_lane_q : ~next_lane_q;
+  assign lane_ready = ~s1_valid_q & has_slot;
+  assign chosen_lane = lane_ready[next_lane_q] ? next_lane_q : ~next_lane_q;
 
   always @* begin
     pick = 2'b00;
     pick_victim = {highest_name, lowest_name};
     if (candidate_count == 2'd2) begin
-      pick[0] = spill_go & ~s1_valid_q[0] & has_slot[0];
-      pick[1] = spill_go & ~s1_valid_q[1] & has_slot[1];
+      pick = {2{spill_go}} & lane_ready;
     end else if (candidate_count == 2'd1) begin
-      pick[chosen_lane] = spill_go & ~s1_valid_q[chosen_lane] & has_slot[chosen_lane];
+      pick[chosen_lane] = spill_go & lane_ready[chosen_lane];
       pick_victim = {lowest_name, lowest_name};
     end
   end
@@ -427,7 +428,7 @@ module prf_copy #(
       assign cancel_s1[k] = compare | touched[s1_victim_q[6*k +: 6]];
       assign cancel_s2[k] = compare | touched[s2_victim_q[6*k +: 6]];
       assign cancel_s3[k] = compare | touched[s3_victim_q[6*k +: 6]];
-      assign spill_req[k] = s1_valid_q[k] & ~cancel_s1[k];
+      assign spill_req[k] = s1_valid_q[k] & ~compare;
       assign spill_done[k] = s3_valid_q[k] & ~cancel_s3[k];
 
       for (g = 0; g < 8; g = g + 1) begin : byte_parity
@@ -457,7 +458,7 @@ module prf_copy #(
           s1_valid_q[i] <= 1'b0;
         end
       end
-      s2_valid_q  <= spill_req & spill_grant;
+      s2_valid_q  <= spill_req & spill_grant & ~cancel_s1;
       s2_victim_q <= s1_victim_q;
       s2_row_q    <= s1_row_q;
       s3_valid_q  <= s2_valid_q & ~cancel_s2;
@@ -543,8 +544,8 @@ module prf_copy #(
     take_row = 10'd0;
     for (i = 0; i < 2; i = i + 1)
       for (r = 31; r >= 0; r = r - 1)
-        if (rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~(lane_valid_q[i] & (lane_row_q[5*i +: 5] == r[4:0]))) begin
-          take[i] = ~rst & ~compare & (~lane_valid_q[i] | landing[i]);
+        if (rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~rec_freed[2*r+i] & ~(lane_valid_q[i] & (lane_row_q[5*i +: 5] == r[4:0]))) begin
+          take[i] = ~rst & ~compare & (~lane_valid_q[i] | landing[i] | lane_freed[i]);
           take_row[5*i +: 5] = r[4:0];
         end
   end
@@ -583,7 +584,7 @@ module prf_copy #(
     end else begin
       for (i = 0; i < 2; i = i + 1) begin
         if (take[i]) begin
-          lane_valid_q[i]         <= ~rec_freed[take_slot[6*i +: 6]];
+          lane_valid_q[i]         <= 1'b1;
           lane_read_q[i]          <= 1'b1;
           lane_row_q[5*i +: 5]    <= take_row[5*i +: 5];
           lane_former_q[6*i +: 6] <= rec_former_q[6*take_slot[6*i +: 6] +: 6];

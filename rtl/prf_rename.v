@@ -337,7 +337,7 @@ module prf_rename #(
     if (rst)
       free_q <= reset_free;
     else if (restore_q)
-      free_q <= (checkpoint_free | ~row_valid | row_cleared) & ~row_granted;
+      free_q <= checkpoint_free | ((~row_valid | row_cleared) & ~row_granted);
     else
       free_q <= (free_q & ~alloc_all & ~row_granted) | row_cleared;
   end
