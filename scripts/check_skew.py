@@ -31,7 +31,7 @@ foreach line [split $annotation "\n"] {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Found*" $pin]} { continue }
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
         puts "UNANNOTATED $pin"
     }
 }
@@ -42,8 +42,9 @@ foreach clock [all_clocks] {
 }
 
 set sinks [all_registers -clock_pins]
-foreach cell [get_cells -hierarchical *] {
-    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+foreach master [get_lib_cells */*] {
+    if {![get_property $master is_memory]} { continue }
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name==[get_name $master]"] {
         foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
             if {[get_property $pin is_clock]} { lappend sinks $pin }
         }
@@ -132,7 +133,7 @@ def main():
     if unknown:
         return fail(f"the SDC defines no clock {' '.join(sorted(unknown))}")
 
-    arrivals, unclocked, other = {}, [], 0
+    arrivals, by_clock, unclocked, other = {}, {}, [], 0
     for pin, arrival, names in re.findall(r"^SINK (\S+) (\S*) \{(.*)\}$", log_text, re.M):
         names = set(names.split())
         if not names:
@@ -142,6 +143,9 @@ def main():
                 arrivals[pin] = float(arrival) * to_ps
             except ValueError:
                 unclocked.append(pin)
+                continue
+            for name in names & core:
+                by_clock.setdefault(name, []).append(arrivals[pin])
         else:
             other += 1
     if not arrivals:
@@ -154,6 +158,8 @@ def main():
     print(f"note: {len(arrivals)} clock pins of {', '.join(sorted(core))} at {args.corner}, late arrivals, derates removed")
     if other:
         print(f"note: {other} clock pins of other clocks left out")
+    for name, values in sorted(by_clock.items()):
+        print(f"note: {name} reaches {len(values)} pins from {min(values):.1f} to {max(values):.1f} ps")
     items = []
 
     verdict = "PASS" if not unannotated else "FAIL"
