@@ -1,9 +1,6 @@
-# PROJECT SIGN-OFF CHECKS
-# Each target runs one script on the files of the last sign-off run and keeps
-# its output in build/checks/. check-cases runs every script on its bad input
-# under tests/cases/ and passes only when each of them fails as it should.
 -include tools/sim_checks.mk
 
+# INPUTS FROM THE LAST SIGN-OFF RUN
 CHECKS_OUT = build/checks
 SIGNOFF_OUT ?= build/signoff/prf
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
@@ -56,6 +53,7 @@ reset-x-sim:
 	  --work $(CHECKS_OUT)/xprop)
 
 # BAD INPUTS
+# check-cases passes only when every script fails on its input under tests/cases/.
 # $(call expect_fail,NAME,PATTERN,COMMAND): the command must exit with 1 and print PATTERN.
 expect_fail = mkdir -p $(CHECKS_OUT)/cases; \
 	$(3) > $(CHECKS_OUT)/cases/$(1).log 2>&1; status=$$?; \
