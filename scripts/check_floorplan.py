@@ -347,14 +347,19 @@ def main():
             loads[net].append((instance, pin))
             driver_net[(instance, pin)] = net
 
-    # Repairs may put buffers or inverter pairs between two flops of a chain.
+    # Repairs may put buffers or inverters, of any kind, between two flops
+    # of a chain: cells whose only signal pins are A and Y.
+    def passes(master):
+        pins = {p["name"] for p in masters.get(master, {}).get("pins", []) if p["use"] == "SIGNAL"}
+        return pins == {"A", "Y"}
+
     def follow(net, seen):
         found = []
         for instance, pin in loads[net]:
             master = design.components.get(instance, {}).get("master", "")
             if instance == "PIN" or pin == "SI":
                 found.append((instance, pin))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and instance not in seen:
+            elif pin == "A" and passes(master) and instance not in seen:
                 seen.add(instance)
                 output = driver_net.get((instance, "Y"))
                 if output:
