@@ -1,5 +1,3 @@
-# Shared set-up for every layout stage.
-
 proc env_list {name} {
   return [regexp -all -inline {\S+} $::env($name)]
 }
