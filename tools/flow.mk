@@ -1,4 +1,4 @@
-# Synthesis runs gatesyn, layout runs laypnr, equivalence runs eqcheck.
+# TOOLS
 SYNTH_EXE = gatesyn
 LAYOUT_EXE = laypnr
 EQUIV_EXE = eqcheck
