@@ -550,6 +550,21 @@ module prf_copy #(
         end
   end
 
+  // The lane's own record is always pending, so it is freed by a request
+  // that names its slot or its former entry.
+  reg [1:0] lane_hit;
+
+  always @* begin
+    for (n = 0; n < 2; n = n + 1) begin
+      lane_hit[n] = 1'b0;
+      for (i = 0; i < 6; i = i + 1)
+        if (request_valid[i] && (request_l1[i] ? request_name[6*i +: 6] == lane_former_q[6*n +: 6] : request_slot[6*i +: 6] == lane_slot[6*n +: 6]))
+          lane_hit[n] = 1'b1;
+    end
+  end
+
+  assign lane_freed = lane_hit;
+
   generate
     for (k = 0; k < 2; k = k + 1) begin : copy_lane
       localparam [0:0] BANK = k;
@@ -558,7 +573,6 @@ module prf_copy #(
 
       assign lane_slot[6*k +: 6] = {lane_row_q[5*k +: 5], BANK};
       assign take_slot[6*k +: 6] = {take_row[5*k +: 5], BANK};
-      assign lane_freed[k] = rec_freed[lane_slot[6*k +: 6]];
       assign lane_dropped[k] = lane_freed[k] | rec_dropped[lane_slot[6*k +: 6]];
       assign cb_valid[k] = lane_valid_q[k] & ~lane_read_q[k] & ~compare & ~lane_freed[k];
       assign landing[k] = cb_landed[k];
@@ -708,6 +722,8 @@ module prf_copy #(
   always @(posedge clk) begin
     if (!rst) begin
       assert (grant_twice == {ENTRIES{1'b0}});
+      assert (!lane_valid_q[0] || lane_freed[0] == rec_freed[lane_slot[5:0]]);
+      assert (!lane_valid_q[1] || lane_freed[1] == rec_freed[lane_slot[11:6]]);
       assert (!(lane_valid_q[0] && lane_valid_q[1] && lane_former_q[5:0] == lane_former_q[11:6]));
       assert ((rec_written & rec_valid_q) == 64'd0);
     end

@@ -146,6 +146,8 @@ module prf_usage #(
       // ROW EVENTS
       // A grant wins over a free of the same entry in the same cycle: the
       // compare may free a row whose entry a live record takes back at once.
+      // Rows that the compare frees reach the free list only with the restore
+      // in the next cycle.
       wire       alloc;
       wire       freed;
       wire       grant;
@@ -246,7 +248,7 @@ module prf_usage #(
       // OUTPUTS
       assign row_valid[e] = valid_q;
       assign row_written[e] = written_q;
-      assign row_cleared[e] = freed;
+      assign row_cleared[e] = (release_row[e] | (vacate_row[e] & ~compare)) & ~grant;
       assign dead[e] = valid_q & written_q & overwritten_q & (count_q == 3'd0) & (up == 4'd0);
       assign row_lreg[5*e +: 5] = lreg_q;
       assign row_start[6*e +: 6] = start_q;
