@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 # Skew is the tree's own spread, so the OCV derates of the timing sign-off are removed.
 unset_timing_derate
 
-# Drivers with no load (unused half-adder outputs, dummy clock loads) are never annotated.
+# Pins on nets with no load (unused half-adder outputs, dummy clock loads) are never annotated.
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 foreach line [split $annotation "\n"] {
     set pin [string trim $line]
@@ -165,7 +165,7 @@ def main():
     verdict = "PASS" if not unannotated else "FAIL"
     items.append(verdict)
     listed = f" ({', '.join(unannotated[:5])})" if unannotated else ""
-    print(f"{verdict} parasitics/{args.corner} {len(unannotated)} loaded drivers without parasitics{listed}")
+    print(f"{verdict} parasitics/{args.corner} {len(unannotated)} pins of loaded nets without parasitics{listed}")
 
     verdict = "PASS" if not unclocked else "FAIL"
     items.append(verdict)
