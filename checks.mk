@@ -12,7 +12,15 @@ CHECK_RTL ?= rtl/files.f
 
 .PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases
 
-checks: check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
+CHECK_TARGETS = check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
+
+# Every check runs even after an earlier one has failed.
+checks:
+	@failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
+	done; \
+	exit $$failed
 
 # ONE TARGET PER SCRIPT
 # $(call check_run,LOG,COMMAND) keeps the output and the command's exit status.
