@@ -3,10 +3,11 @@ set clk_period 1111.0
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # The control clock gate is found by its enable, which ctl_phase drives, so
-# that the pin name follows whatever the netlist calls the gate.
+# that the pin name follows whatever the netlist calls the gate. Any size and
+# threshold of the ICG cell is accepted, because repair may swap it.
 set ctl_gate {}
 foreach cell [get_fanout -from [get_ports ctl_phase] -only_cells -flat] {
-  if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+  if {[string match ICGx*_ASAP7_75t_* [get_property $cell ref_name]]} {
     lappend ctl_gate $cell
   }
 }
@@ -18,9 +19,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
-# Scan shift and the test overrides of the clock gate and resets are off in
-# functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# test_mode opens the control clock gate and holds both resets released, which
+# functional operation never does. scan_en stays free, so that the shift paths
+# are timed at the core clock and get hold repair with the real clock tree.
 set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
