@@ -82,9 +82,6 @@ module prf_copy #(
   input  wire [165:0]          l2_rdata
 );
 
-  integer i;
-  integer r;
-  integer n;
   genvar  k;
   genvar  g;
 
@@ -152,7 +149,7 @@ module prf_copy #(
   reg [11:0] move_before_name_q;
   reg [11:0] move_before_slot_q;
 
-  function [6:0] redirect;                // {hit, slot}
+  function automatic [6:0] redirect;      // {hit, slot}
     input [5:0] name;
     input [1:0] valid_now;
     input [11:0] name_now;
@@ -179,13 +176,25 @@ module prf_copy #(
   reg  [35:0] request_name;
   reg  [35:0] request_slot;
   reg  [6:0]  moved;
+  reg  [5:0]  request_entry;             // frees an L1 entry
   reg  [63:0] release_any;               // padded to every name
-  reg  [63:0] release_step0;
   reg  [63:0] slot_release;
+  reg  [5:0]  request_named_l1;          // as sent, before the redirect
+  reg  [3:0]  move_taken;                // a recent move whose entry a request names
+  wire [3:0]  recent_valid;
+  wire [23:0] recent_name;
+  wire [23:0] recent_slot;
 
-  always @* begin
+  assign recent_valid = {move_before_valid_q, move_valid_q};
+  assign recent_name = {move_before_name_q, move_name_q};
+  assign recent_slot = {move_before_slot_q, move_slot_q};
+
+  always @* begin : requests
+    integer i;
+    integer m;
+    integer n;
+
     release_any = 64'd0;
-    release_step0 = 64'd0;
     slot_release = 64'd0;
     for (i = 0; i < 6; i = i + 1) begin
       if (i < 4) begin
@@ -204,13 +213,25 @@ module prf_copy #(
         request_l1[i] = 1'b0;
         request_slot[6*i +: 6] = moved[5:0];
       end
-      if (request_valid[i] & request_l1[i]) begin
-        release_any[request_name[6*i +: 6]] = 1'b1;
-        if (i != 5)
-          release_step0[request_name[6*i +: 6]] = 1'b1;
-      end
-      if (request_valid[i] & ~request_l1[i])
-        slot_release[request_slot[6*i +: 6]] = 1'b1;
+      request_named_l1[i] = request_valid[i] & (i >= 4 || !free_l2_q[i]);
+      request_entry[i] = request_valid[i] & request_l1[i];
+    end
+
+    // a redirected free takes the slot straight from the move registers
+    for (m = 0; m < 4; m = m + 1) begin
+      move_taken[m] = 1'b0;
+      for (i = 0; i < 6; i = i + 1)
+        move_taken[m] = move_taken[m] | (request_named_l1[i] & (request_name[6*i +: 6] == recent_name[6*m +: 6]));
+      move_taken[m] = move_taken[m] & recent_valid[m];
+    end
+
+    for (n = 0; n < 64; n = n + 1) begin
+      for (i = 0; i < 6; i = i + 1)
+        release_any[n] = release_any[n] | (request_entry[i] & (request_name[6*i +: 6] == n[5:0]));
+      for (i = 0; i < 4; i = i + 1)
+        slot_release[n] = slot_release[n] | (free_valid_q[i] & free_l2_q[i] & (free_name_q[6*i +: 6] == n[5:0]));
+      for (m = 0; m < 4; m = m + 1)
+        slot_release[n] = slot_release[n] | (move_taken[m] & (recent_slot[6*m +: 6] == n[5:0]));
     end
   end
 
@@ -240,7 +261,9 @@ module prf_copy #(
   reg  [63:0] cancel_undo;
   reg  [6:0]  prev_moved;
 
-  always @* begin
+  always @* begin : undo_steps
+    integer i;
+
     restore_any = 64'd0;
     grant_undo = 64'd0;
     pending_undo = 64'd0;
@@ -255,7 +278,7 @@ module prf_copy #(
       if (undo_valid_q[i] & undo_l1[i])
         restore_any[undo_prev_q[6*i +: 6]] = 1'b1;
       if (undo_valid_q[i] & ~undo_l1[i]) begin
-        if (i == 0 && release_any[undo_former[5:0]] && !release_step0[undo_former[5:0]])
+        if (i == 0 && undo_valid_q[1] && request_l1[5] && undo_name_q[11:6] == undo_former[5:0])
           cancel_undo[undo_slot[5:0]] = 1'b1;
         else begin
           grant_undo[undo_former[6*i +: 6]] = 1'b1;
@@ -275,6 +298,7 @@ module prf_copy #(
   reg  [63:0] rec_live;
   reg  [63:0] rec_dropped;               // freed by the compare
   reg  [63:0] rec_cancelled;             // pending, former entry freed
+  reg  [63:0] rec_released;              // by the ROB and undo frees
   reg  [63:0] rec_freed;                 // by requests, outside the compare
   reg  [5:0]  age;
   reg         start_younger;
@@ -282,7 +306,10 @@ module prf_copy #(
 
   assign branch_age = compare_tag - oldest;
 
-  always @* begin
+  always @* begin : record_compare
+    integer r;
+    integer q;
+
     for (r = 0; r < 64; r = r + 1) begin
       age = rec_start_q[6*r +: 6] - oldest;
       start_younger = ~rec_start_settled_q[r] & (age > branch_age);
@@ -290,30 +317,40 @@ module prf_copy #(
       end_younger = ~rec_end_settled_q[r] & (age > branch_age);
       rec_dropped[r] = compare & rec_valid_q[r] & start_younger;
       rec_live[r] = compare & rec_valid_q[r] & ~rec_pending_q[r] & ~start_younger & end_younger;
-      rec_cancelled[r] = rec_valid_q[r] & rec_pending_q[r] & release_any[rec_former_q[6*r +: 6]];
-      rec_freed[r] = (rec_valid_q[r] & slot_release[r]) | rec_cancelled[r] | cancel_undo[r];
+      rec_cancelled[r] = 1'b0;
+      for (q = 0; q < 6; q = q + 1)
+        rec_cancelled[r] = rec_cancelled[r] | (request_entry[q] & (request_name[6*q +: 6] == rec_former_q[6*r +: 6]));
+      rec_cancelled[r] = rec_cancelled[r] & rec_valid_q[r] & rec_pending_q[r];
+      rec_released[r] = (rec_valid_q[r] & slot_release[r]) | rec_cancelled[r];
+      rec_freed[r] = rec_released[r] | cancel_undo[r];
     end
   end
 
   // GRANT AND DROP PLANES
   // Every live record gives its former entry a row at once, and every
   // pending record that the compare frees takes its row away.
-  reg [ENTRIES-1:0] grant_compare;
-  reg [ENTRIES-1:0] drop_compare;
-  reg [ENTRIES-1:0] grant_twice;
+  wire [ENTRIES-1:0] grant_compare;
+  wire [ENTRIES-1:0] drop_compare;
 
-  always @* begin
-    grant_compare = {ENTRIES{1'b0}};
-    drop_compare = {ENTRIES{1'b0}};
-    grant_twice = {ENTRIES{1'b0}};
-    for (r = 0; r < 64; r = r + 1)
-      for (n = 0; n < ENTRIES; n = n + 1)
-        if (rec_former_q[6*r +: 6] == n[5:0]) begin
-          grant_twice[n] = grant_twice[n] | (grant_compare[n] & rec_live[r]);
-          grant_compare[n] = grant_compare[n] | rec_live[r];
-          drop_compare[n] = drop_compare[n] | (rec_dropped[r] & rec_pending_q[r]);
-        end
-  end
+  generate
+    for (g = 0; g < ENTRIES; g = g + 1) begin : plane
+      localparam [5:0] NAME = g;
+
+      wire [63:0] former_hit;
+
+      for (k = 0; k < 64; k = k + 1) begin : record
+        assign former_hit[k] = rec_former_q[6*k +: 6] == NAME;
+      end
+
+      assign grant_compare[g] = |(former_hit & rec_live);
+      assign drop_compare[g] = |(former_hit & rec_dropped & rec_pending_q);
+
+      always @(posedge clk) begin
+        if (!rst)
+          assert ($countones(former_hit & rec_live) <= 1);
+      end
+    end
+  endgenerate
 
   assign grant_row = grant_compare | grant_undo[ENTRIES-1:0];
 
@@ -336,10 +373,19 @@ module prf_copy #(
   reg  [5:0]         lowest_name;
   reg  [5:0]         highest_name;
   reg  [1:0]         candidate_count;     // none, one, two or more
+  reg  [63:0]        open_slot;           // bank k in bits 32k+31:32k
+  reg  [ENTRIES-1:0] below_any;
+  reg  [ENTRIES-1:0] above_any;
+  reg  [ENTRIES-1:0] lowest_one;
+  reg  [ENTRIES-1:0] highest_one;
   reg  [9:0]         free_row;
   reg  [1:0]         has_slot;
 
-  always @* begin
+  always @* begin : spill_pick
+    integer i;
+    integer r;
+    integer n;
+
     in_flight = {ENTRIES{1'b0}};
     reserved = 64'd0;
     for (i = 0; i < 2; i = i + 1) begin
@@ -358,26 +404,49 @@ module prf_copy #(
     end
     candidate = dead & ~in_flight;
 
+    // lowest and highest candidates through prefix ORs
+    below_any = candidate;
+    above_any = candidate;
+    for (n = 1; n < ENTRIES; n = n * 2) begin
+      below_any = below_any | (below_any << n);
+      above_any = above_any | (above_any >> n);
+    end
+    lowest_one = candidate & ~(below_any << 1);
+    highest_one = candidate & ~(above_any >> 1);
     lowest_name = 6'd0;
     highest_name = 6'd0;
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      lowest_name = lowest_name | ({6{lowest_one[n]}} & n[5:0]);
+      highest_name = highest_name | ({6{highest_one[n]}} & n[5:0]);
+    end
     candidate_count = 2'd0;
-    for (n = ENTRIES - 1; n >= 0; n = n - 1)
-      if (candidate[n])
-        lowest_name = n[5:0];
-    for (n = 0; n < ENTRIES; n = n + 1)
-      if (candidate[n])
-        highest_name = n[5:0];
     if (|candidate)
-      candidate_count = (|(candidate & ~(candidate & (~candidate + 1'b1)))) ? 2'd2 : 2'd1;
+      candidate_count = (|(candidate & ~lowest_one)) ? 2'd2 : 2'd1;
 
-    free_row = 10'd0;
-    has_slot = 2'd0;
     for (i = 0; i < 2; i = i + 1)
-      for (r = 31; r >= 0; r = r - 1)
-        if (~rec_valid_q[2*r+i] & ~reserved[2*r+i]) begin
-          free_row[5*i +: 5] = r[4:0];
-          has_slot[i] = 1'b1;
-        end
+      for (r = 0; r < 32; r = r + 1)
+        open_slot[32*i + r] = ~rec_valid_q[2*r+i] & ~reserved[2*r+i];
+  end
+
+  // LOWEST FREE SLOT
+  reg [63:0] open_below;
+  reg [63:0] open_first;
+
+  always @* begin : free_slot
+    integer i;
+    integer r;
+    integer n;
+
+    for (i = 0; i < 2; i = i + 1) begin
+      open_below[32*i +: 32] = open_slot[32*i +: 32];
+      for (n = 1; n < 32; n = n * 2)
+        open_below[32*i +: 32] = open_below[32*i +: 32] | (open_below[32*i +: 32] << n);
+      open_first[32*i +: 32] = open_slot[32*i +: 32] & ~(open_below[32*i +: 32] << 1);
+      has_slot[i] = |open_slot[32*i +: 32];
+      free_row[5*i +: 5] = 5'd0;
+      for (r = 0; r < 32; r = r + 1)
+        free_row[5*i +: 5] = free_row[5*i +: 5] | ({5{open_first[32*i + r]}} & r[4:0]);
+    end
   end
 
   wire       spill_go;
@@ -385,6 +454,7 @@ module prf_copy #(
   wire       chosen_lane;
   reg  [1:0] pick;
   reg  [11:0] pick_victim;
+  reg  [2*ENTRIES-1:0] pick_one;
 
   assign spill_go = spill_enable & ~compare & ~walk_open & ({1'b0, free_count} < {1'b0, watermark});
   assign lane_ready = ~s1_valid_q & has_slot;
@@ -393,11 +463,13 @@ module prf_copy #(
   always @* begin
     pick = 2'b00;
     pick_victim = {highest_name, lowest_name};
+    pick_one = {highest_one, lowest_one};
     if (candidate_count == 2'd2) begin
       pick = {2{spill_go}} & lane_ready;
     end else if (candidate_count == 2'd1) begin
       pick[chosen_lane] = spill_go & lane_ready[chosen_lane];
       pick_victim = {lowest_name, lowest_name};
+      pick_one = {lowest_one, lowest_one};
     end
   end
 
@@ -424,7 +496,7 @@ module prf_copy #(
 
   generate
     for (k = 0; k < 2; k = k + 1) begin : spill_lane
-      assign cancel_s0[k] = touched[pick_victim[6*k +: 6]];
+      assign cancel_s0[k] = |(touched[ENTRIES-1:0] & pick_one[ENTRIES*k +: ENTRIES]);
       assign cancel_s1[k] = compare | touched[s1_victim_q[6*k +: 6]];
       assign cancel_s2[k] = compare | touched[s2_victim_q[6*k +: 6]];
       assign cancel_s3[k] = compare | touched[s3_victim_q[6*k +: 6]];
@@ -437,7 +509,9 @@ module prf_copy #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : spill_stages
+    integer i;
+
     if (rst) begin
       s1_valid_q  <= 2'd0;
       s2_valid_q  <= 2'd0;
@@ -474,7 +548,9 @@ module prf_copy #(
   reg [9:0]   l2_waddr_q;
   reg [ENTRIES-1:0] spill_vacate;
 
-  always @* begin
+  always @* begin : spill_frees
+    integer i;
+
     spill_vacate = {ENTRIES{1'b0}};
     for (i = 0; i < 2; i = i + 1)
       if (spill_done[i])
@@ -483,7 +559,9 @@ module prf_copy #(
 
   assign vacate_row = spill_vacate | drop_compare;
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : moves
+    integer i;
+
     if (rst) begin
       move_valid_q        <= 2'd0;
       move_name_q         <= 12'd0;
@@ -506,7 +584,9 @@ module prf_copy #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : l2_word
+    integer i;
+
     for (i = 0; i < 2; i = i + 1)
       if (spill_done[i])
         l2_wdata_q[83*i +: 83] <= {s3_victim_q[6*i +: 6], row_lreg[5*s3_victim_q[6*i +: 6] +: 5], parity[8*i +: 8], spill_data[64*i +: 64]};
@@ -536,25 +616,43 @@ module prf_copy #(
   wire [1:0]   lane_freed;
   wire [1:0]   lane_dropped;
   wire [11:0]  lane_slot;
-  wire [11:0]  take_slot;
   wire [1:0]   read_error;
 
-  always @* begin
-    take = 2'b00;
-    take_row = 10'd0;
-    for (i = 0; i < 2; i = i + 1)
-      for (r = 31; r >= 0; r = r - 1)
-        if (rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~rec_freed[2*r+i] & ~(lane_valid_q[i] & (lane_row_q[5*i +: 5] == r[4:0]))) begin
-          take[i] = ~rst & ~compare & (~lane_valid_q[i] | landing[i] | lane_freed[i]);
-          take_row[5*i +: 5] = r[4:0];
-        end
+  reg [63:0] waiting;                    // bank k in bits 32k+31:32k
+  reg [63:0] waiting_below;
+  reg [63:0] waiting_first;
+  reg [11:0] take_former;
+
+  always @* begin : lane_pick
+    integer i;
+    integer r;
+    integer n;
+
+    for (i = 0; i < 2; i = i + 1) begin
+      for (r = 0; r < 32; r = r + 1)
+        waiting[32*i + r] = rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~rec_released[2*r+i] & ~(lane_valid_q[i] & (lane_row_q[5*i +: 5] == r[4:0]));
+      waiting_below[32*i +: 32] = waiting[32*i +: 32];
+      for (n = 1; n < 32; n = n * 2)
+        waiting_below[32*i +: 32] = waiting_below[32*i +: 32] | (waiting_below[32*i +: 32] << n);
+      waiting_first[32*i +: 32] = waiting[32*i +: 32] & ~(waiting_below[32*i +: 32] << 1);
+      take[i] = ~rst & ~compare & (~lane_valid_q[i] | landing[i] | lane_freed[i]) & (|waiting[32*i +: 32]);
+      take_row[5*i +: 5] = 5'd0;
+      take_former[6*i +: 6] = 6'd0;
+      for (r = 0; r < 32; r = r + 1) begin
+        take_row[5*i +: 5] = take_row[5*i +: 5] | ({5{waiting_first[32*i + r]}} & r[4:0]);
+        take_former[6*i +: 6] = take_former[6*i +: 6] | ({6{waiting_first[32*i + r]}} & rec_former_q[6*(2*r+i) +: 6]);
+      end
+    end
   end
 
   // The lane's own record is always pending, so it is freed by a request
   // that names its slot or its former entry.
   reg [1:0] lane_hit;
 
-  always @* begin
+  always @* begin : lane_requests
+    integer i;
+    integer n;
+
     for (n = 0; n < 2; n = n + 1) begin
       lane_hit[n] = 1'b0;
       for (i = 0; i < 6; i = i + 1)
@@ -572,7 +670,6 @@ module prf_copy #(
       wire [7:0] byte_error;
 
       assign lane_slot[6*k +: 6] = {lane_row_q[5*k +: 5], BANK};
-      assign take_slot[6*k +: 6] = {take_row[5*k +: 5], BANK};
       assign lane_dropped[k] = lane_freed[k] | rec_dropped[lane_slot[6*k +: 6]];
       assign cb_valid[k] = lane_valid_q[k] & ~lane_read_q[k] & ~compare & ~lane_freed[k];
       assign landing[k] = cb_landed[k];
@@ -587,7 +684,9 @@ module prf_copy #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : lane_state
+    integer i;
+
     if (rst) begin
       lane_valid_q  <= 2'd0;
       lane_read_q   <= 2'd0;
@@ -601,7 +700,7 @@ module prf_copy #(
           lane_valid_q[i]         <= 1'b1;
           lane_read_q[i]          <= 1'b1;
           lane_row_q[5*i +: 5]    <= take_row[5*i +: 5];
-          lane_former_q[6*i +: 6] <= rec_former_q[6*take_slot[6*i +: 6] +: 6];
+          lane_former_q[6*i +: 6] <= take_former[6*i +: 6];
         end else begin
           if (landing[i] | lane_dropped[i])
             lane_valid_q[i] <= 1'b0;
@@ -615,7 +714,9 @@ module prf_copy #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : lane_value
+    integer i;
+
     for (i = 0; i < 2; i = i + 1)
       if (lane_read_q[i])
         lane_value_q[64*i +: 64] <= l2_rdata[83*i +: 64];
@@ -627,42 +728,31 @@ module prf_copy #(
   // LANDING
   reg [1:0]  wake_valid_q;
   reg [11:0] wake_name_q;
-  reg [1:0]  parity_event_q;
-  reg [11:0] parity_slot_q;
-  reg [9:0]  parity_lreg_q;
-  reg [11:0] parity_former_q;
   reg        parity_error_q;
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : wakes
+    integer i;
+
     if (rst) begin
-      wake_valid_q    <= 2'd0;
-      wake_name_q     <= 12'd0;
-      parity_event_q  <= 2'd0;
-      parity_slot_q   <= 12'd0;
-      parity_lreg_q   <= 10'd0;
-      parity_former_q <= 12'd0;
-      parity_error_q  <= 1'b0;
+      wake_valid_q   <= 2'd0;
+      wake_name_q    <= 12'd0;
+      parity_error_q <= 1'b0;
     end else begin
       wake_valid_q   <= landing;
-      parity_event_q <= landing & lane_error_q;
       parity_error_q <= |(landing & lane_error_q);
-      for (i = 0; i < 2; i = i + 1) begin
+      for (i = 0; i < 2; i = i + 1)
         wake_name_q[6*i +: 6] <= landing[i] ? lane_former_q[6*i +: 6] : 6'd0;
-        parity_slot_q[6*i +: 6] <= {lane_row_q[5*i +: 5], i[0]};
-        parity_lreg_q[5*i +: 5] <= lane_lreg_q[5*i +: 5];
-        parity_former_q[6*i +: 6] <= lane_former_q[6*i +: 6];
-      end
     end
   end
 
   assign sch_wake_valid = wake_valid_q;
   assign sch_wake_name = wake_name_q;
   assign rob_parity_error = parity_error_q;
-  assign landed_event = wake_valid_q;
-  assign parity_event = parity_event_q;
-  assign parity_slot = parity_slot_q;
-  assign parity_lreg = parity_lreg_q;
-  assign parity_former = parity_former_q;
+  assign landed_event = landing;
+  assign parity_event = landing & lane_error_q;
+  assign parity_slot = {lane_row_q[9:5], 1'b1, lane_row_q[4:0], 1'b0};
+  assign parity_lreg = lane_lreg_q;
+  assign parity_former = lane_former_q;
 
   assign land_valid = landing;
   assign land_name = lane_former_q;
@@ -675,7 +765,9 @@ module prf_copy #(
   reg [63:0] rec_written;
   reg [63:0] rec_landed;
 
-  always @* begin
+  always @* begin : record_events
+    integer i;
+
     rec_written = 64'd0;
     rec_landed = 64'd0;
     for (i = 0; i < 2; i = i + 1) begin
@@ -686,7 +778,9 @@ module prf_copy #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : records
+    integer r;
+
     for (r = 0; r < 64; r = r + 1) begin
       if (rst) begin
         rec_valid_q[r]         <= 1'b0;
@@ -721,7 +815,6 @@ module prf_copy #(
   // CHECKS
   always @(posedge clk) begin
     if (!rst) begin
-      assert (grant_twice == {ENTRIES{1'b0}});
       assert (!lane_valid_q[0] || lane_freed[0] == rec_freed[lane_slot[5:0]]);
       assert (!lane_valid_q[1] || lane_freed[1] == rec_freed[lane_slot[11:6]]);
       assert (!(lane_valid_q[0] && lane_valid_q[1] && lane_former_q[5:0] == lane_former_q[11:6]));

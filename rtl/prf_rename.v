@@ -58,11 +58,6 @@ module prf_rename #(
   localparam GROUPS = (ENTRIES + 7) / 8;
   localparam CHECKPOINT_BITS = 276;
 
-  integer i;
-  integer j;
-  integer m;
-  integer e;
-  integer l;
 
   // INPUT REGISTERS
   reg        ready_q;
@@ -127,7 +122,9 @@ module prf_rename #(
   assign is_branch = op_valid & group_branch_q;
   assign group_branch = |is_branch;
 
-  always @* begin
+  always @* begin : group_order
+    integer i;
+
     after_branch[0] = 1'b0;
     for (i = 1; i < 4; i = i + 1)
       after_branch[i] = after_branch[i-1] | is_branch[i-1];
@@ -193,7 +190,10 @@ module prf_rename #(
     end
   endfunction
 
-  always @* begin
+  always @* begin : free_order
+    integer m;
+    integer e;
+
     run = 4'd0;
     group_total = {4*GROUPS{1'b0}};
     for (e = 0; e < ENTRIES; e = e + 1) begin
@@ -221,15 +221,17 @@ module prf_rename #(
   reg [ENTRIES-1:0]   alloc_all;
   reg [ENTRIES-1:0]   alloc_upto_branch;
 
-  always @* begin
+  always @* begin : allocation
+    integer i;
+    integer e;
+
     new_name = 24'd0;
     alloc_all = {ENTRIES{1'b0}};
     alloc_upto_branch = {ENTRIES{1'b0}};
     for (i = 0; i < 4; i = i + 1) begin
       alloc[ENTRIES*i +: ENTRIES] = has_dst[i] ? lowest[dst_before[i]] : {ENTRIES{1'b0}};
       for (e = 0; e < ENTRIES; e = e + 1)
-        if (alloc[ENTRIES*i + e])
-          new_name[6*i +: 6] = new_name[6*i +: 6] | e[5:0];
+        new_name[6*i +: 6] = new_name[6*i +: 6] | ({6{alloc[ENTRIES*i + e]}} & e[5:0]);
       alloc_all = alloc_all | alloc[ENTRIES*i +: ENTRIES];
       if (upto_branch[i])
         alloc_upto_branch = alloc_upto_branch | alloc[ENTRIES*i +: ENTRIES];
@@ -249,7 +251,11 @@ module prf_rename #(
   reg  [4:0]   lreg;
   reg          in_group;
 
-  always @* begin
+  always @* begin : lookup
+    integer i;
+    integer j;
+    integer m;
+
     for (i = 0; i < 4; i = i + 1) begin
       for (j = 0; j < 2; j = j + 1) begin
         lreg = group_src_lreg_q[10*i+5*j +: 5];
@@ -296,7 +302,9 @@ module prf_rename #(
   reg  [191:0] map_upto_branch;
   wire [191:0] checkpoint_map;
 
-  always @* begin
+  always @* begin : map_update
+    integer i;
+
     map_next = map_q;
     map_upto_branch = map_q;
     for (i = 0; i < 4; i = i + 1)
@@ -310,7 +318,9 @@ module prf_rename #(
         map_next[6*undo_map_lreg[5*i +: 5] +: 6] = undo_map_name[6*i +: 6];
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : map_state
+    integer l;
+
     if (rst) begin
       for (l = 0; l < 32; l = l + 1)
         map_q[6*l +: 6] <= l[5:0];
@@ -344,7 +354,9 @@ module prf_rename #(
 
   reg [5:0] free_total;
 
-  always @* begin
+  always @* begin : free_total_count
+    integer e;
+
     free_total = 6'd0;
     for (e = 0; e < ENTRIES; e = e + 1)
       free_total = free_total + {5'd0, free_q[e]};

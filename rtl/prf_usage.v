@@ -129,6 +129,9 @@ module prf_usage #(
       end
 
       // COMPARE
+      // A stored tag settles when oldest reaches it. Every unsettled tag still
+      // in use lies between oldest and next_tag, so the test against next_tag
+      // is left out.
       wire [5:0] start_age;
       wire [5:0] end_age;
       wire       start_younger;
