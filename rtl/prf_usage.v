@@ -263,6 +263,7 @@ module prf_usage #(
       always @(posedge clk) begin
         if (!rst) begin
           assert (!(alloc && valid_q));
+          assert (!(grant && valid_q && !(release_row[e] || vacate_row[e] || compare_free)));
           assert ($countones({alloc_hit, grant}) <= 1);
         end
       end
