@@ -108,9 +108,7 @@ module prf #(
   // CONTROL REGISTERS
   wire [5:0]  watermark;
   wire        spill_enable;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire        gates_open;                 // the bank's entry gates take no override yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  wire        gates_open;
   wire [1:0]  move_event;
   wire [1:0]  landed_event;
   wire [1:0]  parity_event;
@@ -368,6 +366,7 @@ module prf #(
     .clk         (clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
+    .gates_open  (gates_open),
     .rd_valid    (sch_rd_valid),
     .rd_release  (sch_rd_release),
     .rd_name     (sch_rd_name),

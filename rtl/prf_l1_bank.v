@@ -5,6 +5,7 @@ module prf_l1_bank #(
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
+  input  wire         gates_open,
 
   // READ REQUESTS AND SPILLS
   input  wire [3:0]   rd_valid,
@@ -212,7 +213,7 @@ module prf_l1_bank #(
 
       prf_clkgate gate (
         .clk     (clk),
-        .en      (port0_hit[e] | take_port1[e]),
+        .en      (port0_hit[e] | take_port1[e] | gates_open),
         .test_en (scan_en),
         .gclk    (entry_clk[e])
       );
@@ -225,7 +226,7 @@ module prf_l1_bank #(
       wire [ENTRIES-1:0] cells;
 
       // An entry holds its value when its gate is open without a write, so
-      // that the test enable may also hold every gate open in functional mode.
+      // that gates_open and the test enable may hold every gate open.
       for (e = 0; e < ENTRIES; e = e + 1) begin : row
         reg value_q;
 
