@@ -12,7 +12,11 @@ This note gives every port and register, the cycle in which each action takes
 effect and the outcome wherever two requests meet on one entry, slot or port.
 A cycle is one period of ``clk``. "Cycle t" is the cycle in which a signal is
 seen at the block's pins. Every input is registered at the end of the cycle in
-which it is seen, except ``exe_wb_*``, which are used in their own cycle.
+which it is seen, except ``exe_wb_*``, which are used in their own cycle. A few
+inputs also pass through logic before that register: ``rn_valid``,
+``rn_dst_valid`` and ``rn_branch`` into ``rn_ready``, ``br_mispredict`` into
+``rn_ready`` and the answer registers, and ``rob_undo_valid`` into ``rn_ready``
+and the spill pick.
 Every output leaves from a register. Every output field whose valid bit is low
 is zero, except ``exe_opd_data``.
 
@@ -266,7 +270,9 @@ the block up to cycle t-1. The block therefore redirects: an L1 name in
 ``rob_free_*`` of cycle t that matches ``rob_move_l1_name`` of a move reported
 in cycle t or t+1 frees that move's L2 slot and not the entry. A free that
 names an L1 entry with a copy-back pending or in flight cancels the copy-back
-and frees its record and slot as well.
+and frees its record and slot as well. Likewise a free that reaches a pending
+record, by its slot or by the redirect, also frees the record's former entry,
+whose row the copy-back would have filled.
 
 Mispredict
 ~~~~~~~~~~
@@ -471,7 +477,8 @@ use, ``next_tag`` and ``oldest``, and cancels all spills and copy-backs. It
 leaves ``WATERMARK`` and ``CTRL`` as they were. During a core reset,
 ``rn_ready`` and every valid output on the north, south and west edges are
 low, and inputs on those edges are ignored. The first cycle after the reset
-may carry a read, a group and a result.
+may carry a read and a result. ``rn_ready``, being registered, rises in the
+second cycle, so the first group is accepted there.
 
 A control reset alone sets ``WATERMARK`` and ``CTRL`` to their reset values
 and ends any AXI transfer in progress without a response. While it lasts,
