@@ -1,0 +1,146 @@
+source flow/common.tcl
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib [env_list SLOW_LIB_FILES] {
+  read_liberty -corner slow $lib
+}
+foreach lib [env_list FAST_LIB_FILES] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/droute.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use [env_list LAYOUT_DONT_USE]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc findings {} {
+  return [dict create \
+    slow_setup [sta::worst_slack -max -corner slow] \
+    fast_setup [sta::worst_slack -max -corner fast] \
+    slow_hold [sta::worst_slack -min -corner slow] \
+    fast_hold [sta::worst_slack -min -corner fast] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc needs_repair {found} {
+  return [expr {[dict get $found slow_setup] < 0 || [dict get $found fast_setup] < 0
+    || [dict get $found slow_hold] < 0 || [dict get $found fast_hold] < 0
+    || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
+}
+
+# Each net by its pins, to find the ones that the edits rewired
+proc net_pins {} {
+  set pins {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# The routed layout's parasitics come from the routing stage, since an
+# extraction here would drop the router's patches from the database.
+read_spef $build_dir/droute.spef
+set before [findings]
+set summary [open $report_dir/eco_timing.rpt w]
+puts $summary "before: $before"
+
+if {![needs_repair $before]} {
+  puts "ECO: nothing to repair"
+  puts $summary "nothing to repair"
+  close $summary
+  save_stage eco
+  exit
+}
+
+# EDITS
+set cells {}
+foreach inst [[block] getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set wiring [net_pins]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+# Hold repair can leave a few ends; each gets a buffer of its own.
+set stubborn [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+foreach path $stubborn {
+  insert_buffer -load_pins [get_full_name [$path pin]] -buffer_cell $::env(ECO_HOLD_CELL) \
+    -buffer_name eco_hold_buf -net_name eco_hold
+}
+puts $summary "hold ends buffered one by one: [llength $stubborn]"
+
+# Only new and resized cells move while the rest are held.
+set held {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed, or whose cells were resized or moved, lose their
+# wires and are routed again.
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $wiring $name] || [dict get $wiring $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[[block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $summary "nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+# ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+set_thread_count $::env(NUM_CORES)
+set violations [detailed_route_num_drvs]
+puts $summary "router violations $violations"
+puts "router violations $violations"
+
+# OUTPUTS
+save_stage eco
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+set after [findings]
+puts $summary "after: $after"
+close $summary
