@@ -1,0 +1,47 @@
+source flow/common.tcl
+
+# One corner and one mode a session: with several corners loaded, a
+# timing view takes the slow corner's clock-to-output at every corner.
+read_lef $::env(TECH_LEF)
+foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
+  read_lef $lef
+}
+foreach lib [env_list HANDOFF_LIB_FILES] {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+read_constraints $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+set out $::env(HANDOFF_DIR)
+set design $::env(DESIGN_NAME)
+set corner $::env(HANDOFF_CORNER)
+file mkdir $out
+
+# The timer sees the extracted wires only once their file is read back.
+if {"lib" in [env_list HANDOFF_VIEWS]} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $out/${design}_$corner.spef
+  read_spef $out/${design}_$corner.spef
+}
+
+foreach view [env_list HANDOFF_VIEWS] {
+  switch $view {
+    lef {
+      write_abstract_lef $out/$design.lef
+    }
+    verilog {
+      write_verilog -remove_cells [concat [list $::env(TAP_CELL_NAME)] [env_list FILL_CELLS]] $out/$design.v
+    }
+    sdc {
+      write_sdc $out/${design}_$::env(HANDOFF_MODE).sdc
+    }
+    lib {
+      write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+    }
+    default {
+      fail "no view $view"
+    }
+  }
+}
