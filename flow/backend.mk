@@ -1,0 +1,184 @@
+include tools/backend.mk
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, both loaded
+# in one session; the macro has one view, which serves at both.
+export SLOW_LIB_FILES = $(LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES)) $(MACRO_LIB)
+export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) $(MACRO_LIB)
+
+# CLOCK TREE
+export CLOCK_PORT = clk
+# Three buffers carry the clock from the east edge to the middle of the
+# strip, and the spine feeds taps about 40 um apart
+export CLOCK_FEED_BUFFERS = 3
+export CLOCK_TAP_PITCH = 40
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS = M6-M7
+# Clock wires are estimated on M5, near the layers that they take, rather
+# than at the platform's blend of all layers
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+# Skew the builder may leave below the taps, in ps, against the limit of 80
+export CTS_MAX_SKEW = 40
+# Branches are levelled with tap buffers of these sizes, strongest first,
+# and up to three delay buffers ahead of a tap, to within 5 ps
+export CLOCK_TRIM_CELLS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_TRIM_STAGES = 3
+export CLOCK_TRIM_TOLERANCE = 5
+
+# REPAIR
+# Slack kept in hand, in ps, for extraction after routing
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# DETAILED ROUTE
+# The router alone runs on more threads than the other steps; a fixed count
+# and seed make its runs repeat.
+export ROUTE_THREADS = 8
+export ROUTE_SEED = 0
+# The router starts only if setup at global route misses by less, in ps
+export ROUTE_SETUP_LIMIT = -25
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Hold ends that timing repair leaves get a buffer each
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+
+# FINISH
+# Fillers of each threshold, since a gap takes the implant of its neighbours
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register-file macro has no layout in the kit; sign-off takes it as a
+# black box
+GDS_ALLOW_EMPTY = fakeregfile_.*
+
+# PICTURES
+PICTURES = $(BUILD)/pictures
+IMAGE_WIDTH = 1200
+
+# HAND-OFF
+HANDOFF = build/handoff
+HANDOFF_CORNERS = SS TT FF
+LIB_FILES_SS = $(SLOW_LIB_FILES)
+LIB_FILES_TT = $(TYPICAL_LIB_FILES)
+LIB_FILES_FF = $(FAST_LIB_FILES)
+
+# SIGN-OFF
+SIGNOFF_FULL = build/signoff/full
+
+# STAGE INPUTS
+BACKEND_STAGES = cts global_route detail_route eco finish gds handoff
+
+INPUTS_cts = flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
+VARS_cts = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER CLOCK_PORT CLOCK_FEED_BUFFERS CLOCK_TAP_PITCH CLOCK_TRUNK_CELL \
+  CLOCK_TAP_CELL CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CLOCK_TRIM_CELLS \
+  CLOCK_DELAY_CELL CLOCK_TRIM_STAGES CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN
+
+INPUTS_global_route = flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
+VARS_global_route = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
+
+INPUTS_detail_route = flow/detail_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/groute.odb
+VARS_detail_route = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  ROUTE_THREADS ROUTE_SEED ROUTE_SETUP_LIMIT EXTRACTION_RULES
+
+INPUTS_eco = flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
+VARS_eco = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
+
+INPUTS_finish = flow/finish.tcl $(STAGE_SCRIPTS) $(BUILD)/eco.odb
+VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME
+
+INPUTS_gds = scripts/merge_gds.py $(BUILD)/final.def
+VARS_gds = KLAYOUT_TECH TECH_LEF SC_LEF MACRO_LEF GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
+
+INPUTS_handoff = flow/handoff.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(BUILD)/final.odb
+VARS_handoff = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES EXTRACTION_RULES FILL_CELLS TAP_CELL_NAME
+
+$(foreach stage,$(BACKEND_STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))
+
+.PHONY: cts global_route detail_route eco finish gds pictures handoff signoff
+
+# STAGES
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/groute.odb
+detail_route: $(BUILD)/droute.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sum
+	$(call run_layout,cts)
+
+$(BUILD)/groute.odb $(BUILD)/groute.def &: $(STAMPS)/global_route.sum
+	$(call run_layout,global_route)
+
+$(BUILD)/droute.odb $(BUILD)/droute.def $(BUILD)/droute.spef &: $(STAMPS)/detail_route.sum
+	$(call run_layout,detail_route)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.sum
+	$(call run_layout,eco)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/finish.sum
+	$(call run_layout,finish)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	python3 scripts/merge_gds.py --def $(BUILD)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(GDS_FILES) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $@ 2>&1 | tee $(LOGS)/gds.log
+
+# PICTURES
+# The congestion picture routes the placed cells again in the picture
+# session, since the layout's own router keeps its map to itself.
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/congestion.png
+
+picture = @mkdir -p $(PICTURES) $(LOGS); \
+  IMAGE_DEF=$(2) IMAGE_PNG=$@ IMAGE_KIND=$(1) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit scripts/layout_image.tcl 2>&1 | tee $(LOGS)/picture_$(1).log
+
+$(PICTURES)/placed.png: scripts/layout_image.tcl $(BUILD)/placed.def
+	$(call picture,placed,$(BUILD)/placed.def)
+
+$(PICTURES)/routed.png: scripts/layout_image.tcl $(BUILD)/final.def
+	$(call picture,routed,$(BUILD)/final.def)
+
+$(PICTURES)/congestion.png: scripts/layout_image.tcl $(BUILD)/groute.def
+	$(call picture,congestion,$(BUILD)/groute.def)
+
+# HAND-OFF
+# Each timing view is written in a session with its corner alone, from the
+# functional constraints less the driving cells, which would otherwise be
+# counted into every arc of the view.
+handoff: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+
+$(HANDOFF)/views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(HANDOFF)/views.sdc
+	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=lib $(call run_layout_log,handoff,handoff_$*)
+
+$(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(STAMPS)/handoff.sum
+	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='sdc lef verilog' $(call run_layout_log,handoff,handoff_func)
+
+$(HANDOFF)/$(DESIGN_NAME)_shift.sdc: $(STAMPS)/handoff.sum
+	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS=sdc $(call run_layout_log,handoff,handoff_shift)
+
+# SIGN-OFF
+# Every stage is rebuilt as far as its inputs changed, then the sign-off run
+# and the project's own checks read its results; the checks run even where
+# sign-off fails, and either failing fails the target.
+signoff: $(BUILD)/final.def $(BUILD)/final.gds power-view
+	signoff run signoff/prf.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL); status=$$?; \
+	$(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL) || status=1; \
+	exit $$status
