@@ -101,6 +101,19 @@ set orientation [expr {$pin_x_sum / $pin_count < $macro_width / 2 ? "MY" : "R0"}
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set site_dbu [dbu $site_width]
+
+# The macro's pins are M4 stubs, which the router reaches only when their
+# centres sit on M4 tracks, so each row of macros is moved onto that grid.
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} { break }
+}
+set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+set pin_box [$mterm getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set track_grid [[ord::get_db_block] findTrackGrid $pin_layer]
+set track_rows [$track_grid getGridY]
+set track_y0 [lindex $track_rows 0]
+set track_pitch [expr {[lindex $track_rows 1] - $track_y0}]
 set column_pitch [expr {$macro_width + [dbu $::env(MACRO_CHANNEL)]}]
 set first_x [expr {$core_x0 + [dbu $::env(MACRO_WEST_SPACE)]}]
 set per_column $::env(MACROS_PER_COLUMN)
@@ -118,7 +131,9 @@ foreach entry $macros {
     set y [expr {$core_y0 + $level * $macro_height}]
   }
   set x [expr {$x / $grid * $grid}]
-  set y [expr {$y / $grid * $grid}]
+  set steps [expr {double($y + $pin_offset - $track_y0) / $track_pitch}]
+  set steps [expr {$column % 2 == 0 ? int(floor($steps)) : int(ceil($steps))}]
+  set y [expr {$track_y0 + $steps * $track_pitch - $pin_offset}]
   place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] \
     -orientation $orientation -exact
   $inst setPlacementStatus FIRM
