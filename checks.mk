@@ -2,7 +2,7 @@
 
 # INPUTS FROM THE LAST SIGN-OFF RUN
 CHECKS_OUT = build/checks
-SIGNOFF_OUT ?= build/signoff/prf
+SIGNOFF_OUT ?= build/signoff/full
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_DEF ?= $(SIGNOFF_OUT)/layout/final.def
 CHECK_IR ?= $(SIGNOFF_OUT)/ir
