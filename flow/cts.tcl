@@ -250,6 +250,18 @@ proc branch_latency {sinks} {
   return [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
 }
 
+# The most recent delay buffer of a branch, the one that drives its tap, is
+# taken out again.
+proc remove_delay {tap_inst} {
+  set input [$tap_inst findITerm A]
+  set delay [[[$input getNet] getFirstOutput] getInst]
+  set net [$input getNet]
+  $input disconnect
+  $input connect [[$delay findITerm A] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+}
+
 set branches {}
 foreach net $tap_nets {
   dict set branches [$net getName] [branch_sinks $net]
@@ -260,6 +272,7 @@ dict for {name sinks} $branches {
     set target [expr {max($target, [branch_latency $sinks])}]
   }
 }
+
 # The trunk is opened for the levelling and held again after it.
 set trunk [concat $trunk_nets [lmap net $tap_nets {[$net getFirstOutput] getInst}]]
 foreach object $trunk {
@@ -273,32 +286,37 @@ dict for {name sinks} $branches {
   if {[llength $sinks] == 0} {
     continue
   }
-  set tap [[[block] findNet $name] getFirstOutput]
-  set tap_inst [$tap getInst]
+  set tap_inst [[[[block] findNet $name] getFirstOutput] getInst]
+  set location [lmap coordinate [$tap_inst getLocation] {um $coordinate}]
+  set best {}
   set stages 0
   while {1} {
-    set best {}
     foreach cell $trim_cells {
       $tap_inst swapMaster [[ord::get_db] findMaster $cell]
       set latency [branch_latency $sinks]
-      if {$latency <= $target + $tolerance && ($best eq "" || $latency > [lindex $best 1])} {
-        set best [list $cell $latency]
+      if {$best eq "" || abs($target - $latency) < abs($target - [lindex $best 2])} {
+        set best [list $stages $cell $latency]
       }
     }
-    if {$best eq ""} {
-      set best [list [lindex $trim_cells 0] [branch_latency $sinks]]
-    }
-    $tap_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    if {$target - [lindex $best 1] <= $tolerance || $stages >= $::env(CLOCK_TRIM_STAGES)} {
+    if {$target - $latency <= $tolerance || $stages >= $::env(CLOCK_TRIM_STAGES)} {
       break
     }
     $tap_inst swapMaster [[ord::get_db] findMaster [lindex $trim_cells 0]]
-    set delay [insert_buffer -load_pins [get_pins [$tap_inst getName]/A] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-      -buffer_name ${name}_delay_buf -net_name ${name}_delay]
-    lappend trunk [[block] findInst [get_full_name $delay]]
+    insert_buffer -load_pins [get_pins [$tap_inst getName]/A] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -location $location -buffer_name ${name}_delay_buf -net_name ${name}_delay
     incr stages
   }
-  puts $report [format "%-20s %-22s %d delay stages, %.1f ps" $name [lindex $best 0] $stages [lindex $best 1]]
+  lassign $best best_stages cell latency
+  for {} {$stages > $best_stages} {incr stages -1} {
+    remove_delay $tap_inst
+  }
+  $tap_inst swapMaster [[ord::get_db] findMaster $cell]
+  puts $report [format "%-20s %-22s %d delay stages, %.1f ps" $name $cell $stages $latency]
+}
+foreach inst [[block] getInsts] {
+  if {[string match clock_tap_*_delay_buf* [$inst getName]]} {
+    lappend trunk $inst
+  }
 }
 close $report
 foreach object $trunk {
