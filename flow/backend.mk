@@ -31,7 +31,7 @@ export CLOCK_TRIM_STAGES = 3
 export CLOCK_TRIM_TOLERANCE = 5
 
 # REPAIR
-# Slack kept in hand, in ps, for extraction after routing
+# Slack kept in hand before routing, in ps
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 
@@ -45,7 +45,10 @@ export ROUTE_SETUP_LIMIT = -25
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-# Hold ends that timing repair leaves get a buffer each
+# Hold slack kept in hand on extracted wires, in ps, less than before
+# routing since no estimate is left to cover; hold ends that timing repair
+# leaves get a buffer each
+export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # FINISH
@@ -90,7 +93,7 @@ VARS_detail_route = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_
 
 INPUTS_eco = flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
 VARS_eco = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLK_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
+  MIN_CLK_ROUTING_LAYER SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
 
 INPUTS_finish = flow/finish.tcl $(STAGE_SCRIPTS) $(BUILD)/eco.odb
 VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME

@@ -75,7 +75,7 @@ set wiring [net_pins]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold repair can leave a few ends; each gets a buffer of its own.
 set stubborn [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
