@@ -149,8 +149,7 @@ foreach net $trunk_nets {
 }
 set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [lmap net $trunk_nets {$net getName}]
 
-# The builder keeps the trunk as it stands. The functional constraints find
-# the control gate by its cell, so the gates outside the bank keep theirs.
+# The builder keeps the trunk as it stands.
 foreach net $trunk_nets {
   set_dont_touch [$net getName]
 }
@@ -158,9 +157,6 @@ foreach inst [[block] getInsts] {
   if {[string match clock_feed_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
-}
-foreach iterm $other_gates {
-  set_dont_touch [[$iterm getInst] getName]
 }
 detailed_placement
 foreach inst [[block] getInsts] {
@@ -325,8 +321,8 @@ foreach object $trunk {
 detailed_placement
 estimate_parasitics -placement
 
-# Scan enable and test mode are held by case analysis in the functional
-# constraints, and get their buffer trees only when asked.
+# Test mode is held by case analysis in the functional constraints, and its
+# net gets a buffer tree only when asked.
 repair_design -case_ports
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
