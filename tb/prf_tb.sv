@@ -1,0 +1,1994 @@
+// Self-checking top-level testbench of the prf block.
+module prf_tb;
+
+  localparam int N = 48;               // L1 entries of the design as built
+  localparam int SEQS = 65536;         // instruction numbers of one run
+  localparam int NEVER = 32'h3fff_ffff;
+
+  localparam byte S_NONE      = 0;
+  localparam byte S_ACCEPTED  = 1;
+  localparam byte S_ANSWERED  = 2;
+  localparam byte S_COMMITTED = 3;
+  localparam byte S_SQUASHED  = 4;
+
+  localparam byte R_WAIT     = 1;
+  localparam byte R_ISSUED   = 2;
+  localparam byte R_DONE     = 3;
+  localparam byte R_RELEASED = 4;
+
+  localparam byte L_NONE = 0;
+  localparam byte L_L1   = 1;
+  localparam byte L_L2   = 2;
+  localparam byte L_CB   = 3;          // restored, waiting for its copy-back
+
+  // CLOCK
+  real  period_ns = 1.111;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  // DESIGN INPUTS
+  logic         ctl_phase = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ctl_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [3:0]   sch_rd_valid = '0;
+  logic [3:0]   sch_rd_release = '0;
+  logic [23:0]  sch_rd_name = '0;
+  logic         sch_squash_done = 1'b0;
+  logic [3:0]   rn_valid = '0;
+  logic [7:0]   rn_src_valid = '0;
+  logic [39:0]  rn_src_lreg = '0;
+  logic [3:0]   rn_dst_valid = '0;
+  logic [19:0]  rn_dst_lreg = '0;
+  logic [3:0]   rn_branch = '0;
+  logic [1:0]   exe_wb_valid = '0;
+  logic [11:0]  exe_wb_name = '0;
+  logic [127:0] exe_wb_data = '0;
+  logic         br_mispredict = 1'b0;
+  logic [5:0]   br_mispredict_tag = '0;
+  logic         br_resolve = 1'b0;
+  logic [5:0]   br_resolve_tag = '0;
+  logic [3:0]   rob_free_valid = '0;
+  logic [3:0]   rob_free_l2 = '0;
+  logic [23:0]  rob_free_name = '0;
+  logic [1:0]   rob_undo_valid = '0;
+  logic [9:0]   rob_undo_lreg = '0;
+  logic [11:0]  rob_undo_prev_name = '0;
+  logic [1:0]   rob_undo_prev_l2 = '0;
+  logic [11:0]  rob_undo_name = '0;
+  logic         axi_awvalid = 1'b0;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bready = 1'b0;
+  logic         axi_arvalid = 1'b0;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rready = 1'b0;
+  logic         fault_arm = 1'b0;
+  logic         fault_disarm = 1'b0;
+  logic [45:0]  fault_match = '0;
+  logic [45:0]  fault_mask = '0;
+
+  // DESIGN OUTPUTS
+  wire [15:0]  d_scan_out,         m_scan_out;
+  wire [1:0]   d_sch_wake_valid,   m_sch_wake_valid;
+  wire [11:0]  d_sch_wake_name,    m_sch_wake_name;
+  wire         d_rn_ready,         m_rn_ready;
+  wire [3:0]   d_rn_out_valid,     m_rn_out_valid;
+  wire [47:0]  d_rn_src_name,      m_rn_src_name;
+  wire [7:0]   d_rn_src_ready,     m_rn_src_ready;
+  wire [23:0]  d_rn_dst_name,      m_rn_dst_name;
+  wire [23:0]  d_rn_prev_name,     m_rn_prev_name;
+  wire [5:0]   d_rn_tag,           m_rn_tag;
+  wire [3:0]   d_exe_opd_valid,    m_exe_opd_valid;
+  wire [255:0] d_exe_opd_data,     m_exe_opd_data;
+  wire [1:0]   d_rob_move_valid,   m_rob_move_valid;
+  wire [11:0]  d_rob_move_l1_name, m_rob_move_l1_name;
+  wire [11:0]  d_rob_move_l2_slot, m_rob_move_l2_slot;
+  wire         d_rob_parity_error, m_rob_parity_error;
+  wire         d_axi_awready,      m_axi_awready;
+  wire         d_axi_wready,       m_axi_wready;
+  wire         d_axi_bvalid,       m_axi_bvalid;
+  wire [1:0]   d_axi_bresp,        m_axi_bresp;
+  wire         d_axi_arready,      m_axi_arready;
+  wire         d_axi_rvalid,       m_axi_rvalid;
+  wire [31:0]  d_axi_rdata,        m_axi_rdata;
+  wire [1:0]   d_axi_rresp,        m_axi_rresp;
+
+  // DESIGN AND MODEL
+  prf dut (
+    .clk(clk), .ctl_phase(ctl_phase), .rst_n(rst_n), .ctl_rst_n(ctl_rst_n),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(d_scan_out),
+    .sch_rd_valid(sch_rd_valid), .sch_rd_release(sch_rd_release), .sch_rd_name(sch_rd_name),
+    .sch_squash_done(sch_squash_done), .sch_wake_valid(d_sch_wake_valid), .sch_wake_name(d_sch_wake_name),
+    .rn_valid(rn_valid), .rn_src_valid(rn_src_valid), .rn_src_lreg(rn_src_lreg),
+    .rn_dst_valid(rn_dst_valid), .rn_dst_lreg(rn_dst_lreg), .rn_branch(rn_branch),
+    .rn_ready(d_rn_ready), .rn_out_valid(d_rn_out_valid), .rn_src_name(d_rn_src_name),
+    .rn_src_ready(d_rn_src_ready), .rn_dst_name(d_rn_dst_name), .rn_prev_name(d_rn_prev_name),
+    .rn_tag(d_rn_tag),
+    .exe_opd_valid(d_exe_opd_valid), .exe_opd_data(d_exe_opd_data),
+    .exe_wb_valid(exe_wb_valid), .exe_wb_name(exe_wb_name), .exe_wb_data(exe_wb_data),
+    .br_mispredict(br_mispredict), .br_mispredict_tag(br_mispredict_tag),
+    .br_resolve(br_resolve), .br_resolve_tag(br_resolve_tag),
+    .rob_free_valid(rob_free_valid), .rob_free_l2(rob_free_l2), .rob_free_name(rob_free_name),
+    .rob_move_valid(d_rob_move_valid), .rob_move_l1_name(d_rob_move_l1_name),
+    .rob_move_l2_slot(d_rob_move_l2_slot),
+    .rob_undo_valid(rob_undo_valid), .rob_undo_lreg(rob_undo_lreg),
+    .rob_undo_prev_name(rob_undo_prev_name), .rob_undo_prev_l2(rob_undo_prev_l2),
+    .rob_undo_name(rob_undo_name), .rob_parity_error(d_rob_parity_error),
+    .axi_awvalid(axi_awvalid), .axi_awready(d_axi_awready), .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid), .axi_wready(d_axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
+    .axi_bvalid(d_axi_bvalid), .axi_bready(axi_bready), .axi_bresp(d_axi_bresp),
+    .axi_arvalid(axi_arvalid), .axi_arready(d_axi_arready), .axi_araddr(axi_araddr),
+    .axi_rvalid(d_axi_rvalid), .axi_rready(axi_rready), .axi_rdata(d_axi_rdata), .axi_rresp(d_axi_rresp)
+  );
+
+  prf_model #(.L1_ENTRIES(N)) model (
+    .clk(clk), .ctl_phase(ctl_phase), .rst_n(rst_n), .ctl_rst_n(ctl_rst_n),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(m_scan_out),
+    .sch_rd_valid(sch_rd_valid), .sch_rd_release(sch_rd_release), .sch_rd_name(sch_rd_name),
+    .sch_squash_done(sch_squash_done), .sch_wake_valid(m_sch_wake_valid), .sch_wake_name(m_sch_wake_name),
+    .rn_valid(rn_valid), .rn_src_valid(rn_src_valid), .rn_src_lreg(rn_src_lreg),
+    .rn_dst_valid(rn_dst_valid), .rn_dst_lreg(rn_dst_lreg), .rn_branch(rn_branch),
+    .rn_ready(m_rn_ready), .rn_out_valid(m_rn_out_valid), .rn_src_name(m_rn_src_name),
+    .rn_src_ready(m_rn_src_ready), .rn_dst_name(m_rn_dst_name), .rn_prev_name(m_rn_prev_name),
+    .rn_tag(m_rn_tag),
+    .exe_opd_valid(m_exe_opd_valid), .exe_opd_data(m_exe_opd_data),
+    .exe_wb_valid(exe_wb_valid), .exe_wb_name(exe_wb_name), .exe_wb_data(exe_wb_data),
+    .br_mispredict(br_mispredict), .br_mispredict_tag(br_mispredict_tag),
+    .br_resolve(br_resolve), .br_resolve_tag(br_resolve_tag),
+    .rob_free_valid(rob_free_valid), .rob_free_l2(rob_free_l2), .rob_free_name(rob_free_name),
+    .rob_move_valid(m_rob_move_valid), .rob_move_l1_name(m_rob_move_l1_name),
+    .rob_move_l2_slot(m_rob_move_l2_slot),
+    .rob_undo_valid(rob_undo_valid), .rob_undo_lreg(rob_undo_lreg),
+    .rob_undo_prev_name(rob_undo_prev_name), .rob_undo_prev_l2(rob_undo_prev_l2),
+    .rob_undo_name(rob_undo_name), .rob_parity_error(m_rob_parity_error),
+    .axi_awvalid(axi_awvalid), .axi_awready(m_axi_awready), .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid), .axi_wready(m_axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
+    .axi_bvalid(m_axi_bvalid), .axi_bready(axi_bready), .axi_bresp(m_axi_bresp),
+    .axi_arvalid(axi_arvalid), .axi_arready(m_axi_arready), .axi_araddr(axi_araddr),
+    .axi_rvalid(m_axi_rvalid), .axi_rready(axi_rready), .axi_rdata(m_axi_rdata), .axi_rresp(m_axi_rresp),
+    .fault_arm(fault_arm), .fault_disarm(fault_disarm), .fault_match(fault_match), .fault_mask(fault_mask)
+  );
+
+  // RUN CONTROL
+  string test_name = "random";
+  int    seed = 1;
+  int    max_errors = 1;
+  int    errors = 0;
+  int    cyc = 0;
+  int    cycle_limit = 20000;
+  bit    compare_on = 1'b0;
+  bit    core_up = 1'b0;               // the core domain is out of reset and the neighbours run
+  int    last_progress = 0;
+  logic [63:0] rng = 64'h9e37_79b9_7f4a_7c15;
+  int    trace_entry = -1;             // +trace=E prints what the bench does with entry E
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cyc, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL");
+      $error("cycle %0d: %s", cyc, message);
+      $finish;
+    end else begin
+      $error("cycle %0d: %s", cyc, message);
+    end
+  endtask
+
+  function automatic logic [31:0] rand32();
+    rng = rng ^ (rng >> 12);
+    rng = rng ^ (rng << 25);
+    rng = rng ^ (rng >> 27);
+    return 32'((rng * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic logic [63:0] rand64();
+    return {rand32(), rand32()};
+  endfunction
+
+  function automatic int below(input int limit);
+    if (limit <= 1) return 0;
+    return int'(rand32() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(input int per_mille);
+    return below(1000) < per_mille;
+  endfunction
+
+  // KNOBS
+  int  k_offer = 700;                  // per mille of cycles with a group offered
+  int  k_ops = 4;                      // most operations a group
+  int  k_holes = 100;                  // groups with a gap in rn_valid
+  int  k_src = 600;                    // per source
+  int  k_dst = 600;
+  int  k_branch = 400;                 // groups with a branch
+  int  k_lregs = 32;                   // logical registers in use
+  int  k_offer_blind = 100;            // offers while rn_ready is low
+  int  k_read_ports = 4;               // scheduler reads a cycle at most
+  int  k_idle_port = 100;              // per port, left idle on purpose
+  int  k_release_late = 300;           // releases held back
+  int  k_release_delay = 30;
+  int  k_wb = 700;                     // per candidate result and cycle
+  int  k_wrong_path = 500;             // planned results of squashed work still sent in cycles 0 and 1
+  int  k_resolve = 500;
+  int  k_resolve_oldest = 300;
+  int  k_mispredict = 20;
+  int  k_commit = 700;
+  int  k_commits = 4;
+  int  k_exception = 0;
+  int  k_lag0 = 300;                   // frees that already know the moves of their own cycle
+  int  k_axi = 0;                      // per mille of control cycles with a random access
+  bit  k_workload = 1'b0;
+  bit  k_filler = 1'b0;
+
+  // DIRECTED CONTROLS
+  bit  hold_offer = 1'b0;
+  bit  hold_branch = 1'b0;
+  bit  hold_commit = 1'b0;
+  bit  hold_exec = 1'b0;
+  bit  hold_reads = 1'b0;
+  bit  hold_releases = 1'b0;
+  bit  hold_resolve = 1'b0;
+  bit  hold_squash_done = 1'b0;
+  int  hold_commit_seq = -1;           // this instruction and younger ones do not commit
+  int  hold_exec_seq = -1;             // this instruction is not executed
+  int  hold_port_busy = -1;            // write port kept busy with fillers
+  int  force_mispredict_seq = -1;
+  int  force_resolve_seq = -1;
+  int  force_exception_seq = -1;
+  bit  force_offer = 1'b0;
+  bit  group_fixed = 1'b0;             // offer the group below instead of a random one
+  logic [3:0]  fixed_valid;
+  logic [7:0]  fixed_src_valid;
+  logic [39:0] fixed_src_lreg;
+  logic [3:0]  fixed_dst_valid;
+  logic [19:0] fixed_dst_lreg;
+  logic [3:0]  fixed_branch;
+  int  groups_taken = 0;
+  int  probe_port = -1;                // one-off read of probe_entry on this port
+  logic [5:0] probe_entry;
+  int  extra_wb_port = -1;             // one-off write of extra_wb_data to extra_wb_entry
+  logic [5:0]  extra_wb_entry;
+  logic [63:0] extra_wb_data;
+  int  extra_wb_owner = -1;
+
+  // INSTRUCTIONS
+  byte         ins_state [SEQS];
+  int          ins_accept [SEQS];
+  int          ins_squash [SEQS];
+  bit          ins_dst [SEQS];
+  logic [4:0]  ins_dst_lreg [SEQS];
+  int          ins_prev [SEQS];
+  bit          ins_branch [SEQS];
+  logic [5:0]  ins_tag [SEQS];
+  bit          ins_resolved [SEQS];
+  bit          ins_wb_done [SEQS];
+  bit          ins_answered [SEQS];
+  bit          ins_src [SEQS][2];
+  int          ins_src_prod [SEQS][2];
+  bit          ins_src_group [SEQS][2];
+  byte         ins_src_state [SEQS][2];
+
+  // VALUES, by the number of the instruction that wrote them
+  logic [63:0] val_data [SEQS];
+  int          val_ready [SEQS];       // cycle at whose end the value was in L1
+  byte         val_loc [SEQS];
+  logic [5:0]  val_entry [SEQS];
+  logic [5:0]  val_slot [SEQS];
+  int          val_moved [SEQS];
+  int          val_restore_until [SEQS];
+  logic [4:0]  val_lreg [SEQS];
+  logic [45:0] val_flip [SEQS];
+
+  int          next_seq;
+  int          rob_head;
+  int          prod_map [32];
+  int          commit_map [32];
+  logic [5:0]  fe_next_tag;
+
+  // OWNERS
+  int          l1_owner [N];
+  int          l2_owner [64];
+  int          l1_grace_seq [N];
+  int          l1_grace_until [N];
+
+  // GROUPS AWAITING THEIR ANSWER, by cycle of acceptance
+  bit          grp_valid [4];
+  int          grp_cycle [4];
+  int          grp_seq [4][4];
+  bit          grp_dropped [4];
+  logic [5:0]  grp_tag [4];
+
+  // OPERANDS AWAITED, by cycle of issue
+  bit          opx_valid [4][4];
+  bit          opx_read [4][4];
+  int          opx_seq [4][4];
+  int          opx_src [4][4];
+  bit          opx_probe [4][4];
+  logic [5:0]  opx_name [4][4];
+
+  // BENCH COUNTS
+  int          cnt [N];
+  int          inc_ring [4][N];
+  int          dec_ring [4][N];
+  bit          free_ring_valid [4][6];
+  logic [5:0]  free_ring_name [4][6];
+  bit          squash_ring [4];
+  bit          squash_next;
+  bit          move_seen [4][N];
+
+  // RELEASES
+  localparam int RELEASES = 2048;
+  int          rel_count;
+  logic [5:0]  rel_name [RELEASES];
+  int          rel_due [RELEASES];
+  int          rel_gen [RELEASES];
+  int          l1_gen [N];             // allocations of the entry so far
+  int          last_release = -100;
+
+  // RESULTS PLANNED FOR THE NEXT CYCLE
+  bit          plan_valid [2];
+  int          plan_seq [2];
+  logic [5:0]  plan_name [2];
+  logic [63:0] plan_data [2];
+  logic [63:0] pattern = 64'h5a5a_c3c3_0f0f_9696;
+
+  // RECOVERY
+  int          last_mispredict = -100;
+  int          flush_due = -1;         // a group must be accepted by this cycle
+  int          walk_state = 0;         // 0 none, 1 waiting for the first step, 2 stepping
+  int          walk_seq = -1;
+  int          walk_first = 0;
+  int          walk_next = -1;
+  int          walk_end = -100;
+  int          recovery_check_at = -1;
+  int          expected_parity = 0;
+  int          parity_seen = 0;
+  int          wakes_seen = 0;
+  int          moves_seen = 0;
+  int          mispredicts = 0;
+  int          walks = 0;
+  int          releases_late = 0;
+  int          release_reuse = 0;
+  int          double_wakes = 0;
+  int          window_full_cycles = 0;
+  int          offered_blocked_33 = 0;
+
+  // FIGURE
+  int          measure_from = -1;
+  int          measure_to = -1;
+  longint      reads_counted = 0;
+  int          cycles_counted = 0;
+  int          own_reads_this_cycle = 0;
+
+  bit          examined [N];           // entries spilled since the final check began
+
+  // DRIVEN IN THIS CYCLE
+  bit          drove_mispredict;
+  bit          drove_step;
+  bit          drove_squash_done;
+
+  // HELPERS
+  function automatic int slot_of(input int cycle);
+    return cycle & 3;
+  endfunction
+
+  function automatic int live_in_rob(input int seq);
+    return ins_state[seq] == S_ANSWERED || ins_state[seq] == S_ACCEPTED;
+  endfunction
+
+  // A producer is younger than the branch when its number is larger.
+  function automatic int unresolved_branches();
+    int total;
+    total = 0;
+    for (int s = rob_head; s < next_seq; s++)
+      if (live_in_rob(s) && ins_branch[s] && !ins_resolved[s])
+        total++;
+    return total;
+  endfunction
+
+  function automatic int owned_entries();
+    int total;
+    total = 0;
+    for (int e = 0; e < N; e++)
+      if (l1_owner[e] >= 0) total++;
+    return total;
+  endfunction
+
+  function automatic bit value_dead(input int v);
+    return v >= 0 && val_loc[v] == L_L1 && val_ready[v] < cyc && prod_map[val_lreg[v]] != v;
+  endfunction
+
+  // BENCH STATE AT A CORE RESET
+  // The reset values of the 32 logical registers get instruction numbers of
+  // their own, so every value in the run has exactly one number.
+  task automatic bench_core_reset();
+    for (int r = 0; r < 32; r++) begin
+      int v;
+      v = next_seq;
+      next_seq++;
+      ins_state[v] = S_COMMITTED;
+      ins_dst[v] = 1'b1;
+      ins_dst_lreg[v] = 5'(r);
+      ins_branch[v] = 1'b0;
+      val_data[v] = 64'h0;
+      val_ready[v] = -1;
+      val_loc[v] = L_L1;
+      val_entry[v] = 6'(r);
+      val_lreg[v] = 5'(r);
+      val_flip[v] = '0;
+      val_restore_until[v] = -1;
+      val_moved[v] = -1;
+      prod_map[r] = v;
+      commit_map[r] = v;
+    end
+    rob_head = next_seq;
+    for (int e = 0; e < N; e++) begin
+      l1_owner[e] = e < 32 ? commit_map[e] : -1;
+      l1_grace_seq[e] = -1;
+      l1_grace_until[e] = -1;
+      l1_gen[e] = 0;
+      cnt[e] = 0;
+    end
+    for (int s = 0; s < 64; s++)
+      l2_owner[s] = -1;
+    for (int g = 0; g < 4; g++) begin
+      grp_valid[g] = 1'b0;
+      squash_ring[g] = 1'b0;
+      for (int e = 0; e < N; e++) begin
+        inc_ring[g][e] = 0;
+        dec_ring[g][e] = 0;
+        move_seen[g][e] = 1'b0;
+      end
+      for (int i = 0; i < 6; i++)
+        free_ring_valid[g][i] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        opx_valid[g][p] = 1'b0;
+    end
+    fe_next_tag = '0;
+    squash_next = 1'b0;
+    rel_count = 0;
+    plan_valid[0] = 1'b0;
+    plan_valid[1] = 1'b0;
+    walk_state = 0;
+    walk_end = -100;
+    flush_due = -1;
+    recovery_check_at = -1;
+    last_mispredict = -100;
+    force_mispredict_seq = -1;
+    force_resolve_seq = -1;
+    force_exception_seq = -1;
+  endtask
+
+  // OUTPUT COMPARISON
+  task automatic compare(input string name, input logic [255:0] design_value, input logic [255:0] model_value);
+    if (design_value !== model_value)
+      fail($sformatf("%s: design %0h, model %0h", name, design_value, model_value));
+  endtask
+
+  // The scan outputs are left out: after stitching they carry the chains.
+  task automatic compare_outputs();
+    compare("rn_ready", 256'(d_rn_ready), 256'(m_rn_ready));
+    compare("rn_out_valid", 256'(d_rn_out_valid), 256'(m_rn_out_valid));
+    compare("rn_src_name", 256'(d_rn_src_name), 256'(m_rn_src_name));
+    compare("rn_src_ready", 256'(d_rn_src_ready), 256'(m_rn_src_ready));
+    compare("rn_dst_name", 256'(d_rn_dst_name), 256'(m_rn_dst_name));
+    compare("rn_prev_name", 256'(d_rn_prev_name), 256'(m_rn_prev_name));
+    compare("rn_tag", 256'(d_rn_tag), 256'(m_rn_tag));
+    compare("sch_wake_valid", 256'(d_sch_wake_valid), 256'(m_sch_wake_valid));
+    compare("sch_wake_name", 256'(d_sch_wake_name), 256'(m_sch_wake_name));
+    compare("exe_opd_valid", 256'(d_exe_opd_valid), 256'(m_exe_opd_valid));
+    compare("exe_opd_data", d_exe_opd_data, m_exe_opd_data);
+    compare("rob_move_valid", 256'(d_rob_move_valid), 256'(m_rob_move_valid));
+    compare("rob_move_l1_name", 256'(d_rob_move_l1_name), 256'(m_rob_move_l1_name));
+    compare("rob_move_l2_slot", 256'(d_rob_move_l2_slot), 256'(m_rob_move_l2_slot));
+    compare("rob_parity_error", 256'(d_rob_parity_error), 256'(m_rob_parity_error));
+    compare("axi_awready", 256'(d_axi_awready), 256'(m_axi_awready));
+    compare("axi_wready", 256'(d_axi_wready), 256'(m_axi_wready));
+    compare("axi_bvalid", 256'(d_axi_bvalid), 256'(m_axi_bvalid));
+    compare("axi_bresp", 256'(d_axi_bresp), 256'(m_axi_bresp));
+    compare("axi_arready", 256'(d_axi_arready), 256'(m_axi_arready));
+    compare("axi_rvalid", 256'(d_axi_rvalid), 256'(m_axi_rvalid));
+    compare("axi_rdata", 256'(d_axi_rdata), 256'(m_axi_rdata));
+    compare("axi_rresp", 256'(d_axi_rresp), 256'(m_axi_rresp));
+  endtask
+
+  // VALUE STORAGE
+  // Gives up the place of a value that was freed, squashed or undone. A
+  // spill of it that completes within the block's redirect window is let
+  // through without an owner for its slot.
+  task automatic drop_value(input int v);
+    if ((val_loc[v] == L_L1 || val_loc[v] == L_CB) && val_entry[v] == 6'(trace_entry))
+      $display("trace %0d: value %0d dropped", cyc, v);
+    if (val_loc[v] == L_L1 || val_loc[v] == L_CB) begin
+      if (l1_owner[val_entry[v]] == v)
+        l1_owner[val_entry[v]] = -1;
+      l1_grace_seq[val_entry[v]] = v;
+      l1_grace_until[val_entry[v]] = cyc + 1;
+    end
+    if ((val_loc[v] == L_L2 || val_loc[v] == L_CB) && l2_owner[val_slot[v]] == v)
+      l2_owner[val_slot[v]] = -1;
+    val_loc[v] = L_NONE;
+  endtask
+
+  // A value that lost its overwriter: one in L2 waits for its copy-back,
+  // and one still in L1 turns into a copy-back if its spill completes in time.
+  task automatic restore_value(input int v);
+    if (val_loc[v] == L_L2) begin
+      if (l1_owner[val_entry[v]] >= 0 && l1_owner[val_entry[v]] != v)
+        fail($sformatf("entry %0d is owned by value %0d when value %0d is restored to it",
+                       val_entry[v], l1_owner[val_entry[v]], v));
+      l1_owner[val_entry[v]] = v;
+      val_loc[v] = L_CB;
+      val_ready[v] = NEVER;
+    end else if (val_loc[v] == L_L1) begin
+      val_restore_until[v] = cyc + 1;
+    end
+  endtask
+
+  function automatic int youngest_producer(input int lreg);
+    int v;
+    v = commit_map[lreg];
+    for (int s = rob_head; s < next_seq; s++)
+      if (live_in_rob(s) && ins_dst[s] && ins_dst_lreg[s] == 5'(lreg))
+        v = s;
+    return v;
+  endfunction
+
+  task automatic remap_after_squash();
+    for (int r = 0; r < 32; r++) begin
+      int v;
+      v = youngest_producer(r);
+      if (v != prod_map[r]) begin
+        prod_map[r] = v;
+        restore_value(v);
+      end
+    end
+  endtask
+
+  // OUTPUTS: WAKES
+  task automatic observe_wakes();
+    for (int k = 0; k < 2; k++)
+      if (d_sch_wake_valid[k]) begin
+        logic [5:0] entry;
+        int v;
+        entry = d_sch_wake_name[6*k +: 6];
+        v = l1_owner[entry];
+        wakes_seen++;
+        if (entry == 6'(trace_entry))
+          $display("trace %0d: wake, owner %0d", cyc, v);
+        if (v < 0 || val_loc[v] != L_CB) begin
+          fail($sformatf("wake on port %0d for entry %0d, which awaits no copy-back", k, entry));
+        end else begin
+          if (l2_owner[val_slot[v]] == v)
+            l2_owner[val_slot[v]] = -1;
+          val_loc[v] = L_L1;
+          val_ready[v] = cyc - 1;
+          if (val_flip[v] != '0) begin
+            val_data[v][45:0] = val_data[v][45:0] ^ val_flip[v];
+            val_flip[v] = '0;
+            expected_parity++;
+          end
+          if (extra_wb_owner == v) begin
+            val_data[v] = extra_wb_data;
+            extra_wb_owner = -1;
+          end
+        end
+      end
+    if (d_sch_wake_valid == 2'b11)
+      double_wakes++;
+    if (d_rob_parity_error)
+      parity_seen++;
+    if (parity_seen != expected_parity)
+      fail($sformatf("rob_parity_error: %0d pulses seen, %0d corrupted copy-backs landed", parity_seen, expected_parity));
+  endtask
+
+  // OUTPUTS: MOVES
+  task automatic observe_moves();
+    for (int e = 0; e < N; e++)
+      move_seen[slot_of(cyc)][e] = 1'b0;
+    for (int k = 0; k < 2; k++)
+      if (d_rob_move_valid[k]) begin
+        logic [5:0] entry;
+        logic [5:0] slot;
+        int v;
+        entry = d_rob_move_l1_name[6*k +: 6];
+        slot = d_rob_move_l2_slot[6*k +: 6];
+        moves_seen++;
+        if (entry == 6'(trace_entry))
+          $display("trace %0d: move to slot %0d, owner %0d", cyc, slot, l1_owner[entry]);
+        move_seen[slot_of(cyc)][entry] = 1'b1;
+        if (entry < N)
+          examined[entry] = 1'b1;
+        if (slot[0] != 1'(k))
+          fail($sformatf("move on lane %0d names slot %0d of the other bank", k, slot));
+        v = entry < N ? l1_owner[entry] : -1;
+        if (v >= 0 && val_loc[v] == L_L1) begin
+          if (l2_owner[slot] >= 0)
+            fail($sformatf("move of entry %0d to slot %0d, which holds value %0d", entry, slot, l2_owner[slot]));
+          if (val_restore_until[v] >= cyc) begin
+            val_loc[v] = L_CB;
+            val_slot[v] = slot;
+            val_ready[v] = NEVER;
+            l2_owner[slot] = v;
+          end else begin
+            if (!value_dead(v))
+              fail($sformatf("entry %0d spilled while its value %0d is live", entry, v));
+            if (cnt[entry] != 0)
+              fail($sformatf("entry %0d spilled with a count of %0d", entry, cnt[entry]));
+            val_loc[v] = L_L2;
+            val_slot[v] = slot;
+            val_moved[v] = cyc;
+            l1_owner[entry] = -1;
+            l2_owner[slot] = v;
+          end
+        end else if (entry < N && l1_grace_seq[entry] >= 0 && l1_grace_until[entry] >= cyc) begin
+          // freed or squashed while its spill completed; the block frees the slot
+        end else begin
+          fail($sformatf("move of entry %0d, which holds no value", entry));
+        end
+      end
+  endtask
+
+  // OUTPUTS: RENAME ANSWERS
+  task automatic observe_answer();
+    int  g;
+    bit  expected;
+    logic [3:0] mask;
+    g = slot_of(cyc - 2);
+    expected = grp_valid[g] && grp_cycle[g] == cyc - 2 && !grp_dropped[g];
+    mask = '0;
+    if (expected)
+      for (int i = 0; i < 4; i++)
+        mask[i] = grp_seq[g][i] >= 0;
+    if (d_rn_out_valid != mask)
+      fail($sformatf("rn_out_valid is %b, the group accepted in cycle %0d needs %b", d_rn_out_valid, cyc - 2, mask));
+    if (grp_valid[g] && grp_cycle[g] == cyc - 2)
+      grp_valid[g] = 1'b0;
+    if (!expected)
+      return;
+    if (d_rn_tag !== grp_tag[g])
+      fail($sformatf("rn_tag is %0d, the group needs %0d", d_rn_tag, grp_tag[g]));
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      s = grp_seq[g][i];
+      if (s < 0)
+        continue;
+      ins_state[s] = S_ANSWERED;
+      ins_answered[s] = 1'b1;
+      for (int j = 0; j < 2; j++)
+        if (ins_src[s][j]) begin
+          int p;
+          logic [5:0] name;
+          bit ready;
+          p = ins_src_prod[s][j];
+          name = d_rn_src_name[6*(2*i+j) +: 6];
+          ready = !ins_src_group[s][j] && val_loc[p] == L_L1 && val_ready[p] <= cyc - 2;
+          if (name !== val_entry[p])
+            fail($sformatf("rn_src_name[%0d] is %0d, its producer %0d holds entry %0d", 2*i+j, name, p, val_entry[p]));
+          else if (val_loc[p] == L_L2 || val_loc[p] == L_NONE)
+            fail($sformatf("source %0d names value %0d, which is not in L1", 2*i+j, p));
+          if (d_rn_src_ready[2*i+j] !== ready)
+            fail($sformatf("rn_src_ready[%0d] is %b, value %0d needs %b", 2*i+j, d_rn_src_ready[2*i+j], p, ready));
+          ins_src_state[s][j] = R_WAIT;
+          inc_ring[slot_of(cyc)][name]++;
+        end
+      if (ins_dst[s]) begin
+        logic [5:0] name;
+        int p;
+        name = d_rn_dst_name[6*i +: 6];
+        p = ins_prev[s];
+        if (name >= 6'(N)) begin
+          fail($sformatf("rn_dst_name[%0d] is %0d, beyond the bank", i, name));
+        end else begin
+          if (l1_owner[name] >= 0)
+            fail($sformatf("entry %0d given to instruction %0d while value %0d owns it", name, s, l1_owner[name]));
+          l1_owner[name] = s;
+          l1_gen[name]++;
+          if (name == 6'(trace_entry))
+            $display("trace %0d: given to %0d", cyc, s);
+        end
+        val_entry[s] = name;
+        val_loc[s] = L_L1;
+        if (d_rn_prev_name[6*i +: 6] !== val_entry[p])
+          fail($sformatf("rn_prev_name[%0d] is %0d, the previous value %0d holds entry %0d",
+                         i, d_rn_prev_name[6*i +: 6], p, val_entry[p]));
+      end
+    end
+  endtask
+
+  // OUTPUTS: OPERANDS
+  task automatic observe_operands();
+    int g;
+    g = slot_of(cyc - 2);
+    for (int p = 0; p < 4; p++) begin
+      bit expected;
+      expected = opx_valid[g][p] && opx_read[g][p];
+      if (d_exe_opd_valid[p] !== expected)
+        fail($sformatf("exe_opd_valid[%0d] is %b, the read issued in cycle %0d needs %b", p, d_exe_opd_valid[p], cyc - 2, expected));
+      if (expected && opx_seq[g][p] >= 0) begin
+        int s;
+        int j;
+        int v;
+        s = opx_seq[g][p];
+        j = opx_src[g][p];
+        v = ins_src_prod[s][j];
+        if (!opx_probe[g][p] && d_exe_opd_data[64*p +: 64] !== val_data[v])
+          fail($sformatf("operand on port %0d for instruction %0d is %h, value %0d in entry %0d is %h",
+                         p, s, d_exe_opd_data[64*p +: 64], v, opx_name[g][p], val_data[v]));
+        if (ins_src_state[s][j] == R_ISSUED)
+          ins_src_state[s][j] = R_DONE;
+      end
+      opx_valid[g][p] = 1'b0;
+    end
+  endtask
+
+  // BENCH COUNTS
+  // Follows the consumer counts by the rules of the specification from what
+  // the bench sent and saw: it tells which entries must be dead.
+  task automatic update_counts();
+    int gi;
+    int gd;
+    bit open;
+    gi = slot_of(cyc - 1);
+    gd = slot_of(cyc - 2);
+    open = squash_ring[slot_of(cyc - 1)];
+    for (int e = 0; e < N; e++) begin
+      bit clear;
+      clear = 1'b0;
+      for (int i = 0; i < 6; i++)
+        if (free_ring_valid[gd][i] && free_ring_name[gd][i] == 6'(e)
+            && !move_seen[gd][e] && !move_seen[gi][e])
+          clear = 1'b1;
+      if (clear && cnt[e] == 7 && !open)
+        cnt[e] = 0;
+      else if (cnt[e] != 7) begin
+        int sum;
+        sum = cnt[e] + inc_ring[gi][e] - dec_ring[gd][e];
+        if (sum < 0) sum = 0;
+        if (sum > 7) sum = 7;
+        cnt[e] = sum;
+      end
+      inc_ring[gi][e] = 0;
+      dec_ring[gd][e] = 0;
+    end
+    for (int i = 0; i < 6; i++)
+      free_ring_valid[gd][i] = 1'b0;
+  endtask
+
+  // RELEASES
+  task automatic queue_release(input logic [5:0] name, input int due);
+    if (rel_count >= RELEASES) begin
+      fail("release queue overflow");
+      return;
+    end
+    rel_name[rel_count] = name;
+    rel_due[rel_count] = due;
+    rel_gen[rel_count] = l1_gen[name];
+    rel_count++;
+  endtask
+
+  // Every waiting source of a squashed or undone instruction is released, some late.
+  task automatic squash_instruction(input int s);
+    if (trace_entry == 99 && ins_branch[s]) $display("dbg %0d: squash branch %0d tag %0d resolved %b", cyc, s, ins_tag[s], ins_resolved[s]);
+    if (ins_state[s] == S_ANSWERED) begin
+      for (int j = 0; j < 2; j++)
+        if (ins_src[s][j] && ins_src_state[s][j] == R_WAIT) begin
+          int delay;
+          delay = chance(k_release_late) ? 4 + below(k_release_delay) : below(3);
+          if (delay > 6) releases_late++;
+          queue_release(val_entry[ins_src_prod[s][j]], cyc + delay);
+          ins_src_state[s][j] = R_RELEASED;
+        end
+      if (ins_dst[s])
+        drop_value(s);
+    end
+    ins_state[s] = S_SQUASHED;
+    ins_squash[s] = cyc;
+  endtask
+
+  // BRANCH UNIT
+  task automatic mispredict(input int b);
+    if (trace_entry == 99) $display("dbg %0d: mispredict %0d tag %0d", cyc, b, ins_tag[b]);
+    br_mispredict = 1'b1;
+    br_mispredict_tag = ins_tag[b];
+    ins_resolved[b] = 1'b1;
+    for (int s = b + 1; s < next_seq; s++)
+      if (live_in_rob(s))
+        squash_instruction(s);
+    for (int g = 0; g < 4; g++)
+      if (grp_valid[g] && grp_cycle[g] >= cyc - 1)
+        grp_dropped[g] = 1'b1;
+    fe_next_tag = ins_tag[b] + 6'd1;
+    remap_after_squash();
+    last_mispredict = cyc;
+    recovery_check_at = cyc + 6;
+    flush_due = hold_offer ? -1 : cyc + 5;
+    drove_mispredict = 1'b1;
+    mispredicts++;
+  endtask
+
+  task automatic resolve(input int b);
+    if (trace_entry == 99) $display("dbg %0d: resolve %0d tag %0d", cyc, b, ins_tag[b]);
+    br_resolve = 1'b1;
+    br_resolve_tag = ins_tag[b];
+    ins_resolved[b] = 1'b1;
+  endtask
+
+  function automatic int pick_branch(input bit oldest_first);
+    int found;
+    int total;
+    found = -1;
+    total = 0;
+    for (int s = rob_head; s < next_seq; s++)
+      if (ins_state[s] == S_ANSWERED && ins_branch[s] && !ins_resolved[s]) begin
+        if (oldest_first)
+          return s;
+        total++;
+        if (below(total) == 0)
+          found = s;
+      end
+    return found;
+  endfunction
+
+  task automatic drive_branch_unit();
+    br_mispredict = 1'b0;
+    br_resolve = 1'b0;
+    if (walk_state != 0)
+      return;
+    if (force_mispredict_seq >= 0) begin
+      mispredict(force_mispredict_seq);
+      force_mispredict_seq = -1;
+      return;
+    end
+    if (force_resolve_seq >= 0) begin
+      resolve(force_resolve_seq);
+      force_resolve_seq = -1;
+      return;
+    end
+    if (hold_branch)
+      return;
+    if (chance(k_mispredict)) begin
+      int b;
+      b = pick_branch(1'b0);
+      if (b >= 0) begin
+        mispredict(b);
+        return;
+      end
+    end
+    if (!hold_resolve && chance(k_resolve)) begin
+      int b;
+      b = pick_branch(chance(k_resolve_oldest));
+      if (b >= 0)
+        resolve(b);
+    end
+  endtask
+
+  // ROB: EXCEPTIONS
+  // The ROB mispredicts the oldest unresolved branch younger than the
+  // excepting instruction, then walks back from the youngest instruction.
+  // An unanswered group with a branch delays the decision, because its tag
+  // would stay allocated behind a walk without a mispredict.
+  task automatic start_exception(input int x);
+    int b;
+    b = -1;
+    for (int s = x + 1; s < next_seq; s++) begin
+      if (ins_state[s] == S_ACCEPTED && ins_branch[s])
+        return;
+      if (b < 0 && ins_state[s] == S_ANSWERED && ins_branch[s] && !ins_resolved[s])
+        b = s;
+    end
+    if (b >= 0) begin
+      mispredict(b);
+      walk_first = cyc + 3 + below(3);
+    end else begin
+      walk_first = cyc + 2 + below(3);
+    end
+    if (trace_entry == 99) $display("dbg %0d: exception at %0d, branch %0d", cyc, x, b);
+    walk_state = 1;
+    walk_seq = x;
+    flush_due = -1;
+    force_exception_seq = -1;
+    walks++;
+  endtask
+
+  function automatic int pick_exception();
+    int total;
+    int found;
+    total = 0;
+    found = -1;
+    for (int s = rob_head; s < next_seq; s++)
+      if (ins_state[s] == S_ANSWERED) begin
+        total++;
+        if (below(total) == 0)
+          found = s;
+      end
+    return found;
+  endfunction
+
+  // ROB VIEW OF A VALUE
+  // A move is known to the ROB from the cycle after it left the block, or
+  // already in its own cycle.
+  function automatic bit rob_knows_slot(input int v);
+    return val_loc[v] == L_L2 && val_moved[v] <= cyc - (chance(k_lag0) ? 0 : 1);
+  endfunction
+
+  task automatic drive_walk();
+    int steps;
+    rob_undo_valid = '0;
+    rob_undo_lreg = '0;
+    rob_undo_prev_name = '0;
+    rob_undo_prev_l2 = '0;
+    rob_undo_name = '0;
+    drove_step = 1'b0;
+    if (walk_state == 1 && cyc >= walk_first) begin
+      walk_state = 2;
+      walk_next = next_seq - 1;
+      for (int s = walk_seq; s < next_seq; s++)
+        if (ins_state[s] == S_ANSWERED)
+          for (int j = 0; j < 2; j++)
+            if (ins_src[s][j] && ins_src_state[s][j] == R_WAIT) begin
+              queue_release(val_entry[ins_src_prod[s][j]], cyc + (chance(k_release_late) ? below(k_release_delay) : 0));
+              ins_src_state[s][j] = R_RELEASED;
+            end
+    end
+    if (walk_state != 2)
+      return;
+    steps = chance(800) ? 2 : 1;
+    for (int u = 0; u < steps; u++) begin
+      int w;
+      int p;
+      while (walk_next >= walk_seq && !(ins_state[walk_next] == S_ANSWERED && ins_dst[walk_next])) begin
+        if (live_in_rob(walk_next)) begin
+          ins_state[walk_next] = S_SQUASHED;
+          ins_squash[walk_next] = cyc;
+        end
+        walk_next--;
+      end
+      if (walk_next < walk_seq)
+        break;
+      w = walk_next;
+      walk_next--;
+      p = ins_prev[w];
+      rob_undo_valid[u] = 1'b1;
+      rob_undo_lreg[5*u +: 5] = ins_dst_lreg[w];
+      rob_undo_name[6*u +: 6] = val_entry[w];
+      if (rob_knows_slot(p)) begin
+        rob_undo_prev_l2[u] = 1'b1;
+        rob_undo_prev_name[6*u +: 6] = val_slot[p];
+      end else begin
+        rob_undo_prev_name[6*u +: 6] = val_entry[p];
+      end
+      free_ring_valid[slot_of(cyc)][4 + u] = 1'b1;
+      free_ring_name[slot_of(cyc)][4 + u] = val_entry[w];
+      drop_value(w);
+      ins_state[w] = S_SQUASHED;
+      ins_squash[w] = cyc;
+      prod_map[ins_dst_lreg[w]] = p;
+      restore_value(p);
+      drove_step = 1'b1;
+    end
+    while (walk_next >= walk_seq && !(ins_state[walk_next] == S_ANSWERED && ins_dst[walk_next])) begin
+      if (live_in_rob(walk_next)) begin
+        ins_state[walk_next] = S_SQUASHED;
+        ins_squash[walk_next] = cyc;
+      end
+      walk_next--;
+    end
+    if (walk_next < walk_seq) begin
+      walk_state = 0;
+      walk_end = drove_step ? cyc : cyc - 1;
+      recovery_check_at = cyc + 4;
+      for (int r = 0; r < 32; r++)
+        if (youngest_producer(r) != prod_map[r])
+          fail($sformatf("after the walk, logical %0d maps value %0d, the ROB says %0d", r, prod_map[r], youngest_producer(r)));
+    end
+  endtask
+
+  // ROB: COMMIT
+  task automatic drive_commits();
+    int lane;
+    rob_free_valid = '0;
+    rob_free_l2 = '0;
+    rob_free_name = '0;
+    lane = 0;
+    if (walk_state != 0 || hold_commit)
+      return;
+    while (rob_head < next_seq && lane < k_commits) begin
+      int s;
+      bit ready;
+      s = rob_head;
+      if (ins_state[s] == S_SQUASHED || ins_state[s] == S_COMMITTED) begin
+        rob_head++;
+        continue;
+      end
+      if (ins_state[s] != S_ANSWERED || (hold_commit_seq >= 0 && s >= hold_commit_seq))
+        break;
+      ready = !ins_branch[s] || ins_resolved[s];
+      for (int j = 0; j < 2; j++)
+        if (ins_src[s][j] && ins_src_state[s][j] != R_DONE)
+          ready = 1'b0;
+      if (ins_dst[s] && !(ins_wb_done[s] && val_ready[s] < cyc))
+        ready = 1'b0;
+      if (!ready || !chance(k_commit))
+        break;
+      ins_state[s] = S_COMMITTED;
+      if (ins_dst[s]) begin
+        int p;
+        p = ins_prev[s];
+        rob_free_valid[lane] = 1'b1;
+        if (rob_knows_slot(p)) begin
+          rob_free_l2[lane] = 1'b1;
+          rob_free_name[6*lane +: 6] = val_slot[p];
+        end else begin
+          rob_free_name[6*lane +: 6] = val_entry[p];
+          free_ring_valid[slot_of(cyc)][lane] = 1'b1;
+          free_ring_name[slot_of(cyc)][lane] = val_entry[p];
+        end
+        drop_value(p);
+        commit_map[ins_dst_lreg[s]] = s;
+        lane++;
+      end
+      rob_head++;
+      last_progress = cyc;
+    end
+  endtask
+
+  // EXECUTION
+  function automatic bit copyback_wants_port(input int k);
+    return model.copyback_phase[k] == 2'd1 || (model.copyback_phase[k] == 2'd2 && exe_wb_valid[k]);
+  endfunction
+
+  function automatic bit sources_issued(input int s);
+    for (int j = 0; j < 2; j++)
+      if (ins_src[s][j] && (ins_src_state[s][j] == R_WAIT))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A live value in L1 that may be written again with the data it holds.
+  function automatic int pick_filler(input int other_entry);
+    for (int tries = 0; tries < 8; tries++) begin
+      int v;
+      v = prod_map[below(32)];
+      if (val_loc[v] == L_L1 && val_ready[v] < cyc && int'(val_entry[v]) != other_entry
+          && l1_owner[val_entry[v]] == v && ins_state[v] != S_ACCEPTED)
+        return v;
+    end
+    return -1;
+  endfunction
+
+  task automatic drive_results();
+    exe_wb_valid = '0;
+    exe_wb_name = '0;
+    exe_wb_data = '0;
+    pattern = {~pattern[63:12], 12'(cyc)};
+    for (int w = 0; w < 2; w++) begin
+      if (!plan_valid[w])
+        continue;
+      if (plan_seq[w] >= 0) begin
+        int s;
+        logic [63:0] data;
+        s = plan_seq[w];
+        data = k_workload ? (w == 0 ? pattern : ~pattern) : rand64();
+        if (ins_state[s] == S_SQUASHED) begin
+          if (ins_squash[s] < cyc - 1)
+            continue;
+        end else begin
+          val_data[s] = data;
+          val_ready[s] = cyc;
+          ins_wb_done[s] = 1'b1;
+        end
+        exe_wb_valid[w] = 1'b1;
+        exe_wb_name[6*w +: 6] = plan_name[w];
+        exe_wb_data[64*w +: 64] = data;
+        if (plan_name[w] == 6'(trace_entry))
+          $display("trace %0d: result of %0d on port %0d, %h", cyc, s, w, data);
+      end else begin
+        int v;
+        v = l1_owner[plan_name[w]];
+        if (v >= 0 && val_loc[v] == L_L1 && val_ready[v] < cyc) begin
+          exe_wb_valid[w] = 1'b1;
+          exe_wb_name[6*w +: 6] = plan_name[w];
+          exe_wb_data[64*w +: 64] = val_data[v];
+          if (plan_name[w] == 6'(trace_entry))
+            $display("trace %0d: filler of %0d on port %0d, %h", cyc, v, w, val_data[v]);
+        end
+      end
+    end
+    if (extra_wb_port >= 0) begin
+      if (exe_wb_valid[extra_wb_port])
+        fail("directed write collides with a planned result");
+      exe_wb_valid[extra_wb_port] = 1'b1;
+      exe_wb_name[6*extra_wb_port +: 6] = extra_wb_entry;
+      exe_wb_data[64*extra_wb_port +: 64] = extra_wb_data;
+      extra_wb_port = -1;
+    end
+  endtask
+
+  task automatic plan_results();
+    bit taken [2];
+    plan_valid[0] = 1'b0;
+    plan_valid[1] = 1'b0;
+    taken[0] = 1'b0;
+    taken[1] = 1'b0;
+    if (k_workload || hold_port_busy >= 0)
+      for (int k = 0; k < 2; k++)
+        if (hold_port_busy != k && copyback_wants_port(k))
+          taken[k] = 1'b1;
+    if (!hold_exec) begin
+      for (int s = rob_head; s < next_seq; s++) begin
+        int w;
+        bit squashed_now;
+        squashed_now = ins_state[s] == S_SQUASHED && ins_answered[s] && ins_squash[s] == cyc && chance(k_wrong_path);
+        if (!(ins_state[s] == S_ANSWERED || squashed_now) || !ins_dst[s] || ins_wb_done[s])
+          continue;
+        if (s == hold_exec_seq || (walk_state != 0 && s >= walk_seq) || !sources_issued(s))
+          continue;
+        if (!k_workload && !chance(k_wb))
+          continue;
+        w = below(2);
+        if (taken[w] || hold_port_busy == w)
+          w = 1 - w;
+        if (taken[w] || hold_port_busy == w)
+          break;
+        if (plan_valid[1 - w] && plan_seq[1 - w] == s)
+          continue;
+        taken[w] = 1'b1;
+        plan_valid[w] = 1'b1;
+        plan_seq[w] = s;
+        plan_name[w] = val_entry[s];
+      end
+    end
+    for (int w = 0; w < 2; w++)
+      if (!taken[w] && (k_filler || hold_port_busy == w)) begin
+        int v;
+        v = pick_filler(plan_valid[1 - w] ? int'(plan_name[1 - w]) : -1);
+        if (v >= 0) begin
+          plan_valid[w] = 1'b1;
+          plan_seq[w] = -1;
+          plan_name[w] = val_entry[v];
+        end
+      end
+  endtask
+
+  function automatic bit planned_next(input int v);
+    return (plan_valid[0] && plan_seq[0] == v) || (plan_valid[1] && plan_seq[1] == v);
+  endfunction
+
+  // SCHEDULER
+  task automatic drive_scheduler();
+    int  order [4];
+    int  used;
+    int  reserve;
+    int  budget;
+    int  g;
+    bit  port_used [4];
+    sch_rd_valid = '0;
+    sch_rd_release = '0;
+    sch_rd_name = '0;
+    g = slot_of(cyc);
+    for (int p = 0; p < 4; p++) begin
+      order[p] = p;
+      port_used[p] = 1'b0;
+      opx_valid[g][p] = 1'b0;
+    end
+    for (int p = 3; p > 0; p--) begin
+      int q;
+      int t;
+      q = below(p + 1);
+      t = order[p];
+      order[p] = order[q];
+      order[q] = t;
+    end
+    reserve = 0;
+    if (k_workload) begin
+      reserve = int'(model.spill_waiting[0]) + int'(model.spill_waiting[1]);
+    end else begin
+      for (int p = 0; p < 4; p++)
+        if (chance(k_idle_port)) reserve++;
+    end
+    if (probe_port >= 0) begin
+      port_used[probe_port] = 1'b1;
+      sch_rd_valid[probe_port] = 1'b1;
+      sch_rd_name[6*probe_port +: 6] = probe_entry;
+      opx_valid[g][probe_port] = 1'b1;
+      opx_read[g][probe_port] = 1'b1;
+      opx_seq[g][probe_port] = -1;
+      opx_probe[g][probe_port] = 1'b1;
+      dec_ring[g][probe_entry]++;
+      probe_port = -1;
+      reserve++;
+    end
+    budget = k_read_ports - reserve;
+    used = 0;
+
+    // operand reads, oldest first
+    if (!hold_reads)
+      for (int s = rob_head; s < next_seq && used < budget; s++) begin
+        if (ins_state[s] != S_ANSWERED || (walk_state != 0 && s >= walk_seq))
+          continue;
+        for (int j = 0; j < 2 && used < budget; j++) begin
+          int v;
+          int p;
+          if (!ins_src[s][j] || ins_src_state[s][j] != R_WAIT)
+            continue;
+          v = ins_src_prod[s][j];
+          if (val_loc[v] == L_L2 || val_loc[v] == L_NONE) begin
+            fail($sformatf("value %0d left L1 while instruction %0d still waits to read it", v, s));
+            ins_src_state[s][j] = R_DONE;
+            continue;
+          end
+          if (!(val_loc[v] == L_L1 && (val_ready[v] <= cyc || planned_next(v))))
+            continue;
+          if (!k_workload && !chance(800))
+            continue;
+          p = -1;
+          for (int q = 0; q < 4; q++)
+            if (p < 0 && !port_used[order[q]])
+              p = order[q];
+          if (p < 0)
+            break;
+          port_used[p] = 1'b1;
+          sch_rd_valid[p] = 1'b1;
+          sch_rd_name[6*p +: 6] = val_entry[v];
+          opx_valid[g][p] = 1'b1;
+          opx_read[g][p] = 1'b1;
+          opx_seq[g][p] = s;
+          opx_src[g][p] = j;
+          opx_probe[g][p] = 1'b0;
+          opx_name[g][p] = val_entry[v];
+          if (val_entry[v] == 6'(trace_entry))
+            $display("trace %0d: read for %0d on port %0d, value %0d", cyc, s, p, v);
+          dec_ring[g][val_entry[v]]++;
+          ins_src_state[s][j] = R_ISSUED;
+          used++;
+        end
+      end
+    own_reads_this_cycle = used;
+
+    // releases on the ports left, never in the measurement window
+    if (!hold_releases && !(cyc >= measure_from && cyc < measure_to))
+      for (int i = 0; i < rel_count; ) begin
+        int p;
+        if (rel_due[i] > cyc || used >= budget) begin
+          i++;
+          continue;
+        end
+        p = -1;
+        for (int q = 0; q < 4; q++)
+          if (p < 0 && !port_used[order[q]])
+            p = order[q];
+        if (p < 0)
+          break;
+        port_used[p] = 1'b1;
+        sch_rd_valid[p] = 1'b1;
+        sch_rd_release[p] = 1'b1;
+        sch_rd_name[6*p +: 6] = rel_name[i];
+        opx_valid[g][p] = 1'b1;
+        opx_read[g][p] = 1'b0;
+        opx_seq[g][p] = -1;
+        dec_ring[g][rel_name[i]]++;
+        if (l1_gen[rel_name[i]] != rel_gen[i])
+          release_reuse++;
+        last_release = cyc;
+        used++;
+        rel_name[i] = rel_name[rel_count - 1];
+        rel_due[i] = rel_due[rel_count - 1];
+        rel_gen[i] = rel_gen[rel_count - 1];
+        rel_count--;
+      end
+  endtask
+
+  // FRONT END
+  task automatic accept_group();
+    int g;
+    int first;
+    bit branch_seen;
+    g = slot_of(cyc);
+    grp_valid[g] = 1'b1;
+    grp_cycle[g] = cyc;
+    grp_dropped[g] = 1'b0;
+    grp_tag[g] = fe_next_tag;
+    first = next_seq;
+    branch_seen = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      grp_seq[g][i] = -1;
+      if (!rn_valid[i])
+        continue;
+      if (next_seq >= SEQS - 64) begin
+        fail("run too long for the instruction table");
+        return;
+      end
+      s = next_seq;
+      next_seq++;
+      grp_seq[g][i] = s;
+      ins_state[s] = S_ACCEPTED;
+      ins_accept[s] = cyc;
+      ins_squash[s] = NEVER;
+      ins_wb_done[s] = 1'b0;
+      ins_answered[s] = 1'b0;
+      ins_branch[s] = rn_branch[i];
+      ins_resolved[s] = 1'b0;
+      ins_tag[s] = fe_next_tag;
+      for (int j = 0; j < 2; j++) begin
+        ins_src[s][j] = rn_src_valid[2*i+j];
+        ins_src_state[s][j] = 0;
+        if (rn_src_valid[2*i+j]) begin
+          ins_src_prod[s][j] = prod_map[rn_src_lreg[5*(2*i+j) +: 5]];
+          ins_src_group[s][j] = ins_src_prod[s][j] >= first;
+        end
+      end
+      ins_dst[s] = rn_dst_valid[i];
+      val_loc[s] = L_NONE;
+      val_ready[s] = NEVER;
+      val_flip[s] = '0;
+      val_restore_until[s] = -1;
+      val_moved[s] = -1;
+      if (rn_dst_valid[i]) begin
+        ins_dst_lreg[s] = rn_dst_lreg[5*i +: 5];
+        val_lreg[s] = rn_dst_lreg[5*i +: 5];
+        ins_prev[s] = prod_map[rn_dst_lreg[5*i +: 5]];
+        prod_map[rn_dst_lreg[5*i +: 5]] = s;
+      end
+      if (rn_branch[i]) begin
+        if (branch_seen)
+          fail("front end built a group with two branches");
+        branch_seen = 1'b1;
+      end
+    end
+    if (branch_seen) begin
+      if (trace_entry == 99) $display("dbg %0d: accepted branch tag %0d", cyc, fe_next_tag);
+      fe_next_tag = fe_next_tag + 6'd1;
+    end
+    if (unresolved_branches() > 32)
+      fail("a 33rd unresolved branch was accepted");
+    groups_taken++;
+  endtask
+
+  task automatic build_group();
+    int ops;
+    int branch_op;
+    rn_valid = '0;
+    rn_src_valid = '0;
+    rn_dst_valid = '0;
+    rn_branch = '0;
+    rn_src_lreg = rand64()[39:0];
+    rn_dst_lreg = rand32()[19:0];
+    if (group_fixed) begin
+      rn_valid = fixed_valid;
+      rn_src_valid = fixed_src_valid;
+      rn_src_lreg = fixed_src_lreg;
+      rn_dst_valid = fixed_dst_valid;
+      rn_dst_lreg = fixed_dst_lreg;
+      rn_branch = fixed_branch;
+      return;
+    end
+    ops = 1 + below(k_ops);
+    for (int i = 0; i < ops; i++)
+      rn_valid[i] = 1'b1;
+    if (chance(k_holes))
+      rn_valid = rand32()[3:0] | 4'b0001;
+    branch_op = chance(k_branch) ? below(4) : -1;
+    for (int i = 0; i < 4; i++) begin
+      // invalid operations carry random fields that the block must ignore
+      if (!rn_valid[i]) begin
+        rn_src_valid[2*i +: 2] = rand32()[1:0];
+        rn_dst_valid[i] = rand32()[0];
+        continue;
+      end
+      for (int j = 0; j < 2; j++) begin
+        rn_src_valid[2*i+j] = chance(k_src);
+        rn_src_lreg[5*(2*i+j) +: 5] = 5'(below(k_lregs));
+      end
+      rn_dst_valid[i] = chance(k_dst);
+      rn_dst_lreg[5*i +: 5] = 5'(below(k_lregs));
+      if (i == branch_op)
+        rn_branch[i] = 1'b1;
+    end
+  endtask
+
+  task automatic drive_front_end();
+    bit blocked;
+    bit offer;
+    rn_valid = '0;
+    rn_src_valid = '0;
+    rn_src_lreg = '0;
+    rn_dst_valid = '0;
+    rn_dst_lreg = '0;
+    rn_branch = '0;
+    blocked = hold_offer || walk_state != 0 || cyc <= walk_end + 2
+              || (force_exception_seq >= 0);
+    if (blocked)
+      return;
+    offer = force_offer || group_fixed || chance(k_offer)
+            || (flush_due >= 0 && cyc > last_mispredict);
+    if (!offer)
+      return;
+    if (!d_rn_ready && !group_fixed && !force_offer && !(flush_due >= 0) && !chance(k_offer_blind))
+      return;
+    build_group();
+    if (d_rn_ready && (|rn_valid)) begin
+      if (!drove_mispredict)
+        accept_group();
+      if (flush_due >= 0 && cyc > last_mispredict)
+        flush_due = -1;
+    end
+  endtask
+
+  // The first group after a mispredict must be accepted within five cycles,
+  // unless the branch window is still full after the restore.
+  task automatic check_flush();
+    if (flush_due >= 0 && cyc > flush_due) begin
+      if (unresolved_branches() >= 32) begin
+        window_full_cycles++;
+      end else if (N - owned_entries() < 4) begin
+        window_full_cycles++;
+      end else begin
+        fail($sformatf("no group accepted within five cycles of the mispredict in cycle %0d", last_mispredict));
+      end
+      flush_due = -1;
+    end
+  endtask
+
+  task automatic drive_squash_done();
+    sch_squash_done = 1'b0;
+    drove_squash_done = 1'b0;
+    if (squash_next && rel_count == 0 && walk_state == 0 && cyc > walk_end + 2
+        && cyc > last_mispredict + 1 && cyc > last_release && !hold_squash_done) begin
+      sch_squash_done = 1'b1;
+      drove_squash_done = 1'b1;
+    end
+  endtask
+
+  // CONTROL BUS MASTER
+  // Signals change only after a control-clock edge; a handshake is judged on
+  // the values sampled in the last core cycle before that edge.
+  localparam int AXQ = 64;
+  bit          ax_write [AXQ];
+  logic [11:0] ax_addr [AXQ];
+  logic [31:0] ax_data [AXQ];
+  logic [1:0]  ax_resp [AXQ];
+  bit          ax_check [AXQ];
+  logic [31:0] ax_expect [AXQ];
+  int          ax_head = 0;
+  int          ax_tail = 0;
+  int          ax_active = -1;
+  int          ax_done = 0;
+  int          ax_aborted = 0;
+  int          ax_order = 0;
+  bit          ax_addr_done;
+  bit          ax_data_done;
+  logic [31:0] ax_last_data;
+  logic [1:0]  ax_last_resp;
+  bit          ctl_up = 1'b0;
+  bit          edge_before = 1'b0;
+  bit          pre_awready;
+  bit          pre_wready;
+  bit          pre_bvalid;
+  logic [1:0]  pre_bresp;
+  bit          pre_arready;
+  bit          pre_rvalid;
+  logic [31:0] pre_rdata;
+  logic [1:0]  pre_rresp;
+  logic [5:0]  wm_view = 6'd8;
+  logic [1:0]  ctrl_view = 2'b01;
+
+  task automatic axi_queue(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                           input logic [1:0] resp, input bit check, input logic [31:0] expect_data);
+    int i;
+    i = ax_tail % AXQ;
+    ax_write[i] = write;
+    ax_addr[i] = addr;
+    ax_data[i] = data;
+    ax_resp[i] = resp;
+    ax_check[i] = check;
+    ax_expect[i] = expect_data;
+    ax_tail++;
+  endtask
+
+  task automatic axi_finish(input int i, input logic [1:0] resp, input logic [31:0] data);
+    if (resp !== ax_resp[i])
+      fail($sformatf("%s of 0x%03h answered %0d, expected %0d", ax_write[i] ? "write" : "read", ax_addr[i], resp, ax_resp[i]));
+    if (!ax_write[i] && ax_check[i] && data !== ax_expect[i])
+      fail($sformatf("read of 0x%03h returned %h, expected %h", ax_addr[i], data, ax_expect[i]));
+    if (ax_write[i] && resp == 2'b00) begin
+      if (ax_addr[i][11:2] == 10'h001) wm_view = ax_data[i][5:0];
+      if (ax_addr[i][11:2] == 10'h002) ctrl_view = ax_data[i][1:0];
+    end
+    ax_last_data = data;
+    ax_last_resp = resp;
+    ax_active = -1;
+    ax_done++;
+  endtask
+
+  task automatic axi_random_access();
+    int pick;
+    pick = below(10);
+    case (pick)
+      0: axi_queue(1'b0, 12'h000, '0, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
+      1: axi_queue(1'b0, 12'h004, '0, 2'b00, 1'b1, {26'h0, wm_view});
+      2: axi_queue(1'b0, 12'h008, '0, 2'b00, 1'b1, {30'h0, ctrl_view});
+      3: axi_queue(1'b0, 12'(16 + 4 * below(4)), '0, 2'b00, 1'b0, '0);
+      4: axi_queue(1'b0, 12'(32 + 4 * below(1000)), '0, 2'b00, 1'b1, '0);
+      5, 6: axi_queue(1'b1, 12'h004, 32'(4 + below(40)) | (rand32() & 32'hffff_ffc0), 2'b00, 1'b0, '0);
+      7: axi_queue(1'b1, 12'h008, {rand32()[31:2], rand32()[1], chance(900)}, 2'b00, 1'b0, '0);
+      8: axi_queue(1'b1, 12'(16 + 4 * below(4)), rand32(), 2'b00, 1'b0, '0);
+      default: axi_queue(1'b1, 12'hffc, rand32(), 2'b00, 1'b0, '0);
+    endcase
+  endtask
+
+  task automatic drive_control_bus();
+    if (edge_before) begin
+      if (pre_bvalid && !(ax_active >= 0 && ax_write[ax_active] && ax_addr_done && ax_data_done))
+        fail("axi_bvalid high with no write taken");
+      if (pre_rvalid && !(ax_active >= 0 && !ax_write[ax_active] && ax_addr_done))
+        fail("axi_rvalid high with no read taken");
+      if (axi_awvalid && pre_awready) begin
+        axi_awvalid = 1'b0;
+        ax_addr_done = 1'b1;
+      end
+      if (axi_wvalid && pre_wready) begin
+        axi_wvalid = 1'b0;
+        ax_data_done = 1'b1;
+      end
+      if (axi_arvalid && pre_arready) begin
+        axi_arvalid = 1'b0;
+        ax_addr_done = 1'b1;
+      end
+      if (axi_bready && pre_bvalid) begin
+        axi_bready = 1'b0;
+        if (ax_active >= 0) axi_finish(ax_active, pre_bresp, '0);
+        else fail("write response with no write in flight");
+      end
+      if (axi_rready && pre_rvalid) begin
+        axi_rready = 1'b0;
+        if (ax_active >= 0) axi_finish(ax_active, pre_rresp, pre_rdata);
+        else fail("read response with no read in flight");
+      end
+      if (ctl_up && ax_active < 0 && ax_head == ax_tail && chance(k_axi))
+        axi_random_access();
+      if (ctl_up && ax_active < 0 && ax_head != ax_tail) begin
+        int i;
+        i = ax_head % AXQ;
+        ax_head++;
+        ax_active = i;
+        ax_addr_done = 1'b0;
+        ax_data_done = 1'b0;
+        if (ax_write[i]) begin
+          ax_order = below(3);
+          axi_awaddr = ax_addr[i];
+          axi_wdata = ax_data[i];
+          axi_wstrb = rand32()[3:0];
+          axi_awvalid = ax_order != 2;
+          axi_wvalid = ax_order != 1;
+        end else begin
+          axi_araddr = ax_addr[i];
+          axi_arvalid = 1'b1;
+        end
+      end else if (ax_active >= 0 && ax_write[ax_active]) begin
+        if (ax_addr_done && !ax_data_done && !axi_wvalid) axi_wvalid = 1'b1;
+        if (ax_data_done && !ax_addr_done && !axi_awvalid) axi_awvalid = 1'b1;
+      end
+      if (ax_active >= 0 && ax_addr_done && (!ax_write[ax_active] || ax_data_done)) begin
+        if (ax_write[ax_active]) axi_bready = chance(700);
+        else                     axi_rready = chance(700);
+      end
+    end
+    ctl_phase = cyc[0];
+    edge_before = ctl_phase;
+    if (ctl_phase) begin
+      pre_awready = d_axi_awready;
+      pre_wready = d_axi_wready;
+      pre_bvalid = d_axi_bvalid;
+      pre_bresp = d_axi_bresp;
+      pre_arready = d_axi_arready;
+      pre_rvalid = d_axi_rvalid;
+      pre_rdata = d_axi_rdata;
+      pre_rresp = d_axi_rresp;
+    end
+  endtask
+
+  task automatic axi_abort();
+    if (ax_active >= 0)
+      ax_aborted++;
+    ax_active = -1;
+    ax_head = ax_tail;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  // OWNERSHIP
+  // Every live value (the committed map and every answered instruction still
+  // in flight) has exactly one place, and no entry or slot has two values.
+  task automatic check_ownership();
+    int owner [N];
+    int holder [64];
+    for (int e = 0; e < N; e++) owner[e] = -1;
+    for (int s = 0; s < 64; s++) holder[s] = -1;
+    for (int i = 0; i < 32 + next_seq - rob_head; i++) begin
+      int v;
+      v = i < 32 ? commit_map[i] : rob_head + i - 32;
+      if (i >= 32 && !(ins_state[v] == S_ANSWERED && ins_dst[v]))
+        continue;
+      if (val_loc[v] == L_NONE)
+        fail($sformatf("live value %0d has no place", v));
+      if (val_loc[v] == L_L1 || val_loc[v] == L_CB) begin
+        if (owner[val_entry[v]] >= 0)
+          fail($sformatf("entry %0d has two owners, values %0d and %0d", val_entry[v], owner[val_entry[v]], v));
+        owner[val_entry[v]] = v;
+      end
+      if (val_loc[v] == L_L2 || val_loc[v] == L_CB) begin
+        if (holder[val_slot[v]] >= 0)
+          fail($sformatf("slot %0d has two owners, values %0d and %0d", val_slot[v], holder[val_slot[v]], v));
+        holder[val_slot[v]] = v;
+      end
+    end
+    for (int e = 0; e < N; e++)
+      if (owner[e] != l1_owner[e])
+        fail($sformatf("entry %0d: the values say owner %0d, the bookkeeping %0d", e, owner[e], l1_owner[e]));
+    for (int s = 0; s < 64; s++)
+      if (holder[s] != l2_owner[s])
+        fail($sformatf("slot %0d: the values say owner %0d, the bookkeeping %0d", s, holder[s], l2_owner[s]));
+  endtask
+
+  // ONE CYCLE
+  task automatic drive_idle_core(input bit noise);
+    sch_rd_valid = noise ? rand32()[3:0] : '0;
+    sch_rd_release = noise ? rand32()[3:0] : '0;
+    sch_rd_name = noise ? rand32()[23:0] : '0;
+    sch_squash_done = noise ? rand32()[0] : 1'b0;
+    rn_valid = noise ? rand32()[3:0] : '0;
+    rn_src_valid = noise ? rand32()[7:0] : '0;
+    rn_src_lreg = noise ? rand64()[39:0] : '0;
+    rn_dst_valid = noise ? rand32()[3:0] : '0;
+    rn_dst_lreg = noise ? rand32()[19:0] : '0;
+    rn_branch = noise ? rand32()[3:0] : '0;
+    exe_wb_valid = noise ? rand32()[1:0] : '0;
+    exe_wb_name = noise ? rand32()[11:0] : '0;
+    exe_wb_data = noise ? {rand64(), rand64()} : '0;
+    br_mispredict = noise ? rand32()[0] : 1'b0;
+    br_mispredict_tag = noise ? rand32()[5:0] : '0;
+    br_resolve = noise ? rand32()[0] : 1'b0;
+    br_resolve_tag = noise ? rand32()[5:0] : '0;
+    rob_free_valid = noise ? rand32()[3:0] : '0;
+    rob_free_l2 = noise ? rand32()[3:0] : '0;
+    rob_free_name = noise ? rand32()[23:0] : '0;
+    rob_undo_valid = noise ? rand32()[1:0] : '0;
+    rob_undo_lreg = noise ? rand32()[9:0] : '0;
+    rob_undo_prev_name = noise ? rand32()[11:0] : '0;
+    rob_undo_prev_l2 = noise ? rand32()[1:0] : '0;
+    rob_undo_name = noise ? rand32()[11:0] : '0;
+    scan_in = rand32()[15:0];
+  endtask
+
+  bit core_noise = 1'b0;               // random inputs while the core is in reset
+
+  task automatic drive_core();
+    drove_mispredict = 1'b0;
+    drove_step = 1'b0;
+    br_mispredict = 1'b0;
+    br_resolve = 1'b0;
+    if (walk_state == 0 && (force_exception_seq >= 0 || chance(k_exception))) begin
+      int x;
+      x = force_exception_seq >= 0 ? force_exception_seq : pick_exception();
+      if (x >= 0)
+        start_exception(x);
+    end
+    if (!drove_mispredict)
+      drive_branch_unit();
+    drive_walk();
+    drive_commits();
+    drive_results();
+    plan_results();
+    drive_scheduler();
+    drive_front_end();
+    drive_squash_done();
+    if (drove_mispredict || drove_step)
+      squash_next = 1'b1;
+    else if (drove_squash_done)
+      squash_next = 1'b0;
+  endtask
+
+  task automatic step();
+    @(negedge clk);
+    cyc++;
+    if (cyc > cycle_limit)
+      fail("watchdog: the run passed its cycle limit");
+    if (compare_on)
+      compare_outputs();
+    squash_ring[slot_of(cyc)] = squash_next;
+    if (core_up) begin
+      observe_wakes();
+      observe_moves();
+      observe_answer();
+      observe_operands();
+      update_counts();
+      check_flush();
+      if (recovery_check_at == cyc)
+        check_ownership();
+      if (cyc - 1 >= measure_from && cyc - 1 < measure_to) begin
+        reads_counted += own_reads_this_cycle + model.spill_grants;
+        cycles_counted++;
+      end
+      drive_core();
+      if (rob_head < next_seq && cyc - last_progress > 3000)
+        fail("watchdog: nothing committed for 3000 cycles");
+    end else begin
+      drive_idle_core(core_noise);
+      last_progress = cyc;
+    end
+    drive_control_bus();
+  endtask
+
+  task automatic run(input int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // RESETS
+  // A reset pin that rises in cycle r lets its domain act from the edge at
+  // the end of cycle r+2, so inputs stay quiet in that cycle and traffic
+  // starts in cycle r+3.
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    core_up = 1'b0;
+    drive_idle_core(1'b0);
+    run(cycles);
+    rst_n = 1'b1;
+    run(1);
+    core_noise = 1'b0;
+    run(2);
+    bench_core_reset();
+    core_up = 1'b1;
+  endtask
+
+  task automatic control_reset(input int cycles);
+    ctl_rst_n = 1'b0;
+    ctl_up = 1'b0;
+    axi_abort();
+    wm_view = 6'd8;
+    ctrl_view = 2'b01;
+    run(cycles);
+    ctl_rst_n = 1'b1;
+    run(3);
+    ctl_up = 1'b1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] resp);
+    int target;
+    target = ax_done + (ax_tail - ax_head) + (ax_active >= 0 ? 1 : 0) + 1;
+    axi_queue(1'b1, addr, data, resp, 1'b0, '0);
+    for (int i = 0; i < 400 && ax_done < target; i++)
+      step();
+    if (ax_done < target)
+      fail($sformatf("write of 0x%03h never completed", addr));
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, input logic [1:0] resp, input bit check, input logic [31:0] expect_data);
+    int target;
+    target = ax_done + (ax_tail - ax_head) + (ax_active >= 0 ? 1 : 0) + 1;
+    axi_queue(1'b0, addr, '0, resp, check, expect_data);
+    for (int i = 0; i < 400 && ax_done < target; i++)
+      step();
+    if (ax_done < target)
+      fail($sformatf("read of 0x%03h never completed", addr));
+  endtask
+
+  // DRAIN
+  function automatic int copybacks_pending();
+    int total;
+    total = 0;
+    for (int e = 0; e < N; e++)
+      if (l1_owner[e] >= 0 && val_loc[l1_owner[e]] == L_CB)
+        total++;
+    return total;
+  endfunction
+
+  function automatic bit rob_empty();
+    for (int s = rob_head; s < next_seq; s++)
+      if (live_in_rob(s))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic quiesce(input int limit);
+    int waited;
+    hold_offer = 1'b1;
+    hold_branch = 1'b0;
+    hold_resolve = 1'b0;
+    hold_commit = 1'b0;
+    hold_exec = 1'b0;
+    hold_reads = 1'b0;
+    hold_releases = 1'b0;
+    hold_squash_done = 1'b0;
+    hold_commit_seq = -1;
+    hold_exec_seq = -1;
+    hold_port_busy = -1;
+    group_fixed = 1'b0;
+    force_offer = 1'b0;
+    k_mispredict = 0;
+    k_exception = 0;
+    k_resolve = 1000;
+    k_commit = 1000;
+    k_wb = 1000;
+    k_release_late = 0;
+    k_idle_port = 0;
+    for (int i = 0; i < rel_count; i++)
+      rel_due[i] = cyc;
+    waited = 0;
+    while (!(rob_empty() && rel_count == 0 && copybacks_pending() == 0 && walk_state == 0
+             && !squash_next && ax_active < 0 && ax_head == ax_tail) && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("the block did not drain within %0d cycles: %0d releases, %0d copy-backs, squash open %b",
+                     limit, rel_count, copybacks_pending(), squash_next));
+    run(8);
+  endtask
+
+  // FINAL COUNT CHECK
+  // With WATERMARK at 63 every entry whose value is dead by the bench's
+  // bookkeeping must be spilled, which it is only with a count of zero.
+  // Rounds that rewrite every logical register pass each entry through.
+  task automatic final_check();
+    int missing;
+    quiesce(3000);
+    for (int e = 0; e < N; e++)
+      examined[e] = 1'b0;
+    check_ownership();
+    axi_write(12'h008, 32'h1, 2'b00);
+    axi_write(12'h004, 32'd63, 2'b00);
+    for (int round = 0; round < 6; round++) begin
+      int waited;
+      int left;
+      hold_commit = 1'b1;
+      hold_offer = 1'b0;
+      k_offer = 0;
+      k_offer_blind = 0;
+      group_fixed = 1'b1;
+      fixed_src_valid = '0;
+      fixed_branch = '0;
+      fixed_valid = 4'hf;
+      fixed_dst_valid = 4'hf;
+      for (int g = 0; g < 8; g++) begin
+        int taken;
+        taken = groups_taken;
+        fixed_dst_lreg = {5'(4*g+3), 5'(4*g+2), 5'(4*g+1), 5'(4*g)};
+        for (waited = 0; waited < 300 && groups_taken == taken; waited++)
+          step();
+        if (groups_taken == taken)
+          fail($sformatf("final round %0d: group %0d was never accepted (rn_ready %b, %0d entries free by the bench, tags %0d to %0d in the model)",
+                         round, g, d_rn_ready, N - owned_entries(), model.oldest, model.next_tag));
+      end
+      group_fixed = 1'b0;
+      hold_offer = 1'b1;
+      waited = 0;
+      do begin
+        step();
+        waited++;
+        left = 0;
+        for (int e = 0; e < N; e++)
+          if (l1_owner[e] >= 0 && value_dead(l1_owner[e]) && cnt[e] == 0)
+            left++;
+      end while (left > 0 && waited < 400);
+      // a count still saturated is cleared when the commit below frees its entry
+      for (int e = 0; e < N; e++)
+        if (l1_owner[e] >= 0 && value_dead(l1_owner[e]) && cnt[e] == 0)
+          fail($sformatf("entry %0d holds a dead value that is never spilled: its count is not back at zero", e));
+      hold_commit = 1'b0;
+      quiesce(2000);
+      missing = 0;
+      for (int e = 0; e < N; e++)
+        if (!examined[e] || cnt[e] != 0) missing++;
+      if (missing == 0)
+        break;
+    end
+    for (int e = 0; e < N; e++) begin
+      if (cnt[e] != 0)
+        fail($sformatf("entry %0d keeps a count of %0d by the bench's own bookkeeping", e, cnt[e]));
+      if (!examined[e])
+        fail($sformatf("entry %0d was never spilled in the final rounds", e));
+    end
+    check_ownership();
+  endtask
+
+  // RUNS
+  task automatic test_random();
+    k_mispredict = 25;
+    k_exception = 4;
+    k_axi = 30;
+    run(2200);
+  endtask
+
+  // Four reads through the bank in every cycle of the window: the scheduler
+  // leaves a port idle only where a spill waits for one, and holds its
+  // releases back until the window ends.
+  task automatic test_workload();
+    k_workload = 1'b1;
+    k_filler = 1'b1;
+    k_offer = 1000;
+    k_offer_blind = 0;
+    k_ops = 4;
+    k_holes = 0;
+    k_src = 900;
+    k_dst = 500;
+    k_branch = 950;
+    k_resolve = 1000;
+    k_resolve_oldest = 900;
+    k_mispredict = 30;
+    k_commit = 1000;
+    k_idle_port = 0;
+    k_release_late = 0;
+    axi_write(12'h008, 32'h3, 2'b00);
+    run(300);
+    measure_from = cyc;
+    measure_to = cyc + 2000;
+    run(2000);
+    $display("FIGURE l1_reads_per_cycle %0.3f", real'(reads_counted) / real'(cycles_counted));
+    k_workload = 1'b0;
+    k_filler = 1'b0;
+    axi_write(12'h008, 32'h1, 2'b00);
+  endtask
+
+  task automatic report();
+    $display("run %s seed %0d: %0d cycles, %0d instructions, %0d mispredicts, %0d walks",
+             test_name, seed, cyc, next_seq, mispredicts, walks);
+    $display("  moves %0d, copy-backs %0d (%0d in pairs), parity errors %0d, late releases %0d (%0d after reuse)",
+             moves_seen, wakes_seen, double_wakes, parity_seen, releases_late, release_reuse);
+    $display("  redirects %0d+%0d, spill cancels by mispredict %0d/%0d/%0d/%0d/%0d, by free %0d, saturated %0d, L2 full %0d",
+             model.cov_redirect_now, model.cov_redirect_prev, model.cov_spill_cancel_mp[0], model.cov_spill_cancel_mp[1],
+             model.cov_spill_cancel_mp[2], model.cov_spill_cancel_mp[3], model.cov_spill_cancel_mp[4],
+             model.cov_spill_cancel_free, model.cov_saturated, model.cov_l2_full_wait);
+    $display("  control accesses %0d (%0d aborted), flushes past five cycles with a full window %0d",
+             ax_done, ax_aborted, window_full_cycles);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("maxerrors=%d", max_errors));
+    void'($value$plusargs("trace=%d", trace_entry));
+    rng = rng ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+    for (int i = 0; i < test_name.len(); i++)
+      rng = (rng ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
+    if (rng == '0) rng = 64'h1;
+    next_seq = 0;
+    bench_core_reset();
+
+    // both resets from time zero
+    core_noise = 1'b1;
+    run(3);
+    compare_on = 1'b1;
+    run(3);
+    ctl_rst_n = 1'b1;
+    core_reset(1);
+    run(2);
+    ctl_up = 1'b1;
+
+    case (test_name)
+      "workload":  test_workload();
+      default:     test_random();
+    endcase
+
+    final_check();
+    report();
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
