@@ -1702,8 +1702,23 @@ module prf_tb;
       squash_next = 1'b0;
   endtask
 
+  // The work of a cycle runs in one always block, so that the simulator
+  // compiles it once rather than at every place that waits for a cycle.
+  event cycle_done;
+  logic bench_started = 1'b0;
+
   task automatic step();
-    @(negedge clk);
+    @(cycle_done);
+  endtask
+
+  always @(negedge clk) begin
+    if (bench_started) begin
+      cycle_work();
+      -> cycle_done;
+    end
+  end
+
+  task automatic cycle_work();
     cyc++;
     if (cyc > cycle_limit)
       fail("watchdog: the run passed its cycle limit");
@@ -1968,6 +1983,7 @@ module prf_tb;
     if (rng == '0) rng = 64'h1;
     next_seq = 0;
     bench_core_reset();
+    bench_started = 1'b1;
 
     // both resets from time zero
     core_noise = 1'b1;
