@@ -32,7 +32,7 @@ foreach line [split $annotation "\n"] {
     if {$pin eq "" || [string match "Found*" $pin]} { continue }
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
-        puts "UNANNOTATED $pin"
+        puts "UNANNOTATED $pin [llength [get_property [get_pins $pin] clocks]]"
     }
 }
 
@@ -126,7 +126,8 @@ def main():
     # PARSE
     unit = float(re.search(r"^UNIT (\S+)", log_text, re.M).group(1))
     to_ps = unit / 1e-12
-    unannotated = re.findall(r"^UNANNOTATED (\S+)", log_text, re.M)
+    unannotated = re.findall(r"^UNANNOTATED (\S+) (\d+)", log_text, re.M)
+    clock_unannotated = [pin for pin, clocked in unannotated if clocked != "0"]
     core = set(args.clocks.split())
     clocks = dict(re.findall(r"^CLOCK (\S+) (.*)$", log_text, re.M))
     unknown = core - clocks.keys()
@@ -162,10 +163,13 @@ def main():
         print(f"note: {name} reaches {len(values)} pins from {min(values):.1f} to {max(values):.1f} ps")
     items = []
 
-    verdict = "PASS" if not unannotated else "FAIL"
+    # Only the clock network sets the skew. Other gaps are the timing sign-off's to judge.
+    if len(unannotated) > len(clock_unannotated):
+        print(f"note: {len(unannotated) - len(clock_unannotated)} pins of loaded data nets have no parasitics")
+    verdict = "PASS" if not clock_unannotated else "FAIL"
     items.append(verdict)
-    listed = f" ({', '.join(unannotated[:5])})" if unannotated else ""
-    print(f"{verdict} parasitics/{args.corner} {len(unannotated)} pins of loaded nets without parasitics{listed}")
+    listed = f" ({', '.join(clock_unannotated[:5])})" if clock_unannotated else ""
+    print(f"{verdict} parasitics/{args.corner} {len(clock_unannotated)} clock-network pins without parasitics{listed}")
 
     verdict = "PASS" if not unclocked else "FAIL"
     items.append(verdict)
