@@ -221,3 +221,9 @@ scheme = "other"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "test_mode masks both synchronizer outputs while the chains shift, so no functional register sees the raw resets"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wstrb"]
+reason = "the control registers take write data bits 5:0 and 31 only, and write strobes are ignored, as the interface specification states"
