@@ -250,6 +250,9 @@ module prf_rename #(
   reg  [5:0]   looked;
   reg  [4:0]   lreg;
   reg          in_group;
+  wire [63:0]  written_wide;
+
+  assign written_wide = {{64-ENTRIES{1'b0}}, row_written};
 
   always @* begin : lookup
     integer i;
@@ -262,7 +265,7 @@ module prf_rename #(
         looked = map_q[6*lreg +: 6];
         src_valid[2*i+j] = op_valid[i] & group_src_valid_q[2*i+j];
         src_name[12*i+6*j +: 6] = looked;
-        src_ready[2*i+j] = row_written[looked];
+        src_ready[2*i+j] = written_wide[looked];
         in_group = 1'b0;
         for (m = 0; m < i; m = m + 1)
           if (has_dst[m] && group_dst_lreg_q[5*m +: 5] == lreg) begin
@@ -302,20 +305,25 @@ module prf_rename #(
   reg  [191:0] map_upto_branch;
   wire [191:0] checkpoint_map;
 
+  // Writes are decoded per logical register: synthesis reads a write at a
+  // variable part-select base as a shift that the simulator gets wrong.
   always @* begin : map_update
     integer i;
+    integer l;
 
     map_next = map_q;
     map_upto_branch = map_q;
     for (i = 0; i < 4; i = i + 1)
-      if (has_dst[i]) begin
-        map_next[6*group_dst_lreg_q[5*i +: 5] +: 6] = new_name[6*i +: 6];
-        if (upto_branch[i])
-          map_upto_branch[6*group_dst_lreg_q[5*i +: 5] +: 6] = new_name[6*i +: 6];
-      end
+      for (l = 0; l < 32; l = l + 1)
+        if (has_dst[i] && group_dst_lreg_q[5*i +: 5] == l[4:0]) begin
+          map_next[6*l +: 6] = new_name[6*i +: 6];
+          if (upto_branch[i])
+            map_upto_branch[6*l +: 6] = new_name[6*i +: 6];
+        end
     for (i = 0; i < 2; i = i + 1)
-      if (undo_map_valid[i])
-        map_next[6*undo_map_lreg[5*i +: 5] +: 6] = undo_map_name[6*i +: 6];
+      for (l = 0; l < 32; l = l + 1)
+        if (undo_map_valid[i] && undo_map_lreg[5*i +: 5] == l[4:0])
+          map_next[6*l +: 6] = undo_map_name[6*i +: 6];
   end
 
   always @(posedge clk) begin : map_state
