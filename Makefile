@@ -54,7 +54,7 @@ INPUTS_scan_stitch = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/global_place
 VARS_scan_stitch = SCAN_CHAINS
 
 INPUTS_detail_place = flow/detail_place.tcl $(STAGE_SCRIPTS) $(BUILD)/scan_stitch.odb
-VARS_detail_place = LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+VARS_detail_place = LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER_CELL
 
 STAGES = synth floorplan pdn scan_swap global_place scan_stitch detail_place
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))

@@ -5,6 +5,12 @@ set_dont_use [env_list LAYOUT_DONT_USE]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# PORT BUFFERS
+# Every switching port meets one buffer next to its pin, so that the
+# neighbour's load and drive stop at a known cell. Constant ports and the
+# clocks are left out.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
 # REPAIR
 # Slew, capacitance and fanout, which also gives scan enable its buffer
 # tree, then setup against ideal clocks

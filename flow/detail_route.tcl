@@ -48,7 +48,9 @@ save_stage droute
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $build_dir/droute.spef
-read_spef $build_dir/droute.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/droute.spef
+}
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/droute_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \

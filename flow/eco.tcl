@@ -53,7 +53,9 @@ proc net_pins {} {
 
 # The routed layout's parasitics come from the routing stage, since an
 # extraction here would drop the router's patches from the database.
-read_spef $build_dir/droute.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/droute.spef
+}
 set before [findings]
 set summary [open $report_dir/eco_timing.rpt w]
 puts $summary "before: $before"

@@ -95,6 +95,9 @@ export SCAN_CHAINS = 16
 # Repairs in layout take RVT and LVT cells only. SLVT comes from synthesis
 # alone, which keeps it well under the cap of a quarter of the cells.
 export LAYOUT_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+# Port buffers of the flops' threshold, strong enough for a neighbour's
+# wire of a few tens of um
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # Shares of the bank's rows for the read-name registers and decoders (north)
 # and for the operand registers and bypass (south)
 export BANK_NORTH_SHARE = 0.10
