@@ -5,7 +5,7 @@
 # does not retry it for each of them. Each step keeps its own log, which is
 # printed once all have ended.
 CI_SIGNOFF = signoff run signoff/prf.toml -j $(NUM_CORES)
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_LOGS = build/ci
 CI_STEPS = function placement equivalence constraints floorplan
 

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. Each row below gives a failing case that they showed,
-its severity, the fix now in the specification or the plan, and the test or
-run that covers it. Rows R1 to R16 come from the first review. Rows S1 to S6
-come from a second review of the specification as later changed, whose fixes
-are in doc/interface.rst unless the row says otherwise.
+The plan was reviewed before design work started, and again after the
+specification had changed. Each row below gives a failing case found in a
+review, its severity, the fix now in the specification or the plan, and the
+test or run that covers it. Rows R1 to R16 come from the first review, rows
+S1 to S6 from the second, whose fixes are in doc/interface.rst unless the row
+says otherwise.
 
 Tests are the testbench's planned runs (tb/prf_tb.sv, selected with
 ``+test=NAME``): workload, random, mispredict, exception, branches, release,
