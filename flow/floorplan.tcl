@@ -30,7 +30,8 @@ foreach inst [[block] getInsts] {
 # OUTLINE
 # A die four times as long as it is tall, whose core holds the cells and
 # macros at the start utilization. With margin m around a core of height h,
-# (4h + 6m) h = A, solved for h and rounded to whole rows.
+# (4h + 6m) h = A, solved for h and rounded to whole rows. Once the outline
+# is frozen, its row count is given instead and the utilization follows.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} { break }
@@ -44,6 +45,9 @@ set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZAT
 set extra_width [expr {2.0 * $margin * ($aspect - 1.0)}]
 set core_height [expr {(-$extra_width + sqrt($extra_width ** 2 + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
 set rows [expr {round($core_height / $row_height)}]
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$aspect * $die_height}]
