@@ -1082,7 +1082,31 @@ Targets
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. The outline above is an estimate, and it will
-be fixed from the area of the first synthesis, at the 46% start utilization
-and the 4:1 ratio. From then on the outline and the pin sides do not change,
-and they join the locked targets.
+RTL freeze is declared at the netlist of the first routed layout of this
+outline. The outline is fixed from that netlist's area at the 46% start
+utilization and the 4:1 ratio, and the floorplan now takes its row count
+(``CORE_ROWS``) instead of sizing from the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - (0, 0) to (311.04, 77.76) um, 24,186.5 um2
+   * - core
+     - (1.08, 1.08) to (309.96, 76.68) um, 308.88 x 75.6 um, 280 rows
+   * - start utilization
+     - 46.16% (9,756 um2 of cells with scan flops, 1,021 um2 of macros)
+   * - north bump row, y = 63.88 um
+     - VSS at x = 25, 125, 225 um and VDD at x = 75, 175, 275 um
+   * - south bump row, y = 13.88 um
+     - VDD at x = 25, 125, 225 um and VSS at x = 75, 175, 275 um
+
+Bumps are 16 um pads on a 50 um pitch. Sign-off is fed at five points on the
+M9 strap under each pad (``[power] sources`` in the sign-off configuration,
+which the power grid stage writes for this outline).
+
+From freeze on, the outline and the pin sides do not change. Every RTL change
+needs a reason from a report, a review or a failing test, which its commit
+and the run record give.

@@ -35,6 +35,9 @@ export TIE_LO_CELL = TIELOx1_ASAP7_75t_R L
 
 # FLOORPLAN
 export CORE_UTILIZATION = 46
+# Frozen outline: 280 rows, a core of 308.88 x 75.6 um in a die of
+# 311.04 x 77.76 um, sized at 46.16% from the netlist at RTL freeze
+export CORE_ROWS = 280
 # Die width over die height; the long sides face the scheduler and execution
 export DIE_ASPECT = 4
 # Four rows and twenty sites of margin, enough for pin access from the edge
