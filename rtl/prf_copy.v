@@ -235,8 +235,6 @@ module prf_copy #(
     end
   end
 
-  assign release_row = release_any[ENTRIES-1:0];
-
   // COPY RECORDS
   reg  [63:0]  rec_valid_q;
   reg  [63:0]  rec_pending_q;
@@ -328,9 +326,14 @@ module prf_copy #(
 
   // GRANT AND DROP PLANES
   // Every live record gives its former entry a row at once, and every
-  // pending record that the compare frees takes its row away.
+  // pending record that the compare frees takes its row away. A pending
+  // record freed by its slot frees its former entry as well.
   wire [ENTRIES-1:0] grant_compare;
   wire [ENTRIES-1:0] drop_compare;
+  wire [ENTRIES-1:0] release_former;
+  wire [63:0]        slot_freed_pending;
+
+  assign slot_freed_pending = rec_valid_q & rec_pending_q & slot_release;
 
   generate
     for (g = 0; g < ENTRIES; g = g + 1) begin : plane
@@ -344,6 +347,7 @@ module prf_copy #(
 
       assign grant_compare[g] = |(former_hit & rec_live);
       assign drop_compare[g] = |(former_hit & rec_dropped & rec_pending_q);
+      assign release_former[g] = |(former_hit & slot_freed_pending);
 
       always @(posedge clk) begin
         if (!rst)
@@ -353,6 +357,7 @@ module prf_copy #(
   endgenerate
 
   assign grant_row = grant_compare | grant_undo[ENTRIES-1:0];
+  assign release_row = release_any[ENTRIES-1:0] | release_former;
 
   // SPILL PICK
   // Lane k spills to bank k; a lane holds its slot from the pick on.
