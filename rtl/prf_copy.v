@@ -275,12 +275,11 @@ module prf_copy #(
       map_name[6*i +: 6] = undo_l1[i] ? undo_prev_q[6*i +: 6] : undo_former[6*i +: 6];
       if (undo_valid_q[i] & undo_l1[i])
         restore_any[undo_prev_q[6*i +: 6]] = 1'b1;
-      // Step 1 can free the entry that step 0 makes pending, by its name or
-      // through a recent move to the same slot. The record is then freed and
-      // the entry gets no row, since a grant would win over the free.
+      // Step 1 can free the entry that step 0 makes pending, also when its
+      // name is redirected to a recent move. The record is then freed and the
+      // entry gets no row, since a grant would win over the free.
       if (undo_valid_q[i] & ~undo_l1[i]) begin
-        if (i == 0 && undo_valid_q[1] && (request_l1[5] ? undo_name_q[11:6] == undo_former[5:0]
-                                                        : request_slot[35:30] == undo_slot[5:0]))
+        if (i == 0 && undo_valid_q[1] && undo_name_q[11:6] == undo_former[5:0])
           cancel_undo[undo_slot[5:0]] = 1'b1;
         else begin
           grant_undo[undo_former[6*i +: 6]] = 1'b1;
