@@ -270,6 +270,7 @@ module prf_model #(
   int cov_live_records = 0;
   int cov_release_on_zero = 0;
   int cov_no_free_floor = 0;
+  int cov_cancel_before_redirect = 0;
 
   // CONTROL OUTPUTS
   always_comb begin
@@ -375,10 +376,25 @@ module prf_model #(
         free_slot(6'(s));
   endtask
 
+  function automatic bit copyback_waiting(input logic [5:0] entry);
+    for (int s = 0; s < 64; s++)
+      if (record[s].valid && record[s].pending && record[s].former == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // An L1 name from the ROB frees the slot of a recent move that names it.
+  // An entry that waits for a copy-back is freed with its record first: an
+  // undo step may restore a value through a recent move and the next step
+  // free the same entry by name, and a redirect alone would leave the row.
   task automatic free_named(input logic [5:0] entry);
     logic [5:0] slot;
     int found;
+    if (copyback_waiting(entry)) begin
+      cov_cancel_before_redirect += recent_move(entry, slot) != 0;
+      free_entry(entry);
+      return;
+    end
     found = recent_move(entry, slot);
     if (found == 1) cov_redirect_now++;
     if (found == 2) cov_redirect_prev++;

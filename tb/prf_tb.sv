@@ -169,7 +169,7 @@ module prf_tb;
   bit    core_up = 1'b0;               // the core domain is out of reset and the neighbours run
   int    last_progress = 0;
   logic [63:0] rng = 64'h9e37_79b9_7f4a_7c15;
-  int    trace_entry = -1;             // +trace=E prints what the bench does with entry E
+  int    trace_entry = -1;             // +trace=E prints what the bench does with entry E, 99 its branches
 
   task automatic fail(input string message);
     errors++;
@@ -778,7 +778,6 @@ module prf_tb;
 
   // Every waiting source of a squashed or undone instruction is released, some late.
   task automatic squash_instruction(input int s);
-    if (trace_entry == 99 && ins_branch[s]) $display("dbg %0d: squash branch %0d tag %0d resolved %b", cyc, s, ins_tag[s], ins_resolved[s]);
     if (ins_state[s] == S_ANSWERED) begin
       for (int j = 0; j < 2; j++)
         if (ins_src[s][j] && ins_src_state[s][j] == R_WAIT) begin
@@ -797,7 +796,8 @@ module prf_tb;
 
   // BRANCH UNIT
   task automatic mispredict(input int b);
-    if (trace_entry == 99) $display("dbg %0d: mispredict %0d tag %0d", cyc, b, ins_tag[b]);
+    if (trace_entry == 99)
+      $display("trace %0d: mispredict of %0d, tag %0d", cyc, b, ins_tag[b]);
     br_mispredict = 1'b1;
     br_mispredict_tag = ins_tag[b];
     ins_resolved[b] = 1'b1;
@@ -817,7 +817,8 @@ module prf_tb;
   endtask
 
   task automatic resolve(input int b);
-    if (trace_entry == 99) $display("dbg %0d: resolve %0d tag %0d", cyc, b, ins_tag[b]);
+    if (trace_entry == 99)
+      $display("trace %0d: resolve of %0d, tag %0d", cyc, b, ins_tag[b]);
     br_resolve = 1'b1;
     br_resolve_tag = ins_tag[b];
     ins_resolved[b] = 1'b1;
@@ -880,6 +881,9 @@ module prf_tb;
   task automatic start_exception(input int x);
     int b;
     b = -1;
+    // an unresolved branch as the excepting instruction would keep its tag for good
+    if (ins_branch[x] && !ins_resolved[x])
+      return;
     for (int s = x + 1; s < next_seq; s++) begin
       if (ins_state[s] == S_ACCEPTED && ins_branch[s])
         return;
@@ -892,7 +896,8 @@ module prf_tb;
     end else begin
       walk_first = cyc + 2 + below(3);
     end
-    if (trace_entry == 99) $display("dbg %0d: exception at %0d, branch %0d", cyc, x, b);
+    if (trace_entry == 99)
+      $display("trace %0d: exception at %0d, mispredict of %0d", cyc, x, b);
     walk_state = 1;
     walk_seq = x;
     flush_due = -1;
@@ -1079,11 +1084,11 @@ module prf_tb;
         logic [63:0] data;
         s = plan_seq[w];
         data = k_workload ? (w == 0 ? pattern : ~pattern) : rand64();
-        if (ins_state[s] == S_SQUASHED) begin
-          if (ins_squash[s] < cyc - 1)
-            continue;
-        end else begin
-          val_data[s] = data;
+        if (ins_state[s] == S_SQUASHED && ins_squash[s] < cyc - 1)
+          continue;
+        // a squashed result still feeds reads that counted on its bypass
+        val_data[s] = data;
+        if (ins_state[s] != S_SQUASHED) begin
           val_ready[s] = cyc;
           ins_wb_done[s] = 1'b1;
         end
@@ -1346,10 +1351,10 @@ module prf_tb;
         branch_seen = 1'b1;
       end
     end
-    if (branch_seen) begin
-      if (trace_entry == 99) $display("dbg %0d: accepted branch tag %0d", cyc, fe_next_tag);
+    if (branch_seen)
       fe_next_tag = fe_next_tag + 6'd1;
-    end
+    if (trace_entry == 99)
+      $display("trace %0d: group of %0d operations from %0d, tag %0d", cyc, next_seq - first, first, grp_tag[g]);
     if (unresolved_branches() > 32)
       fail("a 33rd unresolved branch was accepted");
     groups_taken++;
@@ -1906,6 +1911,8 @@ module prf_tb;
       hold_commit = 1'b0;
       quiesce(2000);
       missing = 0;
+      if (trace_entry == 99)
+        $display("trace %0d: final round %0d done", cyc, round);
       for (int e = 0; e < N; e++)
         if (!examined[e] || cnt[e] != 0) missing++;
       if (missing == 0)
