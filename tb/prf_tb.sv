@@ -206,6 +206,7 @@ module prf_tb;
   // KNOBS
   int  k_offer = 700;                  // per mille of cycles with a group offered
   int  k_ops = 4;                      // most operations a group
+  int  k_ops_min = 1;
   int  k_holes = 100;                  // groups with a gap in rn_valid
   int  k_src = 600;                    // per source
   int  k_dst = 600;
@@ -359,14 +360,17 @@ module prf_tb;
   int          releases_late = 0;
   int          release_reuse = 0;
   int          double_wakes = 0;
-  int          window_full_cycles = 0;
-  int          offered_blocked_33 = 0;
+  int          flushes_short = 0;
+  int          commit_reliefs = 0;
 
   // FIGURE
   int          measure_from = -1;
   int          measure_to = -1;
   longint      reads_counted = 0;
   int          cycles_counted = 0;
+  int          spill_reads_counted = 0;
+  int          write_pairs_counted = 0;
+  int          checkpoint_groups_counted = 0;
   int          own_reads_this_cycle = 0;
 
   bit          examined [N];           // entries spilled since the final check began
@@ -824,7 +828,7 @@ module prf_tb;
     ins_resolved[b] = 1'b1;
   endtask
 
-  function automatic int pick_branch(input bit oldest_first);
+  function automatic int pick_branch(input bit oldest_first, input bit youngest = 1'b0);
     int found;
     int total;
     found = -1;
@@ -834,7 +838,7 @@ module prf_tb;
         if (oldest_first)
           return s;
         total++;
-        if (below(total) == 0)
+        if (youngest || below(total) == 0)
           found = s;
       end
     return found;
@@ -859,7 +863,7 @@ module prf_tb;
       return;
     if (chance(k_mispredict)) begin
       int b;
-      b = pick_branch(1'b0);
+      b = pick_branch(1'b0, k_workload);
       if (b >= 0) begin
         mispredict(b);
         return;
@@ -1353,6 +1357,8 @@ module prf_tb;
     end
     if (branch_seen)
       fe_next_tag = fe_next_tag + 6'd1;
+    if (branch_seen && cyc >= measure_from && cyc < measure_to)
+      checkpoint_groups_counted++;
     if (trace_entry == 99)
       $display("trace %0d: group of %0d operations from %0d, tag %0d", cyc, next_seq - first, first, grp_tag[g]);
     if (unresolved_branches() > 32)
@@ -1378,7 +1384,7 @@ module prf_tb;
       rn_branch = fixed_branch;
       return;
     end
-    ops = 1 + below(k_ops);
+    ops = k_ops_min + below(k_ops - k_ops_min + 1);
     for (int i = 0; i < ops; i++)
       rn_valid[i] = 1'b1;
     if (chance(k_holes))
@@ -1431,16 +1437,22 @@ module prf_tb;
   endtask
 
   // The first group after a mispredict must be accepted within five cycles,
-  // unless the branch window is still full after the restore.
+  // unless the restore leaves fewer than four entries free or 32 tags
+  // outstanding. Commits driven up to cycle 2 reach the free list in time.
+  bit flush_short = 1'b0;
+
   task automatic check_flush();
-    if (flush_due >= 0 && cyc > flush_due) begin
-      if (unresolved_branches() >= 32) begin
-        window_full_cycles++;
-      end else if (N - owned_entries() < 4) begin
-        window_full_cycles++;
-      end else begin
+    if (hold_offer)
+      flush_due = -1;
+    if (flush_due < 0)
+      return;
+    if (cyc == last_mispredict + 3)
+      flush_short = N - owned_entries() < 4 || 6'(model.next_tag - model.oldest) >= 6'd32;
+    if (cyc > flush_due) begin
+      if (flush_short)
+        flushes_short++;
+      else
         fail($sformatf("no group accepted within five cycles of the mispredict in cycle %0d", last_mispredict));
-      end
       flush_due = -1;
     end
   endtask
@@ -1615,6 +1627,17 @@ module prf_tb;
     axi_rready = 1'b0;
   endtask
 
+  // FIGURES OF THE WORKLOAD
+  // Called at the start of a cycle for the cycle just ended, whose inputs
+  // are still at the pins.
+  task automatic measure_cycle();
+    reads_counted += own_reads_this_cycle + model.spill_grants;
+    spill_reads_counted += model.spill_grants;
+    cycles_counted++;
+    if (exe_wb_valid == 2'b11)
+      write_pairs_counted++;
+  endtask
+
   // OWNERSHIP
   // Every live value (the committed map and every answered instruction still
   // in flight) has exactly one place, and no entry or slot has two values.
@@ -1739,10 +1762,8 @@ module prf_tb;
       check_flush();
       if (recovery_check_at == cyc)
         check_ownership();
-      if (cyc - 1 >= measure_from && cyc - 1 < measure_to) begin
-        reads_counted += own_reads_this_cycle + model.spill_grants;
-        cycles_counted++;
-      end
+      if (cyc - 1 >= measure_from && cyc - 1 < measure_to)
+        measure_cycle();
       drive_core();
       if (rob_head < next_seq && cyc - last_progress > 3000)
         fail("watchdog: nothing committed for 3000 cycles");
@@ -1859,6 +1880,31 @@ module prf_tb;
     run(8);
   endtask
 
+  // A count left saturated by an owner squashed under a mispredict stays
+  // with the entry until a commit frees it, so commits are let through
+  // while such entries keep the group out.
+  task automatic offer_fixed_group(input logic [19:0] lregs, input string what);
+    int taken;
+    int waited;
+    bit held;
+    taken = groups_taken;
+    held = hold_commit;
+    group_fixed = 1'b1;
+    fixed_dst_lreg = lregs;
+    for (waited = 0; waited < 300 && groups_taken == taken; waited++) begin
+      if (waited == 40 && hold_commit) begin
+        hold_commit = 1'b0;
+        commit_reliefs++;
+      end
+      step();
+    end
+    group_fixed = 1'b0;
+    hold_commit = held;
+    if (groups_taken == taken)
+      fail($sformatf("%s: a group was never accepted (rn_ready %b, %0d entries free by the bench, tags %0d to %0d in the model)",
+                     what, d_rn_ready, N - owned_entries(), model.oldest, model.next_tag));
+  endtask
+
   // FINAL COUNT CHECK
   // With WATERMARK at 63 every entry whose value is dead by the bench's
   // bookkeeping must be spilled, which it is only with a count of zero.
@@ -1866,34 +1912,25 @@ module prf_tb;
   task automatic final_check();
     int missing;
     quiesce(3000);
+    check_ownership();
+
+    fixed_valid = 4'hf;
+    fixed_src_valid = '0;
+    fixed_branch = '0;
+    fixed_dst_valid = 4'hf;
+    k_offer = 0;
+    k_offer_blind = 0;
     for (int e = 0; e < N; e++)
       examined[e] = 1'b0;
-    check_ownership();
     axi_write(12'h008, 32'h1, 2'b00);
     axi_write(12'h004, 32'd63, 2'b00);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int waited;
       int left;
       hold_commit = 1'b1;
       hold_offer = 1'b0;
-      k_offer = 0;
-      k_offer_blind = 0;
-      group_fixed = 1'b1;
-      fixed_src_valid = '0;
-      fixed_branch = '0;
-      fixed_valid = 4'hf;
-      fixed_dst_valid = 4'hf;
-      for (int g = 0; g < 8; g++) begin
-        int taken;
-        taken = groups_taken;
-        fixed_dst_lreg = {5'(4*g+3), 5'(4*g+2), 5'(4*g+1), 5'(4*g)};
-        for (waited = 0; waited < 300 && groups_taken == taken; waited++)
-          step();
-        if (groups_taken == taken)
-          fail($sformatf("final round %0d: group %0d was never accepted (rn_ready %b, %0d entries free by the bench, tags %0d to %0d in the model)",
-                         round, g, d_rn_ready, N - owned_entries(), model.oldest, model.next_tag));
-      end
-      group_fixed = 1'b0;
+      for (int g = 0; g < 8; g++)
+        offer_fixed_group({5'(4*g+3), 5'(4*g+2), 5'(4*g+1), 5'(4*g)}, $sformatf("final round %0d", round));
       hold_offer = 1'b1;
       waited = 0;
       do begin
@@ -1937,16 +1974,20 @@ module prf_tb;
 
   // Four reads through the bank in every cycle of the window: the scheduler
   // leaves a port idle only where a spill waits for one, and holds its
-  // releases back until the window ends.
+  // releases back until the window ends. Groups are full and few operations
+  // write a register, so that the 16 entries above the committed map carry
+  // enough waiting consumers to keep the ports busy while rename stops after
+  // a mispredict, and a mispredict takes the youngest unresolved branch.
   task automatic test_workload();
     k_workload = 1'b1;
     k_filler = 1'b1;
     k_offer = 1000;
     k_offer_blind = 0;
     k_ops = 4;
+    k_ops_min = 4;
     k_holes = 0;
     k_src = 900;
-    k_dst = 500;
+    k_dst = 150;
     k_branch = 950;
     k_resolve = 1000;
     k_resolve_oldest = 900;
@@ -1955,11 +1996,15 @@ module prf_tb;
     k_idle_port = 0;
     k_release_late = 0;
     axi_write(12'h008, 32'h3, 2'b00);
+    axi_read(12'h008, 2'b00, 1'b1, 32'h3);
     run(300);
     measure_from = cyc;
     measure_to = cyc + 2000;
     run(2000);
     $display("FIGURE l1_reads_per_cycle %0.3f", real'(reads_counted) / real'(cycles_counted));
+    $display("window of %0d cycles: %0d reads (%0d of them spills), %0d cycles with both writes, %0d groups with a branch",
+             cycles_counted, reads_counted, spill_reads_counted, write_pairs_counted, checkpoint_groups_counted);
+    axi_read(12'h008, 2'b00, 1'b1, 32'h3);
     k_workload = 1'b0;
     k_filler = 1'b0;
     axi_write(12'h008, 32'h1, 2'b00);
@@ -1974,8 +2019,8 @@ module prf_tb;
              model.cov_redirect_now, model.cov_redirect_prev, model.cov_spill_cancel_mp[0], model.cov_spill_cancel_mp[1],
              model.cov_spill_cancel_mp[2], model.cov_spill_cancel_mp[3], model.cov_spill_cancel_mp[4],
              model.cov_spill_cancel_free, model.cov_saturated, model.cov_l2_full_wait);
-    $display("  control accesses %0d (%0d aborted), flushes past five cycles with a full window %0d",
-             ax_done, ax_aborted, window_full_cycles);
+    $display("  control accesses %0d (%0d aborted), flushes past five cycles for want of entries or tags %0d",
+             ax_done, ax_aborted, flushes_short);
   endtask
 
   // MAIN
