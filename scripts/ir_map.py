@@ -66,6 +66,15 @@ def main():
     if count == 0:
         sys.exit(f"no pins read from {args.voltages}")
 
+    # Rails lie on every other row, so a pixel line can fall between them;
+    # such a pixel takes the nearer rail's figure.
+    for y in range(lines):
+        for x in range(columns):
+            if worst[y][x] is None:
+                near = [worst[y + d][x] for d in (-1, 1, -2, 2) if 0 <= y + d < lines and worst[y + d][x] is not None]
+                if near:
+                    worst[y][x] = near[0]
+
     # North up: the image's first line is the die's top edge.
     rows = []
     for y in reversed(range(lines)):
