@@ -464,9 +464,10 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is
-asserted asynchronously and released through a two-stage synchronizer on
-``clk``; the domain leaves reset in the third rising edge of ``clk`` after the
-pin rises. A reset pin must stay low for at least two rising edges of ``clk``,
+asserted asynchronously and released through a two-stage synchronizer on its
+domain's clock, ``clk`` for the core and ``ctl_clk`` for the control domain.
+A domain leaves reset at the third rising edge of its clock after the pin
+rises, so the AXI outputs change only at ``ctl_clk`` edges. A reset pin must stay low for at least two rising edges of ``clk``,
 and for a control reset at least two ``ctl_clk`` edges, because the registers
 behind the synchronizers reset synchronously.
 

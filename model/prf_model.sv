@@ -127,9 +127,10 @@ module prf_model #(
     if (!rst_n) core_sync <= 2'b00;
     else        core_sync <= {core_sync[0], 1'b1};
 
+  // the control synchronizer steps on control-clock edges only
   always @(posedge clk or negedge ctl_rst_n)
-    if (!ctl_rst_n) ctl_sync <= 2'b00;
-    else            ctl_sync <= {ctl_sync[0], 1'b1};
+    if (!ctl_rst_n)                              ctl_sync <= 2'b00;
+    else if (ctl_phase || test_mode || scan_en)  ctl_sync <= {ctl_sync[0], 1'b1};
 
   wire core_in_reset = !core_sync[1] && !test_mode;
   wire ctl_in_reset  = !ctl_sync[1] && !test_mode;

@@ -29,8 +29,10 @@ module prf_clocks (
     .q     (core_released)
   );
 
+  // The control reset is released on ctl_clk, so that the AXI outputs that it
+  // gates change only at control-clock edges and have a whole control cycle.
   prf_sync2 ctl_sync (
-    .clk   (clk),
+    .clk   (ctl_clk),
     .rst_n (ctl_rst_n),
     .q     (ctl_released)
   );

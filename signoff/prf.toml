@@ -216,7 +216,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through their own two-stage synchronizer on clk"
+reason = "both resets are asserted asynchronously and released through their own two-stage synchronizer, on clk for the core and on ctl_clk for the control domain"
 
 [[crossing]]
 scheme = "other"
