@@ -46,8 +46,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=mispredict",
+      "+test=exception",
+      "+test=branches",
+      "+test=release",
+      "+test=reset",
+      "+test=axi",
+      "+test=parity",
+      "+test=meetings",
+      "+test=full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -185,6 +185,10 @@ module prf_model #(
   logic [5:0]   ud_name_q [2];
   logic         ud_any_d2;             // a step at the pins two cycles ago
 
+  // writebacks of the previous cycle
+  logic [1:0]   wb_prev_valid;
+  logic [5:0]   wb_prev_name [2];
+
   // moves reported in the previous cycle
   logic [1:0]   mv_prev_valid;
   logic [5:0]   mv_prev_l1 [2];
@@ -271,7 +275,14 @@ module prf_model #(
   int cov_live_records = 0;
   int cov_release_on_zero = 0;
   int cov_no_free_floor = 0;
-  int cov_cancel_before_redirect = 0;
+  int cov_redirect_pending = 0;
+  int cov_slot_free_pending = 0;
+  int cov_free_cb_pending = 0;
+  int cov_free_cb_in_flight = 0;
+  int cov_undo_moved = 0;
+  int cov_undo_free_pending = 0;
+  int cov_bypass [2] = '{0, 0};
+  int cov_read_after_write = 0;
 
   // CONTROL OUTPUTS
   always_comb begin
@@ -307,6 +318,7 @@ module prf_model #(
   logic [N-1:0] entry_given;           // row given anew for a copy-back
   logic [N-1:0] victim_hit;            // row freed or restored by a free or an undo step
   logic [N-1:0] count_clear;
+  logic [N-1:0] compare_freed;         // rows freed by the compare, which reach the free list at the restore
 
   // HELPERS
   function automatic logic [5:0] age(input logic [5:0] tag);
@@ -384,22 +396,36 @@ module prf_model #(
     return 1'b0;
   endfunction
 
+  function automatic bit copyback_in_flight(input logic [5:0] entry);
+    for (int k = 0; k < 2; k++)
+      if (cb_phase[k] != 2'd0 && record[cb_slot[k]].valid && record[cb_slot[k]].former == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A free from the ROB that reaches a pending record also frees the
+  // record's former entry, whose row the copy-back would have filled.
+  task automatic free_reached_slot(input logic [5:0] slot, input bit redirected);
+    if (record[slot].valid && record[slot].pending) begin
+      if (redirected) cov_redirect_pending++;
+      else            cov_slot_free_pending++;
+      free_entry(record[slot].former);
+    end
+    free_slot(slot);
+  endtask
+
   // An L1 name from the ROB frees the slot of a recent move that names it.
-  // An entry that waits for a copy-back is freed with its record first: an
-  // undo step may restore a value through a recent move and the next step
-  // free the same entry by name, and a redirect alone would leave the row.
   task automatic free_named(input logic [5:0] entry);
     logic [5:0] slot;
     int found;
     if (copyback_waiting(entry)) begin
-      cov_cancel_before_redirect += recent_move(entry, slot) != 0;
-      free_entry(entry);
-      return;
+      if (copyback_in_flight(entry)) cov_free_cb_in_flight++;
+      else                           cov_free_cb_pending++;
     end
     found = recent_move(entry, slot);
     if (found == 1) cov_redirect_now++;
     if (found == 2) cov_redirect_prev++;
-    if (found != 0) free_slot(slot);
+    if (found != 0) free_reached_slot(slot, 1'b1);
     else            free_entry(entry);
   endtask
 
@@ -457,6 +483,7 @@ module prf_model #(
     ud_valid_q = '0;
     ud_any_d2 = 1'b0;
     mv_prev_valid = '0;
+    wb_prev_valid = '0;
     mp1_valid = 1'b0;
     mp2_valid = 1'b0;
     for (int k = 0; k < 2; k++) begin
@@ -546,6 +573,7 @@ module prf_model #(
     entry_given = '0;
     victim_hit = '0;
     count_clear = '0;
+    compare_freed = '0;
     mp_now = br_mispredict;
 
     // CHECKPOINT WRITE
@@ -573,17 +601,21 @@ module prf_model #(
     // COMMIT FREES
     for (int i = 0; i < 4; i++)
       if (fr_valid_q[i]) begin
-        if (fr_l2_q[i]) free_slot(fr_name_q[i]);
+        if (fr_l2_q[i]) free_reached_slot(fr_name_q[i], 1'b0);
         else            free_named(fr_name_q[i]);
       end
 
     // UNDO STEPS
     for (int u = 0; u < 2; u++)
       if (ud_valid_q[u]) begin
+        if (copyback_waiting(ud_name_q[u]))
+          cov_undo_free_pending++;
         free_named(ud_name_q[u]);
         if (ud_prev_l2_q[u] || recent_move(ud_prev_q[u], slot) != 0) begin
           if (ud_prev_l2_q[u])
             slot = ud_prev_q[u];
+          else
+            cov_undo_moved++;
           make_live(slot, 1'b1);
           map[ud_lreg_q[u]] = record[slot].former;
           cov_undo_l2++;
@@ -602,6 +634,7 @@ module prf_model #(
           if (younger(row_c[e].start_tag, row_c[e].start_settled, mp1_tag)) begin
             row[e].valid = 1'b0;
             entry_freed[e] = 1'b1;
+            compare_freed[e] = 1'b1;
           end else if (row[e].overwritten && younger(row_c[e].end_tag, row_c[e].end_settled, mp1_tag)) begin
             row[e].overwritten = 1'b0;
             row[e].end_settled = 1'b1;
@@ -838,10 +871,11 @@ module prf_model #(
     end
 
     // RESTORE
+    // Rows that a second compare frees in this cycle join at its own restore.
     if (mp2_valid) begin
       map = rb_map;
       for (int e = 0; e < N; e++)
-        free_list[e] = rb_free[e] || !row[e].valid;
+        free_list[e] = rb_free[e] || (!row[e].valid && !compare_freed[e]);
     end
 
     // TAGS
@@ -1063,6 +1097,12 @@ module prf_model #(
       if (rd_valid_q[p] && !rd_release_q[p]) begin
         exe_opd_data[64*p +: 64] = bypass(rd_name_q[p]);
         exe_opd_valid[p] = 1'b1;
+        for (int w = 0; w < 2; w++) begin
+          if (exe_wb_valid[w] && exe_wb_name[6*w +: 6] == rd_name_q[p])
+            cov_bypass[w]++;
+          if (wb_prev_valid[w] && wb_prev_name[w] == rd_name_q[p])
+            cov_read_after_write++;
+        end
       end else if (!rd_valid_q[p] && rd_spill_q[p]) begin
         exe_opd_data[64*p +: 64] = bypass(rd_spill_name_q[p]);
         exe_opd_valid[p] = 1'b0;
@@ -1109,7 +1149,12 @@ module prf_model #(
       mv_prev_slot[k] = rob_move_l2_slot[6*k +: 6];
     end
     spill_count = spill_count + 32'(rob_move_valid[0]) + 32'(rob_move_valid[1]);
-    if (clear_request[0]) plog_valid = 1'b0;
+    if (clear_request[0]) begin
+      plog_valid = 1'b0;
+      plog_former = '0;
+      plog_lreg = '0;
+      plog_slot = '0;
+    end
     if (clear_request[1]) parity_count = '0;
     if (clear_request[2]) spill_count = '0;
     if (clear_request[3]) copyback_count = '0;
@@ -1120,6 +1165,11 @@ module prf_model #(
     sch_wake_valid = wake_next;
     sch_wake_name = {wake_name_next[1], wake_name_next[0]};
     rob_parity_error = parity_next;
+
+    for (int w = 0; w < 2; w++) begin
+      wb_prev_valid[w] = exe_wb_valid[w];
+      wb_prev_name[w] = exe_wb_name[6*w +: 6];
+    end
 
     // REQUEST REGISTERS
     for (int i = 0; i < 4; i++) begin

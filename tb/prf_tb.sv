@@ -226,6 +226,7 @@ module prf_tb;
   int  k_commits = 4;
   int  k_exception = 0;
   int  k_lag0 = 300;                   // frees that already know the moves of their own cycle
+  int  k_free_cb_by_slot = 0;          // frees of a restored value that name its slot, while its port is held
   int  k_axi = 0;                      // per mille of control cycles with a random access
   bit  k_workload = 1'b0;
   bit  k_filler = 1'b0;
@@ -241,7 +242,8 @@ module prf_tb;
   bit  hold_squash_done = 1'b0;
   int  hold_commit_seq = -1;           // this instruction and younger ones do not commit
   int  hold_exec_seq = -1;             // this instruction is not executed
-  int  hold_port_busy = -1;            // write port kept busy with fillers
+  logic [1:0] ports_held = '0;        // write ports kept busy with fillers
+  logic [1:0] ports_spared = '0;      // held ports left idle in the cycle after next
   int  force_mispredict_seq = -1;
   int  force_resolve_seq = -1;
   int  force_exception_seq = -1;
@@ -256,7 +258,9 @@ module prf_tb;
   int  groups_taken = 0;
   int  probe_port = -1;                // one-off read of probe_entry on this port
   logic [5:0] probe_entry;
+  bit  probe_release = 1'b0;
   int  extra_wb_port = -1;             // one-off write of extra_wb_data to extra_wb_entry
+  int  extra_wb_at = -1;               // in this cycle
   logic [5:0]  extra_wb_entry;
   logic [63:0] extra_wb_data;
   int  extra_wb_owner = -1;
@@ -288,6 +292,7 @@ module prf_tb;
   int          val_restore_until [SEQS];
   logic [4:0]  val_lreg [SEQS];
   logic [45:0] val_flip [SEQS];
+  int          val_restore_cycle [SEQS];
 
   int          next_seq;
   int          rob_head;
@@ -300,6 +305,7 @@ module prf_tb;
   int          l2_owner [64];
   int          l1_grace_seq [N];
   int          l1_grace_until [N];
+  bit          l1_grace_cb [N];        // the value dropped there waited for its copy-back
 
   // GROUPS AWAITING THEIR ANSWER, by cycle of acceptance
   bit          grp_valid [4];
@@ -333,6 +339,8 @@ module prf_tb;
   int          rel_due [RELEASES];
   int          rel_gen [RELEASES];
   int          l1_gen [N];             // allocations of the entry so far
+  int          l1_restores [N];        // values restored to the entry from L2 so far
+  int          rel_restores [RELEASES];
   int          last_release = -100;
 
   // RESULTS PLANNED FOR THE NEXT CYCLE
@@ -352,6 +360,11 @@ module prf_tb;
   int          walk_end = -100;
   int          recovery_check_at = -1;
   int          expected_parity = 0;
+  bit          parity_pulse_due;
+  int          inject_left = 0;        // corruptions still to place on spills
+  int          inject_bank = -1;       // on this bank only
+  int          injected = 0;
+  logic [31:0] first_parity_log = '0;  // PARITY_LOG as the first landed corruption sets it
   int          parity_seen = 0;
   int          wakes_seen = 0;
   int          moves_seen = 0;
@@ -359,9 +372,18 @@ module prf_tb;
   int          walks = 0;
   int          releases_late = 0;
   int          release_reuse = 0;
+  int          release_restored = 0;
+  int          flushes_with_releases = 0;
+  int          wb_squashed [2] = '{0, 0};
+  int          free_by_slot_restored = 0;
   int          double_wakes = 0;
   int          flushes_short = 0;
   int          commit_reliefs = 0;
+  int          pair_checks = 0;
+  int          distance_stops = 0;
+  int          walk_delay = -1;        // cycles from the earliest first step, random when negative
+  int          walk_steps = 0;         // steps a cycle, random when zero
+  int          walks_after_mispredict = 0;
 
   // FIGURE
   int          measure_from = -1;
@@ -439,7 +461,9 @@ module prf_tb;
       l1_owner[e] = e < 32 ? commit_map[e] : -1;
       l1_grace_seq[e] = -1;
       l1_grace_until[e] = -1;
+      l1_grace_cb[e] = 1'b0;
       l1_gen[e] = 0;
+      l1_restores[e] = 0;
       cnt[e] = 0;
     end
     for (int s = 0; s < 64; s++)
@@ -517,6 +541,7 @@ module prf_tb;
         l1_owner[val_entry[v]] = -1;
       l1_grace_seq[val_entry[v]] = v;
       l1_grace_until[val_entry[v]] = cyc + 1;
+      l1_grace_cb[val_entry[v]] = val_loc[v] == L_CB;
     end
     if ((val_loc[v] == L_L2 || val_loc[v] == L_CB) && l2_owner[val_slot[v]] == v)
       l2_owner[val_slot[v]] = -1;
@@ -526,7 +551,9 @@ module prf_tb;
   // A value that lost its overwriter: one in L2 waits for its copy-back,
   // and one still in L1 turns into a copy-back if its spill completes in time.
   task automatic restore_value(input int v);
+    val_restore_cycle[v] = cyc;
     if (val_loc[v] == L_L2) begin
+      l1_restores[val_entry[v]]++;
       if (l1_owner[val_entry[v]] >= 0 && l1_owner[val_entry[v]] != v)
         fail($sformatf("entry %0d is owned by value %0d when value %0d is restored to it",
                        val_entry[v], l1_owner[val_entry[v]], v));
@@ -559,7 +586,19 @@ module prf_tb;
   endtask
 
   // OUTPUTS: WAKES
+  task automatic corrupt_landing(input int v, input logic [5:0] entry);
+    if (val_flip[v] == '0)
+      return;
+    val_data[v][45:0] = val_data[v][45:0] ^ val_flip[v];
+    val_flip[v] = '0;
+    if (!first_parity_log[31])
+      first_parity_log = {1'b1, 9'h0, entry, 3'h0, val_lreg[v], 2'h0, val_slot[v]};
+    expected_parity++;
+    parity_pulse_due = 1'b1;
+  endtask
+
   task automatic observe_wakes();
+    parity_pulse_due = 1'b0;
     for (int k = 0; k < 2; k++)
       if (d_sch_wake_valid[k]) begin
         logic [5:0] entry;
@@ -569,18 +608,20 @@ module prf_tb;
         wakes_seen++;
         if (entry == 6'(trace_entry))
           $display("trace %0d: wake, owner %0d", cyc, v);
-        if (v < 0 || val_loc[v] != L_CB) begin
+        if (v < 0 && l1_grace_cb[entry] && l1_grace_until[entry] >= cyc) begin
+          // landed just before the squash or free of its value took effect
+          corrupt_landing(l1_grace_seq[entry], entry);
+        end else if (v < 0 || val_loc[v] != L_CB) begin
           fail($sformatf("wake on port %0d for entry %0d, which awaits no copy-back", k, entry));
         end else begin
           if (l2_owner[val_slot[v]] == v)
             l2_owner[val_slot[v]] = -1;
+          if (cyc - 1 < val_restore_cycle[v] + 3)
+            fail($sformatf("copy-back of value %0d landed in cycle %0d, less than three cycles after its restore in cycle %0d",
+                           v, cyc - 1, val_restore_cycle[v]));
           val_loc[v] = L_L1;
           val_ready[v] = cyc - 1;
-          if (val_flip[v] != '0) begin
-            val_data[v][45:0] = val_data[v][45:0] ^ val_flip[v];
-            val_flip[v] = '0;
-            expected_parity++;
-          end
+          corrupt_landing(v, entry);
           if (extra_wb_owner == v) begin
             val_data[v] = extra_wb_data;
             extra_wb_owner = -1;
@@ -591,12 +632,72 @@ module prf_tb;
       double_wakes++;
     if (d_rob_parity_error)
       parity_seen++;
-    if (parity_seen != expected_parity)
-      fail($sformatf("rob_parity_error: %0d pulses seen, %0d corrupted copy-backs landed", parity_seen, expected_parity));
+    if (d_rob_parity_error != parity_pulse_due)
+      fail($sformatf("rob_parity_error is %b in the cycle after %s", d_rob_parity_error,
+                     parity_pulse_due ? "a corrupted copy-back landed" : "landings without error"));
   endtask
 
   // OUTPUTS: MOVES
+  function automatic logic [7:0] byte_parity(input logic [63:0] data);
+    logic [7:0] parity;
+    for (int k = 0; k < 8; k++)
+      parity[k] = ^data[8*k +: 8];
+    return parity;
+  endfunction
+
+  // FAULT INJECTION
+  // The L2 write of a move happens at the end of the cycle that reports it,
+  // so a corruption armed now lands on that write. It is armed only where
+  // no other macro word written at the same edge has the same value.
+  task automatic inject_on_moves();
+    logic [45:0] words [4];
+    int candidate;
+    fault_arm = 1'b0;
+    fault_disarm = 1'b1;
+    prf_fault_pkg::flip_armed = 1'b0;
+    if (inject_left == 0)
+      return;
+    candidate = -1;
+    for (int k = 0; k < 2; k++) begin
+      int v;
+      words[2*k] = '0;
+      words[2*k+1] = '0;
+      if (!d_rob_move_valid[k])
+        continue;
+      v = l1_owner[d_rob_move_l1_name[6*k +: 6]];
+      if (v < 0 || val_loc[v] != L_L1 || val_restore_until[v] >= cyc)
+        return;
+      words[2*k] = val_data[v][45:0];
+      words[2*k+1] = {9'h0, d_rob_move_l1_name[6*k +: 6], val_lreg[v], byte_parity(val_data[v]), val_data[v][63:46]};
+      if ((inject_bank < 0 || inject_bank == k) && candidate < 0)
+        candidate = k;
+    end
+    // a word with few ones might also be written to a checkpoint macro
+    if (candidate < 0 || $countones(words[2*candidate]) < 8)
+      return;
+    for (int i = 0; i < 4; i++)
+      if (i != 2*candidate && d_rob_move_valid[i/2] && words[i] == words[2*candidate])
+        return;
+    begin
+      int v;
+      logic [45:0] mask;
+      v = l1_owner[d_rob_move_l1_name[6*candidate +: 6]];
+      mask = 46'h1 << below(46);
+      fault_arm = 1'b1;
+      fault_disarm = 1'b0;
+      fault_match = words[2*candidate];
+      fault_mask = mask;
+      prf_fault_pkg::flip_match = words[2*candidate];
+      prf_fault_pkg::flip_mask = mask;
+      prf_fault_pkg::flip_armed = 1'b1;
+      val_flip[v] = mask;
+      inject_left--;
+      injected++;
+    end
+  endtask
+
   task automatic observe_moves();
+    inject_on_moves();
     for (int e = 0; e < N; e++)
       move_seen[slot_of(cyc)][e] = 1'b0;
     for (int k = 0; k < 2; k++)
@@ -777,6 +878,7 @@ module prf_tb;
     rel_name[rel_count] = name;
     rel_due[rel_count] = due;
     rel_gen[rel_count] = l1_gen[name];
+    rel_restores[rel_count] = l1_restores[name];
     rel_count++;
   endtask
 
@@ -885,6 +987,11 @@ module prf_tb;
   task automatic start_exception(input int x);
     int b;
     b = -1;
+    if (ins_state[x] != S_ANSWERED) begin
+      fail($sformatf("exception raised on instruction %0d, which is not waiting in the ROB", x));
+      force_exception_seq = -1;
+      return;
+    end
     // an unresolved branch as the excepting instruction would keep its tag for good
     if (ins_branch[x] && !ins_resolved[x])
       return;
@@ -896,10 +1003,9 @@ module prf_tb;
     end
     if (b >= 0) begin
       mispredict(b);
-      walk_first = cyc + 3 + below(3);
-    end else begin
-      walk_first = cyc + 2 + below(3);
+      walks_after_mispredict++;
     end
+    walk_first = cyc + (b >= 0 ? 3 : 2) + (walk_delay >= 0 ? walk_delay : below(3));
     if (trace_entry == 99)
       $display("trace %0d: exception at %0d, mispredict of %0d", cyc, x, b);
     walk_state = 1;
@@ -951,7 +1057,7 @@ module prf_tb;
     end
     if (walk_state != 2)
       return;
-    steps = chance(800) ? 2 : 1;
+    steps = walk_steps > 0 ? walk_steps : chance(800) ? 2 : 1;
     for (int u = 0; u < steps; u++) begin
       int w;
       int p;
@@ -1034,7 +1140,10 @@ module prf_tb;
         int p;
         p = ins_prev[s];
         rob_free_valid[lane] = 1'b1;
-        if (rob_knows_slot(p)) begin
+        if (rob_knows_slot(p) || (val_loc[p] == L_CB && ports_held[val_slot[p][0]]
+                                  && chance(k_free_cb_by_slot))) begin
+          if (val_loc[p] == L_CB)
+            free_by_slot_restored++;
           rob_free_l2[lane] = 1'b1;
           rob_free_name[6*lane +: 6] = val_slot[p];
         end else begin
@@ -1090,6 +1199,8 @@ module prf_tb;
         data = k_workload ? (w == 0 ? pattern : ~pattern) : rand64();
         if (ins_state[s] == S_SQUASHED && ins_squash[s] < cyc - 1)
           continue;
+        if (ins_state[s] == S_SQUASHED)
+          wb_squashed[cyc - ins_squash[s]]++;
         // a squashed result still feeds reads that counted on its bypass
         val_data[s] = data;
         if (ins_state[s] != S_SQUASHED) begin
@@ -1113,7 +1224,7 @@ module prf_tb;
         end
       end
     end
-    if (extra_wb_port >= 0) begin
+    if (extra_wb_port >= 0 && cyc == extra_wb_at) begin
       if (exe_wb_valid[extra_wb_port])
         fail("directed write collides with a planned result");
       exe_wb_valid[extra_wb_port] = 1'b1;
@@ -1125,13 +1236,16 @@ module prf_tb;
 
   task automatic plan_results();
     bit taken [2];
+    logic [1:0] held;
+    held = ports_held & ~ports_spared;
     plan_valid[0] = 1'b0;
     plan_valid[1] = 1'b0;
-    taken[0] = 1'b0;
-    taken[1] = 1'b0;
-    if (k_workload || hold_port_busy >= 0)
+    taken[0] = ports_spared[0];
+    taken[1] = ports_spared[1];
+    ports_spared = '0;
+    if (k_workload || held != '0)
       for (int k = 0; k < 2; k++)
-        if (hold_port_busy != k && copyback_wants_port(k))
+        if (!held[k] && copyback_wants_port(k))
           taken[k] = 1'b1;
     if (!hold_exec) begin
       for (int s = rob_head; s < next_seq; s++) begin
@@ -1145,9 +1259,9 @@ module prf_tb;
         if (!k_workload && !chance(k_wb))
           continue;
         w = below(2);
-        if (taken[w] || hold_port_busy == w)
+        if (taken[w] || held[w])
           w = 1 - w;
-        if (taken[w] || hold_port_busy == w)
+        if (taken[w] || held[w])
           break;
         if (plan_valid[1 - w] && plan_seq[1 - w] == s)
           continue;
@@ -1158,7 +1272,7 @@ module prf_tb;
       end
     end
     for (int w = 0; w < 2; w++)
-      if (!taken[w] && (k_filler || hold_port_busy == w)) begin
+      if (!taken[w] && (k_filler || held[w])) begin
         int v;
         v = pick_filler(plan_valid[1 - w] ? int'(plan_name[1 - w]) : -1);
         if (v >= 0) begin
@@ -1208,13 +1322,15 @@ module prf_tb;
     if (probe_port >= 0) begin
       port_used[probe_port] = 1'b1;
       sch_rd_valid[probe_port] = 1'b1;
+      sch_rd_release[probe_port] = probe_release;
       sch_rd_name[6*probe_port +: 6] = probe_entry;
       opx_valid[g][probe_port] = 1'b1;
-      opx_read[g][probe_port] = 1'b1;
+      opx_read[g][probe_port] = !probe_release;
       opx_seq[g][probe_port] = -1;
       opx_probe[g][probe_port] = 1'b1;
       dec_ring[g][probe_entry]++;
       probe_port = -1;
+      probe_release = 1'b0;
       reserve++;
     end
     budget = k_read_ports - reserve;
@@ -1288,11 +1404,14 @@ module prf_tb;
         dec_ring[g][rel_name[i]]++;
         if (l1_gen[rel_name[i]] != rel_gen[i])
           release_reuse++;
+        if (l1_restores[rel_name[i]] != rel_restores[i])
+          release_restored++;
         last_release = cyc;
         used++;
         rel_name[i] = rel_name[rel_count - 1];
         rel_due[i] = rel_due[rel_count - 1];
         rel_gen[i] = rel_gen[rel_count - 1];
+        rel_restores[i] = rel_restores[rel_count - 1];
         rel_count--;
       end
   endtask
@@ -1359,6 +1478,13 @@ module prf_tb;
       fe_next_tag = fe_next_tag + 6'd1;
     if (branch_seen && cyc >= measure_from && cyc < measure_to)
       checkpoint_groups_counted++;
+    if (branch_seen) begin
+      if (6'(grp_tag[g] - model.oldest) > 6'd31)
+        fail($sformatf("branch tag %0d accepted while tag %0d is the oldest unresolved", grp_tag[g], model.oldest));
+      for (int s = rob_head; s < first; s++)
+        if (live_in_rob(s) && ins_branch[s] && !ins_resolved[s] && ins_tag[s][4:0] == grp_tag[g][4:0])
+          fail($sformatf("branch tag %0d takes checkpoint slot %0d of unresolved tag %0d", grp_tag[g], grp_tag[g][4:0], ins_tag[s]));
+    end
     if (trace_entry == 99)
       $display("trace %0d: group of %0d operations from %0d, tag %0d", cyc, next_seq - first, first, grp_tag[g]);
     if (unresolved_branches() > 32)
@@ -1431,8 +1557,10 @@ module prf_tb;
     if (d_rn_ready && (|rn_valid)) begin
       if (!drove_mispredict)
         accept_group();
-      if (flush_due >= 0 && cyc > last_mispredict)
+      if (flush_due >= 0 && cyc > last_mispredict) begin
+        flushes_with_releases += rel_count > 0;
         flush_due = -1;
+      end
     end
   endtask
 
@@ -1483,6 +1611,7 @@ module prf_tb;
   int          ax_done = 0;
   int          ax_aborted = 0;
   int          ax_order = 0;
+  int          ax_order_next = -1;     // fixed rotation of the write orders when not negative
   bit          ax_addr_done;
   bit          ax_data_done;
   logic [31:0] ax_last_data;
@@ -1582,7 +1711,9 @@ module prf_tb;
         ax_addr_done = 1'b0;
         ax_data_done = 1'b0;
         if (ax_write[i]) begin
-          ax_order = below(3);
+          ax_order = ax_order_next >= 0 ? ax_order_next : below(3);
+          if (ax_order_next >= 0)
+            ax_order_next = (ax_order_next + 1) % 3;
           axi_awaddr = ax_addr[i];
           axi_wdata = ax_data[i];
           axi_wstrb = rand32()[3:0];
@@ -1779,9 +1910,10 @@ module prf_tb;
   endtask
 
   // RESETS
-  // A reset pin that rises in cycle r lets its domain act from the edge at
-  // the end of cycle r+2, so inputs stay quiet in that cycle and traffic
-  // starts in cycle r+3.
+  // A reset pin that rises in the second half of cycle r is seen by the
+  // synchronizer at the end of r, and its domain acts again at the third
+  // edge, the end of cycle r+2. Inputs of cycle r+1 are ignored, and those
+  // of r+2 are the first that count.
   task automatic core_reset(input int cycles);
     rst_n = 1'b0;
     core_up = 1'b0;
@@ -1790,7 +1922,6 @@ module prf_tb;
     rst_n = 1'b1;
     run(1);
     core_noise = 1'b0;
-    run(2);
     bench_core_reset();
     core_up = 1'b1;
   endtask
@@ -1803,7 +1934,7 @@ module prf_tb;
     ctrl_view = 2'b01;
     run(cycles);
     ctl_rst_n = 1'b1;
-    run(3);
+    run(1);
     ctl_up = 1'b1;
   endtask
 
@@ -1856,7 +1987,7 @@ module prf_tb;
     hold_squash_done = 1'b0;
     hold_commit_seq = -1;
     hold_exec_seq = -1;
-    hold_port_busy = -1;
+    ports_held = '0;
     group_fixed = 1'b0;
     force_offer = 1'b0;
     k_mispredict = 0;
@@ -1964,6 +2095,611 @@ module prf_tb;
     check_ownership();
   endtask
 
+  // DIRECTED SEQUENCES
+  task automatic expect_seen(input int count, input string what);
+    if (count == 0)
+      fail($sformatf("the run never reached this case: %s", what));
+  endtask
+
+  // Random traffic stops, and only the groups below are offered.
+  task automatic go_directed();
+    quiesce(3000);
+    if (trace_entry == 98)
+      $display("trace %0d: directed sequence", cyc);
+    k_offer = 0;
+    k_offer_blind = 0;
+    k_axi = 0;
+    k_filler = 1'b0;
+  endtask
+
+  task automatic try_group(input logic [3:0] valid, input logic [3:0] dst_valid, input logic [19:0] dst_lreg,
+                           input logic [7:0] src_valid, input logic [39:0] src_lreg, input logic [3:0] branch,
+                           input int limit, output int first, output bit taken);
+    int earlier;
+    bit held;
+    earlier = groups_taken;
+    held = hold_offer;
+    hold_offer = 1'b0;
+    group_fixed = 1'b1;
+    fixed_valid = valid;
+    fixed_dst_valid = dst_valid;
+    fixed_dst_lreg = dst_lreg;
+    fixed_src_valid = src_valid;
+    fixed_src_lreg = src_lreg;
+    fixed_branch = branch;
+    first = next_seq;
+    for (int waited = 0; waited < limit && groups_taken == earlier; waited++)
+      step();
+    group_fixed = 1'b0;
+    hold_offer = held;
+    taken = groups_taken != earlier;
+  endtask
+
+  task automatic offer_group(input logic [3:0] valid, input logic [3:0] dst_valid, input logic [19:0] dst_lreg,
+                             input logic [7:0] src_valid, input logic [39:0] src_lreg, input logic [3:0] branch,
+                             output int first);
+    bit taken;
+    try_group(valid, dst_valid, dst_lreg, src_valid, src_lreg, branch, 300, first, taken);
+    if (!taken)
+      fail($sformatf("a directed group was never accepted (rn_ready %b, %0d entries free by the bench)",
+                     d_rn_ready, N - owned_entries()));
+  endtask
+
+  task automatic offer_branch(output int branch);
+    offer_group(4'b0001, '0, '0, '0, '0, 4'b0001, branch);
+  endtask
+
+  // Groups of up to four operations, each writing one of the registers.
+  task automatic write_regs(input logic [31:0] regs);
+    int first;
+    int r;
+    r = 0;
+    while (r < 32) begin
+      logic [3:0]  valid;
+      logic [19:0] lregs;
+      int n;
+      valid = '0;
+      lregs = '0;
+      n = 0;
+      while (r < 32 && n < 4) begin
+        if (regs[r]) begin
+          valid[n] = 1'b1;
+          lregs[5*n +: 5] = 5'(r);
+          n++;
+        end
+        r++;
+      end
+      if (n > 0)
+        offer_group(valid, valid, lregs, '0, '0, '0, first);
+    end
+  endtask
+
+  task automatic wait_answered(input int s);
+    for (int waited = 0; waited < 20 && ins_state[s] == S_ACCEPTED; waited++)
+      step();
+  endtask
+
+  task automatic wait_walk();
+    for (int waited = 0; waited < 400 && (walk_state != 0 || force_exception_seq >= 0); waited++)
+      step();
+    if (walk_state != 0)
+      fail("an exception walk never ended");
+  endtask
+
+  function automatic int l2_used(input int bank);
+    int total;
+    total = 0;
+    for (int s = 0; s < 64; s++)
+      if (l2_owner[s] >= 0 && (bank < 0 || s % 2 == bank))
+        total++;
+    return total;
+  endfunction
+
+  // The registers are written before the older branch, others between the
+  // branches, and all of them again after the younger one. Both branches
+  // stay unresolved until every first value is spilled. WATERMARK must be
+  // high enough for the dead values to go.
+  task automatic nested_live_set(input logic [31:0] older_regs, input logic [31:0] newer_regs,
+                                 output int older, output int younger);
+    int  values [32];
+    bit  done;
+    hold_resolve = 1'b1;
+    write_regs(older_regs);
+    offer_branch(older);
+    write_regs(newer_regs);
+    offer_branch(younger);
+    for (int r = 0; r < 32; r++)
+      values[r] = prod_map[r];
+    write_regs(older_regs | newer_regs);
+    done = 1'b0;
+    for (int waited = 0; waited < 300 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      for (int r = 0; r < 32; r++)
+        if ((older_regs | newer_regs) & (32'h1 << r))
+          if (val_loc[values[r]] != L_L2)
+            done = 1'b0;
+    end
+    if (!done)
+      fail("the first values of a live set were never spilled");
+    wait_answered(younger);
+  endtask
+
+  // MISPREDICT SEQUENCES
+  // A live set split over both banks lands two values a cycle while both
+  // write ports are idle.
+  task automatic copyback_pairs();
+    int older;
+    int younger;
+    int earlier;
+    int expected;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    nested_live_set(32'h0000_00ff, '0, older, younger);
+    expected = l2_used(0) < l2_used(1) ? l2_used(0) : l2_used(1);
+    hold_exec = 1'b1;
+    earlier = double_wakes;
+    force_mispredict_seq = older;
+    run(24);
+    hold_exec = 1'b0;
+    if (expected == 0 || double_wakes - earlier < expected)
+      fail($sformatf("a live set of %0d and %0d values in the two banks landed in %0d pairs",
+                     l2_used(0), l2_used(1), double_wakes - earlier));
+    pair_checks++;
+  endtask
+
+  // The younger branch mispredicts, and the older one follows while the
+  // copy-backs of the first are under way. Values written between the
+  // branches lose their records and rows again.
+  task automatic nested_mispredict(input int delay, input logic [31:0] older_regs, input logic [31:0] newer_regs);
+    int older;
+    int younger;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    nested_live_set(older_regs, newer_regs, older, younger);
+    force_mispredict_seq = younger;
+    run(delay);
+    force_mispredict_seq = older;
+    run(16);
+  endtask
+
+  // The values are overwritten between the branches and spilled before the
+  // younger branch is renamed, so its checkpoint lists their entries as
+  // free. The older mispredict then takes the entries back in the same
+  // cycle as the younger one's restore.
+  task automatic overwrite_between(input int delay, input logic [31:0] regs);
+    int older;
+    int younger;
+    int values [32];
+    bit done;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    hold_resolve = 1'b1;
+    write_regs(regs);
+    offer_branch(older);
+    for (int r = 0; r < 32; r++)
+      values[r] = prod_map[r];
+    write_regs(regs);
+    done = 1'b0;
+    for (int waited = 0; waited < 300 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      for (int r = 0; r < 32; r++)
+        if ((regs & (32'h1 << r)) && val_loc[values[r]] != L_L2)
+          done = 1'b0;
+    end
+    offer_branch(younger);
+    wait_answered(younger);
+    force_mispredict_seq = younger;
+    run(delay);
+    force_mispredict_seq = older;
+    run(16);
+  endtask
+
+  // Commits are held while registers are written again without consumers,
+  // so that dead values fill L2 and the lanes wait for a slot. The commits
+  // then free everything by slot.
+  task automatic fill_l2();
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    write_regs(32'hffff_ffff);
+    write_regs(32'hffff_ffff);
+    quiesce(2000);
+    hold_commit = 1'b1;
+    for (int g = 0; g < 40 && l2_used(-1) < 64; g++) begin
+      int  first;
+      bit  taken;
+      try_group(4'hf, 4'hf, {5'(4*(g%8)+3), 5'(4*(g%8)+2), 5'(4*(g%8)+1), 5'(4*(g%8))}, '0, '0, '0, 80, first, taken);
+      if (!taken)
+        break;
+    end
+    run(30);
+    if (l2_used(-1) != 64)
+      fail($sformatf("L2 holds %0d spilled values with commits held, not 64", l2_used(-1)));
+    expect_seen(model.cov_l2_full_wait, "a spill waits for a free L2 slot");
+    hold_commit = 1'b0;
+    quiesce(2000);
+  endtask
+
+  // EXCEPTION SEQUENCES
+  // The excepting instruction stays in the ROB while more than 32 tags
+  // resolve behind it, so that checkpoint slots are reused before the
+  // exception. With a branch left unresolved the ROB mispredicts it first.
+  task automatic exception_after_wrap(input bit with_branch);
+    int x;
+    int first;
+    int b;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    offer_group(4'b0001, 4'b0001, 20'd7, '0, '0, '0, x);
+    hold_commit_seq = x;
+    for (int i = 0; i < 40; i++)
+      offer_group(4'b0011, i % 3 == 0 ? 4'b0001 : 4'b0000, 20'(8 + i % 6), 8'b0000_0100, 40'(5'(8 + (i + 1) % 6)) << 10,
+                  4'b0010, first);
+    if (with_branch) begin
+      hold_resolve = 1'b1;
+      offer_branch(b);
+      write_regs(32'h0000_3f00);
+      wait_answered(next_seq - 1);
+    end
+    run(6);
+    force_exception_seq = x;
+    wait_walk();
+    hold_commit_seq = -1;
+    hold_resolve = 1'b0;
+  endtask
+
+  // Values of the walked instructions are restored by the mispredict that
+  // comes first, and bank 0 keeps its copy-backs waiting behind a held
+  // port, so that undo steps free entries whose copy-back is pending.
+  task automatic undo_frees_pending();
+    int x;
+    int older;
+    int younger;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    offer_group(4'b0001, 4'b0001, 20'd7, '0, '0, '0, x);
+    hold_commit_seq = x;
+    nested_live_set(32'h0000_0f00, '0, older, younger);
+    ports_held = 2'b01;
+    k_filler = 1'b1;
+    force_exception_seq = x;
+    wait_walk();
+    hold_commit_seq = -1;
+    run(4);
+    ports_held = '0;
+    k_filler = 1'b0;
+  endtask
+
+  // Two undo steps of one cycle: step 0 restores p, which is being spilled,
+  // and step 1 undoes p itself. Over the offsets the move reaches the block
+  // before, with or after the steps.
+  task automatic undo_through_move(input int offset);
+    int x;
+    int p;
+    int u;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    k_lag0 = 0;
+    offer_group(4'b0001, 4'b0001, 20'd7, '0, '0, '0, x);
+    hold_commit_seq = x;
+    offer_group(4'b0001, 4'b0001, 20'd4, '0, '0, '0, p);
+    for (int waited = 0; waited < 20 && val_ready[p] >= cyc; waited++)
+      step();
+    offer_group(4'b0001, 4'b0001, 20'd4, '0, '0, '0, u);
+    run(offset);
+    walk_delay = 2;
+    walk_steps = 2;
+    force_exception_seq = x;
+    wait_walk();
+    walk_delay = -1;
+    walk_steps = 0;
+    k_lag0 = 300;
+    hold_commit_seq = -1;
+  endtask
+
+  // RELEASE SEQUENCES
+  // V is spilled from entry E behind a branch, and Y takes E with a
+  // consumer C in the same group. The mispredict squashes Y and C and gives
+  // E back to V, so C's late release lowers the count of E under V.
+  task automatic release_after_restore();
+    int  b;
+    int  v;
+    int  first;
+    logic [5:0] entry;
+    go_directed();
+    axi_write(12'h008, 32'h0, 2'b00);
+    axi_write(12'h004, 32'd63, 2'b00);
+    hold_commit = 1'b1;
+    hold_resolve = 1'b1;
+    write_regs(32'h0000_0008);
+    v = prod_map[3];
+    offer_branch(b);
+    write_regs(32'h0000_0008);
+    run(4);
+    axi_write(12'h008, 32'h1, 2'b00);
+    for (int waited = 0; waited < 100 && val_loc[v] != L_L2; waited++)
+      step();
+    axi_write(12'h008, 32'h0, 2'b00);
+    entry = val_entry[v];
+    for (int g = 0; g < 12 && !model.free_list[entry]; g++)
+      step();
+    for (int g = 0; g < 12; g++) begin
+      int lowest;
+      lowest = -1;
+      for (int e = N - 1; e >= 0; e--)
+        if (model.free_list[e])
+          lowest = e;
+      if (lowest == int'(entry))
+        break;
+      write_regs(32'h1 << (10 + g));
+      run(2);
+    end
+    hold_reads = 1'b1;
+    offer_group(4'b0011, 4'b0001, 20'd9, 8'b0000_0100, 40'd9 << 10, '0, first);
+    wait_answered(first);
+    if (val_entry[first] != entry)
+      fail($sformatf("entry %0d was not the lowest free one when the group was renamed", entry));
+    k_release_late = 1000;
+    k_release_delay = 8;
+    force_mispredict_seq = b;
+    step();
+    hold_reads = 1'b0;
+    axi_write(12'h008, 32'h1, 2'b00);
+    hold_commit = 1'b0;
+    run(30);
+  endtask
+
+  // MEETING SEQUENCES
+  // A lane's copy-back waits behind held write ports until it is let land
+  // in a chosen cycle, in which a read, a rename and a write of the other
+  // port meet it on its entry.
+  task automatic landing_meetings(input int lane);
+    int older;
+    int younger;
+    int v;
+    int waited;
+    logic [5:0] entry;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    nested_live_set(32'h00ff_0000, '0, older, younger);
+    ports_held = 2'b11;
+    k_filler = 1'b1;
+    force_mispredict_seq = older;
+    for (waited = 0; waited < 40 && model.copyback_phase[lane] != 2'd2; waited++)
+      step();
+    if (model.copyback_phase[lane] != 2'd2) begin
+      fail($sformatf("copy-back lane %0d never waited for its port", lane));
+      return;
+    end
+    entry = model.copyback_entry[lane];
+    v = l1_owner[entry];
+    ports_spared = 2'b11;
+    probe_port = 3;
+    probe_entry = entry;
+    extra_wb_port = 1 - lane;
+    extra_wb_at = cyc + 2;
+    extra_wb_entry = entry;
+    extra_wb_data = rand64();
+    // port 0's data is written when the copy-back takes port 1
+    if (lane == 1)
+      extra_wb_owner = v;
+    group_fixed = 1'b1;
+    hold_offer = 1'b0;
+    fixed_valid = 4'b0001;
+    fixed_dst_valid = '0;
+    fixed_branch = '0;
+    fixed_src_valid = 8'b0000_0001;
+    fixed_src_lreg = 40'(val_lreg[v]);
+    step();
+    group_fixed = 1'b0;
+    hold_offer = 1'b1;
+    run(6);
+    ports_held = '0;
+    k_filler = 1'b0;
+  endtask
+
+  // Bank 0 keeps its copy-backs waiting while new writers of the restored
+  // registers commit, so that their frees name entries whose copy-back is
+  // in flight or pending, by name or by slot.
+  task automatic free_pending_copybacks(input bit by_slot);
+    int older;
+    int younger;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    nested_live_set(32'h0000_00ff, '0, older, younger);
+    ports_held = 2'b01;
+    k_filler = 1'b1;
+    k_free_cb_by_slot = by_slot ? 1000 : 0;
+    force_mispredict_seq = older;
+    run(8);
+    write_regs(32'h0000_00ff);
+    run(30);
+    ports_held = '0;
+    k_filler = 1'b0;
+    k_free_cb_by_slot = 0;
+  endtask
+
+  // A release and a read that name an entry whose count is zero.
+  task automatic zero_count_requests();
+    int found;
+    go_directed();
+    found = -1;
+    for (int r = 0; r < 32; r++)
+      if (found < 0 && cnt[val_entry[commit_map[r]]] == 0)
+        found = r;
+    if (found < 0)
+      return;
+    probe_port = 1;
+    probe_entry = val_entry[commit_map[found]];
+    probe_release = 1'b1;
+    step();
+    probe_port = 2;
+    probe_entry = val_entry[commit_map[found]];
+    step();
+    run(4);
+  endtask
+
+  // FULL SEQUENCES
+  // Sixteen consumers of one value saturate its count, which keeps the dead
+  // value in L1 until its overwriter commits and the free clears the count.
+  task automatic saturate_count();
+    int first;
+    int v;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    write_regs(32'h0000_0002);
+    v = prod_map[1];
+    run(4);
+    hold_reads = 1'b1;
+    offer_group(4'hf, '0, '0, 8'hff, {8{5'd1}}, '0, first);
+    offer_group(4'hf, '0, '0, 8'hff, {8{5'd1}}, '0, first);
+    run(4);
+    hold_reads = 1'b0;
+    run(12);
+    if (cnt[val_entry[v]] != 7)
+      fail($sformatf("the count of entry %0d is %0d after sixteen consumers", val_entry[v], cnt[val_entry[v]]));
+    hold_commit = 1'b1;
+    write_regs(32'h0000_0002);
+    run(40);
+    if (val_loc[v] != L_L1)
+      fail($sformatf("value %0d was spilled with a saturated count", v));
+    expect_seen(model.cov_saturated_dead, "a dead value with a saturated count");
+    hold_commit = 1'b0;
+    quiesce(2000);
+    if (cnt[val_entry[v]] != 0)
+      fail($sformatf("the saturated count of entry %0d was not cleared by the free", val_entry[v]));
+  endtask
+
+  // With spills off, commits held and no consumers, rename stops short of
+  // four free entries; spills turned on again free entries and let it go on.
+  task automatic fill_l1();
+    int first;
+    int stalled;
+    bit taken;
+    go_directed();
+    axi_write(12'h008, 32'h0, 2'b00);
+    axi_write(12'h004, 32'd63, 2'b00);
+    hold_commit = 1'b1;
+    taken = 1'b1;
+    for (int g = 0; g < 12 && taken; g++)
+      try_group(4'hf, 4'hf, {5'(4*g+3), 5'(4*g+2), 5'(4*g+1), 5'(4*g)}, '0, '0, '0, 40, first, taken);
+    if (taken)
+      fail("rename went on with spills off and commits held");
+    stalled = 0;
+    for (int i = 0; i < 20; i++) begin
+      step();
+      if (!d_rn_ready && model.free_entries < 8)
+        stalled++;
+    end
+    if (stalled < 20)
+      fail("rn_ready rose with fewer than four entries to spare");
+    axi_write(12'h008, 32'h1, 2'b00);
+    try_group(4'hf, 4'hf, {5'd31, 5'd30, 5'd29, 5'd28}, '0, '0, '0, 60, first, taken);
+    if (!taken)
+      fail("spills turned on again did not let rename go on");
+    hold_commit = 1'b0;
+    quiesce(2000);
+  endtask
+
+  // BRANCH SEQUENCES
+  // With nothing resolved, rename stops after exactly 32 branches and goes
+  // on by one when the oldest resolves.
+  task automatic unresolved_window();
+    int  first;
+    int  accepted;
+    int  oldest_branch;
+    bit  taken;
+    go_directed();
+    hold_resolve = 1'b1;
+    accepted = 0;
+    oldest_branch = next_seq;
+    taken = 1'b1;
+    while (taken && accepted < 40) begin
+      try_group(4'b0001, '0, '0, '0, '0, 4'b0001, 30, first, taken);
+      accepted += taken;
+    end
+    if (accepted != 32 || unresolved_branches() != 32)
+      fail($sformatf("rename took %0d branches with none resolved, not 32", accepted));
+    force_resolve_seq = oldest_branch;
+    try_group(4'b0001, '0, '0, '0, '0, 4'b0001, 10, first, taken);
+    if (!taken)
+      fail("rename did not go on when the oldest branch resolved");
+    hold_resolve = 1'b0;
+  endtask
+
+  // The oldest branch stays unresolved while every younger one resolves:
+  // the distance of the tags, not the number of unresolved branches, stops
+  // rename.
+  task automatic tag_distance_window();
+    int  first;
+    int  oldest_branch;
+    int  stalled;
+    bit  taken;
+    go_directed();
+    hold_resolve = 1'b1;
+    offer_branch(oldest_branch);
+    taken = 1'b1;
+    for (int i = 0; i < 40 && taken; i++) begin
+      try_group(4'b0001, '0, '0, '0, '0, 4'b0001, 30, first, taken);
+      if (taken) begin
+        wait_answered(first);
+        force_resolve_seq = first;
+        step();
+      end
+    end
+    stalled = 0;
+    for (int i = 0; i < 20; i++) begin
+      step();
+      if (!d_rn_ready && unresolved_branches() == 1)
+        stalled++;
+    end
+    if (taken || stalled < 20)
+      fail("rename went on with 32 tags outstanding behind one unresolved branch");
+    distance_stops++;
+    force_resolve_seq = oldest_branch;
+    try_group(4'b0001, '0, '0, '0, '0, 4'b0001, 10, first, taken);
+    if (!taken)
+      fail("rename did not go on when the oldest branch resolved");
+    hold_resolve = 1'b0;
+  endtask
+
+  // A value written at tag e is left alone while 40 branches resolve; then
+  // a branch 40 tags later mispredicts after overwriting it. Its start tag
+  // reads as younger than the branch unless it is settled.
+  task automatic wrapped_tags(input bit spilled);
+    int  first;
+    int  b;
+    int  v;
+    logic [5:0] epoch;
+    go_directed();
+    axi_write(12'h008, spilled ? 32'h1 : 32'h0, 2'b00);
+    axi_write(12'h004, 32'd63, 2'b00);
+    epoch = fe_next_tag;
+    write_regs(32'h0010_0000);
+    v = prod_map[20];
+    for (int i = 0; i < 40; i++)
+      offer_group(4'b0011, 4'b0001, 20'd21, 8'b0000_0100, 40'd21 << 10, 4'b0010, first);
+    hold_resolve = 1'b1;
+    offer_branch(b);
+    if (6'(ins_tag[b] - epoch) <= 6'd32)
+      fail($sformatf("the branch of tag %0d is only %0d tags after the value", ins_tag[b], 6'(ins_tag[b] - epoch)));
+    write_regs(32'h0010_0000);
+    for (int waited = 0; waited < 100 && spilled && val_loc[v] != L_L2; waited++)
+      step();
+    if (spilled && val_loc[v] != L_L2)
+      fail("the value of the old tag was never spilled");
+    wait_answered(b);
+    force_mispredict_seq = b;
+    run(12);
+    hold_resolve = 1'b0;
+    offer_group(4'b0001, '0, '0, 8'b0000_0001, 40'd20, '0, first);
+    run(12);
+    if (val_loc[v] != L_L1 || l1_owner[val_entry[v]] != v)
+      fail($sformatf("value %0d of the old tag did not come back to its entry", v));
+    axi_write(12'h008, 32'h1, 2'b00);
+  endtask
+
   // RUNS
   task automatic test_random();
     k_mispredict = 25;
@@ -2010,6 +2746,330 @@ module prf_tb;
     axi_write(12'h008, 32'h1, 2'b00);
   endtask
 
+  // Mispredict storms with many spills, wrong-path results and late
+  // releases, then nested mispredicts over live sets, the copy-back rate of
+  // a split live set and a full L2 after all the copy-backs.
+  task automatic test_mispredict();
+    axi_write(12'h004, 32'd24, 2'b00);
+    k_mispredict = 120;
+    k_resolve = 350;
+    k_resolve_oldest = 300;
+    k_wrong_path = 900;
+    k_release_late = 500;
+    k_release_delay = 25;
+    run(1600);
+    for (int delay = 1; delay <= 6; delay++)
+      nested_mispredict(delay, 32'h0000_000f << (4 * (delay % 3)), 32'h0f00_0000 >> (4 * (delay % 3)));
+    overwrite_between(2, 32'h000f_0000);
+    copyback_pairs();
+    fill_l2();
+    for (int k = 0; k < 5; k++)
+      expect_seen(model.cov_spill_cancel_mp[k], $sformatf("a mispredict while a spill is in stage s%0d", k));
+    expect_seen(model.cov_cb_dropped, "a copy-back dropped by an older mispredict");
+    expect_seen(wb_squashed[0], "a result of a squashed instruction in cycle 0");
+    expect_seen(wb_squashed[1], "a result of a squashed instruction in cycle 1");
+    expect_seen(flushes_with_releases, "a restart of rename with releases outstanding");
+    expect_seen(pair_checks, "a split live set landing in pairs");
+    if (wakes_seen <= 64)
+      fail($sformatf("only %0d copy-backs, not more than 64", wakes_seen));
+    overwrite_between(1, 32'h0000_00f0);
+  endtask
+
+  // Exception walks at random, with and without a mispredict first, over
+  // few registers so that undo steps often restore a value that the next
+  // step undoes; then walks after wrapped tags, undo steps that free
+  // entries with pending copy-backs, and restores through recent moves.
+  task automatic test_exception();
+    axi_write(12'h004, 32'd30, 2'b00);
+    k_exception = 40;
+    k_mispredict = 20;
+    k_lregs = 6;
+    k_lag0 = 200;
+    run(1600);
+    k_lregs = 32;
+    exception_after_wrap(1'b0);
+    exception_after_wrap(1'b1);
+    undo_frees_pending();
+    for (int offset = 0; offset < 8; offset++)
+      undo_through_move(offset);
+    expect_seen(walks - walks_after_mispredict, "a walk with no mispredict first");
+    expect_seen(walks_after_mispredict, "a walk after a mispredict");
+    expect_seen(model.cov_undo_l2 - model.cov_undo_moved, "an undo step that names a slot");
+    expect_seen(model.cov_undo_moved, "an undo step that restores through a recent move");
+    expect_seen(model.cov_undo_free_pending, "an undo step that frees an entry with a pending copy-back");
+    expect_seen(model.cov_redirect_pending, "a free redirected to a pending record");
+  endtask
+
+  // The window of 32 tags: all unresolved, then only the oldest, then a
+  // value older than 40 resolved tags; random traffic in between resolves
+  // out of order.
+  task automatic test_branches();
+    k_branch = 900;
+    k_resolve = 600;
+    k_resolve_oldest = 50;
+    k_mispredict = 15;
+    run(1000);
+    unresolved_window();
+    tag_distance_window();
+    wrapped_tags(1'b0);
+    wrapped_tags(1'b1);
+  endtask
+
+  // Releases held back for many cycles behind storms of mispredicts, so
+  // that they reach entries reallocated or restored in between.
+  task automatic test_release();
+    axi_write(12'h004, 32'd24, 2'b00);
+    k_mispredict = 90;
+    k_resolve = 400;
+    k_resolve_oldest = 300;
+    k_release_late = 800;
+    k_release_delay = 60;
+    run(2400);
+    release_after_restore();
+    expect_seen(release_reuse, "a release that reaches its entry under a new owner");
+    expect_seen(release_restored, "a release that reaches its entry after a restore");
+    expect_seen(flushes_with_releases, "a restart of rename with releases outstanding");
+  endtask
+
+  // Each reset alone in mid-traffic, and traffic in the first cycle after it.
+  task automatic test_reset();
+    logic [63:0] data;
+    int earlier;
+    k_mispredict = 25;
+    k_exception = 4;
+    run(400);
+    core_noise = 1'b1;
+    core_reset(3);
+    data = rand64();
+    probe_port = 0;
+    probe_entry = 6'd9;
+    extra_wb_port = 1;
+    extra_wb_at = cyc + 1;
+    extra_wb_entry = 6'd9;
+    // the first cycle out of reset carries a read and a result
+    extra_wb_data = data;
+    val_data[commit_map[9]] = data;
+    step();
+    if (d_rn_ready)
+      fail("rn_ready is high in the first cycle after the core reset");
+    step();
+    if (!d_rn_ready)
+      fail("rn_ready is low in the second cycle after the core reset");
+    run(400);
+    axi_write(12'h004, 32'd20, 2'b00);
+    axi_write(12'h008, 32'h3, 2'b00);
+    axi_queue(1'b0, 12'h018, '0, 2'b00, 1'b0, '0);
+    for (int waited = 0; waited < 20 && ax_active < 0; waited++)
+      step();
+    earlier = ax_aborted;
+    control_reset(4);
+    if (ax_aborted == earlier)
+      fail("the control reset met no transfer in flight");
+    axi_read(12'h004, 2'b00, 1'b1, 32'd8);
+    axi_read(12'h008, 2'b00, 1'b1, 32'h1);
+    run(400);
+  endtask
+
+  // Every register of the control port, in every order of address and data,
+  // back to back, during a core reset, and the event counters against the
+  // bench's own counts.
+  task automatic test_axi();
+    int moves_before;
+    int wakes_before;
+    ax_order_next = 0;
+    axi_read(12'h000, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
+    axi_write(12'h004, 32'hffff_ffe5, 2'b00);
+    axi_read(12'h004, 2'b00, 1'b1, 32'h25);
+    axi_write(12'h008, 32'hffff_fffe, 2'b00);
+    axi_read(12'h008, 2'b00, 1'b1, 32'h2);
+    axi_write(12'h008, 32'h1, 2'b00);
+    axi_read(12'h008, 2'b00, 1'b1, 32'h1);
+    axi_read(12'h010, 2'b00, 1'b1, 32'h0);
+    axi_read(12'h014, 2'b00, 1'b1, 32'h0);
+    axi_write(12'h010, 32'h8000_0000, 2'b00);
+    axi_write(12'h014, 32'h0, 2'b00);
+    for (int a = 12'h00c; a < 12'h040; a += 12'h014)
+      axi_read(12'(a), 2'b00, 1'b1, 32'h0);
+    axi_read(12'hffc, 2'b00, 1'b1, 32'h0);
+    axi_write(12'h804, 32'h3f, 2'b00);
+    axi_write(12'hffc, 32'hffff_ffff, 2'b00);
+    axi_read(12'h004, 2'b00, 1'b1, 32'h25);
+
+    // counters, with spills in consecutive cycles and in pairs
+    quiesce(3000);
+    axi_write(12'h004, 32'd30, 2'b00);
+    axi_write(12'h018, 32'h0, 2'b00);
+    axi_write(12'h01c, 32'h0, 2'b00);
+    moves_before = moves_seen;
+    wakes_before = wakes_seen;
+    hold_offer = 1'b0;
+    k_offer = 700;
+    k_mispredict = 80;
+    k_resolve = 400;
+    k_resolve_oldest = 300;
+    k_commit = 700;
+    k_wb = 700;
+    run(1200);
+    quiesce(3000);
+    axi_read(12'h018, 2'b00, 1'b1, 32'(moves_seen - moves_before));
+    axi_read(12'h01c, 2'b00, 1'b1, 32'(wakes_seen - wakes_before));
+
+    // back to back
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2)
+        axi_queue(1'b1, 12'h004, 32'(10 + i), 2'b00, 1'b0, '0);
+      else
+        axi_queue(1'b0, 12'(4 * (i % 8)), '0, 2'b00, 1'b0, '0);
+    end
+    for (int waited = 0; waited < 400 && (ax_active >= 0 || ax_head != ax_tail); waited++)
+      step();
+
+    // during a core reset
+    axi_queue(1'b0, 12'h010, '0, 2'b10, 1'b1, 32'h0);
+    axi_queue(1'b0, 12'h018, '0, 2'b10, 1'b1, 32'h0);
+    axi_queue(1'b1, 12'h014, 32'h0, 2'b10, 1'b0, '0);
+    axi_queue(1'b1, 12'h010, 32'h8000_0000, 2'b10, 1'b0, '0);
+    axi_queue(1'b1, 12'h004, 32'd33, 2'b00, 1'b0, '0);
+    axi_queue(1'b0, 12'h004, '0, 2'b00, 1'b1, 32'd33);
+    axi_queue(1'b0, 12'h000, '0, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
+    axi_queue(1'b0, 12'h01c, '0, 2'b10, 1'b1, 32'h0);
+    core_reset(120);
+    if (ax_active >= 0 || ax_head != ax_tail)
+      fail("control accesses queued during the core reset did not finish inside it");
+    axi_read(12'h018, 2'b00, 1'b1, 32'h0);
+    axi_read(12'h004, 2'b00, 1'b1, 32'd33);
+    ax_order_next = -1;
+    k_axi = 200;
+    k_mispredict = 25;
+    run(600);
+  endtask
+
+  // Corruptions of spilled values brought back by mispredicts, on either
+  // bank, with PARITY_LOG, PARITY_COUNT and their clears checked.
+  task automatic test_parity();
+    int older;
+    int younger;
+    int earlier;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    inject_left = 4;
+    nested_live_set(32'h0000_00ff, '0, older, younger);
+    inject_left = 0;
+    force_mispredict_seq = older;
+    run(24);
+    quiesce(2000);
+    if (expected_parity == 0)
+      fail("no corrupted value was copied back");
+    axi_read(12'h010, 2'b00, 1'b1, first_parity_log);
+    axi_read(12'h014, 2'b00, 1'b1, 32'(expected_parity));
+    axi_write(12'h010, 32'h7fff_ffff, 2'b00);
+    axi_read(12'h010, 2'b00, 1'b1, first_parity_log);
+    axi_write(12'h010, 32'h8000_0000, 2'b00);
+    axi_read(12'h010, 2'b00, 1'b1, 32'h0);
+    axi_write(12'h014, 32'h0, 2'b00);
+    axi_read(12'h014, 2'b00, 1'b1, 32'h0);
+
+    // the first error after the clear on bank 1
+    first_parity_log = '0;
+    earlier = expected_parity;
+    go_directed();
+    inject_bank = 1;
+    inject_left = 3;
+    nested_live_set(32'h00ff_0000, '0, older, younger);
+    inject_left = 0;
+    inject_bank = -1;
+    force_mispredict_seq = older;
+    run(24);
+    quiesce(2000);
+    if (expected_parity == earlier || first_parity_log[0] != 1'b1)
+      fail("no corrupted value was copied back from bank 1");
+    axi_read(12'h010, 2'b00, 1'b1, first_parity_log);
+    axi_read(12'h014, 2'b00, 1'b1, 32'(expected_parity - earlier));
+
+    // corruptions in random traffic
+    axi_write(12'h004, 32'd24, 2'b00);
+    hold_offer = 1'b0;
+    k_offer = 700;
+    k_mispredict = 100;
+    k_resolve = 400;
+    k_resolve_oldest = 300;
+    k_commit = 700;
+    k_wb = 700;
+    inject_left = 1000;
+    run(1500);
+    inject_left = 0;
+  endtask
+
+  // Every case of the interface note where requests meet on one entry,
+  // slot or port, in random traffic and in directed sequences.
+  task automatic test_meetings();
+    axi_write(12'h004, 32'd30, 2'b00);
+    k_mispredict = 60;
+    k_wrong_path = 1000;
+    k_lag0 = 500;
+    k_wb = 800;
+    run(1500);
+    landing_meetings(0);
+    landing_meetings(1);
+    free_pending_copybacks(1'b0);
+    free_pending_copybacks(1'b1);
+    for (int offset = 0; offset < 8; offset++)
+      undo_through_move(offset);
+    zero_count_requests();
+    expect_seen(model.cov_bypass[0], "a read that takes the result of write port 0");
+    expect_seen(model.cov_bypass[1], "a read that takes the result of write port 1");
+    expect_seen(model.cov_read_after_write, "a read of an entry written in the cycle of the request");
+    expect_seen(model.cov_free_cb_pending, "a free of an entry whose copy-back is pending");
+    expect_seen(model.cov_free_cb_in_flight, "a free of an entry whose copy-back is in flight");
+    expect_seen(model.cov_slot_free_pending, "a free by slot of a pending record");
+    expect_seen(model.cov_redirect_pending, "a free redirected to a pending record");
+    expect_seen(wb_squashed[0], "a result of a squashed instruction in cycle 0");
+    expect_seen(wb_squashed[1], "a result of a squashed instruction in cycle 1");
+    expect_seen(model.cov_spill_cancel_free, "a spill cancelled by a free");
+    expect_seen(model.cov_spill_cancel_mp[1] + model.cov_spill_cancel_mp[2], "a spill cancelled by a mispredict");
+    expect_seen(model.cov_redirect_now, "a free redirected to a move of the next cycle");
+    expect_seen(model.cov_redirect_prev, "a free redirected to a move of its own cycle");
+    expect_seen(model.cov_pending_increment_block, "a dead entry kept by an increment in flight");
+    expect_seen(model.cov_landing_ready_meet, "a rename that reads the ready bit of a landing entry");
+    expect_seen(model.cov_cb_wb_same_entry, "a copy-back and a write of the other port on one entry");
+    expect_seen(model.cov_cb_read_meet, "a read of an entry in the cycle its copy-back lands");
+    expect_seen(model.cov_release_on_zero, "a release or read of an entry whose count is zero");
+  endtask
+
+  // Saturated counts, rename stopped for want of entries, L2 full, and
+  // spills under several watermarks and with spills off.
+  task automatic test_full();
+    int earlier;
+    k_mispredict = 20;
+    k_src = 900;
+    k_lregs = 8;
+    run(800);
+    k_lregs = 32;
+    saturate_count();
+    fill_l1();
+    fill_l2();
+    go_directed();
+    axi_write(12'h004, 32'd0, 2'b00);
+    earlier = moves_seen;
+    hold_offer = 1'b0;
+    k_offer = 700;
+    k_mispredict = 20;
+    run(500);
+    if (moves_seen != earlier)
+      fail("values were spilled with WATERMARK at 0");
+    axi_write(12'h004, 32'd40, 2'b00);
+    run(500);
+    axi_write(12'h008, 32'h0, 2'b00);
+    earlier = moves_seen;
+    run(300);
+    if (moves_seen > earlier + 4)
+      fail("values were spilled with spill_enable clear");
+    axi_write(12'h008, 32'h1, 2'b00);
+    expect_seen(model.cov_saturated, "a count that saturates");
+    expect_seen(model.cov_sat_clear, "a saturated count cleared by a free");
+    expect_seen(model.cov_no_free_floor, "rename held for want of four free entries");
+  endtask
+
   task automatic report();
     $display("run %s seed %0d: %0d cycles, %0d instructions, %0d mispredicts, %0d walks",
              test_name, seed, cyc, next_seq, mispredicts, walks);
@@ -2048,8 +3108,17 @@ module prf_tb;
     ctl_up = 1'b1;
 
     case (test_name)
-      "workload":  test_workload();
-      default:     test_random();
+      "workload":   test_workload();
+      "mispredict": test_mispredict();
+      "exception":  test_exception();
+      "branches":   test_branches();
+      "release":    test_release();
+      "reset":      test_reset();
+      "axi":        test_axi();
+      "parity":     test_parity();
+      "meetings":   test_meetings();
+      "full":       test_full();
+      default:      test_random();
     endcase
 
     final_check();
