@@ -169,7 +169,7 @@ module prf_tb;
   bit    core_up = 1'b0;               // the core domain is out of reset and the neighbours run
   int    last_progress = 0;
   logic [63:0] rng = 64'h9e37_79b9_7f4a_7c15;
-  int    trace_entry = -1;             // +trace=E prints what the bench does with entry E, 99 its branches
+  int    trace_entry = -1;             // +trace=E prints what the bench does with entry E, 98 its directed sequences, 99 its branches
 
   task automatic fail(input string message);
     errors++;
@@ -1558,7 +1558,7 @@ module prf_tb;
       if (!drove_mispredict)
         accept_group();
       if (flush_due >= 0 && cyc > last_mispredict) begin
-        flushes_with_releases += rel_count > 0;
+        flushes_with_releases += rel_count >= 8;
         flush_due = -1;
       end
     end
@@ -2755,8 +2755,8 @@ module prf_tb;
     k_resolve = 350;
     k_resolve_oldest = 300;
     k_wrong_path = 900;
-    k_release_late = 500;
-    k_release_delay = 25;
+    k_release_late = 800;
+    k_release_delay = 40;
     run(1600);
     for (int delay = 1; delay <= 6; delay++)
       nested_mispredict(delay, 32'h0000_000f << (4 * (delay % 3)), 32'h0f00_0000 >> (4 * (delay % 3)));
@@ -2768,7 +2768,7 @@ module prf_tb;
     expect_seen(model.cov_cb_dropped, "a copy-back dropped by an older mispredict");
     expect_seen(wb_squashed[0], "a result of a squashed instruction in cycle 0");
     expect_seen(wb_squashed[1], "a result of a squashed instruction in cycle 1");
-    expect_seen(flushes_with_releases, "a restart of rename with releases outstanding");
+    expect_seen(flushes_with_releases, "a restart of rename with eight releases outstanding");
     expect_seen(pair_checks, "a split live set landing in pairs");
     if (wakes_seen <= 64)
       fail($sformatf("only %0d copy-backs, not more than 64", wakes_seen));
@@ -2828,7 +2828,7 @@ module prf_tb;
     release_after_restore();
     expect_seen(release_reuse, "a release that reaches its entry under a new owner");
     expect_seen(release_restored, "a release that reaches its entry after a restore");
-    expect_seen(flushes_with_releases, "a restart of rename with releases outstanding");
+    expect_seen(flushes_with_releases, "a restart of rename with eight releases outstanding");
   endtask
 
   // Each reset alone in mid-traffic, and traffic in the first cycle after it.
@@ -3079,8 +3079,10 @@ module prf_tb;
              model.cov_redirect_now, model.cov_redirect_prev, model.cov_spill_cancel_mp[0], model.cov_spill_cancel_mp[1],
              model.cov_spill_cancel_mp[2], model.cov_spill_cancel_mp[3], model.cov_spill_cancel_mp[4],
              model.cov_spill_cancel_free, model.cov_saturated, model.cov_l2_full_wait);
-    $display("  control accesses %0d (%0d aborted), flushes past five cycles for want of entries or tags %0d",
-             ax_done, ax_aborted, flushes_short);
+    $display("  control accesses %0d (%0d aborted), flushes past five cycles for want of entries or tags %0d, with eight releases out %0d",
+             ax_done, ax_aborted, flushes_short, flushes_with_releases);
+    $display("  corruptions placed %0d, landed %0d; releases after a restore %0d; wrong-path results %0d+%0d",
+             injected, expected_parity, release_restored, wb_squashed[0], wb_squashed[1]);
   endtask
 
   // MAIN
