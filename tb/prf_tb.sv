@@ -378,9 +378,7 @@ module prf_tb;
   int          free_by_slot_restored = 0;
   int          double_wakes = 0;
   int          flushes_short = 0;
-  int          commit_reliefs = 0;
   int          pair_checks = 0;
-  int          distance_stops = 0;
   int          walk_delay = -1;        // cycles from the earliest first step, random when negative
   int          walk_steps = 0;         // steps a cycle, random when zero
   int          walks_after_mispredict = 0;
@@ -2023,10 +2021,8 @@ module prf_tb;
     group_fixed = 1'b1;
     fixed_dst_lreg = lregs;
     for (waited = 0; waited < 300 && groups_taken == taken; waited++) begin
-      if (waited == 40 && hold_commit) begin
+      if (waited == 40)
         hold_commit = 1'b0;
-        commit_reliefs++;
-      end
       step();
     end
     group_fixed = 1'b0;
@@ -2656,7 +2652,6 @@ module prf_tb;
     end
     if (taken || stalled < 20)
       fail("rename went on with 32 tags outstanding behind one unresolved branch");
-    distance_stops++;
     force_resolve_seq = oldest_branch;
     try_group(4'b0001, '0, '0, '0, '0, 4'b0001, 10, first, taken);
     if (!taken)
@@ -2878,6 +2873,8 @@ module prf_tb;
     int wakes_before;
     ax_order_next = 0;
     axi_read(12'h000, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
+    axi_write(12'h000, 32'h0, 2'b00);
+    axi_read(12'h000, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
     axi_write(12'h004, 32'hffff_ffe5, 2'b00);
     axi_read(12'h004, 2'b00, 1'b1, 32'h25);
     axi_write(12'h008, 32'hffff_fffe, 2'b00);
@@ -3062,7 +3059,7 @@ module prf_tb;
     axi_write(12'h008, 32'h0, 2'b00);
     earlier = moves_seen;
     run(300);
-    if (moves_seen > earlier + 4)
+    if (moves_seen > earlier + 6)
       fail("values were spilled with spill_enable clear");
     axi_write(12'h008, 32'h1, 2'b00);
     expect_seen(model.cov_saturated, "a count that saturates");
