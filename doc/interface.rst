@@ -297,7 +297,9 @@ branch unit never raises ``br_mispredict`` and ``br_resolve`` in one cycle.
    * - 2
      - the map is restored from the checkpoint; the free list is the
        checkpoint's free list joined with every entry that has no valid row
-       after the compare
+       after the compare, less every entry that a compare or an undo step
+       gives a row in the same cycle (as when an older branch mispredicts
+       in cycle 1)
    * - 4
      - ``rn_ready`` follows the normal rule again
 

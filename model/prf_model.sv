@@ -871,11 +871,12 @@ module prf_model #(
     end
 
     // RESTORE
-    // Rows that a second compare frees in this cycle join at its own restore.
+    // Rows that a second compare frees in this cycle join at its own restore,
+    // and rows that it gives to live records stay out.
     if (mp2_valid) begin
       map = rb_map;
       for (int e = 0; e < N; e++)
-        free_list[e] = rb_free[e] || (!row[e].valid && !compare_freed[e]);
+        free_list[e] = (rb_free[e] || (!row[e].valid && !compare_freed[e])) && !entry_given[e];
     end
 
     // TAGS

@@ -340,7 +340,8 @@ module prf_rename #(
   end
 
   // FREE LIST
-  // The restore joins the checkpoint's list with every entry left without a row.
+  // The restore joins the checkpoint's list with every entry left without a
+  // row, less the rows that a later compare or an undo step grants meanwhile.
   wire [ENTRIES-1:0] checkpoint_free;
   wire [ENTRIES-1:0] reset_free;
 
@@ -355,7 +356,7 @@ module prf_rename #(
     if (rst)
       free_q <= reset_free;
     else if (restore_q)
-      free_q <= checkpoint_free | ((~row_valid | row_cleared) & ~row_granted);
+      free_q <= (checkpoint_free | ~row_valid | row_cleared) & ~row_granted;
     else
       free_q <= (free_q & ~alloc_all & ~row_granted) | row_cleared;
   end

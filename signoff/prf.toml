@@ -229,3 +229,9 @@ reason = "test_mode masks both synchronizer outputs while the chains shift, so n
 what = "unread_input"
 names = ["axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wstrb"]
 reason = "the control registers take write data bits 5:0 and 31 only, and write strobes are ignored, as the interface specification states"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "prf_ctl"
+text = ["parity_count <= parity_sum[16] ? 16'hFFFF : parity_sum[15:0];"]
+reason = "PARITY_COUNT saturates only after 65,535 parity errors, about 330,000 cycles of corrupted copy-backs, far beyond the bench's time budget; the saturating add is a single comparison on the counter's carry"
