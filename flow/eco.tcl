@@ -87,6 +87,27 @@ foreach path $stubborn {
 }
 puts $summary "hold ends buffered one by one: [llength $stubborn]"
 
+# Sign-off times each corner alone and takes the port budgets from the
+# register whose clock arrives nearest that corner's mean. Its reference at
+# FF arrived 13 ps before this session's (run 06), so input paths are padded
+# to a wider hold margin here. A path is padded only where setup keeps room
+# for the buffer.
+set padded 0
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
+    -group_path_count 2000 -endpoint_path_count 1] {
+  if {![[get_property $path startpoint] is_top_level_port]} {
+    continue
+  }
+  set end [get_property $path endpoint]
+  if {[get_property $end slack_max] < $::env(ECO_PORT_SETUP_ROOM)} {
+    continue
+  }
+  insert_buffer -load_pins [get_full_name $end] -buffer_cell $::env(ECO_HOLD_CELL) \
+    -buffer_name eco_port_hold_buf -net_name eco_port_hold
+  incr padded
+}
+puts $summary "input paths padded for hold: $padded"
+
 # Only new and resized cells move while the rest are held.
 set held {}
 foreach inst [[block] getInsts] {
@@ -142,7 +163,12 @@ puts "router violations $violations"
 # OUTPUTS
 save_stage eco
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+# Extracted wires reach the timer only through a SPEF.
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
 set after [findings]
 puts $summary "after: $after"
 close $summary
