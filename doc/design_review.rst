@@ -147,10 +147,12 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - A live set in slots 0, 2 and 4 copies back one a cycle, and two
        writebacks a cycle stop copy-back altogether.
      - minor
-     - Spills alternate L2 banks, and the rate is one copy-back per bank per
-       cycle on idle write ports ('Spill', 'Copy-back').
-     - mispredict, rate assertion on a split set and measured rate on a
-       one-bank set
+     - Spills alternate L2 banks, and each bank has its own copy-back lane
+       on its own write port, so a set split over both banks lands two
+       copy-backs in one cycle when both ports are idle. A lane picks its
+       next record as the previous one lands ('Spill', 'Copy-back').
+     - mispredict, assertion that a split set lands in pairs on idle write
+       ports
    * - R16
      - The review asked for a locked cell count of 50,000 and a locked goal on
        the command's clock skew figure.
@@ -181,7 +183,8 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - Entries freed by the compare return to the free list in cycle 2 with
        their counts kept. ``sch_squash_done`` now only gates the clearing of
        saturated counts ('Mispredict', 'Counts').
-     - mispredict, flush-to-rename assertion
+     - mispredict and release, flush-to-rename assertion with eight or more
+       releases outstanding
    * - S3
      - The workload opens two of 48 entry gates a cycle, reads L2 only in
        copy-backs after mispredicts and stops rename during recoveries. No
@@ -216,4 +219,5 @@ doc/interface.rst, and "plan" means doc/plan.rst.
      - Execution sends no squashed result from cycle 2 after the mispredict,
        and no copy-back lands before cycle 3 ('Mispredict', 'Integration
        rules').
-     - mispredict
+     - mispredict and meetings, squashed results in cycles 0 and 1 and the
+       check that no copy-back lands before cycle 3
