@@ -37,6 +37,26 @@ proc needs_repair {found} {
     || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
 }
 
+# Sign-off times each corner alone and takes the port budgets from the
+# register whose clock arrives nearest that corner's mean. Its reference at
+# FF arrived 13 ps before this session's (run 06), so input paths are padded
+# to a wider hold margin here. A path is padded only where setup keeps room
+# for the buffer.
+proc port_hold_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    if {![[get_property $path startpoint] is_top_level_port]} {
+      continue
+    }
+    set end [get_property $path endpoint]
+    if {[get_property $end slack_max] >= $::env(ECO_PORT_SETUP_ROOM)} {
+      lappend ends [get_full_name $end]
+    }
+  }
+  return $ends
+}
+
 # Each net by its pins, to find the ones that the edits rewired
 proc net_pins {} {
   set pins {}
@@ -60,7 +80,9 @@ set before [findings]
 set summary [open $report_dir/eco_timing.rpt w]
 puts $summary "before: $before"
 
-if {![needs_repair $before]} {
+set port_ends [llength [port_hold_ends]]
+puts $summary "input paths short of the port hold margin: $port_ends"
+if {![needs_repair $before] && $port_ends == 0} {
   puts "ECO: nothing to repair"
   puts $summary "nothing to repair"
   close $summary
@@ -87,22 +109,9 @@ foreach path $stubborn {
 }
 puts $summary "hold ends buffered one by one: [llength $stubborn]"
 
-# Sign-off times each corner alone and takes the port budgets from the
-# register whose clock arrives nearest that corner's mean. Its reference at
-# FF arrived 13 ps before this session's (run 06), so input paths are padded
-# to a wider hold margin here. A path is padded only where setup keeps room
-# for the buffer.
 set padded 0
-foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
-    -group_path_count 2000 -endpoint_path_count 1] {
-  if {![[get_property $path startpoint] is_top_level_port]} {
-    continue
-  }
-  set end [get_property $path endpoint]
-  if {[get_property $end slack_max] < $::env(ECO_PORT_SETUP_ROOM)} {
-    continue
-  }
-  insert_buffer -load_pins [get_full_name $end] -buffer_cell $::env(ECO_HOLD_CELL) \
+foreach end [port_hold_ends] {
+  insert_buffer -load_pins $end -buffer_cell $::env(ECO_HOLD_CELL) \
     -buffer_name eco_port_hold_buf -net_name eco_port_hold
   incr padded
 }
