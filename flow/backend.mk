@@ -50,6 +50,11 @@ export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # leaves get a buffer each
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Input paths are padded to this hold slack, in ps, where their setup slack
+# keeps this much room, since sign-off's port reference at FF can arrive up
+# to 13 ps earlier than this session's
+export ECO_PORT_HOLD_MARGIN = 22
+export ECO_PORT_SETUP_ROOM = 60
 
 # FINISH
 # Fillers of each threshold, since a gap takes the implant of its neighbours
