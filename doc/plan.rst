@@ -1082,10 +1082,12 @@ Targets
 RTL freeze
 ----------
 
-RTL freeze is declared at the netlist of the first routed layout of this
-outline. The outline is fixed from that netlist's area at the 46% start
-utilization and the 4:1 ratio, and the floorplan now takes its row count
-(``CORE_ROWS``) instead of sizing from the utilization.
+RTL freeze is declared. The outline was fixed from the area of the netlist
+of the first routed layout on it, at the 46% start utilization and the 4:1
+ratio, and the floorplan now takes its row count (``CORE_ROWS``) instead of
+sizing from the utilization. The RTL changes made since then for sign-off
+results and failing tests moved the start utilization by less than a tenth
+of a point.
 
 .. list-table::
    :header-rows: 1
@@ -1097,7 +1099,7 @@ utilization and the 4:1 ratio, and the floorplan now takes its row count
    * - core
      - (1.08, 1.08) to (309.96, 76.68) um, 308.88 x 75.6 um, 280 rows
    * - start utilization
-     - 46.16% (9,756 um2 of cells with scan flops, 1,021 um2 of macros)
+     - 46.17% with the frozen RTL (9,761 um2 of cells with scan flops, 1,021 um2 of macros)
    * - north bump row, y = 63.88 um
      - VSS at x = 25, 125, 225 um and VDD at x = 75, 175, 275 um
    * - south bump row, y = 13.88 um
