@@ -93,12 +93,14 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
 active low, asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. A domain leaves reset at the third rising edge of
-``clk`` after its pin rises. The chip may drive them from any clock domain.
+synchronizer, on ``clk`` for the core and on ``ctl_clk`` for the control
+domain. A domain leaves reset at the third rising edge of its clock after its
+pin rises, so the control port's outputs change only at ``ctl_clk`` edges. The
+chip may drive the resets from any clock domain.
 
-All flops except the synchronizers reset synchronously, and ``clk`` must run
-while a reset is asserted. We hold each reset low over at least two rising
-edges of ``clk``, because the first edge after an asynchronous assertion may
+All flops except the synchronizers reset synchronously, and ``clk`` and
+``ctl_phase`` must run while a reset is asserted. We hold each reset low over
+at least two rising edges of its domain's clock, because the first edge after an asynchronous assertion may
 come before the reset has crossed the reset tree. doc/interface.rst does not
 give a minimum length of its own.
 
