@@ -365,6 +365,11 @@ module prf_tb;
   int          inject_bank = -1;       // on this bank only
   int          injected = 0;
   logic [31:0] first_parity_log = '0;  // PARITY_LOG as the first landed corruption sets it
+  bit          parity_log_each = 1'b0;   // read and clear PARITY_LOG after every error
+  int          parity_logs_read = 0;
+  bit          parity_log_entry [N];
+  bit          parity_log_lreg [32];
+  bit          parity_log_slot [64];
   int          parity_seen = 0;
   int          wakes_seen = 0;
   int          moves_seen = 0;
@@ -549,7 +554,9 @@ module prf_tb;
   // A value that lost its overwriter: one in L2 waits for its copy-back,
   // and one still in L1 turns into a copy-back if its spill completes in time.
   task automatic restore_value(input int v);
-    val_restore_cycle[v] = cyc;
+    // a copy-back already under way goes on from its own restore
+    if (val_loc[v] != L_CB)
+      val_restore_cycle[v] = cyc;
     if (val_loc[v] == L_L2) begin
       l1_restores[val_entry[v]]++;
       if (l1_owner[val_entry[v]] >= 0 && l1_owner[val_entry[v]] != v)
@@ -630,6 +637,10 @@ module prf_tb;
       double_wakes++;
     if (d_rob_parity_error)
       parity_seen++;
+    if (d_rob_parity_error && parity_log_each && ax_active < 0 && ax_head == ax_tail) begin
+      axi_queue(1'b0, 12'h010, '0, 2'b00, 1'b0, '0);
+      axi_queue(1'b1, 12'h010, 32'h8000_0000, 2'b00, 1'b0, '0);
+    end
     if (d_rob_parity_error != parity_pulse_due)
       fail($sformatf("rob_parity_error is %b in the cycle after %s", d_rob_parity_error,
                      parity_pulse_due ? "a corrupted copy-back landed" : "landings without error"));
@@ -1649,6 +1660,13 @@ module prf_tb;
       if (ax_addr[i][11:2] == 10'h001) wm_view = ax_data[i][5:0];
       if (ax_addr[i][11:2] == 10'h002) ctrl_view = ax_data[i][1:0];
     end
+    if (!ax_write[i] && ax_addr[i] == 12'h010 && data[31]) begin
+      parity_logs_read++;
+      if (data[21:16] < 6'(N))
+        parity_log_entry[data[21:16]] = 1'b1;
+      parity_log_lreg[data[12:8]] = 1'b1;
+      parity_log_slot[data[5:0]] = 1'b1;
+    end
     ax_last_data = data;
     ax_last_resp = resp;
     ax_active = -1;
@@ -1833,6 +1851,54 @@ module prf_tb;
 
   bit core_noise = 1'b0;               // random inputs while the core is in reset
 
+  // IDLE FIELDS
+  // The fields of every request whose valid bit is low carry random bits,
+  // which the block must ignore. They come from a generator of their own so
+  // that the traffic of each run stays as it was. The workload run keeps them
+  // at zero from start to end, because its activity gives the power figures.
+  logic [63:0] idle_rng = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic logic [63:0] idle_bits();
+    idle_rng = idle_rng ^ (idle_rng << 13);
+    idle_rng = idle_rng ^ (idle_rng >> 7);
+    idle_rng = idle_rng ^ (idle_rng << 17);
+    return idle_rng;
+  endfunction
+
+  task automatic scatter_idle_fields();
+    logic [63:0] bits;
+    if (test_name == "workload")
+      return;
+    bits = idle_bits();
+    for (int i = 0; i < 4; i++)
+      if (!rob_free_valid[i]) begin
+        rob_free_l2[i] = bits[i];
+        rob_free_name[6*i +: 6] = bits[4 + 6*i +: 6];
+      end
+    for (int u = 0; u < 2; u++)
+      if (!rob_undo_valid[u]) begin
+        rob_undo_lreg[5*u +: 5] = bits[28 + 5*u +: 5];
+        rob_undo_prev_name[6*u +: 6] = bits[38 + 6*u +: 6];
+        rob_undo_prev_l2[u] = bits[50 + u];
+        rob_undo_name[6*u +: 6] = bits[52 + 6*u +: 6];
+      end
+    bits = idle_bits();
+    for (int p = 0; p < 4; p++)
+      if (!sch_rd_valid[p]) begin
+        sch_rd_release[p] = bits[p];
+        sch_rd_name[6*p +: 6] = bits[4 + 6*p +: 6];
+      end
+    if (!br_mispredict)
+      br_mispredict_tag = bits[28 +: 6];
+    if (!br_resolve)
+      br_resolve_tag = bits[34 +: 6];
+    for (int w = 0; w < 2; w++)
+      if (!exe_wb_valid[w]) begin
+        exe_wb_name[6*w +: 6] = bits[40 + 6*w +: 6];
+        exe_wb_data[64*w +: 64] = idle_bits();
+      end
+  endtask
+
   task automatic drive_core();
     drove_mispredict = 1'b0;
     drove_step = 1'b0;
@@ -1853,6 +1919,7 @@ module prf_tb;
     drive_scheduler();
     drive_front_end();
     drive_squash_done();
+    scatter_idle_fields();
     if (drove_mispredict || drove_step)
       squash_next = 1'b1;
     else if (drove_squash_done)
@@ -2392,6 +2459,36 @@ module prf_tb;
     walk_steps = 0;
     k_lag0 = 300;
     hold_commit_seq = -1;
+  endtask
+
+  // PARITY SEQUENCES
+  // Every spilled value of a live set is corrupted, and both write ports are
+  // held after the mispredict, so that the copy-backs land one at a time and
+  // PARITY_LOG is read and cleared between them.
+  task automatic parity_one_by_one(input logic [31:0] regs);
+    int older;
+    int younger;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    inject_left = $countones(regs);
+    nested_live_set(regs, '0, older, younger);
+    inject_left = 0;
+    ports_held = 2'b11;
+    k_filler = 1'b1;
+    parity_log_each = 1'b1;
+    force_mispredict_seq = older;
+    run(4);
+    for (int waited = 0; waited < 1500 && copybacks_pending() > 0; waited++) begin
+      if (ax_active < 0 && ax_head == ax_tail && ports_spared == '0 && d_sch_wake_valid == '0)
+        for (int k = 0; k < 2; k++)
+          if (ports_spared == '0 && model.copyback_phase[k] == 2'd2)
+            ports_spared[k] = 1'b1;
+      step();
+    end
+    ports_held = '0;
+    k_filler = 1'b0;
+    run(20);
+    parity_log_each = 1'b0;
   endtask
 
   // RELEASE SEQUENCES
@@ -2982,6 +3079,28 @@ module prf_tb;
       fail("no corrupted value was copied back from bank 1");
     axi_read(12'h010, 2'b00, 1'b1, first_parity_log);
     axi_read(12'h014, 2'b00, 1'b1, 32'(expected_parity - earlier));
+
+    // every error read back from PARITY_LOG on its own, over many entries,
+    // registers and slots
+    for (int round = 0; round < 24; round++)
+      parity_one_by_one(round % 2 ? rand32() | rand32() : rand32() & rand32());
+    begin
+      int entries;
+      int lregs;
+      int slots;
+      entries = 0;
+      lregs = 0;
+      slots = 0;
+      for (int e = 0; e < N; e++) entries += parity_log_entry[e];
+      for (int r = 0; r < 32; r++) lregs += parity_log_lreg[r];
+      for (int t = 0; t < 64; t++) slots += parity_log_slot[t];
+      $display("PARITY_LOG read %0d times with an error, over %0d entries, %0d registers and %0d slots",
+               parity_logs_read, entries, lregs, slots);
+      for (int e = 0; e < N; e++)
+        if (!parity_log_entry[e])
+          $display("  no error logged for entry %0d", e);
+    end
+    axi_write(12'h014, 32'h0, 2'b00);
 
     // corruptions in random traffic
     axi_write(12'h004, 32'd24, 2'b00);
