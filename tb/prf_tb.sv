@@ -613,8 +613,10 @@ module prf_tb;
         wakes_seen++;
         if (entry == 6'(trace_entry))
           $display("trace %0d: wake, owner %0d", cyc, v);
-        if (v < 0 && l1_grace_cb[entry] && l1_grace_until[entry] >= cyc) begin
-          // landed just before the squash or free of its value took effect
+        if (l1_grace_cb[entry] && l1_grace_until[entry] >= cyc
+            && (v < 0 || val_loc[v] != L_CB || cyc - 1 < val_restore_cycle[v] + 3)) begin
+          // landed just before the squash or free of its value took effect,
+          // also when the same mispredict gave the entry back to an older value
           corrupt_landing(l1_grace_seq[entry], entry);
         end else if (v < 0 || val_loc[v] != L_CB) begin
           fail($sformatf("wake on port %0d for entry %0d, which awaits no copy-back", k, entry));
@@ -2237,6 +2239,32 @@ module prf_tb;
     end
   endtask
 
+  // Groups of up to four operations without a destination, each reading two
+  // of the registers.
+  task automatic read_regs(input logic [31:0] regs);
+    int first;
+    int r;
+    r = 0;
+    while (r < 32) begin
+      logic [7:0]  valid;
+      logic [39:0] lregs;
+      int n;
+      valid = '0;
+      lregs = '0;
+      n = 0;
+      while (r < 32 && n < 8) begin
+        if (regs[r]) begin
+          valid[n] = 1'b1;
+          lregs[5*n +: 5] = 5'(r);
+          n++;
+        end
+        r++;
+      end
+      if (n > 0)
+        offer_group({valid[6], valid[4], valid[2], valid[0]}, '0, '0, valid, lregs, '0, first);
+    end
+  endtask
+
   task automatic wait_answered(input int s);
     for (int waited = 0; waited < 20 && ins_state[s] == S_ACCEPTED; waited++)
       step();
@@ -2489,6 +2517,8 @@ module prf_tb;
     k_filler = 1'b0;
     run(20);
     parity_log_each = 1'b0;
+    read_regs(regs);
+    run(10);
   endtask
 
   // RELEASE SEQUENCES
@@ -3044,6 +3074,7 @@ module prf_tb;
     int older;
     int younger;
     int earlier;
+    cycle_limit = 40000;
     go_directed();
     axi_write(12'h004, 32'd63, 2'b00);
     inject_left = 4;
@@ -3082,7 +3113,7 @@ module prf_tb;
 
     // every error read back from PARITY_LOG on its own, over many entries,
     // registers and slots
-    for (int round = 0; round < 24; round++)
+    for (int round = 0; round < 96; round++)
       parity_one_by_one(round % 2 ? rand32() | rand32() : rand32() & rand32());
     begin
       int entries;
@@ -3163,7 +3194,13 @@ module prf_tb;
     k_lregs = 32;
     saturate_count();
     fill_l1();
-    fill_l2();
+    // the drains free by slot on one, two and four commit lanes, and each
+    // fill after a drain needs every slot back
+    for (int lanes = 1; lanes <= 4; lanes *= 2) begin
+      k_commits = lanes;
+      fill_l2();
+    end
+    k_commits = 4;
     go_directed();
     axi_write(12'h004, 32'd0, 2'b00);
     earlier = moves_seen;
