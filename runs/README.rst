@@ -68,3 +68,23 @@ macros' 1,021 um2 on top.
      - see record
      - see record
      - `05-signoff-first.rst`
+   * - 06
+     - f9ed38f, 98823d3, 7e6e5cb
+     - three layouts on the frozen outline, routed, ECO, GDS
+     - +18.6 (flow, layout C)
+     - 0
+     - +11.9 (flow, layout C)
+     - 0
+     - 0 router violations
+     - 9,761 at synthesis
+     - `06-routed-frozen-outline.rst`
+   * - 07
+     - 7e6e5cb, layout C of run 06
+     - full sign-off
+     - +18.4
+     - 0
+     - +11.1
+     - 0
+     - pass
+     - 9,761 at synthesis
+     - `07-signoff-frozen.rst`
