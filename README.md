@@ -2,43 +2,55 @@
 
 The first level is a bank of 48 entries of 64 bits in flops with four read ports, two write ports and a writeback bypass. The second level holds 64 values in four 32x46 SRAM macros. The block also holds the rename map with 32 checkpoints in six more macros, a usage row for every first-level entry, a copy engine that spills dead values and copies live ones back after a mispredict, and an AXI4-Lite control port. The behaviour is specified in `doc/interface.rst`, the physical plan in `doc/plan.rst`.
 
-![Routed layout, 307.8 x 77.0 um](runs/pictures/routed-1.png)
+![Routing congestion of the routed layout, 311.04 x 77.76 um](runs/pictures/routed-3-congestion.png)
 
-**The design is not signed off.** It is routed to GDS and a full sign-off run has been made on it; the open items are listed below and in `signoff/pending`.
+**The design is not signed off.** It is routed to GDS on the frozen outline, and the full sign-off run on it (run 07) passed every check but the mutant check of that commit's bench, which the current bench passes. No single run has yet given SIGNOFF PASS; the open items are listed below.
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs are described in `runs/`.
+Figures come from the run named in the last column; runs are described in `runs/`. Run 07 is the sign-off run of commit 7e6e5cb (RTL of de69fdd) on the layout that the flow of that commit builds.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, func | 0 ps | -35.2 ps (flow's own timing after the ECO) | open | 04, RTL 282cba4, flow ce48a30 |
-| Hold at FF, func | 0 ps | +9.2 ps (flow's own timing) | met in the flow | 04 |
-| Placed setup at SS, ideal clocks | within 56 ps | +8.8 ps | met | 02, 229fa90 |
-| Core-domain skew | 80 ps | 38.4 ps SS, 45.9 ps FF (own script) | met | 04 |
-| SLVT share | 25% of cells | 1.13% | met | 04 |
-| Router violations, overflow | 0 | 0, 0 | met | 04 |
-| LVS, equivalence of the routed netlist | clean | pass | met | 05 (sign-off) |
-| Scan chains | 16, every flop | 16 of 16 shift, 473 to 474 flops each (own script) | met | 04 |
-| Control outputs known after reset | none unknown | 0 of 11 unknown (own four-state run) | met | RTL of 282cba4 |
-| Start utilization, 4:1 strip | 46% | 46.16%, 307.8 x 76.95 um die | met | 02 |
-| Reads through the bank in the workload | at least 4.0 a cycle | 3.91 | open | bench at a13406c |
-| Bench runs passing | all | 3 of 5 (random seeds 2 and 4 fail) | open | bench at a13406c |
-| Mutants | 26 of 30 and 14 of 20 | not drawn (the RTL reads differently in Yosys) | open | CI trial |
-| Coverage | 90% lines and branches | not measured | open | 05 |
-| Static IR drop, 1.25 x virus power | 3% per rail, 2% at clock cells | see `runs/05-signoff-first.rst` | open | 05 |
-| Cells | about 50,000 | 69,875 synthesized, 85,865 placed | over the estimate | 03, 04 |
+| Setup at SS, 5% OCV, func and shift | 0 ps | +18.4 ps func, +960 ps shift | met | 07 |
+| Hold at FF, func and shift | 0 ps | +11.1 ps | met | 07 |
+| Port budgets, slew, capacitance, fanout, port buffers | sign-off's electrical check | pass | met | 07 |
+| Core-domain skew | 80 ps | 23.7 ps SS, 28.0 ps FF (own script) | met | 07 |
+| Static IR drop at the virus power, per rail | 2.4% (3% at 1.25 times) | 1.30% VDD, 1.03% VSS | met | 07 |
+| Drop at clock-tree cells | 1.6% (2% at 1.25 times) | 1.295% at clock_macro_10_buf (own script) | met | 07 |
+| Power in the workload run | none | 35.67 mW, of it 16.29 mW in the macros | recorded | 07 |
+| DRC, LVS, routing, antennas | clean | pass; the kit has no antenna rules | met | 07 |
+| Equivalence, RTL to routed netlist | proved | pass | met | 07 |
+| Bench runs | 12 at most, under 40 s, all pass | 12 of 12 pass | met | 07, and commit 05621d3 |
+| Reads through the bank in the workload | at least 4.0 a cycle | 4.000 | met | 07 |
+| Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 items | met | 07 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one item excluded with its reason | met | 07 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the bench of 05621d3; 22 of 30 on the bench of run 07 | met since 05621d3 | mutant run on 05621d3 |
+| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 473 to 474 flops each (own script) | met | 06, layout C |
+| Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met | RTL of de69fdd |
+| SLVT share | 25% of cells | 0.50% | met | 07 |
+| Start utilization, 4:1 strip | 46% | 46.17%, 311.04 x 77.76 um die | met | 06, layout C |
+| Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met | 07 |
+| Copy-back rate | two a cycle from a split live set | two land in one cycle, one lane every other cycle | open | 07 |
+| Clock tree: slew at TT, port-register spread | sign-off's clocks check | clock slew 32.9 ps at TT (limit 60), port-register spread 14.9 ps | met | 07 |
+| Cells | about 50,000 | 71,699 synthesized, 90,952 placed and routed | over the estimate | 03, 07 |
 
-The cell count is over the estimate at any entry count from 40 to 56; `runs/03-entry-count.rst` gives the figures and why 48 entries are kept.
+## RTL freeze
+
+RTL freeze is declared at de69fdd. The outline is fixed at a die of (0, 0) to (311.04, 77.76) um (24,186.5 um2) with the core at (1.08, 1.08) to (309.96, 76.68) um, 280 rows, 46.17% start utilization with the frozen RTL. The bumps are 16 um pads on a 50 um pitch in two rows: at y = 63.88 um, VSS at x = 25, 125 and 225 um and VDD at x = 75, 175 and 275 um; at y = 13.88 um, VDD at x = 25, 125 and 225 um and VSS at x = 75, 175 and 275 um. `doc/plan.rst` ('RTL freeze') gives the rule for later RTL changes.
+
+The block is flat, so there is no hierarchy to time across, and the sign-off command's levels check has no hardened block to judge.
 
 ## What is open
 
-- Setup at SS after routing misses by 35 ps; the ECO fixes hold but does not recover it.
-- Every port needs a buffer (sign-off's electrical check); the placement stage does not insert them yet.
-- Two random bench runs fail, the workload reaches 3.91 reads a cycle, and the bench has only the workload and random runs so far. The directed runs (mispredict storms, undo walks, the 32-branch window, delayed releases, resets, AXI, parity) are not written yet.
-- The mutant check stops before drawing mutants, because the RTL as Yosys reads it differs from the simulation in `rn_src_name`.
-- Coverage, IR drop at the clock cells and the power-virus activity rule of `doc/plan.rst` are not yet run to a result.
-- RTL freeze is not declared.
+- Copy-back rate. Each copy-back lane picks its next record in the cycle its record lands, so a lane lands one record every other cycle. A live set split over both banks lands two copy-backs in one cycle, every other cycle, where the requirement asks for two a cycle. A second record in flight in each lane would close it and is not built.
+- No single full sign-off run has been made on the current bench. Run 07 passed every check on 7e6e5cb except the mutant check, which that commit's bench failed (22 of 30). The bench of 05621d3 passes the mutant, bench and coverage checks in CI; gate-level simulation of its runs has not yet been run to a result.
+- `runs/signoff.csv` holds the figures of run 07; the bench has changed since (commits a15eeb4 and 05621d3, in runs other than the workload), and no full run has been recorded on it.
+- Mutant survivors. Of the four left on the bench of 05621d3, two are believed equivalent without a proof and two are reachable by tests not yet written (`runs/07-signoff-frozen.rst`).
+- The flow and sign-off take the port budgets from different reference registers, because the reference is chosen from the corners loaded in a session. The ECO pads input paths to 22 ps of hold to cover the difference (`runs/06-routed-frozen-outline.rst`), which is a margin and not a cure.
+- The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in 1,101 of its 2,000 cycles. IR is judged at the power that sign-off measures from that run plus 1.5 mW for each macro, as the plan's activity rule gives.
+- The cell count is over the estimate of about 50,000 at every entry count from 40 to 56 (`runs/03-entry-count.rst`).
+- The layout picture is the congestion map, because the routed signal wires cover the whole strip in a plain picture.
 
 ## Test
 
@@ -46,7 +58,7 @@ The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks (`checks.mk`).
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks (`checks.mk`).
 
 ## Tools
 
