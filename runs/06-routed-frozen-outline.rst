@@ -102,6 +102,21 @@ Two flow faults came out of the same reading. The ECO's closing timing had
 used extracted wires without a SPEF, which the timer does not read, so it
 reported estimates. It now writes a SPEF and reads it for each corner.
 
+RTL changes after the freeze
+----------------------------
+
+Each came from a failing test or a sign-off report:
+
+- e64da08, 3403503, 7a02943: the copy engine frees the former entry of a
+  pending record that a free reaches by its slot or through a recent move,
+  and cancels the record when the second undo step of a cycle frees the entry
+  that the first makes pending. The specification's 'Commit' rule asked for
+  it, and without it the entry was lost (a row that nothing fills or frees).
+- 98823d3: the control reset synchronizer runs on ``ctl_clk`` (output setup at
+  the control port, layout A).
+- de69fdd: the restored free list leaves out rows granted in the restore cycle
+  (the mispredict run's rename assertion, layout C).
+
 Layout C
 --------
 
