@@ -114,3 +114,23 @@ in the cycle its record lands, so a lane lands one record every other cycle
 and a live set split over both banks lands two in one cycle every other cycle.
 The requirement asks for two a cycle. Reaching that needs a second record in
 flight in each lane, which is not built.
+
+Function checks on the current bench
+------------------------------------
+
+``signoff run signoff/prf.toml --only bench,gatesim,coverage,mutants -j 8`` on
+a checkout of 618c655 (RTL of de69fdd, bench of 05621d3) with the same
+layout:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 178 s
+   PASS  coverage     4 of 4 items passed, 194 s
+   PASS  gatesim      24 of 24 items passed, 525 s
+   PASS  mutants      2 of 2 items passed, 678 s
+   SIGNOFF PARTIAL prf (not signed off): 4 passed
+
+Together with run 07 every check has passed on this RTL and layout, but not
+in one run: a full run on the current commit is the next step, and only its
+SIGNOFF PASS will sign the block off.
+

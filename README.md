@@ -4,7 +4,7 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routing congestion of the routed layout, 311.04 x 77.76 um](runs/pictures/routed-3-congestion.png)
 
-**The design is not signed off.** It is routed to GDS on the frozen outline, and the full sign-off run on it (run 07) passed every check but the mutant check of that commit's bench, which the current bench passes. No single run has yet given SIGNOFF PASS; the open items are listed below.
+**The design is not signed off.** It is routed to GDS on the frozen outline. The full sign-off run on it (run 07) passed every check but the mutant check of that commit's bench, and the current bench passes that check, but no single run has yet given SIGNOFF PASS. The open items are listed below.
 
 ## Targets and results
 
@@ -23,9 +23,9 @@ Figures come from the run named in the last column; runs are described in `runs/
 | Equivalence, RTL to routed netlist | proved | pass | met | 07 |
 | Bench runs | 12 at most, under 40 s, all pass | 12 of 12 pass | met | 07, and commit 05621d3 |
 | Reads through the bank in the workload | at least 4.0 a cycle | 4.000 | met | 07 |
-| Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 items | met | 07 |
+| Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 items, on the bench of 7e6e5cb and of 618c655 | met | 07 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, one item excluded with its reason | met | 07 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the bench of 05621d3; 22 of 30 on the bench of run 07 | met since 05621d3 | mutant run on 05621d3 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the bench of 05621d3; 22 of 30 on the bench of run 07 | met since 05621d3 | function checks on 618c655 (`runs/07-signoff-frozen.rst`) |
 | Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 473 to 474 flops each (own script) | met | 06, layout C |
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met | RTL of de69fdd |
 | SLVT share | 25% of cells | 0.50% | met | 07 |
@@ -44,7 +44,7 @@ The block is flat, so there is no hierarchy to time across, and the sign-off com
 ## What is open
 
 - Copy-back rate. Each copy-back lane picks its next record in the cycle its record lands, so a lane lands one record every other cycle. A live set split over both banks lands two copy-backs in one cycle, every other cycle, where the requirement asks for two a cycle. A second record in flight in each lane would close it and is not built.
-- No single full sign-off run has been made on the current bench. Run 07 passed every check on 7e6e5cb except the mutant check, which that commit's bench failed (22 of 30). The bench of 05621d3 passes the mutant, bench and coverage checks in CI; gate-level simulation of its runs has not yet been run to a result.
+- No single full sign-off run has been made on the current bench. Run 07 passed every check on 7e6e5cb except the mutant check, which that commit's bench failed (22 of 30). On 618c655, with the bench of 05621d3 and the same layout, the bench, gate-level simulation, coverage and mutant checks pass (`runs/07-signoff-frozen.rst`). A full run on the current commit has to give SIGNOFF PASS before the block is signed off.
 - `runs/signoff.csv` holds the figures of run 07; the bench has changed since (commits a15eeb4 and 05621d3, in runs other than the workload), and no full run has been recorded on it.
 - Mutant survivors. Of the four left on the bench of 05621d3, two are believed equivalent without a proof and two are reachable by tests not yet written (`runs/07-signoff-frozen.rst`).
 - The flow and sign-off take the port budgets from different reference registers, because the reference is chosen from the corners loaded in a session. The ECO pads input paths to 22 ps of hold to cover the difference (`runs/06-routed-frozen-outline.rst`), which is a margin and not a cure.
