@@ -27,7 +27,7 @@ period_ns = 2.222
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
-name = ["clk"]
+name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
@@ -75,3 +75,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_l1_reads_per_cycle"
 min = 4.0
+
+# on a mispredict the live set is copied back two a cycle
+[[goal]]
+figure = "bench_min_copy_backs_per_cycle"
+min = 2.0
+
+# OUTLINE
+# frozen at RTL freeze: a 4:1 strip of 311.04 x 77.76 um from 46% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24187
