@@ -329,9 +329,13 @@ is never before cycle 3.
 Copy-back
 ~~~~~~~~~
 
-Each L2 bank has its own copy-back lane. Lane k picks the lowest-numbered
-pending record in bank k, no earlier than cycle 2 after the mispredict that
-made it pending.
+Each L2 bank has its own copy-back lane, and a lane holds up to two records
+at a time. Lane k picks the lowest-numbered pending record in bank k that it
+does not already hold, no earlier than cycle 2 after the mispredict that made
+it pending. It picks in every cycle in which it holds at most one record once
+that cycle's landing and drops are taken away: when it holds no record, when
+it holds one, and when it holds two of which one lands or is dropped in that
+cycle. A record picked by a lane stays pending until it lands or is freed.
 
 .. list-table::
    :header-rows: 1
@@ -345,19 +349,55 @@ made it pending.
      - the data is registered and its parity checked
    * - c2
      - the copy-back lands on write port k in the first cycle in which
-       ``exe_wb_valid[k]`` is low: the value is written, the row's written
-       flag is set and its logical name written, and the record and slot are
-       freed; the lane picks its next record in this cycle
-   * - c2+1
-     - ``sch_wake_valid[k]`` and ``sch_wake_name[k]`` report the entry
+       ``exe_wb_valid[k]`` is low and the lane's older record, if it holds
+       one, has landed or been dropped: the value is written, the row's
+       written flag is set and its logical name written, and the record and
+       slot are freed
+
+A lane lands its records in the order in which it picked them, at most one a
+cycle. A record waits in c2 while the port carries a writeback; the lane's
+other record then waits behind it with its data registered, and no record is
+picked until one of the two lands.
 
 No copy-back is picked or lands in a compare cycle. A copy-back whose record
-is freed before it lands is dropped: nothing is written and no wake is sent.
+is freed before it lands, or in the cycle in which it would land, is dropped:
+nothing is written and no wake is sent. Either record of a lane can be
+dropped, and the other goes on.
+
+Rate
+^^^^
+
+The lane keeps its port busy while it has work. Lane k lands a record in
+cycle t when all of these hold:
+
+- ``exe_wb_valid[k]`` is low in t;
+- none of t-2, t-1 and t is a compare cycle;
+- no record of bank k is freed in t-2, t-1 or t, by a commit free, an undo
+  step or a compare;
+- at the start of t-2, bank k has a pending record that lane k does not
+  hold.
+
+A live set split over both banks therefore lands two records a cycle while
+both write ports are free of writebacks, from the cycle of the first landing
+(cycle 4 after the mispredict) until one bank runs out. A live set of 2n
+records, n in each bank, lands in n cycles. A set held in one bank lands one
+record a cycle.
+
+Parity
+^^^^^^
 
 A parity error found in c1 does not stop the landing. The value is written as
-read, ``PARITY_LOG`` captures the first error (see `Registers`_),
-``PARITY_COUNT`` counts every error, and ``rob_parity_error`` is high for one
-cycle, in c2+1.
+read, ``PARITY_LOG`` captures the first error to land (lane 0 first when both
+lanes land in one cycle, see `Registers`_), ``PARITY_COUNT`` counts every
+error that lands, and ``rob_parity_error`` is high for one cycle after each
+cycle in which an erroneous record lands. A dropped record with an error is
+neither logged nor counted.
+
+Wakes
+^^^^^
+
+``sch_wake_valid[k]`` and ``sch_wake_name[k]`` report the entry in the cycle
+after it lands, so a lane reports one wake a cycle.
 
 Exception walk
 ~~~~~~~~~~~~~~
@@ -541,6 +581,16 @@ Meetings on one entry, slot or port
        two ports port 0's data is written
    * - read and copy-back to one entry in one cycle
      - the read returns the value before the landing
+   * - free of a lane's younger record while its older one waits for the
+       port
+     - the younger is dropped and the older lands in order; the lane picks
+       again in that cycle
+   * - free of a lane's older record while its younger one is in c1
+     - the older is dropped; the younger lands from c2 on
+   * - writebacks on port k in consecutive cycles while lane k holds two
+       records
+     - both wait with their data registered; no record is picked until the
+       older lands
    * - saturated count
      - the entry is never spilled until its count is cleared at a free
    * - 32 unresolved branches

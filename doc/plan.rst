@@ -511,6 +511,38 @@ steps, because one 48-bit count does not fit a cycle.
 Rename restarts in cycle 4, one cycle inside the limit. The sum in cycle 3 is
 built in LVT.
 
+Copy-back lanes
+~~~~~~~~~~~~~~~
+
+A lane keeps two records in flight so that it can land one every cycle. The
+record picked in c0 reads its bank's two macros, and its data is registered
+at the end of c1 in one of two data registers. The landing register drives
+the write-port mux, as before, so the path from L2 to the L1 storage is
+unchanged. The second register holds a record whose older neighbour is still
+waiting for the port. When the older record lands or is dropped, the younger
+one moves into the landing register, so the landing register loads either
+the macro output or the second register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ps
+     - Stages
+   * - macro read to the landing register
+     - 240 + 3 x 62 x 1.05 + 33 = 468
+     - ``rclk`` to ``rdata_out`` (derated view), parity XOR tree for the
+       error flag, the load mux, setup
+   * - landing register to the L1 storage
+     - as before
+     - write-port select and the entry's data mux
+
+The pick into c0 now also sees whether the lane's held record lands in the
+same cycle, which comes from ``exe_wb_valid`` at the pins. That path was there
+before (a lane picked in the cycle of its landing) and keeps its budget.
+The two lanes add 2 x 70 flops (value, logical name and error flag of the
+second record) and the pick excludes both held rows.
+
 Summary and hold
 ~~~~~~~~~~~~~~~~
 
