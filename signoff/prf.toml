@@ -1,10 +1,14 @@
 include = "signoff/prf.limits.toml"
 design = "design.json"
 
+# A layout built in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/$layout/synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 # MODES
 [[mode]]
