@@ -349,13 +349,13 @@ cycle. A record picked by a lane stays pending until it lands or is freed.
      - the data is registered and its parity checked
    * - c2
      - the copy-back lands on write port k in the first cycle in which
-       ``exe_wb_valid[k]`` is low and the lane's older record, if it holds
-       one, has landed or been dropped: the value is written, the row's
-       written flag is set and its logical name written, and the record and
-       slot are freed
+       ``exe_wb_valid[k]`` is low and the lane holds no older record: the
+       value is written, the row's written flag is set and its logical name
+       written, and the record and slot are freed
 
 A lane lands its records in the order in which it picked them, at most one a
-cycle. A record waits in c2 while the port carries a writeback; the lane's
+cycle. A record that lands or is dropped in a cycle is held until the end of
+that cycle, so the younger record can land in the next cycle at the earliest. A record waits in c2 while the port carries a writeback; the lane's
 other record then waits behind it with its data registered, and no record is
 picked until one of the two lands.
 
