@@ -609,22 +609,33 @@ module prf_copy #(
   assign l2_wdata = l2_wdata_q;
 
   // COPY-BACK LANES
-  // Lane k serves bank k, one record at a time, and picks the next one in
-  // the cycle its record lands.
-  reg  [1:0]   lane_valid_q;
-  reg  [1:0]   lane_read_q;                // c1: data arrives from L2
-  reg  [9:0]   lane_row_q;
-  reg  [11:0]  lane_former_q;
-  reg  [127:0] lane_value_q;
-  reg  [9:0]   lane_lreg_q;
-  reg  [1:0]   lane_error_q;
+  // Lane k serves bank k with two record slots, used as a ring: the head
+  // slot is the older record and the only one that can land. Each slot's data
+  // register loads straight from the macro, and the head pointer selects the
+  // landing data, so neither path waits on the write port.
+  reg  [3:0]   held_valid_q;               // slot j of lane k in bit 2k+j
+  reg  [3:0]   held_read_q;                // c1: data arrives from L2
+  reg  [19:0]  held_row_q;
+  reg  [23:0]  held_former_q;
+  reg  [255:0] held_value_q;
+  reg  [19:0]  held_lreg_q;
+  reg  [3:0]   held_error_q;
+  reg  [1:0]   head_q;                     // head slot of each lane
   reg  [1:0]   take;
+  reg  [1:0]   take_slot;
   reg  [9:0]   take_row;
+  reg  [3:0]   held_keep;
   wire [1:0]   landing;
-  wire [1:0]   lane_freed;
-  wire [1:0]   lane_dropped;
-  wire [11:0]  lane_slot;
+  wire [3:0]   held_freed;
+  wire [3:0]   held_dropped;
+  wire [23:0]  held_slot;
   wire [1:0]   read_error;
+  wire [1:0]   head_freed;
+  wire [9:0]   head_row;
+  wire [11:0]  head_former;
+  wire [9:0]   head_lreg;
+  wire [1:0]   head_error;
+  wire [11:0]  head_slot;
 
   reg [63:0] waiting;                    // bank k in bits 32k+31:32k
   reg [63:0] waiting_below;
@@ -633,17 +644,27 @@ module prf_copy #(
 
   always @* begin : lane_pick
     integer i;
+    integer j;
     integer r;
     integer n;
 
     for (i = 0; i < 2; i = i + 1) begin
-      for (r = 0; r < 32; r = r + 1)
-        waiting[32*i + r] = rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~rec_released[2*r+i] & ~(lane_valid_q[i] & (lane_row_q[5*i +: 5] == r[4:0]));
+      for (r = 0; r < 32; r = r + 1) begin
+        waiting[32*i + r] = rec_valid_q[2*r+i] & rec_pending_q[2*r+i] & ~rec_released[2*r+i];
+        for (j = 0; j < 2; j = j + 1)
+          if (held_valid_q[2*i+j] && held_row_q[5*(2*i+j) +: 5] == r[4:0])
+            waiting[32*i + r] = 1'b0;
+      end
       waiting_below[32*i +: 32] = waiting[32*i +: 32];
       for (n = 1; n < 32; n = n * 2)
         waiting_below[32*i +: 32] = waiting_below[32*i +: 32] | (waiting_below[32*i +: 32] << n);
       waiting_first[32*i +: 32] = waiting[32*i +: 32] & ~(waiting_below[32*i +: 32] << 1);
-      take[i] = ~rst & ~compare & (~lane_valid_q[i] | landing[i] | lane_freed[i]) & (|waiting[32*i +: 32]);
+
+      // A slot is kept unless its record lands or is dropped in this cycle.
+      for (j = 0; j < 2; j = j + 1)
+        held_keep[2*i+j] = held_valid_q[2*i+j] & ~held_dropped[2*i+j] & ~(landing[i] & (head_q[i] == j[0]));
+      take[i] = ~rst & ~compare & ~(held_keep[2*i] & held_keep[2*i+1]) & (|waiting[32*i +: 32]);
+      take_slot[i] = held_keep[2*i];
       take_row[5*i +: 5] = 5'd0;
       take_former[6*i +: 6] = 6'd0;
       for (r = 0; r < 32; r = r + 1) begin
@@ -653,23 +674,23 @@ module prf_copy #(
     end
   end
 
-  // The lane's own record is always pending, so it is freed by a request
-  // that names its slot or its former entry.
-  reg [1:0] lane_hit;
+  // A held record is always pending, so it is freed by a request that names
+  // its slot or its former entry.
+  reg [3:0] held_hit;
 
   always @* begin : lane_requests
     integer i;
     integer n;
 
-    for (n = 0; n < 2; n = n + 1) begin
-      lane_hit[n] = 1'b0;
+    for (n = 0; n < 4; n = n + 1) begin
+      held_hit[n] = 1'b0;
       for (i = 0; i < 6; i = i + 1)
-        if (request_valid[i] && (request_l1[i] ? request_name[6*i +: 6] == lane_former_q[6*n +: 6] : request_slot[6*i +: 6] == lane_slot[6*n +: 6]))
-          lane_hit[n] = 1'b1;
+        if (request_valid[i] && (request_l1[i] ? request_name[6*i +: 6] == held_former_q[6*n +: 6] : request_slot[6*i +: 6] == held_slot[6*n +: 6]))
+          held_hit[n] = 1'b1;
     end
   end
 
-  assign lane_freed = lane_hit;
+  assign held_freed = held_hit;
 
   generate
     for (k = 0; k < 2; k = k + 1) begin : copy_lane
@@ -677,9 +698,19 @@ module prf_copy #(
 
       wire [7:0] byte_error;
 
-      assign lane_slot[6*k +: 6] = {lane_row_q[5*k +: 5], BANK};
-      assign lane_dropped[k] = lane_freed[k] | rec_dropped[lane_slot[6*k +: 6]];
-      assign cb_valid[k] = lane_valid_q[k] & ~lane_read_q[k] & ~compare & ~lane_freed[k];
+      for (g = 0; g < 2; g = g + 1) begin : held
+        assign held_slot[6*(2*k+g) +: 6] = {held_row_q[5*(2*k+g) +: 5], BANK};
+        assign held_dropped[2*k+g] = held_freed[2*k+g] | rec_dropped[held_slot[6*(2*k+g) +: 6]];
+      end
+
+      assign head_freed[k] = held_freed[2*k + head_q[k]];
+      assign head_row[5*k +: 5] = held_row_q[5*(2*k + head_q[k]) +: 5];
+      assign head_former[6*k +: 6] = held_former_q[6*(2*k + head_q[k]) +: 6];
+      assign head_lreg[5*k +: 5] = held_lreg_q[5*(2*k + head_q[k]) +: 5];
+      assign head_error[k] = held_error_q[2*k + head_q[k]];
+      assign head_slot[6*k +: 6] = {head_row[5*k +: 5], BANK};
+      assign cb_valid[k] = held_valid_q[2*k + head_q[k]] & ~held_read_q[2*k + head_q[k]] & ~compare & ~head_freed[k];
+      assign cb_data[64*k +: 64] = held_value_q[64*(2*k + head_q[k]) +: 64];
       assign landing[k] = cb_landed[k];
 
       for (g = 0; g < 8; g = g + 1) begin : byte_check
@@ -694,44 +725,50 @@ module prf_copy #(
 
   always @(posedge clk) begin : lane_state
     integer i;
+    integer j;
 
     if (rst) begin
-      lane_valid_q  <= 2'd0;
-      lane_read_q   <= 2'd0;
-      lane_row_q    <= 10'd0;
-      lane_former_q <= 12'd0;
-      lane_lreg_q   <= 10'd0;
-      lane_error_q  <= 2'd0;
+      held_valid_q  <= 4'd0;
+      held_read_q   <= 4'd0;
+      held_row_q    <= 20'd0;
+      held_former_q <= 24'd0;
+      held_lreg_q   <= 20'd0;
+      held_error_q  <= 4'd0;
+      head_q        <= 2'd0;
     end else begin
       for (i = 0; i < 2; i = i + 1) begin
-        if (take[i]) begin
-          lane_valid_q[i]         <= 1'b1;
-          lane_read_q[i]          <= 1'b1;
-          lane_row_q[5*i +: 5]    <= take_row[5*i +: 5];
-          lane_former_q[6*i +: 6] <= take_former[6*i +: 6];
-        end else begin
-          if (landing[i] | lane_dropped[i])
-            lane_valid_q[i] <= 1'b0;
-          lane_read_q[i] <= 1'b0;
+        for (j = 0; j < 2; j = j + 1) begin
+          if (take[i] && take_slot[i] == j[0]) begin
+            held_valid_q[2*i+j]             <= 1'b1;
+            held_read_q[2*i+j]              <= 1'b1;
+            held_row_q[5*(2*i+j) +: 5]      <= take_row[5*i +: 5];
+            held_former_q[6*(2*i+j) +: 6]   <= take_former[6*i +: 6];
+          end else begin
+            held_valid_q[2*i+j] <= held_keep[2*i+j];
+            held_read_q[2*i+j]  <= 1'b0;
+          end
+          if (held_read_q[2*i+j]) begin
+            held_lreg_q[5*(2*i+j) +: 5] <= l2_rdata[83*i+72 +: 5];
+            held_error_q[2*i+j]         <= read_error[i];
+          end
         end
-        if (lane_read_q[i]) begin
-          lane_lreg_q[5*i +: 5] <= l2_rdata[83*i+72 +: 5];
-          lane_error_q[i]       <= read_error[i];
-        end
+
+        // The head moves to the other slot once its record has left.
+        if (~held_keep[2*i + head_q[i]])
+          head_q[i] <= held_keep[2*i + 1 - head_q[i]] ? ~head_q[i] : take_slot[i];
       end
     end
   end
 
   always @(posedge clk) begin : lane_value
-    integer i;
+    integer n;
 
-    for (i = 0; i < 2; i = i + 1)
-      if (lane_read_q[i])
-        lane_value_q[64*i +: 64] <= l2_rdata[83*i +: 64];
+    for (n = 0; n < 4; n = n + 1)
+      if (held_read_q[n])
+        held_value_q[64*n +: 64] <= l2_rdata[83*(n/2) +: 64];
   end
 
-  assign cb_name = lane_former_q;
-  assign cb_data = lane_value_q;
+  assign cb_name = head_former;
 
   // LANDING
   reg [1:0]  wake_valid_q;
@@ -747,9 +784,9 @@ module prf_copy #(
       parity_error_q <= 1'b0;
     end else begin
       wake_valid_q   <= landing;
-      parity_error_q <= |(landing & lane_error_q);
+      parity_error_q <= |(landing & head_error);
       for (i = 0; i < 2; i = i + 1)
-        wake_name_q[6*i +: 6] <= landing[i] ? lane_former_q[6*i +: 6] : 6'd0;
+        wake_name_q[6*i +: 6] <= landing[i] ? head_former[6*i +: 6] : 6'd0;
     end
   end
 
@@ -757,17 +794,17 @@ module prf_copy #(
   assign sch_wake_name = wake_name_q;
   assign rob_parity_error = parity_error_q;
   assign landed_event = landing;
-  assign parity_event = landing & lane_error_q;
-  assign parity_slot = {lane_row_q[9:5], 1'b1, lane_row_q[4:0], 1'b0};
-  assign parity_lreg = lane_lreg_q;
-  assign parity_former = lane_former_q;
+  assign parity_event = landing & head_error;
+  assign parity_slot = head_slot;
+  assign parity_lreg = head_lreg;
+  assign parity_former = head_former;
 
   assign land_valid = landing;
-  assign land_name = lane_former_q;
-  assign land_lreg = lane_lreg_q;
-  assign land_start = {rec_start_q[6*lane_slot[11:6] +: 6], rec_start_q[6*lane_slot[5:0] +: 6]};
-  assign land_start_settled = {rec_start_settled_q[lane_slot[11:6]] | (rec_start_q[6*lane_slot[11:6] +: 6] == oldest),
-                               rec_start_settled_q[lane_slot[5:0]] | (rec_start_q[6*lane_slot[5:0] +: 6] == oldest)};
+  assign land_name = head_former;
+  assign land_lreg = head_lreg;
+  assign land_start = {rec_start_q[6*head_slot[11:6] +: 6], rec_start_q[6*head_slot[5:0] +: 6]};
+  assign land_start_settled = {rec_start_settled_q[head_slot[11:6]] | (rec_start_q[6*head_slot[11:6] +: 6] == oldest),
+                               rec_start_settled_q[head_slot[5:0]] | (rec_start_q[6*head_slot[5:0] +: 6] == oldest)};
 
   // RECORD UPDATE
   reg [63:0] rec_written;
@@ -782,7 +819,7 @@ module prf_copy #(
       if (spill_done[i])
         rec_written[{s3_row_q[5*i +: 5], i[0]}] = 1'b1;
       if (landing[i])
-        rec_landed[{lane_row_q[5*i +: 5], i[0]}] = 1'b1;
+        rec_landed[{head_row[5*i +: 5], i[0]}] = 1'b1;
     end
   end
 
@@ -821,11 +858,21 @@ module prf_copy #(
   end
 
   // CHECKS
-  always @(posedge clk) begin
+  always @(posedge clk) begin : checks
+    integer n;
+    integer m;
+
     if (!rst) begin
-      assert (!lane_valid_q[0] || lane_freed[0] == rec_freed[lane_slot[5:0]]);
-      assert (!lane_valid_q[1] || lane_freed[1] == rec_freed[lane_slot[11:6]]);
-      assert (!(lane_valid_q[0] && lane_valid_q[1] && lane_former_q[5:0] == lane_former_q[11:6]));
+      for (n = 0; n < 4; n = n + 1)
+        assert (!held_valid_q[n] || held_freed[n] == rec_freed[held_slot[6*n +: 6]]);
+      for (n = 0; n < 2; n = n + 1) begin
+        assert (!(held_read_q[2*n] && held_read_q[2*n+1]));
+        assert (!held_valid_q[2*n + 1 - head_q[n]] || held_valid_q[2*n + head_q[n]]);
+        assert (!(held_valid_q[2*n] && held_valid_q[2*n+1] && held_row_q[10*n +: 5] == held_row_q[10*n+5 +: 5]));
+      end
+      for (n = 0; n < 4; n = n + 1)
+        for (m = n + 1; m < 4; m = m + 1)
+          assert (!(held_valid_q[n] && held_valid_q[m] && held_former_q[6*n +: 6] == held_former_q[6*m +: 6]));
       assert ((rec_written & rec_valid_q) == 64'd0);
     end
   end
