@@ -5,8 +5,9 @@ The plan was reviewed before design work started, and again after the
 specification had changed. Each row below gives a failing case found in a
 review, its severity, the fix now in the specification or the plan, and the
 test or run that covers it. Rows R1 to R16 come from the first review, rows
-S1 to S6 from the second, whose fixes are in doc/interface.rst unless the row
-says otherwise.
+S1 to S6 from the second, and rows C1 to C9 from the review of the change to
+two copy-backs a lane in flight. Their fixes are in doc/interface.rst unless
+the row says otherwise.
 
 Tests are the testbench's planned runs (tb/prf_tb.sv, selected with
 ``+test=NAME``): workload, random, mispredict, exception, branches, release,
@@ -148,11 +149,13 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        writebacks a cycle stop copy-back altogether.
      - minor
      - Spills alternate L2 banks, and each bank has its own copy-back lane
-       on its own write port, so a set split over both banks lands two
-       copy-backs in one cycle when both ports are idle. A lane picks its
-       next record as the previous one lands ('Spill', 'Copy-back').
-     - mispredict, assertion that a split set lands in pairs on idle write
-       ports
+       on its own write port. The first fix let a lane pick its next record
+       only as the previous one landed, which gave one landing a lane every
+       other cycle, half the required rate. A lane now holds two records and
+       lands one a cycle, so a set split over both banks lands two a cycle
+       while both ports are idle ('Copy-back').
+     - mispredict, whose copy-back figure sign-off reads against the goal of
+       two a cycle, and the rate assertion in every run
    * - R16
      - The review asked for a locked cell count of 50,000 and a locked goal on
        the command's clock skew figure.
@@ -221,3 +224,72 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        rules').
      - mispredict and meetings, squashed results in cycles 0 and 1 and the
        check that no copy-back lands before cycle 3
+   * - C1
+     - The first rate rule required a landing only when the bank had an
+       unheld pending record two cycles before. Records already held after a
+       writeback could then wait without limit, and any free of an unrelated
+       slot in the bank excused three cycles.
+     - serious
+     - A lane must land when it holds a record picked two cycles before or
+       could have picked one then, and only frees of its own held or picked
+       records excuse it ('Rate').
+     - rate assertion in every run
+   * - C2
+     - A live set of 16 records in one bank takes 16 cycles, one a cycle.
+     - minor
+     - Each bank has one read port, so two a cycle is the rate of a set
+       spread over both banks, and the spill rule spreads the dead values
+       over the banks ('Rate', 'Spill').
+     - mispredict (split set, figure) and exception (set in one bank)
+   * - C3
+     - The text said both that a lane picks in the cycle in which one of its
+       two records is dropped and that it picks only once one lands.
+     - minor
+     - A lane picks once one of its two records lands or is dropped
+       ('Copy-back', 'Meetings').
+     - meetings
+   * - C4
+     - With the older record dropped in the cycle in which it would land, the
+       text let the younger land in that cycle, while the plan drives the
+       port only from the older record's slot.
+     - minor
+     - A record that lands or is dropped is held to the end of its cycle, so
+       the younger lands a cycle later at the earliest ('Copy-back',
+       'Meetings').
+     - meetings
+   * - C5
+     - A free by slot that arrives after the record's copy-back has landed
+       finds no record, so the restored entry would never be freed.
+     - minor
+     - No correct ROB names such a record by its slot, since the map names
+       the restored entry and its next overwriter frees it by that name. The
+       rule is stated for the neighbours ('Integration rules').
+     - not tested: the testbench's ROB keeps the rule
+   * - C6
+     - An entry waiting for its copy-back, overwritten and with a count of
+       0, could be spilled before its value arrives.
+     - none
+     - A dead entry must be written ('Spill'), and an entry's written flag is
+       set only when its copy-back lands, so such an entry is never a victim.
+     - full and meetings, through the model's spill compare
+   * - C7
+     - "The two ports never name one entry" contradicted the rule for a
+       copy-back and a writeback to one entry.
+     - wording
+     - Two writebacks never name one entry ('Write ports').
+     - none needed
+   * - C8
+     - The mispredict section said a copy-back never lands before cycle 3,
+       while the first pick is in cycle 2 and the first landing in cycle 4.
+     - wording
+     - Cycle 4 ('Mispredict').
+     - mispredict and meetings, no landing before cycle 4
+   * - C9
+     - The plan's copy-back paths left out the parity tree's depth, the
+       flops of the second record, and the frees and landing that now reach
+       the pick.
+     - minor
+     - The plan lists the paths and flops of the two-slot ring, in which the
+       data registers load only from the macro and a registered head
+       pointer selects the landing (plan, 'Copy-back lanes').
+     - placed and routed timing at SS

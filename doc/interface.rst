@@ -113,7 +113,7 @@ A result on ``exe_wb_valid[w]``, ``exe_wb_name[w]`` and ``exe_wb_data[w]`` in
 cycle t is written at the end of t. It also sets the entry's written flag, if
 the entry has a valid usage row that is not freed or restored in the same
 cycle; the data is written in either case.
-The two ports never name one entry in one cycle. Write port w carries a
+Two writebacks never name one entry in one cycle. Write port w carries a
 copy-back from L2 bank w in any cycle in which ``exe_wb_valid[w]`` is low; a
 writeback always has the port. If a copy-back on one port and a writeback on
 the other name the same entry in one cycle, port 0's data is written.
@@ -324,7 +324,7 @@ because any owner it had since the spill is younger than b.
 Execution sends no writeback of an instruction younger than b from cycle 2 on.
 A writeback in cycle 0 or 1 may still come from such an instruction; its data
 is written, and a restored value overwrites it when its copy-back lands, which
-is never before cycle 3.
+is never before cycle 4.
 
 Copy-back
 ~~~~~~~~~
@@ -355,9 +355,10 @@ cycle. A record picked by a lane stays pending until it lands or is freed.
 
 A lane lands its records in the order in which it picked them, at most one a
 cycle. A record that lands or is dropped in a cycle is held until the end of
-that cycle, so the younger record can land in the next cycle at the earliest. A record waits in c2 while the port carries a writeback; the lane's
-other record then waits behind it with its data registered, and no record is
-picked until one of the two lands.
+that cycle, so the younger record can land in the next cycle at the
+earliest. A record waits in c2 while the port carries a writeback. The
+lane's other record then waits behind it with its data registered, and no
+record is picked until one of the two lands or is dropped.
 
 No copy-back is picked or lands in a compare cycle. A copy-back whose record
 is freed before it lands, or in the cycle in which it would land, is dropped:
@@ -370,18 +371,21 @@ Rate
 The lane keeps its port busy while it has work. Lane k lands a record in
 cycle t when all of these hold:
 
-- ``exe_wb_valid[k]`` is low in t;
-- none of t-2, t-1 and t is a compare cycle;
-- no record of bank k is freed in t-2, t-1 or t, by a commit free, an undo
-  step or a compare;
-- at the start of t-2, bank k has a pending record that lane k does not
-  hold.
+- ``exe_wb_valid[k]`` is low in t, and t is not a compare cycle;
+- no record that lane k holds or picks in t-2, t-1 or t is freed in those
+  cycles, by a commit free, an undo step or a compare;
+- at the start of t, lane k holds a record that it picked in t-2 or earlier,
+  or at the start of t-2, which is not a compare cycle, bank k has a pending
+  record that lane k does not hold.
 
 A live set split over both banks therefore lands two records a cycle while
 both write ports are free of writebacks, from the cycle of the first landing
 (cycle 4 after the mispredict) until one bank runs out. A live set of 2n
-records, n in each bank, lands in n cycles. A set held in one bank lands one
-record a cycle.
+records, n in each bank, lands in n cycles. Each bank has one read port, so a
+set held in one bank lands one record a cycle. Two a cycle is the rate of a
+set spread over both banks, which the spill rule favours, since it gives the
+lowest and the highest dead entries to different lanes and alternates single
+victims between them.
 
 Parity
 ^^^^^^
@@ -544,7 +548,9 @@ Integration rules
 The neighbours must keep these rules; the block does not check them.
 
 - A read names an entry with a valid row whose value is written.
-- ``rob_free_*`` names each entry or slot once, after its last reader.
+- ``rob_free_*`` names each entry or slot once, after its last reader, and
+  never names by its slot a record whose copy-back has landed (its value is
+  back in L1, and the map names the entry).
 - Execution never writes one entry on both ports in one cycle, and sends no
   result of a squashed instruction from cycle 2 after its mispredict.
 - ``br_mispredict`` and ``br_resolve`` never share a cycle, and a mispredict
@@ -587,10 +593,14 @@ Meetings on one entry, slot or port
        again in that cycle
    * - free of a lane's older record while its younger one is in c1
      - the older is dropped; the younger lands from c2 on
+   * - free of a lane's older record in the cycle in which it would land,
+       with the younger waiting in c2
+     - the older is dropped, and the younger lands in the next cycle at the
+       earliest
    * - writebacks on port k in consecutive cycles while lane k holds two
        records
-     - both wait with their data registered; no record is picked until the
-       older lands
+     - both wait with their data registered; no record is picked until one
+       of them lands or is dropped
    * - saturated count
      - the entry is never spilled until its count is cleared at a free
    * - 32 unresolved branches

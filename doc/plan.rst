@@ -514,14 +514,14 @@ built in LVT.
 Copy-back lanes
 ~~~~~~~~~~~~~~~
 
-A lane keeps two records in flight so that it can land one every cycle. The
-record picked in c0 reads its bank's two macros, and its data is registered
-at the end of c1 in one of two data registers. The landing register drives
-the write-port mux, as before, so the path from L2 to the L1 storage is
-unchanged. The second register holds a record whose older neighbour is still
-waiting for the port. When the older record lands or is dropped, the younger
-one moves into the landing register, so the landing register loads either
-the macro output or the second register.
+A lane keeps two records in flight so that it can land one every cycle. It
+has two record slots, used as a ring. The record picked in c0 reads its
+bank's two macros, and its data is registered at the end of c1 in the slot
+that the pick chose. A slot's data register loads only from the macro, and
+its load enable is the slot's own registered read flag. A registered head
+pointer selects the older slot for the landing, so the write-port mux sees
+a 2:1 select from a register ahead of the path that was there before.
+Neither data path waits on ``exe_wb_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -529,19 +529,25 @@ the macro output or the second register.
    * - Path
      - ps
      - Stages
-   * - macro read to the landing register
-     - 240 + 3 x 62 x 1.05 + 33 = 468
-     - ``rclk`` to ``rdata_out`` (derated view), parity XOR tree for the
-       error flag, the load mux, setup
-   * - landing register to the L1 storage
-     - as before
-     - write-port select and the entry's data mux
+   * - macro read to the slot's error flag
+     - 240 + 5 x 62 x 1.05 + 33 = 599
+     - ``rclk`` to ``rdata_out`` (derated view), four levels of XOR for a
+       byte and its parity bit, one OR of the eight bytes, setup
+   * - macro read to the slot's data register
+     - 240 + 33 = 273
+     - no logic
+   * - head pointer to the L1 storage
+     - as before, plus one 2:1 mux (about 30)
+     - head select, write-port select and the entry's data mux
+   * - held records' frees to the pick
+     - registered requests, 2 x 6 compares of 6 bits, then the macro's
+       read enable
+     - the pick is blocked while both slots are kept, so the frees and the
+       landing (``exe_wb_valid`` at the pins) now reach the read enable
 
-The pick into c0 now also sees whether the lane's held record lands in the
-same cycle, which comes from ``exe_wb_valid`` at the pins. That path was there
-before (a lane picked in the cycle of its landing) and keeps its budget.
-The two lanes add 2 x 70 flops (value, logical name and error flag of the
-second record) and the pick excludes both held rows.
+Each lane adds one record slot of 83 flops (64 value, 5 logical name, 1
+error, 5 row, 6 former entry, valid and read flags) and a head pointer, 168
+flops for the two lanes. The pick excludes both held rows.
 
 Summary and hold
 ~~~~~~~~~~~~~~~~
