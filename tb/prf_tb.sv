@@ -3284,3 +3284,46 @@ module prf_tb;
   end
 
 endmodule
+
+// DESIGN INVARIANTS
+// These checkers are bound into the RTL modules, so that a netlist or a
+// flattened copy of the design, which has no such modules, still builds
+// with the bench and simply runs without them.
+
+// The spill stages index the usage rows with a 6-bit name over N entries.
+// Every name comes from the one-hot pick over the rows, so it stays below N.
+module prf_copy_checks #(
+  parameter ENTRIES = 48
+) (
+  input wire        clk,
+  input wire        rst,
+  input wire [1:0]  s1_valid_q,
+  input wire [11:0] s1_victim_q,
+  input wire [1:0]  s2_valid_q,
+  input wire [11:0] s2_victim_q,
+  input wire [1:0]  s3_valid_q,
+  input wire [11:0] s3_victim_q
+);
+
+  task automatic stop(input string message);
+    $display("ERROR at %0t: %s", $time, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // SPILL VICTIM NAMES
+  always @(posedge clk)
+    if (!rst)
+      for (int k = 0; k < 2; k++) begin
+        if (s1_valid_q[k] && s1_victim_q[6*k +: 6] >= 6'(ENTRIES))
+          stop($sformatf("spill lane %0d holds victim %0d in s1, beyond the bank", k, s1_victim_q[6*k +: 6]));
+        if (s2_valid_q[k] && s2_victim_q[6*k +: 6] >= 6'(ENTRIES))
+          stop($sformatf("spill lane %0d holds victim %0d in s2, beyond the bank", k, s2_victim_q[6*k +: 6]));
+        if (s3_valid_q[k] && s3_victim_q[6*k +: 6] >= 6'(ENTRIES))
+          stop($sformatf("spill lane %0d holds victim %0d in s3, beyond the bank", k, s3_victim_q[6*k +: 6]));
+      end
+
+endmodule
+
+bind prf_copy prf_copy_checks #(.ENTRIES(ENTRIES)) bench_checks (.*);
