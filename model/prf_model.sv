@@ -210,10 +210,15 @@ module prf_model #(
   logic [82:0]  s4_data [2];
   logic         last_lane;
 
-  // copy-back lanes
-  logic [1:0]   cb_phase [2];          // 0 idle, 1 in c1, 2 in c2
-  logic [5:0]   cb_slot [2];
-  logic [82:0]  cb_data [2];
+  // copy-back lanes, two records each in pick order (index 0 the older)
+  logic [1:0]   cb_phase [2][2];       // 0 empty, 1 in c1, 2 in c2 or waiting
+  logic [5:0]   cb_slot [2][2];
+  logic [82:0]  cb_data [2][2];
+
+  // rate rule history, bit 0 the cycle just ended
+  logic [1:0]   rate_compare;
+  logic [1:0]   rate_freed [2];
+  logic [1:0]   rate_unheld [2];
 
   // fault injection
   logic         fault_armed;
@@ -250,8 +255,10 @@ module prf_model #(
   logic [1:0]   spill_waiting;         // lanes in s1 in this cycle
   logic [3:0]   spill_stages [2];      // s1 to s4 occupied, by lane
   int           spill_grants;          // read ports granted to spills in the cycle just ended
-  logic [1:0]   copyback_phase [2];
+  logic [1:0]   copyback_phase [2];    // of the older record
   logic [5:0]   copyback_entry [2];
+  int           copyback_held [2];
+  logic [1:0]   rate_due;              // the rate rule asks each lane to land in the cycle just ended
   int           free_entries;
 
   // COVERAGE
@@ -398,8 +405,9 @@ module prf_model #(
 
   function automatic bit copyback_in_flight(input logic [5:0] entry);
     for (int k = 0; k < 2; k++)
-      if (cb_phase[k] != 2'd0 && record[cb_slot[k]].valid && record[cb_slot[k]].former == entry)
-        return 1'b1;
+      for (int j = 0; j < 2; j++)
+        if (cb_phase[k][j] != 2'd0 && record[cb_slot[k][j]].valid && record[cb_slot[k][j]].former == entry)
+          return 1'b1;
     return 1'b0;
   endfunction
 
@@ -490,8 +498,13 @@ module prf_model #(
       s1[k] = '0;
       s2[k] = '0;
       s3[k] = '0;
-      cb_phase[k] = 2'd0;
+      cb_phase[k][0] = 2'd0;
+      cb_phase[k][1] = 2'd0;
+      rate_freed[k] = '0;
+      rate_unheld[k] = '0;
     end
+    rate_compare = '0;
+    rate_due = '0;
     s4_valid = '0;
     last_lane = 1'b1;
     fault_armed = 1'b0;
@@ -552,6 +565,9 @@ module prf_model #(
     logic [1:0]  wake_next;
     logic [5:0]  wake_name_next [2];
     logic        parity_next;
+    logic [63:0] held_start;
+    logic [1:0]  unheld_now;
+    logic [1:0]  freed_now;
     logic        ck_do;
     logic [4:0]  ck_do_slot;
 
@@ -575,6 +591,17 @@ module prf_model #(
     count_clear = '0;
     compare_freed = '0;
     mp_now = br_mispredict;
+
+    // RECORDS HELD BY THE LANES
+    held_start = '0;
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < 2; j++)
+        if (cb_phase[k][j] != 2'd0)
+          held_start[cb_slot[k][j]] = 1'b1;
+    unheld_now = '0;
+    for (int s = 0; s < 64; s++)
+      if (record_c[s].valid && record_c[s].pending && !held_start[s])
+        unheld_now[s % 2] = 1'b1;
 
     // CHECKPOINT WRITE
     // The write of the group answered in this cycle lands at its end. No
@@ -651,6 +678,12 @@ module prf_model #(
         end
     end
 
+    // frees of records by requests and the compare, for the rate rule
+    freed_now = '0;
+    for (int s = 0; s < 64; s++)
+      if (record_c[s].valid && !record[s].valid)
+        freed_now[s % 2] = 1'b1;
+
     // SPILL S3
     move_valid_next = '0;
     for (int k = 0; k < 2; k++) begin
@@ -683,24 +716,26 @@ module prf_model #(
     end
 
     // COPY-BACK LANDING
+    // Only the older record of a lane can land. One that is dropped in this
+    // cycle still holds the lane until its end.
     landed = '0;
     land_error = '0;
     for (int k = 0; k < 2; k++) begin
       landed_entry[k] = '0;
-      if (cb_phase[k] == 2'd2 && record[cb_slot[k]].valid && record[cb_slot[k]].pending
+      if (cb_phase[k][0] == 2'd2 && record[cb_slot[k][0]].valid && record[cb_slot[k][0]].pending
           && !exe_wb_valid[k] && !mp1_valid) begin
         logic [5:0] entry;
-        entry = cb_data[k][82:77];
+        entry = cb_data[k][0][82:77];
         landed[k] = 1'b1;
         landed_entry[k] = entry;
-        land_error[k] = byte_parity(cb_data[k][63:0]) != cb_data[k][71:64];
+        land_error[k] = byte_parity(cb_data[k][0][63:0]) != cb_data[k][0][71:64];
         // port 0 wins when the other port writes the same entry
         if (exe_wb_valid[1-k] && exe_wb_name[6*(1-k) +: 6] == entry)
           cov_cb_wb_same_entry++;
         if (!(k == 1 && exe_wb_valid[0] && exe_wb_name[5:0] == entry))
-          value[entry] = cb_data[k][63:0];
+          value[entry] = cb_data[k][0][63:0];
         row[entry].written = 1'b1;
-        row[entry].lreg = cb_data[k][76:72];
+        row[entry].lreg = cb_data[k][0][76:72];
         for (int p = 0; p < 4; p++)
           if (rd_valid_q[p] && !rd_release_q[p] && rd_name_q[p] == entry)
             cov_cb_read_meet++;
@@ -708,12 +743,22 @@ module prf_model #(
           for (int j = 0; j < 8; j++)
             if (rs_rn_valid[j/2] && rs_src_valid[j] && map_c[rs_src_lreg[5*j +: 5]] == entry)
               cov_landing_ready_meet++;
-        free_slot(cb_slot[k]);
+        free_slot(cb_slot[k][0]);
         cov_cb_landed++;
       end
     end
     if (landed == 2'b11)
       cov_cb_pair++;
+
+    // RATE RULE
+    for (int k = 0; k < 2; k++)
+      rate_due[k] = !exe_wb_valid[k] && !mp1_valid && rate_compare == 2'b00
+                    && !freed_now[k] && rate_freed[k] == 2'b00 && rate_unheld[k][1];
+    rate_compare = {rate_compare[0], mp1_valid};
+    for (int k = 0; k < 2; k++) begin
+      rate_freed[k] = {rate_freed[k][0], freed_now[k]};
+      rate_unheld[k] = {rate_unheld[k][0], unheld_now[k]};
+    end
 
     // WRITEBACKS
     for (int w = 0; w < 2; w++)
@@ -1055,6 +1100,7 @@ module prf_model #(
     wake_next = '0;
     parity_next = 1'b0;
     for (int k = 0; k < 2; k++) begin
+      int kept;
       wake_name_next[k] = '0;
       if (landed[k]) begin
         wake_next[k] = 1'b1;
@@ -1064,31 +1110,44 @@ module prf_model #(
           cov_parity_errors++;
           if (!plog_valid) begin
             plog_valid = 1'b1;
-            plog_former = cb_data[k][82:77];
-            plog_lreg = cb_data[k][76:72];
-            plog_slot = cb_slot[k];
+            plog_former = cb_data[k][0][82:77];
+            plog_lreg = cb_data[k][0][76:72];
+            plog_slot = cb_slot[k][0];
           end
           if (parity_count != 16'hffff)
             parity_count = parity_count + 16'd1;
         end
         copyback_count = copyback_count + 32'd1;
-        cb_phase[k] = 2'd0;
-      end else if (cb_phase[k] != 2'd0 && !record[cb_slot[k]].valid) begin
-        cov_cb_dropped++;
-        cb_phase[k] = 2'd0;
-      end else if (cb_phase[k] == 2'd1) begin
-        cb_phase[k] = 2'd2;
       end
-      if (cb_phase[k] == 2'd0 && !mp1_valid) begin
+
+      // landed and dropped records leave, the younger moves up
+      kept = 0;
+      for (int j = 0; j < 2; j++) begin
+        if (cb_phase[k][j] == 2'd0 || (j == 0 && landed[k]))
+          continue;
+        if (!record[cb_slot[k][j]].valid) begin
+          cov_cb_dropped++;
+          continue;
+        end
+        cb_phase[k][kept] = 2'd2;
+        cb_slot[k][kept] = cb_slot[k][j];
+        cb_data[k][kept] = cb_data[k][j];
+        kept++;
+      end
+      for (int j = kept; j < 2; j++)
+        cb_phase[k][j] = 2'd0;
+
+      // pick with at most one record left
+      if (kept < 2 && !mp1_valid) begin
         int found;
         found = -1;
         for (int s = 62 + k; s >= 0; s -= 2)
-          if (record_c[s].valid && record_c[s].pending && record[s].valid)
+          if (record_c[s].valid && record_c[s].pending && record[s].valid && !held_start[s])
             found = s;
         if (found >= 0) begin
-          cb_phase[k] = 2'd1;
-          cb_slot[k] = 6'(found);
-          cb_data[k] = l2[found];
+          cb_phase[k][kept] = 2'd1;
+          cb_slot[k][kept] = 6'(found);
+          cb_data[k][kept] = l2[found];
         end
       end
     end
@@ -1326,8 +1385,9 @@ module prf_model #(
     for (int k = 0; k < 2; k++)
       spill_stages[k] = {s4_valid[k], s3[k].valid, s2[k].valid, s1[k].valid};
     for (int k = 0; k < 2; k++) begin
-      copyback_phase[k] = cb_phase[k];
-      copyback_entry[k] = cb_data[k][82:77];
+      copyback_phase[k] = cb_phase[k][0];
+      copyback_entry[k] = cb_data[k][0][82:77];
+      copyback_held[k] = int'(cb_phase[k][0] != 2'd0) + int'(cb_phase[k][1] != 2'd0);
     end
     free_entries = popcount(free_list);
   end
