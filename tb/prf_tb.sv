@@ -2317,25 +2317,56 @@ module prf_tb;
   endtask
 
   // MISPREDICT SEQUENCES
-  // A live set split over both banks lands two values a cycle while both
-  // write ports are idle.
+  // A live set of sixteen values split evenly over both banks lands two
+  // values a cycle while both write ports are idle. The rate is the values
+  // landed over the cycles from the first landing to the last, inclusive.
+  real         copyback_rate = 0.0;
+
   task automatic copyback_pairs();
     int older;
     int younger;
     int earlier;
     int expected;
+    int first;
+    int last;
+    int landed;
+    int busy;
     go_directed();
     axi_write(12'h004, 32'd63, 2'b00);
-    nested_live_set(32'h0000_00ff, '0, older, younger);
+    nested_live_set(32'h0000_ffff, '0, older, younger);
+    if (l2_used(0) != 8 || l2_used(1) != 8)
+      fail($sformatf("the live set lies %0d and %0d in the two banks, not 8 and 8", l2_used(0), l2_used(1)));
     expected = l2_used(0) < l2_used(1) ? l2_used(0) : l2_used(1);
     hold_exec = 1'b1;
     earlier = double_wakes;
     force_mispredict_seq = older;
-    run(24);
+    first = -1;
+    last = -1;
+    landed = 0;
+    busy = 0;
+    for (int i = 0; i < 24; i++) begin
+      step();
+      if (d_sch_wake_valid != '0) begin
+        if (first < 0)
+          first = cyc - 1;
+        last = cyc - 1;
+        landed += $countones(d_sch_wake_valid);
+      end
+      if (exe_wb_valid != '0)
+        busy++;
+    end
     hold_exec = 1'b0;
-    if (expected == 0 || double_wakes - earlier < expected)
-      fail($sformatf("a live set of %0d and %0d values in the two banks landed in %0d pairs",
-                     l2_used(0), l2_used(1), double_wakes - earlier));
+    if (busy > 0)
+      fail($sformatf("write ports carried results in %0d cycles while the live set landed", busy));
+    if (landed != 16)
+      fail($sformatf("%0d of the 16 values of the live set landed", landed));
+    if (double_wakes - earlier < expected)
+      fail($sformatf("a live set of 8 values in each bank landed in %0d pairs", double_wakes - earlier));
+    if (first >= 0)
+      copyback_rate = real'(landed) / real'(last - first + 1);
+    $display("FIGURE copy_backs_per_cycle %0.3f", copyback_rate);
+    $display("live set of %0d values landed in cycles %0d to %0d after the mispredict in cycle %0d",
+             landed, first, last, last_mispredict);
     pair_checks++;
   endtask
 
