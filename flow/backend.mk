@@ -160,6 +160,15 @@ $(PICTURES)/routed.png: scripts/layout_image.tcl $(BUILD)/final.def
 $(PICTURES)/congestion.png: scripts/layout_image.tcl $(BUILD)/groute.def
 	$(call picture,congestion,$(BUILD)/groute.def)
 
+# UNITS PICTURE
+# The README's picture of the routed block, with each unit in its own colour
+.PHONY: layout-picture
+layout-picture: runs/pictures/layout-units.png
+
+runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
+	python3 scripts/layout_units.py --def $(BUILD)/final.def --lef $(SC_LEF) $(MACRO_LEF) \
+	  --title '$(DESIGN_NAME), routed layout' -o $@
+
 # HAND-OFF
 # Each timing view is written in a session with its corner alone, from the
 # functional constraints less the driving cells, which would otherwise be
