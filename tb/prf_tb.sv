@@ -602,7 +602,23 @@ module prf_tb;
     parity_pulse_due = 1'b1;
   endtask
 
+  // Copy-back rate, as the specification's 'Rate' rule gives it. The model
+  // keeps the rule's conditions from its own records and lanes; the landing
+  // is seen here as the design's wake one cycle later.
+  int          rate_cycles = 0;
+
+  task automatic check_rate();
+    for (int k = 0; k < 2; k++)
+      if (model.rate_due[k]) begin
+        rate_cycles++;
+        if (!d_sch_wake_valid[k])
+          fail($sformatf("lane %0d had a pending record it did not hold two cycles before, a free port and no free or compare since, and landed nothing in cycle %0d",
+                         k, cyc - 1));
+      end
+  endtask
+
   task automatic observe_wakes();
+    check_rate();
     parity_pulse_due = 1'b0;
     for (int k = 0; k < 2; k++)
       if (d_sch_wake_valid[k]) begin
@@ -3267,6 +3283,7 @@ module prf_tb;
              ax_done, ax_aborted, flushes_short, flushes_with_releases);
     $display("  corruptions placed %0d, landed %0d; releases after a restore %0d; wrong-path results %0d+%0d",
              injected, expected_parity, release_restored, wb_squashed[0], wb_squashed[1]);
+    $display("  lane cycles in which the rate rule asked for a landing %0d", rate_cycles);
   endtask
 
   // MAIN
