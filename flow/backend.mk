@@ -70,17 +70,24 @@ PICTURES = $(BUILD)/pictures
 IMAGE_WIDTH = 1200
 
 # HAND-OFF
-HANDOFF = build/handoff
-HANDOFF_CORNERS = SS TT FF
-LIB_FILES_SS = $(SLOW_LIB_FILES)
-LIB_FILES_TT = $(TYPICAL_LIB_FILES)
-LIB_FILES_FF = $(FAST_LIB_FILES)
+# The views go to HANDOFF, and the stamp, logs and runs behind them to its
+# work folder, which is not handed off.
+HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS = ss tt ff
+LIB_FILES_ss = $(SLOW_LIB_FILES)
+LIB_FILES_tt = $(TYPICAL_LIB_FILES)
+LIB_FILES_ff = $(FAST_LIB_FILES)
+# Drop maps of each rail, PREFIX then the net, from sign-off run 07 on
+# layout C (runs/07-signoff-frozen.rst)
+HANDOFF_IR_RUN = 07
+HANDOFF_IR_PREFIX = runs/pictures/ir-3-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
 
 # STAGE INPUTS
-BACKEND_STAGES = cts global_route detail_route eco finish gds handoff
+BACKEND_STAGES = cts global_route detail_route eco finish gds
 
 INPUTS_cts = flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
 VARS_cts = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -106,9 +113,6 @@ VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME
 
 INPUTS_gds = scripts/merge_gds.py $(BUILD)/final.def
 VARS_gds = KLAYOUT_TECH TECH_LEF SC_LEF MACRO_LEF GDS_FILES GDS_ALLOW_EMPTY DESIGN_NAME
-
-INPUTS_handoff = flow/handoff.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(BUILD)/final.odb
-VARS_handoff = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES EXTRACTION_RULES FILL_CELLS TAP_CELL_NAME
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))
 
@@ -170,27 +174,94 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 	  --title '$(DESIGN_NAME), routed layout' -o $@
 
 # HAND-OFF
+# The layout stages' stamps and logs stay in the layout's build folder, and
+# the hand-off keeps its own, so that views can be written from a layout
+# that another build folder holds without writing into it.
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME),_workload.saif _ir_VDD.png _ir_VSS.png)
+
+handoff: $(HANDOFF)/manifest.tsv
+
+$(HANDOFF)/manifest.tsv: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --exclude work --layout $(BUILD)/final.odb \
+	  --source $(DESIGN_NAME).odb=$(BUILD)/final.odb --source $(DESIGN_NAME).def=$(BUILD)/final.def \
+	  --source $(DESIGN_NAME).gds=$(BUILD)/final.gds \
+	  $(foreach net,VDD VSS,--source virus/$(DESIGN_NAME)_ir_$(net).png='$(HANDOFF_IR_PREFIX)$(net).png of sign-off run $(HANDOFF_IR_RUN)') \
+	  -o $@
+
+INPUTS_handoff = flow/handoff.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(BUILD)/final.odb
+VARS_handoff = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES EXTRACTION_RULES FILL_CELLS TAP_CELL_NAME
+
+$(HANDOFF_WORK)/handoff.sum: FORCE $(INPUTS_handoff)
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_handoff); $(foreach var,$(sort $(VARS_handoff)),echo '$(var)=$($(var))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Layout, database and GDS as the flow wrote them
+$(HANDOFF)/$(DESIGN_NAME).odb: $(BUILD)/final.odb
+$(HANDOFF)/$(DESIGN_NAME).def: $(BUILD)/final.def
+$(HANDOFF)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN_NAME).odb $(HANDOFF)/$(DESIGN_NAME).def $(HANDOFF)/$(DESIGN_NAME).gds:
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Each timing view is written in a session with its corner alone, from the
 # functional constraints less the driving cells, which would otherwise be
-# counted into every arc of the view.
-handoff: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
-
-$(HANDOFF)/views.sdc: $(SDC_FILE)
+# counted into every arc of the view. The mode constraints keep them, as
+# sign-off reads them.
+$(HANDOFF_WORK)/views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(STAMPS)/handoff.sum $(HANDOFF)/views.sdc
-	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=lib $(call run_layout_log,handoff,handoff_$*)
+$(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF_WORK)/handoff.sum $(HANDOFF_WORK)/views.sdc
+	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=lib \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_$*.log)
 
-$(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(STAMPS)/handoff.sum
-	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
-	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='sdc lef verilog' $(call run_layout_log,handoff,handoff_func)
+$(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(HANDOFF_WORK)/handoff.sum
+	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='sdc lef verilog' \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_func.log)
 
-$(HANDOFF)/$(DESIGN_NAME)_shift.sdc: $(STAMPS)/handoff.sum
-	@mkdir -p $(LOGS); HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
-	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS=sdc $(call run_layout_log,handoff,handoff_shift)
+$(HANDOFF)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_WORK)/handoff.sum
+	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=ss HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS=sdc \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_shift.log)
+
+# POWER VIRUS
+# The workload run of the bench on the hand-off netlist, dumped from time
+# zero to its end at the period that sign-off gives the bench, since
+# signoff/prf.toml sets no window. The kit has cell models of RVT alone;
+# the LVT and SLVT cells are copies with the names changed.
+HANDOFF_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+HANDOFF_BENCH = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+HANDOFF_MACRO_MODELS = sim/fakeregfile_32x46.v
+HANDOFF_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(HANDOFF_WORK)/activity/files.f: $(HANDOFF_CELL_MODELS)
+	@mkdir -p $(@D)
+	for model in $(HANDOFF_CELL_MODELS); do \
+	  for vt in L SL; do \
+	    sed -e '/^primitive\b/,/^endprimitive\b/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(@D)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	{ $(foreach model,$(HANDOFF_CELL_MODELS),echo '-v $(abspath $(model))';) \
+	  for copy in $(abspath $(@D))/*_L.v $(abspath $(@D))/*_SL.v; do echo "-v $$copy"; done; } > $@
+
+$(HANDOFF)/virus/$(DESIGN_NAME)_workload.saif: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_WORK)/activity/files.f \
+  $(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) design.json
+	@mkdir -p $(@D)
+	$(call workload_activity,$(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) $<,$(HANDOFF_WORK)/activity/files.f,$(HANDOFF_PERIOD_NS),$@) \
+	  > $(HANDOFF_WORK)/activity/workload.log 2>&1; status=$$?; tail -4 $(HANDOFF_WORK)/activity/workload.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(HANDOFF_WORK)/activity/workload.log; then \
+	    echo "workload run failed: see $(HANDOFF_WORK)/activity/workload.log"; rm -f $@; exit 1; \
+	  fi
+
+$(HANDOFF)/virus/$(DESIGN_NAME)_ir_%.png: $(HANDOFF_IR_PREFIX)%.png
+	@mkdir -p $(@D)
+	cp $< $@
 
 # SIGN-OFF
 # Every stage is rebuilt as far as its inputs changed, then the sign-off run
