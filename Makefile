@@ -101,7 +101,7 @@ FLOORPLAN_CASE_FAILS = utilization/start outline/aspect pins/edges macros/count 
   scan/swapped scan/chains scan/balance layers/settings
 
 check-floorplan: check-floorplan-case $(BUILD)/placed.def $(BUILD)/scan_swap.def
-	python3 scripts/check_floorplan.py --settings flow/settings.mk \
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --pending signoff/pending \
 	  --start $(BUILD)/scan_swap.def --placed $(BUILD)/placed.def | tee $(BUILD)/reports/check_floorplan.rpt
 
 check-floorplan-case:

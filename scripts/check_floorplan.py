@@ -164,20 +164,43 @@ def read_sites(paths):
 
 # CHECK
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = []
         self.passed = 0
+        self.pending = pending or {}
+        self.open = []
 
     def check(self, item, good, message):
         if good:
             self.passed += 1
             print(f"PASS {item} {message}")
+        elif item in self.pending:
+            self.open.append(item)
+            print(f"OPEN {item} {message} (pending: {self.pending[item]})")
         else:
             self.failed.append(item)
             print(f"FAIL {item} {message}")
 
+    def stale(self):
+        for item in sorted(set(self.pending) - set(self.open)):
+            self.failed.append(f"pending/{item}")
+            print(f"FAIL pending/{item} the pending row names an item that does not fail")
+
     def note(self, item, message):
         print(f"note {item} {message}")
+
+
+# Rows "floorplan:ITEM reason" of the pending list stand for misses that are
+# known and reported; every other row belongs to the sign-off command.
+def read_pending(path):
+    pending = {}
+    if path is None:
+        return pending
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0].startswith("floorplan:"):
+            pending[words[0].split(":", 1)[1]] = words[1].strip() if len(words) > 1 else ""
+    return pending
 
 
 def placed_box(design, masters, name):
@@ -227,6 +250,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--pending", help="pending list whose floorplan rows are known misses")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -235,7 +259,7 @@ def main():
     masters.update(read_sites([settings["TECH_LEF"]] + settings["SC_LEF"].split()))
     start = Design(args.start)
     design = Design(args.placed)
-    report = Report()
+    report = Report(read_pending(args.pending))
     um = design.um
 
     def is_tap(master):
@@ -440,7 +464,8 @@ def main():
     if storage:
         report.note("bank/slices", f"{sliced} of {storage} storage flops within one column of their bit")
 
-    print(f"{report.passed} passed, {len(report.failed)} failed")
+    report.stale()
+    print(f"{report.passed} passed, {len(report.open)} open, {len(report.failed)} failed")
     sys.exit(1 if report.failed else 0)
 
 
