@@ -217,8 +217,8 @@ module prf_model #(
 
   // rate rule history, bit 0 the cycle just ended
   logic [1:0]   rate_compare;
-  logic [1:0]   rate_freed [2];
-  logic [1:0]   rate_unheld [2];
+  logic [1:0]   rate_freed [2];        // a record the lane held was freed
+  logic [1:0]   rate_unheld [2];       // the bank had a pending record the lane did not hold
 
   // fault injection
   logic         fault_armed;
@@ -567,6 +567,7 @@ module prf_model #(
     logic        parity_next;
     logic [63:0] held_start;
     logic [1:0]  unheld_now;
+    logic [1:0]  ripe_now;
     logic [1:0]  freed_now;
     logic        ck_do;
     logic [4:0]  ck_do_slot;
@@ -594,10 +595,14 @@ module prf_model #(
 
     // RECORDS HELD BY THE LANES
     held_start = '0;
+    ripe_now = '0;
     for (int k = 0; k < 2; k++)
-      for (int j = 0; j < 2; j++)
+      for (int j = 0; j < 2; j++) begin
         if (cb_phase[k][j] != 2'd0)
           held_start[cb_slot[k][j]] = 1'b1;
+        if (cb_phase[k][j] == 2'd2)
+          ripe_now[k] = 1'b1;
+      end
     unheld_now = '0;
     for (int s = 0; s < 64; s++)
       if (record_c[s].valid && record_c[s].pending && !held_start[s])
@@ -678,11 +683,12 @@ module prf_model #(
         end
     end
 
-    // frees of records by requests and the compare, for the rate rule
+    // held records freed by requests and the compare, for the rate rule
     freed_now = '0;
-    for (int s = 0; s < 64; s++)
-      if (record_c[s].valid && !record[s].valid)
-        freed_now[s % 2] = 1'b1;
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < 2; j++)
+        if (cb_phase[k][j] != 2'd0 && record_c[cb_slot[k][j]].valid && !record[cb_slot[k][j]].valid)
+          freed_now[k] = 1'b1;
 
     // SPILL S3
     move_valid_next = '0;
@@ -749,16 +755,6 @@ module prf_model #(
     end
     if (landed == 2'b11)
       cov_cb_pair++;
-
-    // RATE RULE
-    for (int k = 0; k < 2; k++)
-      rate_due[k] = !exe_wb_valid[k] && !mp1_valid && rate_compare == 2'b00
-                    && !freed_now[k] && rate_freed[k] == 2'b00 && rate_unheld[k][1];
-    rate_compare = {rate_compare[0], mp1_valid};
-    for (int k = 0; k < 2; k++) begin
-      rate_freed[k] = {rate_freed[k][0], freed_now[k]};
-      rate_unheld[k] = {rate_unheld[k][0], unheld_now[k]};
-    end
 
     // WRITEBACKS
     for (int w = 0; w < 2; w++)
@@ -1138,12 +1134,21 @@ module prf_model #(
         cb_phase[k][j] = 2'd0;
 
       // pick with at most one record left
+      // A record freed in this cycle is not taken. For the rate rule it
+      // counts as picked and freed when it is the lowest one waiting.
       if (kept < 2 && !mp1_valid) begin
         int found;
+        int lowest;
         found = -1;
+        lowest = -1;
         for (int s = 62 + k; s >= 0; s -= 2)
-          if (record_c[s].valid && record_c[s].pending && record[s].valid && !held_start[s])
-            found = s;
+          if (record_c[s].valid && record_c[s].pending && !held_start[s]) begin
+            lowest = s;
+            if (record[s].valid)
+              found = s;
+          end
+        if (lowest >= 0 && !record[lowest].valid)
+          freed_now[k] = 1'b1;
         if (found >= 0) begin
           cb_phase[k][kept] = 2'd1;
           cb_slot[k][kept] = 6'(found);
@@ -1151,6 +1156,17 @@ module prf_model #(
         end
       end
     end
+
+    // RATE RULE
+    for (int k = 0; k < 2; k++)
+      rate_due[k] = !exe_wb_valid[k] && !mp1_valid && !freed_now[k] && rate_freed[k] == 2'b00
+                    && (ripe_now[k] || (rate_unheld[k][1] && !rate_compare[1]));
+    rate_compare = {rate_compare[0], mp1_valid};
+    for (int k = 0; k < 2; k++) begin
+      rate_freed[k] = {rate_freed[k][0], freed_now[k]};
+      rate_unheld[k] = {rate_unheld[k][0], unheld_now[k]};
+    end
+
 
     // READ PORTS
     for (int p = 0; p < 4; p++) begin

@@ -612,7 +612,7 @@ module prf_tb;
       if (model.rate_due[k]) begin
         rate_cycles++;
         if (!d_sch_wake_valid[k])
-          fail($sformatf("lane %0d had a pending record it did not hold two cycles before, a free port and no free or compare since, and landed nothing in cycle %0d",
+          fail($sformatf("lane %0d held a record picked two cycles before or could have picked one then, had a free port and no free of its records, and landed nothing in cycle %0d",
                          k, cyc - 1));
       end
   endtask
@@ -639,8 +639,8 @@ module prf_tb;
         end else begin
           if (l2_owner[val_slot[v]] == v)
             l2_owner[val_slot[v]] = -1;
-          if (cyc - 1 < val_restore_cycle[v] + 3)
-            fail($sformatf("copy-back of value %0d landed in cycle %0d, less than three cycles after its restore in cycle %0d",
+          if (cyc - 1 < val_restore_cycle[v] + 4)
+            fail($sformatf("copy-back of value %0d landed in cycle %0d, less than four cycles after its restore in cycle %0d",
                            v, cyc - 1, val_restore_cycle[v]));
           val_loc[v] = L_L1;
           val_ready[v] = cyc - 1;
