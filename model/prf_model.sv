@@ -290,6 +290,9 @@ module prf_model #(
   int cov_undo_free_pending = 0;
   int cov_bypass [2] = '{0, 0};
   int cov_read_after_write = 0;
+  int cov_lane_slot [6][64];           // a free on request lane (commit 0 to 3, undo 4 and 5) of a pending record's former entry
+  int cov_record_entry [64][N];        // a record's former entry matched at a grant, drop or slot free of the compare planes
+  int free_lane;
 
   // CONTROL OUTPUTS
   always_comb begin
@@ -377,6 +380,11 @@ module prf_model #(
     return 0;
   endfunction
 
+  task automatic hit_former(input logic [5:0] slot);
+    if (record[slot].former < 6'(N))
+      cov_record_entry[slot][record[slot].former]++;
+  endtask
+
   task automatic free_slot(input logic [5:0] slot);
     record[slot].valid = 1'b0;
     record[slot].pending = 1'b0;
@@ -392,8 +400,11 @@ module prf_model #(
       cov_sat_clear++;
     end
     for (int s = 0; s < 64; s++)
-      if (record[s].valid && record[s].pending && record[s].former == entry)
+      if (record[s].valid && record[s].pending && record[s].former == entry) begin
+        if (free_lane >= 0)
+          cov_lane_slot[free_lane][s]++;
         free_slot(6'(s));
+      end
   endtask
 
   function automatic bit copyback_waiting(input logic [5:0] entry);
@@ -417,6 +428,7 @@ module prf_model #(
     if (record[slot].valid && record[slot].pending) begin
       if (redirected) cov_redirect_pending++;
       else            cov_slot_free_pending++;
+      hit_former(slot);
       free_entry(record[slot].former);
     end
     free_slot(slot);
@@ -435,6 +447,7 @@ module prf_model #(
     if (found == 2) cov_redirect_prev++;
     if (found != 0) free_reached_slot(slot, 1'b1);
     else            free_entry(entry);
+    free_lane = -1;
   endtask
 
   task automatic make_live(input logic [5:0] slot, input logic settle_start);
@@ -631,10 +644,15 @@ module prf_model #(
     end
 
     // COMMIT FREES
+    free_lane = -1;
     for (int i = 0; i < 4; i++)
       if (fr_valid_q[i]) begin
-        if (fr_l2_q[i]) free_reached_slot(fr_name_q[i], 1'b0);
-        else            free_named(fr_name_q[i]);
+        if (fr_l2_q[i]) begin
+          free_reached_slot(fr_name_q[i], 1'b0);
+        end else begin
+          free_lane = i;
+          free_named(fr_name_q[i]);
+        end
       end
 
     // UNDO STEPS
@@ -642,6 +660,7 @@ module prf_model #(
       if (ud_valid_q[u]) begin
         if (copyback_waiting(ud_name_q[u]))
           cov_undo_free_pending++;
+        free_lane = 4 + u;
         free_named(ud_name_q[u]);
         if (ud_prev_l2_q[u] || recent_move(ud_prev_q[u], slot) != 0) begin
           if (ud_prev_l2_q[u])
@@ -675,8 +694,11 @@ module prf_model #(
       for (int s = 0; s < 64; s++)
         if (record[s].valid) begin
           if (younger(record_c[s].start_tag, record_c[s].start_settled, mp1_tag)) begin
+            if (record_c[s].pending)
+              hit_former(6'(s));
             free_slot(6'(s));
           end else if (!record[s].pending && younger(record_c[s].end_tag, record_c[s].end_settled, mp1_tag)) begin
+            hit_former(6'(s));
             make_live(6'(s), 1'b0);
             cov_live_records++;
           end

@@ -2772,6 +2772,85 @@ module prf_tb;
     quiesce(2000);
   endtask
 
+  // SLOT AND LANE SWEEPS
+  // Dead values whose commits are held fill the low rows of both banks, so
+  // that the live set of the next mispredict lies in bank k from row `row`
+  // up. Port k is held while the set waits, and new writers of the live
+  // registers commit four a cycle in a rotated order, so that each commit
+  // lane frees the former entry of a record still waiting in bank k. The
+  // live values overwrite sixteen older ones, which take eight rows of each
+  // bank below the set unless their own writers commit first.
+  task automatic frees_by_lane(input int bank, input int row, input int turn);
+    int  older;
+    int  younger;
+    int  first;
+    int  regs [16];
+    logic [31:0] live;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    live = '0;
+    for (int i = 0; i < 16; i++) begin
+      regs[i] = 2 * i;
+      live[regs[i]] = 1'b1;
+    end
+    if (row > 0) begin
+      hold_commit = 1'b1;
+      for (int g = 0; g < 40 && l2_used(bank) < row - 8; g++) begin
+        bit taken;
+        try_group(4'hf, 4'hf, {5'(4*(g%8)+3), 5'(4*(g%8)+2), 5'(4*(g%8)+1), 5'(4*(g%8))}, '0, '0, '0, 80, first, taken);
+        run(8);
+      end
+    end
+    nested_live_set(live, '0, older, younger);
+
+    // the writers before the branch commit, and their frees leave the rows
+    hold_commit_seq = older;
+    hold_commit = 1'b0;
+    for (int waited = 0; waited < 100 && rob_head < older; waited++)
+      step();
+    ports_held = 2'b01 << bank;
+    k_filler = 1'b1;
+    force_mispredict_seq = older;
+    run(6);
+    hold_commit_seq = next_seq;
+    for (int g = 0; g < 4; g++) begin
+      logic [19:0] lregs;
+      for (int i = 0; i < 4; i++)
+        lregs[5*i +: 5] = 5'(regs[(4 * g + i + turn) % 16]);
+      offer_group(4'hf, 4'hf, lregs, '0, '0, '0, first);
+    end
+    for (int waited = 0; waited < 200; waited++) begin
+      bit done;
+      done = rob_head >= hold_commit_seq;
+      for (int s = hold_commit_seq; s < next_seq; s++)
+        if (!(ins_state[s] == S_ANSWERED && ins_wb_done[s] && val_ready[s] < cyc))
+          done = 1'b0;
+      if (done)
+        break;
+      step();
+    end
+    hold_commit_seq = -1;
+    run(12);
+    ports_held = '0;
+    k_filler = 1'b0;
+    hold_resolve = 1'b0;
+  endtask
+
+  task automatic report_sweeps();
+    int lane_slots;
+    int record_entries;
+    lane_slots = 0;
+    record_entries = 0;
+    for (int q = 0; q < 4; q++)
+      for (int r = 0; r < 64; r++)
+        lane_slots += model.cov_lane_slot[q][r] > 0;
+    for (int r = 0; r < 64; r++)
+      for (int e = 0; e < N; e++)
+        record_entries += model.cov_record_entry[r][e] > 0;
+    $display("commit lane and slot pairs in which a free named the former entry of a waiting record: %0d of 256", lane_slots);
+    $display("record and entry pairs matched by the compare planes: %0d of %0d", record_entries, 64 * N);
+  endtask
+
   // BRANCH SEQUENCES
   // With nothing resolved, rename stops after exactly 32 branches and goes
   // on by one when the oldest resolves.
@@ -2925,7 +3004,7 @@ module prf_tb;
     k_resolve_oldest = 300;
     k_wrong_path = 900;
     k_release_late = 800;
-    k_release_delay = 40;
+    k_release_delay = 60;
     run(1600);
     for (int delay = 1; delay <= 6; delay++)
       nested_mispredict(delay, 32'h0000_000f << (4 * (delay % 3)), 32'h0f00_0000 >> (4 * (delay % 3)));
@@ -3234,6 +3313,7 @@ module prf_tb;
   // spills under several watermarks and with spills off.
   task automatic test_full();
     int earlier;
+    cycle_limit = 80000;
     k_mispredict = 20;
     k_src = 900;
     k_lregs = 8;
@@ -3265,6 +3345,25 @@ module prf_tb;
     if (moves_seen > earlier + 6)
       fail("values were spilled with spill_enable clear");
     axi_write(12'h008, 32'h1, 2'b00);
+    for (int turn = 0; turn < 4; turn++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int row = 0; row <= 24; row += row < 8 ? 8 : 4)
+          frees_by_lane(bank, row, turn);
+    // rows that the live sets missed, with the lanes turned on
+    for (int extra = 0; extra < 32; extra++) begin
+      int slot;
+      int row;
+      slot = -1;
+      for (int r = 0; r < 64 && slot < 0; r++)
+        for (int q = 0; q < 4; q++)
+          if (model.cov_lane_slot[q][r] == 0)
+            slot = r;
+      if (slot < 0)
+        break;
+      row = slot / 2 - extra % 8;
+      frees_by_lane(slot % 2, row < 8 ? (slot / 2 < 8 ? 0 : 8) : row > 24 ? 24 : row, extra);
+    end
+    report_sweeps();
     expect_seen(model.cov_saturated, "a count that saturates");
     expect_seen(model.cov_sat_clear, "a saturated count cleared by a free");
     expect_seen(model.cov_no_free_floor, "rename held for want of four free entries");
@@ -3350,7 +3449,11 @@ module prf_copy_checks #(
   input wire [1:0]  s2_valid_q,
   input wire [11:0] s2_victim_q,
   input wire [1:0]  s3_valid_q,
-  input wire [11:0] s3_victim_q
+  input wire [11:0] s3_victim_q,
+  input wire [63:0] rec_valid_q,
+  input wire [63:0] rec_pending_q,
+  input wire [63:0] rec_written,
+  input wire [63:0] pending_undo
 );
 
   task automatic stop(input string message);
@@ -3372,6 +3475,62 @@ module prf_copy_checks #(
           stop($sformatf("spill lane %0d holds victim %0d in s3, beyond the bank", k, s3_victim_q[6*k +: 6]));
       end
 
+  // RECORD SLOTS
+  // A spill writes its record only into a free slot, a free slot is never
+  // pending, and no undo step makes a slot pending as it is written. The
+  // record's pending bit is therefore clear whenever a spill writes it.
+  always @(posedge clk)
+    if (!rst) begin
+      if ((rec_written & rec_valid_q) != '0)
+        stop($sformatf("a spill writes the record in use in slots %h", rec_written & rec_valid_q));
+      if ((rec_pending_q & ~rec_valid_q) != '0)
+        stop($sformatf("free slots %h are pending", rec_pending_q & ~rec_valid_q));
+      if ((rec_written & pending_undo) != '0)
+        stop($sformatf("an undo step makes slots %h pending as a spill writes them", rec_written & pending_undo));
+    end
+
 endmodule
 
 bind prf_copy prf_copy_checks #(.ENTRIES(ENTRIES)) bench_checks (.*);
+
+// The checkpoint macros are read with the compare as their read enable and
+// compare_tag_q as the address, and their data is used only in the restore
+// cycle. Every restore must follow a compare of the previous cycle whose tag
+// is the one the branch unit sent with the mispredict.
+module prf_rename_checks (
+  input wire       clk,
+  input wire       rst,
+  input wire       br_mispredict,
+  input wire [5:0] br_mispredict_tag,
+  input wire       compare_q,
+  input wire [5:0] compare_tag_q,
+  input wire       restore_q
+);
+
+  logic       mispredict_seen = 1'b0;
+  logic [5:0] mispredict_tag_seen = '0;
+  logic       compare_seen = 1'b0;
+
+  task automatic stop(input string message);
+    $display("ERROR at %0t: %s", $time, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // CHECKPOINT READ
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (compare_q && (!mispredict_seen || compare_tag_q != mispredict_tag_seen))
+        stop($sformatf("compare cycle with tag %0d, not the mispredict's tag %0d", compare_tag_q, mispredict_tag_seen));
+      if (restore_q && !compare_seen)
+        stop("restore cycle without a checkpoint read in the cycle before");
+    end
+    mispredict_seen = br_mispredict && !rst;
+    mispredict_tag_seen = br_mispredict_tag;
+    compare_seen = compare_q && !rst;
+  end
+
+endmodule
+
+bind prf_rename prf_rename_checks bench_checks (.*);
