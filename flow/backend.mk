@@ -50,11 +50,6 @@ export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # leaves get a buffer each
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
-# Input paths are padded to this hold slack, in ps, where their setup slack
-# keeps this much room, since sign-off's port reference at FF can arrive up
-# to 13 ps earlier than this session's
-export ECO_PORT_HOLD_MARGIN = 22
-export ECO_PORT_SETUP_ROOM = 60
 
 # FINISH
 # Fillers of each threshold, since a gap takes the implant of its neighbours
@@ -89,24 +84,23 @@ SIGNOFF_FULL = build/signoff/full
 # STAGE INPUTS
 BACKEND_STAGES = cts global_route detail_route eco finish gds
 
-INPUTS_cts = flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
+INPUTS_cts = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
 VARS_cts = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER CLOCK_PORT CLOCK_FEED_BUFFERS CLOCK_TAP_PITCH CLOCK_TRUNK_CELL \
   CLOCK_TAP_CELL CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CLOCK_TRIM_CELLS \
   CLOCK_DELAY_CELL CLOCK_TRIM_STAGES CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN
 
-INPUTS_global_route = flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
+INPUTS_global_route = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
 VARS_global_route = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
 
-INPUTS_detail_route = flow/detail_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/groute.odb
+INPUTS_detail_route = flow/detail_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/groute.odb
 VARS_detail_route = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   ROUTE_THREADS ROUTE_SEED ROUTE_SETUP_LIMIT EXTRACTION_RULES
 
-INPUTS_eco = flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
+INPUTS_eco = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
 VARS_eco = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLK_ROUTING_LAYER SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL \
-  ECO_PORT_HOLD_MARGIN ECO_PORT_SETUP_ROOM
+  MIN_CLK_ROUTING_LAYER SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
 
 INPUTS_finish = flow/finish.tcl $(STAGE_SCRIPTS) $(BUILD)/eco.odb
 VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME
@@ -262,6 +256,52 @@ $(HANDOFF)/virus/$(DESIGN_NAME)_workload.saif: $(HANDOFF)/$(DESIGN_NAME).v $(HAN
 $(HANDOFF)/virus/$(DESIGN_NAME)_ir_%.png: $(HANDOFF_IR_PREFIX)%.png
 	@mkdir -p $(@D)
 	cp $< $@
+
+# READBACK
+# Every view is read once more, in a fresh session: the abstract and each
+# Liberty view around a small top against the netlist and SPEF of the same
+# corner, the netlist, SPEF and mode constraints against the flow's last
+# timing report, and the GDS against the DEF. READBACK_VIEWS may name another
+# folder of views, to see the comparisons fail on a spoilt copy.
+READBACK_VIEWS ?= $(HANDOFF)
+READBACK = $(HANDOFF_WORK)/readback
+READBACK_REPORT = $(BUILD)/reports/eco_timing.rpt
+# Port slack of a Liberty view against the netlist, and worst slack of the
+# hand-off netlist against the flow's report, in ps. Interpolation in the
+# views' tables leaves under 1 ps on all other ports.
+READBACK_TOLERANCE = 2
+READBACK_FLOW_TOLERANCE = 2
+# The views miss where a falling rn_valid or rn_dst_valid reaches rename's
+# ready register through a full adder's sum output: they give it the rising
+# input's setup, up to 9.5 ps short at SS. They also ask up to 15 ps more
+# hold at axi_awvalid and 3.2 ps more at axi_bready than the netlist. Each
+# stays allowed a quarter above what layout C showed, as PORT:DELAY:PS.
+READBACK_ALLOW = rn_dst_valid:max:12 rn_valid:max:6 axi_awvalid:min:18 axi_bready:min:5
+READBACK_PERIOD_PS = $(shell python3 -c 'print(round(1000 * $(HANDOFF_PERIOD_NS), 3))')
+
+# A run that stops leaves its figures without their end line, which the
+# comparison fails, so the other runs still go ahead.
+readback = @-mkdir -p $(READBACK)/logs; READBACK_VIEWS=$(READBACK_VIEWS) READBACK_STEP=$(1) READBACK_CORNER=$(2) \
+  READBACK_MODE=$(3) READBACK_LIB_FILES='$(LIB_FILES_$(2))' READBACK_TOP=$(READBACK)/top.v \
+  READBACK_DERATES=$(READBACK)/derates_$(if $(filter model,$(1)),model,flat).tcl READBACK_LOAD_FF=5 \
+  READBACK_PERIOD_PS=$(READBACK_PERIOD_PS) READBACK_OUT=$(READBACK)/$(1)$(if $(3),_$(3))_$(2).txt \
+  $(call run_layout_log,scripts/handoff_readback.tcl,$(READBACK)/logs/$(1)$(if $(3),_$(3))_$(2).log) > /dev/null
+
+handoff-readback: $(HANDOFF)/manifest.tsv
+	@rm -rf $(READBACK)
+	python3 scripts/handoff_readback.py prepare --views $(READBACK_VIEWS) --work $(READBACK)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call readback,model,$(corner))$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call readback,block,$(corner))$(newline))
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(call readback,mode,$(corner),$(mode))$(newline)))
+	-python3 scripts/handoff_readback.py gds --views $(READBACK_VIEWS) --work $(READBACK) --out $(READBACK)/gds.txt
+	python3 scripts/handoff_readback.py compare --views $(READBACK_VIEWS) --work $(READBACK) \
+	  --flow-report $(READBACK_REPORT) --period $(READBACK_PERIOD_PS) --tolerance $(READBACK_TOLERANCE) \
+	  --flow-tolerance $(READBACK_FLOW_TOLERANCE) --allow $(READBACK_ALLOW) | tee $(READBACK)/compare.txt
+
+define newline
+
+
+endef
 
 # SIGN-OFF
 # Every stage is rebuilt as far as its inputs changed, then the sign-off run
