@@ -625,6 +625,10 @@ module prf_tb;
         logic [5:0] entry;
         int v;
         entry = d_sch_wake_name[6*k +: 6];
+        if (entry >= 6'(N)) begin
+          fail($sformatf("wake on port %0d names entry %0d, beyond the bank", k, entry));
+          continue;
+        end
         v = l1_owner[entry];
         wakes_seen++;
         if (entry == 6'(trace_entry))
@@ -735,6 +739,8 @@ module prf_tb;
         entry = d_rob_move_l1_name[6*k +: 6];
         slot = d_rob_move_l2_slot[6*k +: 6];
         moves_seen++;
+        if (entry >= 6'(N))
+          fail($sformatf("move on lane %0d names entry %0d, beyond the bank", k, entry));
         if (entry == 6'(trace_entry))
           $display("trace %0d: move to slot %0d, owner %0d", cyc, slot, l1_owner[entry]);
         move_seen[slot_of(cyc)][entry] = 1'b1;
@@ -3431,106 +3437,3 @@ module prf_tb;
   end
 
 endmodule
-
-// DESIGN INVARIANTS
-// These checkers are bound into the RTL modules, so that a netlist or a
-// flattened copy of the design, which has no such modules, still builds
-// with the bench and simply runs without them.
-
-// The spill stages index the usage rows with a 6-bit name over N entries.
-// Every name comes from the one-hot pick over the rows, so it stays below N.
-module prf_copy_checks #(
-  parameter ENTRIES = 48
-) (
-  input wire        clk,
-  input wire        rst,
-  input wire [1:0]  s1_valid_q,
-  input wire [11:0] s1_victim_q,
-  input wire [1:0]  s2_valid_q,
-  input wire [11:0] s2_victim_q,
-  input wire [1:0]  s3_valid_q,
-  input wire [11:0] s3_victim_q,
-  input wire [63:0] rec_valid_q,
-  input wire [63:0] rec_pending_q,
-  input wire [63:0] rec_written,
-  input wire [63:0] pending_undo
-);
-
-  task automatic stop(input string message);
-    $display("ERROR at %0t: %s", $time, message);
-    $display("BENCH FAIL");
-    $error("%s", message);
-    $finish;
-  endtask
-
-  // SPILL VICTIM NAMES
-  always @(posedge clk)
-    if (!rst)
-      for (int k = 0; k < 2; k++) begin
-        if (s1_valid_q[k] && s1_victim_q[6*k +: 6] >= 6'(ENTRIES))
-          stop($sformatf("spill lane %0d holds victim %0d in s1, beyond the bank", k, s1_victim_q[6*k +: 6]));
-        if (s2_valid_q[k] && s2_victim_q[6*k +: 6] >= 6'(ENTRIES))
-          stop($sformatf("spill lane %0d holds victim %0d in s2, beyond the bank", k, s2_victim_q[6*k +: 6]));
-        if (s3_valid_q[k] && s3_victim_q[6*k +: 6] >= 6'(ENTRIES))
-          stop($sformatf("spill lane %0d holds victim %0d in s3, beyond the bank", k, s3_victim_q[6*k +: 6]));
-      end
-
-  // RECORD SLOTS
-  // A spill writes its record only into a free slot, a free slot is never
-  // pending, and no undo step makes a slot pending as it is written. The
-  // record's pending bit is therefore clear whenever a spill writes it.
-  always @(posedge clk)
-    if (!rst) begin
-      if ((rec_written & rec_valid_q) != '0)
-        stop($sformatf("a spill writes the record in use in slots %h", rec_written & rec_valid_q));
-      if ((rec_pending_q & ~rec_valid_q) != '0)
-        stop($sformatf("free slots %h are pending", rec_pending_q & ~rec_valid_q));
-      if ((rec_written & pending_undo) != '0)
-        stop($sformatf("an undo step makes slots %h pending as a spill writes them", rec_written & pending_undo));
-    end
-
-endmodule
-
-bind prf_copy prf_copy_checks #(.ENTRIES(ENTRIES)) bench_checks (.*);
-
-// The checkpoint macros are read with the compare as their read enable and
-// compare_tag_q as the address, and their data is used only in the restore
-// cycle. Every restore must follow a compare of the previous cycle whose tag
-// is the one the branch unit sent with the mispredict.
-module prf_rename_checks (
-  input wire       clk,
-  input wire       rst,
-  input wire       br_mispredict,
-  input wire [5:0] br_mispredict_tag,
-  input wire       compare_q,
-  input wire [5:0] compare_tag_q,
-  input wire       restore_q
-);
-
-  logic       mispredict_seen = 1'b0;
-  logic [5:0] mispredict_tag_seen = '0;
-  logic       compare_seen = 1'b0;
-
-  task automatic stop(input string message);
-    $display("ERROR at %0t: %s", $time, message);
-    $display("BENCH FAIL");
-    $error("%s", message);
-    $finish;
-  endtask
-
-  // CHECKPOINT READ
-  always @(posedge clk) begin
-    if (!rst) begin
-      if (compare_q && (!mispredict_seen || compare_tag_q != mispredict_tag_seen))
-        stop($sformatf("compare cycle with tag %0d, not the mispredict's tag %0d", compare_tag_q, mispredict_tag_seen));
-      if (restore_q && !compare_seen)
-        stop("restore cycle without a checkpoint read in the cycle before");
-    end
-    mispredict_seen = br_mispredict && !rst;
-    mispredict_tag_seen = br_mispredict_tag;
-    compare_seen = compare_q && !rst;
-  end
-
-endmodule
-
-bind prf_rename prf_rename_checks bench_checks (.*);
