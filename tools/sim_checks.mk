@@ -6,9 +6,10 @@ SCAN_SIMULATOR = poppy sim -nospecify --threads 4 --build-threads 4 --top prf_sc
 RESET_SIMULATOR = poppy sim -nospecify --threads 4 --build-threads 4 --top prf_reset_tb -f {files}
 
 # WORKLOAD ACTIVITY
-# $(call workload_activity,SOURCES,FILE LIST,PERIOD NS,SAIF) runs the bench's
-# workload test on a netlist and writes the activity of the design under test
-# over the whole run. Sources without a time scale take 1ns/1ps, as sign-off's
-# bench does; otherwise a half period of 0.5555 ns would round to 1 ns.
+# $(call workload_activity,SOURCES,FILE LIST,PERIOD NS,SAIF,VCD) runs the
+# bench's workload test on a netlist and writes the activity of the design
+# under test over the whole run, and a VCD of the whole bench. Sources without
+# a time scale take 1ns/1ps, as sign-off's bench does; otherwise a half period
+# of 0.5555 ns would round to 1 ns.
 workload_activity = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top prf_tb \
-  $(1) -f $(2) +test=workload +period_ns=$(3) --activity $(4) --activity-scope prf_tb.dut
+  $(1) -f $(2) +test=workload +period_ns=$(3) --activity $(4) --activity-scope prf_tb.dut -vcd $(5)
