@@ -179,7 +179,7 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 # that another build folder holds without writing into it.
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v _func.sdc _shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
-  $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME),_workload.saif _ir_VDD.png _ir_VSS.png)
+  $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME),_workload.saif _workload.vcd _ir_VDD.png _ir_VSS.png)
 
 handoff: $(HANDOFF)/manifest.tsv
 
@@ -250,13 +250,18 @@ $(HANDOFF_WORK)/activity/files.f: $(HANDOFF_CELL_MODELS)
 	{ $(foreach model,$(HANDOFF_CELL_MODELS),echo '-v $(abspath $(model))';) \
 	  for copy in $(abspath $(@D))/*_L.v $(abspath $(@D))/*_SL.v; do echo "-v $$copy"; done; } > $@
 
-$(HANDOFF)/virus/$(DESIGN_NAME)_workload.saif: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_WORK)/activity/files.f \
+# The SAIF names the nets of the design. The timer of the layout tool takes
+# from it only the ports and the macro pins, so the VCD of the same run goes
+# along, from which it annotates every pin.
+HANDOFF_ACTIVITY = $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME)_workload,.saif .vcd)
+
+$(HANDOFF_ACTIVITY) &: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_WORK)/activity/files.f \
   $(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) design.json
 	@mkdir -p $(@D)
-	$(call workload_activity,$(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) $<,$(HANDOFF_WORK)/activity/files.f,$(HANDOFF_PERIOD_NS),$@) \
+	$(call workload_activity,$(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) $<,$(HANDOFF_WORK)/activity/files.f,$(HANDOFF_PERIOD_NS),$(filter %.saif,$(HANDOFF_ACTIVITY)),$(filter %.vcd,$(HANDOFF_ACTIVITY))) \
 	  > $(HANDOFF_WORK)/activity/workload.log 2>&1; status=$$?; tail -4 $(HANDOFF_WORK)/activity/workload.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(HANDOFF_WORK)/activity/workload.log; then \
-	    echo "workload run failed: see $(HANDOFF_WORK)/activity/workload.log"; rm -f $@; exit 1; \
+	    echo "workload run failed: see $(HANDOFF_WORK)/activity/workload.log"; rm -f $(HANDOFF_ACTIVITY); exit 1; \
 	  fi
 
 $(HANDOFF)/virus/$(DESIGN_NAME)_ir_%.png: $(HANDOFF_IR_PREFIX)%.png
@@ -290,7 +295,7 @@ READBACK_PERIOD_PS = $(shell python3 -c 'print(round(1000 * $(HANDOFF_PERIOD_NS)
 readback = @-mkdir -p $(READBACK)/logs; READBACK_VIEWS=$(READBACK_VIEWS) READBACK_STEP=$(1) READBACK_CORNER=$(2) \
   READBACK_MODE=$(3) READBACK_LIB_FILES='$(LIB_FILES_$(2))' READBACK_TOP=$(READBACK)/top.v \
   READBACK_DERATES=$(READBACK)/derates_$(if $(filter model,$(1)),model,flat).tcl READBACK_LOAD_FF=5 \
-  READBACK_PERIOD_PS=$(READBACK_PERIOD_PS) READBACK_OUT=$(READBACK)/$(1)$(if $(3),_$(3))_$(2).txt \
+  READBACK_PERIOD_PS=$(READBACK_PERIOD_PS) READBACK_SCOPE=prf_tb/dut READBACK_OUT=$(READBACK)/$(1)$(if $(3),_$(3))_$(2).txt \
   $(call run_layout_log,scripts/handoff_readback.tcl,$(READBACK)/logs/$(1)$(if $(3),_$(3))_$(2).log) > /dev/null
 
 handoff-readback: $(HANDOFF)/manifest.tsv
@@ -299,6 +304,7 @@ handoff-readback: $(HANDOFF)/manifest.tsv
 	$(foreach corner,$(HANDOFF_CORNERS),$(call readback,model,$(corner))$(newline))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call readback,block,$(corner))$(newline))
 	$(foreach mode,func shift,$(foreach corner,ss ff,$(call readback,mode,$(corner),$(mode))$(newline)))
+	$(call readback,activity,tt)
 	-python3 scripts/handoff_readback.py gds --views $(READBACK_VIEWS) --work $(READBACK) --out $(READBACK)/gds.txt
 	python3 scripts/handoff_readback.py compare --views $(READBACK_VIEWS) --work $(READBACK) \
 	  --flow-report $(READBACK_REPORT) --period $(READBACK_PERIOD_PS) --tolerance $(READBACK_TOLERANCE) \

@@ -263,6 +263,39 @@ def compare_gds(judge, work, die, masters):
     judge.item(not wrong, "gds/cells", text)
 
 
+def vcd_end(path):
+    """Time of the last value change in a VCD."""
+    with open(path, "rb") as stream:
+        stream.seek(0, 2)
+        stream.seek(max(0, stream.tell() - (1 << 20)))
+        times = re.findall(rb"^#(\d+)\s*$", stream.read(), re.M)
+    if not times:
+        raise ReadbackError(f"{path} ends without a time")
+    return int(times[-1])
+
+
+def compare_activity(judge, args, views, work):
+    """Both activity files come from one run: same span, and the VCD gives
+    every connected pin its activity in the timer."""
+    saif = views / "virus" / f"{args.design}_workload.saif"
+    header = read_text(saif)[:2000]
+    duration = re.search(r"\(DURATION (\d+)\)", header)
+    scale = re.search(r"\(TIMESCALE 1 ps\)", header)
+    if not duration or not scale:
+        raise ReadbackError(f"{saif} has no DURATION in ps")
+    end = vcd_end(views / "virus" / f"{args.design}_workload.vcd")
+    judge.item(int(duration.group(1)) == end and end > 0, "activity/span",
+               f"SAIF {int(duration.group(1)) / 1000:.3f} ns, VCD to {end / 1000:.3f} ns")
+    figures = {line[0]: line[1:] for line in read_figures(work / "activity_tt.txt")}
+    pins, ports = (int(value) for value in figures["pins_on_nets"])
+    annotated = int(figures["vcd_annotated"][0])
+    judge.item(annotated == pins + ports, "activity/vcd",
+               f"{annotated} pin activities read from the VCD, {pins} cell pins on nets and {ports} ports")
+    powers = {line[1]: line[2] for line in read_figures(work / "activity_tt.txt") if line[0] == "power"}
+    print(f"  the SAIF gives {figures['saif_annotated'][0]} pin activities in the same timer (ports and macro pins)")
+    print("  power at TT from the VCD, mW: " + ", ".join(f"{group} {value}" for group, value in powers.items()))
+
+
 def compare(args):
     judge = Judge()
     work = Path(args.work)
@@ -277,6 +310,7 @@ def compare(args):
                                                                            input_names(ports)))
                  for corner in args.corners]
     sections += [("netlist", lambda: compare_netlist(judge, args, work)),
+                 ("activity", lambda: compare_activity(judge, args, views, work)),
                  ("gds", lambda: compare_gds(judge, work, die, masters))]
     for name, section in sections:
         try:

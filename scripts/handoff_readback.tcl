@@ -152,8 +152,35 @@ switch $step {
     figure setup_violations [sta::endpoint_violation_count max]
     figure hold_violations [sta::endpoint_violation_count min]
   }
+  activity {
+    # POWER VIRUS
+    create_clock -name clk -period $::env(READBACK_PERIOD_PS) [get_ports clk]
+    set_propagated_clock [all_clocks]
+    set connected 0
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_nets -quiet -of_objects $pin] ne ""} {
+        incr connected
+      }
+    }
+    figure pins_on_nets $connected [llength [get_ports *]]
+    foreach kind {saif vcd} {
+      sta::with_output_to_variable text {
+        read_$kind -scope $::env(READBACK_SCOPE) $views/virus/${design}_workload.$kind
+      }
+      if {![regexp {Annotated (\d+) pin activities} $text -> count]} {
+        error "read_$kind reported no annotation: $text"
+      }
+      figure ${kind}_annotated $count
+    }
+    sta::with_output_to_variable text { report_power }
+    foreach group {Sequential Combinational Clock Macro Total} {
+      if {[regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total]} {
+        figure power [string tolower $group] [format %.3f [expr {1000 * $total}]]
+      }
+    }
+  }
   default {
-    error "READBACK_STEP is model, block or mode"
+    error "READBACK_STEP is model, block, mode or activity"
   }
 }
 
