@@ -214,6 +214,9 @@ module prf_model #(
   logic [1:0]   cb_phase [2][2];       // 0 empty, 1 in c1, 2 in c2 or waiting
   logic [5:0]   cb_slot [2][2];
   logic [82:0]  cb_data [2][2];
+  logic         cb_second [2][2];      // picked while the lane held another record
+  int           cb_waited [2];         // cycles the older record has waited for its port
+  int           cb_waited_held [2];    // most records held meanwhile
 
   // rate rule history, bit 0 the cycle just ended
   logic [1:0]   rate_compare;
@@ -257,6 +260,7 @@ module prf_model #(
   int           spill_grants;          // read ports granted to spills in the cycle just ended
   logic [1:0]   copyback_phase [2];    // of the older record
   logic [5:0]   copyback_entry [2];
+  logic [5:0]   copyback_slot [2];
   int           copyback_held [2];
   logic [1:0]   rate_due;              // the rate rule asks each lane to land in the cycle just ended
   int           free_entries;
@@ -293,6 +297,22 @@ module prf_model #(
   int cov_lane_slot [6][64];           // a free on request lane (commit 0 to 3, undo 4 and 5) of a pending record's former entry
   int cov_record_entry [64][N];        // a record's former entry matched at a grant, drop or slot free of the compare planes
   int free_lane;
+
+  // meetings of the records that a lane holds, by the first and the second
+  // record, by stage (c0, c1, c2, landing cycle) and by the free (a commit
+  // by name, by slot, through a recent move, an undo step)
+  int cov_held_free [2][4][4];
+  int cov_undo_pending_two = 0;        // an undo step makes a record pending while a lane holds two
+  int cov_mp_two [3] = '{0, 0, 0};     // a compare while a lane holds two: both kept, both dropped, one of each
+  int cov_parity_first = 0;
+  int cov_parity_second = 0;
+  int cov_parity_pair = 0;             // both records of a lane in error
+  int cov_parity_lanes = 0;            // errors landing on both lanes in one cycle
+  int cov_parity_dropped = 0;
+  int cov_port_wait [2][2];            // by one or two records held, one cycle or several
+  int cov_one_bank_set = 0;            // a compare that makes four or more records live, all in one bank
+  byte free_cause;                     // 1 commit by name, 2 by slot, 3 a commit or undo through a recent move, 4 undo by name, 5 compare
+  byte slot_cause [64];
 
   // CONTROL OUTPUTS
   always_comb begin
@@ -386,6 +406,7 @@ module prf_model #(
   endtask
 
   task automatic free_slot(input logic [5:0] slot);
+    slot_cause[slot] = free_cause;
     record[slot].valid = 1'b0;
     record[slot].pending = 1'b0;
   endtask
@@ -445,6 +466,10 @@ module prf_model #(
     found = recent_move(entry, slot);
     if (found == 1) cov_redirect_now++;
     if (found == 2) cov_redirect_prev++;
+    if (found != 0)
+      free_cause = 3;
+    else if (free_cause != 4)
+      free_cause = 1;
     if (found != 0) free_reached_slot(slot, 1'b1);
     else            free_entry(entry);
     free_lane = -1;
@@ -513,6 +538,8 @@ module prf_model #(
       s3[k] = '0;
       cb_phase[k][0] = 2'd0;
       cb_phase[k][1] = 2'd0;
+      cb_waited[k] = 0;
+      cb_waited_held[k] = 0;
       rate_freed[k] = '0;
       rate_unheld[k] = '0;
     end
@@ -582,6 +609,7 @@ module prf_model #(
     logic [1:0]  unheld_now;
     logic [1:0]  ripe_now;
     logic [1:0]  freed_now;
+    int          live_in [2];
     logic        ck_do;
     logic [4:0]  ck_do_slot;
 
@@ -645,9 +673,11 @@ module prf_model #(
 
     // COMMIT FREES
     free_lane = -1;
+    free_cause = 0;
     for (int i = 0; i < 4; i++)
       if (fr_valid_q[i]) begin
         if (fr_l2_q[i]) begin
+          free_cause = 2;
           free_reached_slot(fr_name_q[i], 1'b0);
         end else begin
           free_lane = i;
@@ -661,6 +691,7 @@ module prf_model #(
         if (copyback_waiting(ud_name_q[u]))
           cov_undo_free_pending++;
         free_lane = 4 + u;
+        free_cause = 4;
         free_named(ud_name_q[u]);
         if (ud_prev_l2_q[u] || recent_move(ud_prev_q[u], slot) != 0) begin
           if (ud_prev_l2_q[u])
@@ -668,6 +699,8 @@ module prf_model #(
           else
             cov_undo_moved++;
           make_live(slot, 1'b1);
+          if (cb_phase[0][1] != 2'd0 || cb_phase[1][1] != 2'd0)
+            cov_undo_pending_two++;
           map[ud_lreg_q[u]] = record[slot].former;
           cov_undo_l2++;
         end else begin
@@ -691,6 +724,9 @@ module prf_model #(
             row[e].end_settled = 1'b1;
           end
         end
+      live_in[0] = 0;
+      live_in[1] = 0;
+      free_cause = 5;
       for (int s = 0; s < 64; s++)
         if (record[s].valid) begin
           if (younger(record_c[s].start_tag, record_c[s].start_settled, mp1_tag)) begin
@@ -701,9 +737,19 @@ module prf_model #(
             hit_former(6'(s));
             make_live(6'(s), 1'b0);
             cov_live_records++;
+            live_in[s % 2]++;
           end
         end
+      if (live_in[0] + live_in[1] >= 4 && (live_in[0] == 0 || live_in[1] == 0))
+        cov_one_bank_set++;
+      for (int k = 0; k < 2; k++)
+        if (cb_phase[k][1] != 2'd0) begin
+          int dropped;
+          dropped = int'(!record[cb_slot[k][0]].valid) + int'(!record[cb_slot[k][1]].valid);
+          cov_mp_two[dropped == 0 ? 0 : dropped == 2 ? 1 : 2]++;
+        end
     end
+    free_cause = 0;
 
     // held records freed by requests and the compare, for the rate rule
     freed_now = '0;
@@ -1119,13 +1165,32 @@ module prf_model #(
     parity_next = 1'b0;
     for (int k = 0; k < 2; k++) begin
       int kept;
+      int held;
       wake_name_next[k] = '0;
+
+      // the older record waiting for a writeback on its port
+      held = int'(cb_phase[k][0] != 2'd0) + int'(cb_phase[k][1] != 2'd0);
+      if (cb_phase[k][0] == 2'd2 && exe_wb_valid[k] && !mp1_valid && record[cb_slot[k][0]].valid) begin
+        cb_waited[k]++;
+        if (held > cb_waited_held[k])
+          cb_waited_held[k] = held;
+      end else begin
+        if (landed[k] && cb_waited[k] > 0)
+          cov_port_wait[cb_waited_held[k] - 1][cb_waited[k] > 1]++;
+        cb_waited[k] = 0;
+        cb_waited_held[k] = 0;
+      end
+
       if (landed[k]) begin
         wake_next[k] = 1'b1;
         wake_name_next[k] = landed_entry[k];
         if (land_error[k]) begin
           parity_next = 1'b1;
           cov_parity_errors++;
+          if (cb_second[k][0]) cov_parity_second++;
+          else                 cov_parity_first++;
+          if (cb_phase[k][1] != 2'd0 && byte_parity(cb_data[k][1][63:0]) != cb_data[k][1][71:64])
+            cov_parity_pair++;
           if (!plog_valid) begin
             plog_valid = 1'b1;
             plog_former = cb_data[k][0][82:77];
@@ -1144,12 +1209,21 @@ module prf_model #(
         if (cb_phase[k][j] == 2'd0 || (j == 0 && landed[k]))
           continue;
         if (!record[cb_slot[k][j]].valid) begin
+          int stage;
+          byte cause;
           cov_cb_dropped++;
+          cause = slot_cause[cb_slot[k][j]];
+          stage = cb_phase[k][j] == 2'd1 ? 1 : (j == 0 && !exe_wb_valid[k] && !mp1_valid) ? 3 : 2;
+          if (cause >= 1 && cause <= 4)
+            cov_held_free[cb_second[k][j]][stage][cause - 1]++;
+          if (cb_phase[k][j] == 2'd2 && byte_parity(cb_data[k][j][63:0]) != cb_data[k][j][71:64])
+            cov_parity_dropped++;
           continue;
         end
         cb_phase[k][kept] = 2'd2;
         cb_slot[k][kept] = cb_slot[k][j];
         cb_data[k][kept] = cb_data[k][j];
+        cb_second[k][kept] = cb_second[k][j];
         kept++;
       end
       for (int j = kept; j < 2; j++)
@@ -1169,15 +1243,21 @@ module prf_model #(
             if (record[s].valid)
               found = s;
           end
-        if (lowest >= 0 && !record[lowest].valid)
+        if (lowest >= 0 && !record[lowest].valid) begin
           freed_now[k] = 1'b1;
+          if (slot_cause[lowest] >= 1 && slot_cause[lowest] <= 4)
+            cov_held_free[kept][0][slot_cause[lowest] - 1]++;
+        end
         if (found >= 0) begin
           cb_phase[k][kept] = 2'd1;
           cb_slot[k][kept] = 6'(found);
           cb_data[k][kept] = l2[found];
+          cb_second[k][kept] = kept == 1;
         end
       end
     end
+    if (landed == 2'b11 && land_error == 2'b11)
+      cov_parity_lanes++;
 
     // RATE RULE
     for (int k = 0; k < 2; k++)
@@ -1425,6 +1505,7 @@ module prf_model #(
     for (int k = 0; k < 2; k++) begin
       copyback_phase[k] = cb_phase[k][0];
       copyback_entry[k] = cb_data[k][0][82:77];
+      copyback_slot[k] = cb_slot[k][0];
       copyback_held[k] = int'(cb_phase[k][0] != 2'd0) + int'(cb_phase[k][1] != 2'd0);
     end
     free_entries = popcount(free_list);

@@ -226,7 +226,7 @@ module prf_tb;
   int  k_commits = 4;
   int  k_exception = 0;
   int  k_lag0 = 300;                   // frees that already know the moves of their own cycle
-  int  k_free_cb_by_slot = 0;          // frees of a restored value that name its slot, while its port is held
+  int  k_free_cb_by_slot = 0;          // frees of a restored value that name its slot, while its record cannot have landed
   int  k_axi = 0;                      // per mille of control cycles with a random access
   bit  k_workload = 1'b0;
   bit  k_filler = 1'b0;
@@ -257,6 +257,8 @@ module prf_tb;
   logic [3:0]  fixed_branch;
   int  groups_taken = 0;
   int  probe_port = -1;                // one-off read of probe_entry on this port
+  int  busy_ports = 0;                 // highest read ports kept busy with reads of busy_entry
+  logic [5:0] busy_entry;
   logic [5:0] probe_entry;
   bit  probe_release = 1'b0;
   int  extra_wb_port = -1;             // one-off write of extra_wb_data to extra_wb_entry
@@ -368,6 +370,7 @@ module prf_tb;
   bit          parity_log_each = 1'b0;   // read and clear PARITY_LOG after every error
   int          parity_logs_read = 0;
   bit          parity_log_entry [N];
+  bit          parity_log_half [N][2];  // by entry, with a register below 16 or from 16 up
   bit          parity_log_lreg [32];
   bit          parity_log_slot [64];
   int          parity_seen = 0;
@@ -1141,6 +1144,27 @@ module prf_tb;
     end
   endtask
 
+  // A restored value may be freed by its slot only while its record cannot
+  // have landed, because the ROB never names a landed record by its slot. A
+  // free of this cycle acts in the next, and the record lands in this cycle
+  // at the earliest when it is its lane's older one and out of c1.
+  function automatic bit slot_free_safe(input int v);
+    int k;
+    k = val_slot[v][0];
+    return !(model.copyback_phase[k] == 2'd2 && model.copyback_slot[k] == val_slot[v]) || port_taken(k);
+  endfunction
+
+  // Port k carries a result or a filler in this cycle, as planned in the last.
+  function automatic bit port_taken(input int k);
+    int v;
+    if (!plan_valid[k])
+      return 1'b0;
+    if (plan_seq[k] >= 0)
+      return !(ins_state[plan_seq[k]] == S_SQUASHED && ins_squash[plan_seq[k]] < cyc - 1);
+    v = l1_owner[plan_name[k]];
+    return v >= 0 && val_loc[v] == L_L1 && val_ready[v] < cyc;
+  endfunction
+
   // ROB: COMMIT
   task automatic drive_commits();
     int lane;
@@ -1173,8 +1197,7 @@ module prf_tb;
         int p;
         p = ins_prev[s];
         rob_free_valid[lane] = 1'b1;
-        if (rob_knows_slot(p) || (val_loc[p] == L_CB && ports_held[val_slot[p][0]]
-                                  && chance(k_free_cb_by_slot))) begin
+        if (rob_knows_slot(p) || (val_loc[p] == L_CB && slot_free_safe(p) && chance(k_free_cb_by_slot))) begin
           if (val_loc[p] == L_CB)
             free_by_slot_restored++;
           rob_free_l2[lane] = 1'b1;
@@ -1412,6 +1435,20 @@ module prf_tb;
         end
       end
     own_reads_this_cycle = used;
+
+    // ports kept busy, so that only spill lane 0 finds a free one
+    for (int p = 4 - busy_ports; p < 4; p++)
+      if (!port_used[p] && !(p == 0 && model.spill_waiting[0])) begin
+        port_used[p] = 1'b1;
+        sch_rd_valid[p] = 1'b1;
+        sch_rd_name[6*p +: 6] = busy_entry;
+        opx_valid[g][p] = 1'b1;
+        opx_read[g][p] = 1'b1;
+        opx_seq[g][p] = -1;
+        opx_probe[g][p] = 1'b1;
+        dec_ring[g][busy_entry]++;
+        used++;
+      end
 
     // releases on the ports left, never in the measurement window
     if (!hold_releases && !(cyc >= measure_from && cyc < measure_to))
@@ -1688,6 +1725,7 @@ module prf_tb;
       parity_logs_read++;
       if (data[21:16] < 6'(N))
         parity_log_entry[data[21:16]] = 1'b1;
+        parity_log_half[data[21:16]][data[12]] = 1'b1;
       parity_log_lreg[data[12:8]] = 1'b1;
       parity_log_slot[data[5:0]] = 1'b1;
     end
@@ -2312,8 +2350,11 @@ module prf_tb;
   // branches, and all of them again after the younger one. Both branches
   // stay unresolved until every first value is spilled. WATERMARK must be
   // high enough for the dead values to go.
+  // With `mixed` set the first values are overwritten one at a time, each
+  // once the last is spilled, two of the older set and then two of the
+  // newer one, so that the two sets alternate in the order of their slots.
   task automatic nested_live_set(input logic [31:0] older_regs, input logic [31:0] newer_regs,
-                                 output int older, output int younger);
+                                 output int older, output int younger, input bit mixed = 1'b0);
     int  values [32];
     bit  done;
     hold_resolve = 1'b1;
@@ -2323,7 +2364,30 @@ module prf_tb;
     offer_branch(younger);
     for (int r = 0; r < 32; r++)
       values[r] = prod_map[r];
-    write_regs(older_regs | newer_regs);
+    if (mixed) begin
+      int order [$];
+      int a;
+      int b;
+      a = 0;
+      b = 0;
+      while (a < 32 || b < 32) begin
+        for (int n = 0; n < 2; n++) begin
+          while (a < 32 && !older_regs[a]) a++;
+          if (a < 32) order.push_back(a++);
+        end
+        for (int n = 0; n < 2; n++) begin
+          while (b < 32 && !newer_regs[b]) b++;
+          if (b < 32) order.push_back(b++);
+        end
+      end
+      foreach (order[i]) begin
+        write_regs(32'h1 << order[i]);
+        for (int waited = 0; waited < 20 && val_loc[values[order[i]]] != L_L2; waited++)
+          step();
+      end
+    end else begin
+      write_regs(older_regs | newer_regs);
+    end
     done = 1'b0;
     for (int waited = 0; waited < 300 && !done; waited++) begin
       step();
@@ -2395,12 +2459,20 @@ module prf_tb;
   // The younger branch mispredicts, and the older one follows while the
   // copy-backs of the first are under way. Values written between the
   // branches lose their records and rows again.
-  task automatic nested_mispredict(input int delay, input logic [31:0] older_regs, input logic [31:0] newer_regs);
+  task automatic nested_mispredict(input int delay, input logic [31:0] older_regs, input logic [31:0] newer_regs,
+                                   input bit mixed = 1'b0);
     int older;
     int younger;
     go_directed();
     axi_write(12'h004, 32'd63, 2'b00);
-    nested_live_set(older_regs, newer_regs, older, younger);
+    if (mixed) begin
+      busy_entry = val_entry[commit_map[0]];
+      busy_ports = 4;
+      hold_commit = 1'b1;
+    end
+    nested_live_set(older_regs, newer_regs, older, younger, mixed);
+    busy_ports = 0;
+    hold_commit = 1'b0;
     force_mispredict_seq = younger;
     run(delay);
     force_mispredict_seq = older;
@@ -2493,6 +2565,49 @@ module prf_tb;
     hold_resolve = 1'b0;
   endtask
 
+  // The read ports are kept busy while a live set is spilled, but for port
+  // 0 while spill lane 0 waits, so that lane 1 never gets a port and every
+  // value goes to bank 0. Commits are held meanwhile, or a free would cancel
+  // the victim that lane 1 holds and it would take a value of the set. The
+  // mispredict then lands the set one record a cycle.
+  task automatic one_bank_live_set();
+    int  older;
+    int  younger;
+    int  first;
+    int  last;
+    int  landed;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    busy_entry = val_entry[commit_map[31]];
+    busy_ports = 4;
+    hold_commit = 1'b1;
+    nested_live_set(32'h0000_ff00, '0, older, younger);
+    busy_ports = 0;
+    hold_commit = 1'b0;
+    run(8);
+    if (l2_used(1) > 1)
+      fail($sformatf("%0d values went to bank 1 while lane 1 had no read port", l2_used(1)));
+    hold_exec = 1'b1;
+    force_mispredict_seq = older;
+    first = -1;
+    last = -1;
+    landed = 0;
+    for (int i = 0; i < 20; i++) begin
+      step();
+      if (d_sch_wake_valid != '0) begin
+        if (first < 0)
+          first = cyc - 1;
+        last = cyc - 1;
+        landed += $countones(d_sch_wake_valid);
+      end
+    end
+    hold_exec = 1'b0;
+    $display("live set of %0d values in bank 0 landed in cycles %0d to %0d after the mispredict in cycle %0d",
+             landed, first, last, last_mispredict);
+    if (landed != 8 || last - first + 1 != 8)
+      fail($sformatf("a live set of 8 values in one bank landed %0d values in %0d cycles", landed, last - first + 1));
+  endtask
+
   // Values of the walked instructions are restored by the mispredict that
   // comes first, and bank 0 keeps its copy-backs waiting behind a held
   // port, so that undo steps free entries whose copy-back is pending.
@@ -2515,10 +2630,11 @@ module prf_tb;
     k_filler = 1'b0;
   endtask
 
-  // Two undo steps of one cycle: step 0 restores p, which is being spilled,
-  // and step 1 undoes p itself. Over the offsets the move reaches the block
-  // before, with or after the steps.
-  task automatic undo_through_move(input int offset);
+  // Two undo steps: the first restores p, which is being spilled, and the
+  // second undoes p itself, in the same cycle or, with one step a cycle, in
+  // the next. Over the offsets the move reaches the block before, with or
+  // after the steps.
+  task automatic undo_through_move(input int offset, input int steps = 2);
     int x;
     int p;
     int u;
@@ -2533,7 +2649,7 @@ module prf_tb;
     offer_group(4'b0001, 4'b0001, 20'd4, '0, '0, '0, u);
     run(offset);
     walk_delay = 2;
-    walk_steps = 2;
+    walk_steps = steps;
     force_exception_seq = x;
     wait_walk();
     walk_delay = -1;
@@ -2694,6 +2810,56 @@ module prf_tb;
     ports_held = '0;
     k_filler = 1'b0;
     k_free_cb_by_slot = 0;
+  endtask
+
+  // Bank k's live records wait behind its held port while new writers of
+  // the live registers wait to commit. The port is let go, and the commits
+  // follow `offset` cycles later, four a cycle in a rotated order, so that
+  // their frees meet the lane's first and second records in c0, c1, c2 and
+  // in their landing cycles, by name or by slot.
+  task automatic held_record_frees(input int bank, input int offset, input int turn, input bit by_slot);
+    int  older;
+    int  younger;
+    int  first;
+    int  regs [16];
+    logic [31:0] live;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    live = '0;
+    for (int i = 0; i < 16; i++) begin
+      regs[i] = 2 * i + turn % 2;
+      live[regs[i]] = 1'b1;
+    end
+    nested_live_set(live, '0, older, younger);
+    ports_held = 2'b01 << bank;
+    k_filler = 1'b1;
+    force_mispredict_seq = older;
+    run(6);
+    hold_commit_seq = next_seq;
+    for (int g = 0; g < 4; g++) begin
+      logic [19:0] lregs;
+      for (int i = 0; i < 4; i++)
+        lregs[5*i +: 5] = 5'(regs[(4 * g + i + turn) % 16]);
+      offer_group(4'hf, 4'hf, lregs, '0, '0, '0, first);
+    end
+    for (int waited = 0; waited < 200; waited++) begin
+      bit done;
+      done = rob_head >= hold_commit_seq;
+      for (int s = hold_commit_seq; s < next_seq; s++)
+        if (!(ins_state[s] == S_ANSWERED && ins_wb_done[s] && val_ready[s] < cyc))
+          done = 1'b0;
+      if (done)
+        break;
+      step();
+    end
+    ports_held = '0;
+    k_filler = 1'b0;
+    run(offset);
+    k_free_cb_by_slot = by_slot ? 1000 : 0;
+    hold_commit_seq = -1;
+    run(12);
+    k_free_cb_by_slot = 0;
+    hold_resolve = 1'b0;
   endtask
 
   // A release and a read that name an entry whose count is zero.
@@ -3014,6 +3180,12 @@ module prf_tb;
     run(1600);
     for (int delay = 1; delay <= 6; delay++)
       nested_mispredict(delay, 32'h0000_000f << (4 * (delay % 3)), 32'h0f00_0000 >> (4 * (delay % 3)));
+    // Both sets in bank 0 alone, their records alternating in pairs. Lane 0
+    // holds its records of ranks t-4 and t-3 in cycle t, so the compare of
+    // the older branch finds it with two older records (delay 3), one of
+    // each (4 and 6) or two newer ones (5).
+    for (int delay = 3; delay <= 6; delay++)
+      nested_mispredict(delay, 32'h00ff_0000, 32'hff00_0000, 1'b1);
     overwrite_between(2, 32'h000f_0000);
     copyback_pairs();
     fill_l2();
@@ -3024,6 +3196,9 @@ module prf_tb;
     expect_seen(wb_squashed[1], "a result of a squashed instruction in cycle 1");
     expect_seen(flushes_with_releases, "a restart of rename with eight releases outstanding");
     expect_seen(pair_checks, "a split live set landing in pairs");
+    expect_seen(model.cov_mp_two[0], "a compare that keeps both records of a lane");
+    expect_seen(model.cov_mp_two[1], "a compare that drops both records of a lane");
+    expect_seen(model.cov_mp_two[2], "a compare that drops one of the two records of a lane");
     if (wakes_seen <= 64)
       fail($sformatf("only %0d copy-backs, not more than 64", wakes_seen));
     overwrite_between(1, 32'h0000_00f0);
@@ -3043,14 +3218,22 @@ module prf_tb;
     k_lregs = 32;
     exception_after_wrap(1'b0);
     exception_after_wrap(1'b1);
+    one_bank_live_set();
     undo_frees_pending();
     for (int offset = 0; offset < 8; offset++)
-      undo_through_move(offset);
+      for (int steps = 1; steps <= 2; steps++)
+        undo_through_move(offset, steps);
     expect_seen(walks - walks_after_mispredict, "a walk with no mispredict first");
     expect_seen(walks_after_mispredict, "a walk after a mispredict");
     expect_seen(model.cov_undo_l2 - model.cov_undo_moved, "an undo step that names a slot");
     expect_seen(model.cov_undo_moved, "an undo step that restores through a recent move");
     expect_seen(model.cov_undo_free_pending, "an undo step that frees an entry with a pending copy-back");
+    expect_seen(model.cov_undo_pending_two, "an undo step that makes a record pending while a lane holds two");
+    expect_seen(model.cov_held_free[0][1][3] + model.cov_held_free[0][2][3] + model.cov_held_free[0][3][3]
+                + model.cov_held_free[1][1][3] + model.cov_held_free[1][2][3] + model.cov_held_free[1][3][3],
+                "an undo step that frees a record that a lane holds");
+    expect_seen(model.cov_held_free[0][0][2], "a free through a recent move of the record that a lane would pick");
+    expect_seen(model.cov_one_bank_set, "a live set in one bank");
     expect_seen(model.cov_redirect_pending, "a free redirected to a pending record");
   endtask
 
@@ -3247,14 +3430,30 @@ module prf_tb;
     // registers and slots
     for (int round = 0; round < 96; round++)
       parity_one_by_one(round % 2 ? rand32() | rand32() : rand32() & rand32());
+    // every entry logged with registers from both halves, which differ in bit 12
+    for (int round = 0; round < 16; round++) begin
+      int missing [2];
+      missing[0] = 0;
+      missing[1] = 0;
+      for (int e = 0; e < N; e++)
+        for (int h = 0; h < 2; h++)
+          missing[h] += !parity_log_half[e][h];
+      if (missing[0] + missing[1] == 0)
+        break;
+      parity_one_by_one((rand32() | rand32()) & (missing[0] >= missing[1] ? 32'h0000_ffff : 32'hffff_0000));
+    end
     begin
       int entries;
+      int halves;
       int lregs;
       int slots;
       entries = 0;
+      halves = 0;
       lregs = 0;
       slots = 0;
       for (int e = 0; e < N; e++) entries += parity_log_entry[e];
+      for (int e = 0; e < N; e++) halves += parity_log_half[e][0] + parity_log_half[e][1];
+      $display("PARITY_LOG errors of an entry with a register below 16 and from 16 up: %0d of %0d", halves, 2 * N);
       for (int r = 0; r < 32; r++) lregs += parity_log_lreg[r];
       for (int t = 0; t < 64; t++) slots += parity_log_slot[t];
       $display("PARITY_LOG read %0d times with an error, over %0d entries, %0d registers and %0d slots",
@@ -3264,6 +3463,23 @@ module prf_tb;
           $display("  no error logged for entry %0d", e);
     end
     axi_write(12'h014, 32'h0, 2'b00);
+
+    // records in error that frees drop, which PARITY_COUNT must leave out
+    earlier = expected_parity;
+    inject_left = 8;
+    free_pending_copybacks(1'b0);
+    inject_left = 0;
+    quiesce(2000);
+    axi_read(12'h014, 2'b00, 1'b1, 32'(expected_parity - earlier));
+    expect_seen(model.cov_parity_dropped, "a record in error dropped by a free");
+    expect_seen(model.cov_parity_first, "a parity error on a lane's first record");
+    expect_seen(model.cov_parity_second, "a parity error on a lane's second record");
+    expect_seen(model.cov_parity_pair, "parity errors on both records of a lane");
+    expect_seen(model.cov_parity_lanes, "parity errors landing on both lanes in one cycle");
+    for (int held = 0; held < 2; held++)
+      for (int several = 0; several < 2; several++)
+        expect_seen(model.cov_port_wait[held][several], $sformatf("a writeback holding the port for %s while the lane holds %s",
+                    several ? "several cycles" : "one cycle", held ? "two records" : "one"));
 
     // corruptions in random traffic
     axi_write(12'h004, 32'd24, 2'b00);
@@ -3295,6 +3511,18 @@ module prf_tb;
     for (int offset = 0; offset < 8; offset++)
       undo_through_move(offset);
     zero_count_requests();
+    for (int offset = 0; offset < 8; offset++)
+      for (int by_slot = 0; by_slot < 2; by_slot++)
+        for (int turn = 0; turn < 2; turn++)
+          held_record_frees((offset + turn) % 2, offset, offset / 2 + 5 * turn, by_slot);
+    begin
+      string stage [4] = '{"c0", "c1", "c2", "its landing cycle"};
+      for (int j = 0; j < 2; j++)
+        for (int t = 0; t < 4; t++)
+          for (int c = 0; c < 2; c++)
+            expect_seen(model.cov_held_free[j][t][c], $sformatf("a commit free by %s of a lane's %s record in %s",
+                        c == 0 ? "name" : "slot", j == 0 ? "first" : "second", stage[t]));
+    end
     expect_seen(model.cov_bypass[0], "a read that takes the result of write port 0");
     expect_seen(model.cov_bypass[1], "a read that takes the result of write port 1");
     expect_seen(model.cov_read_after_write, "a read of an entry written in the cycle of the request");
@@ -3375,6 +3603,25 @@ module prf_tb;
     expect_seen(model.cov_no_free_floor, "rename held for want of four free entries");
   endtask
 
+  // Meetings of the two records that a copy-back lane holds.
+  task automatic report_lane_records();
+    string stage [4] = '{"c0", "c1", "c2", "landing"};
+    for (int j = 0; j < 2; j++)
+      for (int t = 0; t < 4; t++)
+        $display("  %s record in %s freed: by name %0d, by slot %0d, through a move %0d, by an undo step %0d",
+                 j == 0 ? "first" : "second", stage[t], model.cov_held_free[j][t][0], model.cov_held_free[j][t][1],
+                 model.cov_held_free[j][t][2], model.cov_held_free[j][t][3]);
+    $display("  undo steps that make a record pending while a lane holds two %0d", model.cov_undo_pending_two);
+    $display("  compares while a lane holds two: both kept %0d, both dropped %0d, one of each %0d",
+             model.cov_mp_two[0], model.cov_mp_two[1], model.cov_mp_two[2]);
+    $display("  parity errors landed on a first record %0d, a second %0d, both of a lane %0d, both lanes in a cycle %0d; dropped in error %0d",
+             model.cov_parity_first, model.cov_parity_second, model.cov_parity_pair, model.cov_parity_lanes,
+             model.cov_parity_dropped);
+    $display("  waits for a writeback with one record held: one cycle %0d, several %0d; with two: one cycle %0d, several %0d",
+             model.cov_port_wait[0][0], model.cov_port_wait[0][1], model.cov_port_wait[1][0], model.cov_port_wait[1][1]);
+    $display("  compares that make a live set of four or more in one bank %0d", model.cov_one_bank_set);
+  endtask
+
   task automatic report();
     $display("run %s seed %0d: %0d cycles, %0d instructions, %0d mispredicts, %0d walks",
              test_name, seed, cyc, next_seq, mispredicts, walks);
@@ -3389,6 +3636,7 @@ module prf_tb;
     $display("  corruptions placed %0d, landed %0d; releases after a restore %0d; wrong-path results %0d+%0d",
              injected, expected_parity, release_restored, wb_squashed[0], wb_squashed[1]);
     $display("  lane cycles in which the rate rule asked for a landing %0d", rate_cycles);
+    report_lane_records();
   endtask
 
   // MAIN
