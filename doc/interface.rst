@@ -331,8 +331,8 @@ Copy-back
 
 Each L2 bank has its own copy-back lane, and a lane holds up to two records
 at a time. Lane k picks the lowest-numbered pending record in bank k that it
-does not already hold, no earlier than cycle 2 after the mispredict that made
-it pending. It picks in every cycle in which it holds at most one record once
+does not already hold and that is not freed in the same cycle, no earlier
+than cycle 2 after the mispredict that made it pending. It picks in every cycle in which it holds at most one record once
 that cycle's landing and drops are taken away: when it holds no record, when
 it holds one, and when it holds two of which one lands or is dropped in that
 cycle. A record picked by a lane stays pending until it lands or is freed.
@@ -376,7 +376,7 @@ cycle t when all of these hold:
   cycles, by a commit free, an undo step or a compare;
 - at the start of t, lane k holds a record that it picked in t-2 or earlier,
   or at the start of t-2, which is not a compare cycle, bank k has a pending
-  record that lane k does not hold.
+  record that lane k does not hold and that is not freed in t-2.
 
 A live set split over both banks therefore lands two records a cycle while
 both write ports are free of writebacks, from the cycle of the first landing
