@@ -332,8 +332,9 @@ Copy-back
 Each L2 bank has its own copy-back lane, and a lane holds up to two records
 at a time. Lane k picks the lowest-numbered pending record in bank k that it
 does not already hold and that is not freed in the same cycle, no earlier
-than cycle 2 after the mispredict that made it pending. It picks in every cycle in which it holds at most one record once
-that cycle's landing and drops are taken away: when it holds no record, when
+than cycle 2 after the mispredict that made it pending. It picks in every
+cycle in which it holds at most one record once that cycle's landing and
+drops are taken away: when it holds no record, when
 it holds one, and when it holds two of which one lands or is dropped in that
 cycle. A record picked by a lane stays pending until it lands or is freed.
 
