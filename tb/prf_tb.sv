@@ -2690,6 +2690,60 @@ module prf_tb;
     run(10);
   endtask
 
+  // The value in `entry` is overwritten and spilled. Then, with spills off
+  // and commits held, registers other than lreg are written until `entry`
+  // is the lowest free one, so that the next write of lreg takes it. Once
+  // the other dead values have left, that value is spilled alone behind a
+  // branch with its move corrupted, and the mispredict brings it back with
+  // its error, which PARITY_LOG shows with the register name of its row.
+  task automatic parity_on_entry(input int entry, input int lreg);
+    int  b;
+    int  v;
+    int  lowest;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    if (l1_owner[entry] >= 0) begin
+      write_regs(32'h1 << val_lreg[l1_owner[entry]]);
+      for (int waited = 0; waited < 40 && !model.free_list[entry]; waited++)
+        step();
+    end
+    axi_write(12'h008, 32'h0, 2'b00);
+    hold_resolve = 1'b1;
+    hold_commit = 1'b1;
+    lowest = -1;
+    for (int g = 0; g < 12; g++) begin
+      lowest = -1;
+      for (int e = N - 1; e >= 0; e--)
+        if (model.free_list[e])
+          lowest = e;
+      if (lowest < 0 || lowest >= entry)
+        break;
+      write_regs(32'h1 << ((lreg + 1 + g) % 32));
+      run(2);
+    end
+    if (lowest == entry) begin
+      write_regs(32'h1 << lreg);
+      v = prod_map[lreg];
+      offer_branch(b);
+      axi_write(12'h008, 32'h1, 2'b00);
+      run(40);
+      inject_left = 1;
+      write_regs(32'h1 << lreg);
+      for (int waited = 0; waited < 100 && val_loc[v] != L_L2; waited++)
+        step();
+      inject_left = 0;
+      if (val_entry[v] == 6'(entry) && val_flip[v] != '0) begin
+        parity_log_each = 1'b1;
+        force_mispredict_seq = b;
+        run(20);
+        parity_log_each = 1'b0;
+      end
+    end
+    axi_write(12'h008, 32'h1, 2'b00);
+    hold_resolve = 1'b0;
+    hold_commit = 1'b0;
+  endtask
+
   // RELEASE SEQUENCES
   // V is spilled from entry E behind a branch, and Y takes E with a
   // consumer C in the same group. The mispredict squashes Y and C and gives
@@ -3442,6 +3496,10 @@ module prf_tb;
         break;
       parity_one_by_one((rand32() | rand32()) & (missing[0] >= missing[1] ? 32'h0000_ffff : 32'hffff_0000));
     end
+    for (int e = 0; e < N; e++)
+      for (int h = 0; h < 2; h++)
+        if (!parity_log_half[e][h])
+          parity_on_entry(e, 16 * h + 5);
     begin
       int entries;
       int halves;
