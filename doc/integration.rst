@@ -2,15 +2,17 @@ Integration notes for prf
 =========================
 
 ``prf`` is the two-level integer physical register file of one core, and each
-of the 64 cores has one copy. It is a flat ASAP7 block, a strip of about
-246 x 62 um (core, an estimate until the first synthesis). Its long sides face
-the scheduler and rename stage (north) and the integer execution cluster
-(south). The branch unit and the reorder buffer meet it on the west edge, and
-the control bus, scan, clock and resets enter on the east edge.
+of the 64 cores has one copy. It is a flat ASAP7 block on a frozen outline, a
+strip of 311.04 x 77.76 um (die) with its core at (1.08, 1.08) to
+(309.96, 76.68) um. Its long sides face the scheduler and rename stage (north)
+and the integer execution cluster (south). The branch unit and the reorder
+buffer meet it on the west edge, and the control bus, scan, clock and resets
+enter on the east edge.
 
 What the block does at its pins is specified in doc/interface.rst, and how it
-is built in doc/plan.rst. These notes collect what the chip team needs to place
-and connect it.
+is built in doc/plan.rst. These notes collect what the chip team needs to place,
+connect, time and power it. Figures marked as estimates rest on the SRAM
+macro's typical-only view or on the assumed 1.5 mW a macro.
 
 Rules for the neighbours
 ------------------------
@@ -18,64 +20,92 @@ Rules for the neighbours
 The neighbours must keep the rules listed in doc/interface.rst, 'Integration
 rules'. The block does not check them, and a neighbour that breaks one can
 corrupt register values. The cycle-level contracts behind them are in the
-sections 'Rename', 'Commit', 'Mispredict' and 'Exception walk'.
+sections 'Rename', 'Commit', 'Mispredict', 'Copy-back' and 'Exception walk'.
+After a mispredict the block copies the live set back at one record a cycle
+from each L2 bank, and reports each landing on ``sch_wake_*`` in the next
+cycle, so the scheduler sees up to two wakes a cycle.
 
-Each neighbour must also meet its share of the clock period at the pins. The
-shares are taken from the mean clock arrival at the registers on both sides.
-The block's budgets assume a BUFx2_ASAP7_75t_R driving each input and 5 fF on
-each output.
+Pins and budgets
+----------------
+
+Each neighbour must meet its share of the clock period at the pins. The
+shares are taken from the mean clock arrival at the block's registers, so the
+block's clock latency gives neither side any margin. The budgets assume a
+BUFx2_ASAP7_75t_R driving each input and 5 fF on each output. Every output
+leaves from a register. Every input is registered, except ``exe_wb_*``, which
+feed the bypass, the copy-back landing and the entry clock gates in their own
+cycle. The execution cluster's 50% is therefore a hard edge, and a later
+result cannot be absorbed inside the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Neighbour
-     - Edge
+   * - Edge
+     - Neighbour
      - Ports
+     - Pins
+     - Layer
      - Inputs arrive by
      - Neighbour's share after our outputs
-   * - scheduler and rename
-     - north
+   * - north
+     - scheduler, rename
      - ``sch_*``, ``rn_*``
+     - 242
+     - M5
      - 40% (445 ps)
      - 40% (445 ps)
-   * - execution cluster
-     - south
+   * - south
+     - execution cluster
      - ``exe_*``
+     - 402
+     - M5
      - 50% (556 ps)
      - 45% (500 ps)
-   * - branch unit and ROB
-     - west
+   * - west
+     - branch unit, ROB
      - ``br_*``, ``rob_*``
+     - 111
+     - M4
      - 55% (612 ps)
      - 55% (612 ps)
-   * - control bus master
-     - east
+   * - east
+     - control bus master
      - ``axi_*``
+     - part of 144
+     - M4
      - 40% of ``ctl_clk`` (889 ps)
      - 40% of ``ctl_clk`` (889 ps)
-   * - clock controller
-     - east
+   * - east
+     - clock controller
      - ``ctl_phase``
+     - part of 144
+     - M4
      - 40% of ``clk`` (445 ps)
      -
-   * - test controller
-     - east
-     - ``scan_*``, ``scan_en``, ``test_mode``
+   * - east
+     - test controller
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - part of 144
+     - M4
      - 40% of the 10 ns shift clock
      - 40% of the 10 ns shift clock
 
-Every output leaves from a register. Every input is registered, except
-``exe_wb_*``, which feed the bypass and the entry clock gates in their own
-cycle. The execution cluster's 50% is therefore a hard edge for the block, and
-a later result cannot be absorbed inside it.
+On the south edge bit b of every operand and writeback bus sits over bit
+column b of the bank, from bit 0 at the west end of the bank to bit 63 at the
+east end, with the names and valids over the centre columns. North read
+requests sit over the bank, rename and wake-up pins over the control zone.
+West pins run along the whole edge, and on the east edge ``clk`` is at the
+middle with the rest either side. The neighbours' floorplans are frozen, and
+their pins should line up with these. Exact positions are in the abstract.
 
 Clocks and ctl_phase
 --------------------
 
 The block has one clock pin, ``clk``, at the middle of the east edge. It runs
-at 900 MHz in function and carries the 100 MHz shift clock in scan shift. The
-insertion delay from the pin to the flops is about 440 ps (estimate), and the
-Liberty views carry it.
+at 900 MHz in function and carries the 100 MHz shift clock (``scan_clk`` in
+the shift constraints) in scan shift. The insertion delay from the pin to the
+flops is about 220 to 255 ps at SS on the routed layout (the tree stage's
+report), and the timing views carry it.
 
 ``ctl_clk`` is made inside the block by a clock gate on ``clk`` that
 ``ctl_phase`` opens every other cycle. The chip's clock controller must drive
@@ -95,90 +125,86 @@ Resets
 active low, asserted asynchronously and released through a two-stage
 synchronizer, on ``clk`` for the core and on ``ctl_clk`` for the control
 domain. A domain leaves reset at the third rising edge of its clock after its
-pin rises, so the control port's outputs change only at ``ctl_clk`` edges. The
-chip may drive the resets from any clock domain.
+pin rises. The chip may drive the resets from any clock domain.
 
-All flops except the synchronizers reset synchronously, and ``clk`` and
-``ctl_phase`` must run while a reset is asserted. We hold each reset low over
-at least two rising edges of its domain's clock, because the first edge after an asynchronous assertion may
-come before the reset has crossed the reset tree. doc/interface.rst does not
-give a minimum length of its own.
-
-Either domain may be reset alone. doc/interface.rst ('Resets') gives what each
-reset does. While a domain is in reset its ports accept nothing, ``rn_ready``
-and the valid outputs of the north, south and west edges are low, and the AXI
-ready and valid outputs are low.
-
-Pin sides
----------
+All flops except the synchronizers reset synchronously, so ``clk`` and
+``ctl_phase`` must run while a reset is asserted, and each reset must stay low
+over at least two rising edges of its domain's clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Neighbour
-     - Ports
-     - Pins
-     - Layer
-     - Order along the edge
-   * - North
-     - scheduler, rename
-     - ``sch_*``, ``rn_*``
-     - 242
-     - M5
-     - read requests over the bank, rename and wakeup over the control zone
-   * - South
-     - execution cluster
-     - ``exe_*``
-     - 402
-     - M5
-     - bit b of every operand and writeback bus over bit column b, names
-       and valids over the centre columns
-   * - West
-     - branch unit, ROB
-     - ``br_*``, ``rob_*``
-     - 111
-     - M4
-     - along the whole edge
-   * - East
-     - control bus, test, clock, resets
-     - ``axi_*``, ``scan_*``, ``test_mode``, ``clk``, ``ctl_phase``,
-       ``rst_n``, ``ctl_rst_n``
-     - 144
-     - M4
-     - ``clk`` at the middle, the rest either side
+   * - Reset
+     - First accepted cycle after it
+     - Meanwhile
+   * - core (``rst_n``)
+     - reads and results in the first cycle out of reset; the first rename
+       group in the second, when the registered ``rn_ready`` rises
+     - ``rn_ready`` and the valid outputs of the north, south and west edges
+       are low, and inputs on those edges are ignored; core registers read
+       over AXI answer SLVERR
+   * - control (``ctl_rst_n``)
+     - an AXI address or data beat at the first ``ctl_clk`` edge after the
+       ready outputs have risen, which they do at the edge at which the
+       domain leaves reset
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+       ``axi_rvalid`` are low; the core runs on
+   * - both
+     - as each of the two above
+     - as each of the two above
 
-The neighbours' floorplans are frozen, and their pins should line up with
-these. The operand and writeback bits run from bit 0 at the west end of the bank
-to bit 63 at the east end. Exact positions are in the hand-off LEF.
+Scan
+----
+
+Scan is full: every flop but the four reset synchronizer stages is a scan
+flop. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the
+layout by location and by clock branch. Each chain holds 484 or 485 flops on
+the routed layout (``scan_chains.rpt`` of the scan stitch stage). ``scan_en``
+high shifts every chain on the rising edge of ``clk`` and opens every clock
+gate. ``test_mode`` high holds both resets released and opens the control
+clock gate. Shift is timed at 100 MHz. The chains invert, since the kit's
+scan flop has only an inverted output, so a pattern tool must take the
+inversion at each flop into account. ``scan_out`` is zero in the RTL and in
+the hand-off netlist is driven by the last flop of its chain.
 
 Supply and bumps
 ----------------
 
-The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V (TT)
-and 0.77 V (FF). Bumps are on a 50 um pitch in two rows 25 um either side of
-the strip's midline, VDD and VSS alternating. The block's IR analysis assumes
-VDD bumps at x = 25, 125 and 225 um in the south row and 75 and 175 um in the
-north row of the die, and VSS at the mirrored places.
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V
+(TT) and 0.77 V (FF). The bumps are 16 um pads on a 50 um pitch in two rows.
 
-The block's own grid ends at M7. Its database also carries M8 and M9 straps in
-the pattern assumed for the chip's mesh, 0.48 um wide on a 0.56 um pitch, VDD
-and VSS alternating, so that each net covers 43% of each layer. These straps
-are the supply pins of the LEF. The chip's mesh must continue them with the
-same pitch and offset, or land on them with at least the same coverage.
+.. list-table::
+   :header-rows: 1
 
-At the virus activity the block draws about 29 mW, 40.7 mA a rail at 0.7 V
-(estimate). The busiest VDD bump, at the west end next to the macro columns,
-carries about 16 mA (estimate). Both figures rest on the assumed 1.5 mW a
-macro.
+   * - Row
+     - VDD at x
+     - VSS at x
+   * - north, y = 63.88 um
+     - 75, 175, 275 um
+     - 25, 125, 225 um
+   * - south, y = 13.88 um
+     - 25, 125, 225 um
+     - 75, 175, 275 um
+
+The block's own grid has M1 and M2 rails and straps on M5 to M7. Its database
+also carries M8 and M9 straps in the pattern assumed for the chip's mesh,
+0.48 um wide on a 0.56 um pitch, VDD and VSS alternating. These straps are the
+supply pins of the abstract. The chip's mesh must continue them with the same
+pitch and offset, or land on them with at least the same coverage. The IR
+analysis feeds the grid at five points on the M9 strap under each pad.
+
+The virus power and the drop of each rail are those of the release run, which
+runs/README.rst names. They are estimates, because the macros count at the
+assumed 1.5 mW each and the activity follows the plan's rule
+(doc/plan.rst, 'Power-virus activity').
 
 IR share of this level
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The limit is 3% a rail at 1.25 times the virus power and 2% at every
 clock-tree cell, measured from the bump to the cell. The block is one level,
-and the only other grid its current crosses is the chip's M8/M9 mesh above it,
-so the limit is shared between the two.
+and the only other grid its current crosses is the chip's M8/M9 mesh above
+it, so the limit is shared between the two.
 
 .. list-table::
    :header-rows: 1
@@ -187,70 +213,93 @@ so the limit is shared between the two.
      - Layers
      - Share at the virus power
      - Share at 1.25 times
-     - Our estimate at the virus power
    * - chip
      - bump pads, M8/M9 mesh over the block
      - 0.80%
      - 1.00%
-     - 0.74%
    * - block
      - M1 to M7, vias, rails
      - 0.50%
      - 0.625%
-     - 0.24%
    * - block margin
      - for the power estimate
      - 0.30%
      - 0.375%
-     -
    * - total at clock cells
      -
      - 1.60%
      - 2.00%
-     - 0.98%
 
-The rail limit (2.4% at the virus power) leaves a further 0.8% over this table
-at every cell that is not in the clock tree. The chip must hold the drop of
-its mesh over the block's footprint within its 0.80%. The figures here are
-estimates, because it rests on the assumed 1.5 mW a macro and on the macro's
-typical-only view.
+The rail limit (2.4% at the virus power) leaves a further 0.8% at every cell
+that is not in the clock tree. The sign-off analysis models the M8/M9 straps
+over the block and the feed points under the pads, so its figures hold the
+chip's share and the block's together. The chip must hold the drop of its own
+mesh outside the block's footprint, up to the pads, within its 0.80%.
 
 Hand-off views
 --------------
 
-``make handoff`` will write the views to build/handoff/, from the routed
-database that the sign-off run judged.
+``make handoff`` writes the views to build/handoff/ from the routed database,
+and ``make handoff-readback`` reads each one back (runs/handoff-views.rst).
+The manifest gives each file's size, SHA-256 and source, and the commit that
+built it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Content
+     - What it models
+   * - database
+     - ``prf.odb``, ``prf.def``
+     - the routed layout as the flow wrote it
    * - layout
      - ``prf.gds``
-     - the block merged with the kit's cell and macro layouts
+     - the block merged with the kit's cells; the SRAM macro is the kit's
+       ``fakeregfile_32x46``, whose own views integration takes from the kit
    * - abstract
      - ``prf.lef``
-     - outline, signal pins, supply pins on the M8/M9 straps, obstructions
-       on M1 to M7
+     - outline, 899 signal pins, supply pins on the M8/M9 straps,
+       obstructions by layer
    * - timing
      - ``prf_ss.lib``, ``prf_tt.lib``, ``prf_ff.lib``
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), each written
-       in its own session at one corner from the functional constraints
+       in a session with its corner alone, from the functional constraints
        without their driver lines
    * - netlist
      - ``prf.v``
-     - the final netlist with scan stitched
+     - the routed netlist with scan stitched, without fill and taps
    * - parasitics
      - ``prf_ss.spef``, ``prf_tt.spef``, ``prf_ff.spef``
-     - maximum, nominal and minimum RC
+     - extracted in each corner's session with the kit's one set of RC
+       rules, so they differ only through the cells' views
    * - constraints
      - ``prf_func.sdc``, ``prf_shift.sdc``
-     - one file a mode, as signed off
+     - one file a mode, as sign-off reads them
    * - power
-     - ``virus/``
-     - the power-virus activity and the drop map of each rail
+     - ``virus/prf_workload.saif``, ``virus/prf_workload.vcd``,
+       ``virus/prf_ir_VDD.png``, ``virus/prf_ir_VSS.png``
+     - the workload run's activity over the whole run, which sign-off's
+       power check uses, and the drop map of each rail
+   * - manifest
+     - ``manifest.tsv``
+     - checksums and sources
 
 Arcs that pass through a macro come from its typical-only view, stretched by
-10% at SS. They are estimates in each corner's Liberty view.
+10% at SS, and are estimates in each corner's view. The timing views read
+up to 9.5 ps optimistic on setup at ``rn_valid`` and ``rn_dst_valid`` against
+the flat netlist (runs/handoff-views.rst), where the flat netlist keeps more
+than 30 ps of setup slack. Flat timing of the routed netlist with its SPEF is
+the reference where the two differ.
+
+Open items
+----------
+
+The open items of the block are listed in the README, with the run that
+shows each. Those that touch integration:
+
+- The timing views' setup at ``rn_valid`` and ``rn_dst_valid`` (above).
+- Every IR and power figure is an estimate on the assumed macro power.
+- The workload run reads L2 only through copy-backs and writes a checkpoint
+  in about half of its cycles; the plan's activity rule stands in for the
+  rest of the virus activity in the IR figures.
