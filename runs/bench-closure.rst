@@ -41,7 +41,8 @@ Mutant survivors
 
 Four mutants survived the bench of 05621d3. Mutants 0 and 10 are now
 caught by the full run, and 6 and 9 change no output under legal inputs.
-Mutant 13 was caught by the bench of 05621d3 and survives the new one.
+Mutant 13, which the bench of 05621d3 caught, survived the first new
+benches and is caught by the parity run again since 92cc222.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +67,11 @@ Mutant 13 was caught by the bench of 05621d3 and survives the new one.
      - 27 of 30
      - 20 of 20
      - 6, 9, 13
+   * - ``h-bench-mut-4``
+     - 92cc222
+     - 28 of 30
+     - 20 of 20
+     - 6, 9
 
 The run ``h-bench-mut-1`` on 73f89b9 had no score: with no mutant on, the
 mispredict run never reached a restart of rename with eight releases
@@ -118,14 +124,15 @@ that asserted them inside the design were removed with the one above.
 Mutant 13 sets bit 4 of the register name that row 42 records at
 allocation. Only ``PARITY_LOG`` shows a row's register name, so the
 mutant is caught only if a value allocated to entry 42 for a register
-below 16 is spilled, corrupted, landed and logged. The parity run now adds
-up to 16 one-by-one rounds until every entry has been logged with a
-register below 16 and from 16 up, where it can. The simulator reaches 91
-of 96 pairs, entry 42 with a low register among them, but Verilator
-reaches 90 and misses that pair, so sign-off still lets the mutant
-through. Rounds that write all sixteen registers of one half did not
-reach it either. A test that makes entry 42 the lowest free one before a
-low register is written, with spills off, would. It is not written.
+below 16 is spilled, corrupted, landed and logged. The parity run first
+adds up to 16 one-by-one rounds until every entry has been logged with a
+register below 16 and from 16 up. Verilator then had 90 of 96 pairs and
+missed entry 42 with a low register. The run now takes each entry still
+missing a pair, frees it, makes it the lowest free entry with spills off
+and commits held, writes a register of the missing half into it, and
+spills that value alone with its move corrupted. Verilator reaches 94 of
+96 pairs, the simulator 93. Entries that stay above the last four free
+ones (45 to 47 in the simulator) are skipped.
 
 Copy-back at two a cycle
 ------------------------
@@ -254,13 +261,13 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/prf.toml --only design,bench,coverage -j 4`` on
-f1fe973 (``h-bench-1``):
+92cc222 (``h-bench-2``), as on f1fe973 (``h-bench-1``):
 
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 16 s
-   PASS  bench        15 of 15 items passed, 202 s
-   PASS  coverage     4 of 4 items passed, 221 s
+   PASS  bench        15 of 15 items passed, 205 s
+   PASS  coverage     4 of 4 items passed, 223 s
    figures: bench_l1_reads_per_cycle=4 bench_copy_backs_per_cycle=2
 
 Lines and branches are both covered to 100 % (787 and 284).
@@ -269,9 +276,9 @@ Run time
 --------
 
 The twelve runs grew from 46,669 cycles (simulator, bench of 9a67651) to
-60,045 (Verilator, f1fe973), most of it in full (3,196 to 12,870) and
-meetings (2,272 to 5,296). In Verilator the twelve take 3.1 s, and
-sign-off gives ``rtl_simulation_s = 3.364`` for them (``h-bench-1``).
+60,779 (Verilator, 92cc222), most of it in full (3,196 to 12,870) and
+meetings (2,272 to 5,296). In Verilator the twelve take 2.9 to 3.1 s, and
+sign-off gave ``rtl_simulation_s`` of 3.364 on f1fe973 and 3.719 on 92cc222.
 
 Not run
 -------
@@ -282,4 +289,4 @@ Not run
   counts and the sweeps above differ a little between them. We did not
   find the cause.
 - The record and entry matrix of mutant 10 and 13 lane and slot pairs of
-  mutant 0 stay open as described above, and so does mutant 13.
+  mutant 0 stay open as described above.
