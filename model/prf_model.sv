@@ -644,10 +644,6 @@ module prf_model #(
         if (cb_phase[k][j] == 2'd2)
           ripe_now[k] = 1'b1;
       end
-    unheld_now = '0;
-    for (int s = 0; s < 64; s++)
-      if (record_c[s].valid && record_c[s].pending && !held_start[s])
-        unheld_now[s % 2] = 1'b1;
 
     // CHECKPOINT WRITE
     // The write of the group answered in this cycle lands at its end. No
@@ -751,7 +747,12 @@ module prf_model #(
     end
     free_cause = 0;
 
-    // held records freed by requests and the compare, for the rate rule
+    // for the rate rule, held records freed by requests and the compare, and
+    // pending records that the lane does not hold and that stay
+    unheld_now = '0;
+    for (int s = 0; s < 64; s++)
+      if (record_c[s].valid && record_c[s].pending && !held_start[s] && record[s].valid)
+        unheld_now[s % 2] = 1'b1;
     freed_now = '0;
     for (int k = 0; k < 2; k++)
       for (int j = 0; j < 2; j++)
@@ -1229,9 +1230,7 @@ module prf_model #(
       for (int j = kept; j < 2; j++)
         cb_phase[k][j] = 2'd0;
 
-      // pick with at most one record left
-      // A record freed in this cycle is not taken. For the rate rule it
-      // counts as picked and freed when it is the lowest one waiting.
+      // pick with at most one record left, never one freed in this cycle
       if (kept < 2 && !mp1_valid) begin
         int found;
         int lowest;
@@ -1243,11 +1242,8 @@ module prf_model #(
             if (record[s].valid)
               found = s;
           end
-        if (lowest >= 0 && !record[lowest].valid) begin
-          freed_now[k] = 1'b1;
-          if (slot_cause[lowest] >= 1 && slot_cause[lowest] <= 4)
-            cov_held_free[kept][0][slot_cause[lowest] - 1]++;
-        end
+        if (lowest >= 0 && !record[lowest].valid && slot_cause[lowest] >= 1 && slot_cause[lowest] <= 4)
+          cov_held_free[kept][0][slot_cause[lowest] - 1]++;
         if (found >= 0) begin
           cb_phase[k][kept] = 2'd1;
           cb_slot[k][kept] = 6'(found);
