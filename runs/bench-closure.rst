@@ -5,7 +5,8 @@ This round brought the testbench and the reference model to the copy-back
 change (lanes that hold two records and land one a cycle), answered the
 mutant survivors of the previous draw, and settled whether the spill
 victim can index past the usage rows. The RTL is that of 8af9133
-('Copy-back lanes hold two records'), the specification that of 3d06211.
+('Copy-back lanes hold two records'), the specification that of 3d06211
+and, for the rate rule, 640f7bd.
 The bench was run in the simulator and in Verilator, and by sign-off with
 ``--only design,bench,coverage`` and ``--only mutants``.
 
@@ -163,30 +164,32 @@ lane's due flag when its port is free, the cycle is no compare cycle, no
 record that the lane held or picked was freed in that cycle or the two
 before, and the lane either holds a record picked two or more cycles
 before or, two cycles before (not a compare cycle), its bank had a pending
-record it did not hold. The bench then requires the design's wake on that
-lane in the next cycle. On the RTL of 9a67651, the last before the change,
-it fails at once:
+record that it did not hold and that was not freed in that cycle. The
+bench then requires the design's wake on that lane in the next cycle. On
+the RTL of 9a67651, the last before the change, it fails at once (bench of
+18ad3c6, test=mispredict, ``+maxerrors=6``):
 
 .. code-block:: text
 
-   ERROR cycle 612: lane 0 held a record picked two cycles before or could have picked one then, had a free port and no free of its records, and landed nothing in cycle 611
-   ERROR cycle 612: lane 1 held a record picked two cycles before or could have picked one then, had a free port and no free of its records, and landed nothing in cycle 611
+   ERROR cycle 747: lane 0 held a record picked two cycles before or could have picked one then, had a free port and no free of its records, and landed nothing in cycle 746
+   ERROR cycle 747: lane 1 held a record picked two cycles before or could have picked one then, had a free port and no free of its records, and landed nothing in cycle 746
 
-The rule applied in 1,755 lane cycles of the parity run and in 430 of the
-meetings run.
+The rule applied in 1,766 lane cycles of the parity run and in 436 of the
+meetings run (Verilator).
 
 Disagreements
 ~~~~~~~~~~~~~
 
 The RTL and the model agree on all twelve runs in both simulators. One
-case was written to ``/tmp/bench-findings.txt``, against the wording of
-the rule and not the RTL. In the exception run, cycle 148, lane 1 holds
-nothing, and the only pending record of bank 1 (slot 17) is freed by an
-undo step in cycle 146, its pick cycle. Read literally, the rule asks for
-a landing in 148, which no design can make. The bench counts the record
-that the lane would pick as picked and freed when it is freed in that
-cycle, which agrees with design review row C1 ("could have picked one
-then"). The rule's text should exclude a record freed in t-2.
+case was written down against the wording of the rule, not the RTL. In
+the exception run, cycle 148, lane 1 holds nothing, and the only pending
+record of bank 1 (slot 17) is freed by an undo step in cycle 146, its pick
+cycle. The rule of 3d06211 asked for a landing in 148, which no design can
+make. The specification now says that a record freed in a cycle is not
+picked in it and does not count as the rule's pending record (640f7bd),
+and the bench follows that text since 18ad3c6. Until then it counted the
+freed record as picked and freed, which excused the lane a little more
+than the rule now does.
 
 The bench also requires a copy-back to land four or more cycles after its
 restore (was three), as the 'Mispredict' section now says.
