@@ -31,8 +31,9 @@ export CLOCK_TRIM_STAGES = 3
 export CLOCK_TRIM_TOLERANCE = 5
 
 # REPAIR
-# Slack kept in hand before routing, in ps
-export SETUP_MARGIN = 0
+# Slack kept in hand before routing, in ps. Detailed routing has taken 19 ps
+# and more of setup from the long read wires of the L2 macros.
+export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 
 # DETAILED ROUTE
@@ -45,16 +46,12 @@ export ROUTE_SETUP_LIMIT = -25
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-# Hold slack kept in hand on extracted wires, in ps, less than before
-# routing since no estimate is left to cover; hold ends that timing repair
-# leaves get a buffer each
+# Slack kept in hand on extracted wires, in ps, less than before routing
+# since no estimate is left to cover; hold ends that timing repair leaves get
+# a buffer each
+export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
-# Input paths are padded to this hold slack, in ps, where their setup slack
-# keeps this much room, since sign-off's port reference at FF can arrive up
-# to 13 ps earlier than this session's
-export ECO_PORT_HOLD_MARGIN = 22
-export ECO_PORT_SETUP_ROOM = 60
 
 # FINISH
 # Fillers of each threshold, since a gap takes the implant of its neighbours
@@ -89,24 +86,23 @@ SIGNOFF_FULL = build/signoff/full
 # STAGE INPUTS
 BACKEND_STAGES = cts global_route detail_route eco finish gds
 
-INPUTS_cts = flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
+INPUTS_cts = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
 VARS_cts = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER CLOCK_PORT CLOCK_FEED_BUFFERS CLOCK_TAP_PITCH CLOCK_TRUNK_CELL \
   CLOCK_TAP_CELL CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CLOCK_TRIM_CELLS \
   CLOCK_DELAY_CELL CLOCK_TRIM_STAGES CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN
 
-INPUTS_global_route = flow/global_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
+INPUTS_global_route = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
 VARS_global_route = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
 
-INPUTS_detail_route = flow/detail_route.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/groute.odb
+INPUTS_detail_route = flow/detail_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/groute.odb
 VARS_detail_route = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   ROUTE_THREADS ROUTE_SEED ROUTE_SETUP_LIMIT EXTRACTION_RULES
 
-INPUTS_eco = flow/eco.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
+INPUTS_eco = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
 VARS_eco = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLK_ROUTING_LAYER SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL \
-  ECO_PORT_HOLD_MARGIN ECO_PORT_SETUP_ROOM
+  MIN_CLK_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
 
 INPUTS_finish = flow/finish.tcl $(STAGE_SCRIPTS) $(BUILD)/eco.odb
 VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME

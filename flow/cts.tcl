@@ -1,21 +1,11 @@
 source flow/common.tcl
+source flow/corners.tcl
 
 # LIBRARIES
-# Both corners stay loaded from here on: setup is repaired at the slow one
-# and hold at the fast one.
-read_lef $::env(TECH_LEF)
-foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [env_list SLOW_LIB_FILES] {
-  read_liberty -corner slow $lib
-}
-foreach lib [env_list FAST_LIB_FILES] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build_dir/placed.odb
-read_constraints $::env(SDC_FILE)
+define_corner_scenes
+read_corner_constraints
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use [env_list LAYOUT_DONT_USE]
@@ -205,11 +195,11 @@ detailed_placement
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, so the
-# constraints are read again once the clocks are propagated.
+# constraints are read again once the clocks are propagated and the wires
+# estimated.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_corner_constraints
 
 # BRANCH LEVELLING
 # The builder balances each branch below its tap, but not the branches
@@ -363,7 +353,8 @@ close $summary
 save_stage cts
 
 # Skew is the tree's own spread, so the derates are left out of this report.
-unset_timing_derate
-foreach corner {slow fast} {
+foreach corner $corners {
+  set_mode $corner
+  unset_timing_derate
   report_clock_latency -scenes $corner > $report_dir/cts_latency_$corner.rpt
 }

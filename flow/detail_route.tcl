@@ -1,21 +1,12 @@
 source flow/common.tcl
+source flow/corners.tcl
 
 # LIBRARIES
-read_lef $::env(TECH_LEF)
-foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [env_list SLOW_LIB_FILES] {
-  read_liberty -corner slow $lib
-}
-foreach lib [env_list FAST_LIB_FILES] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build_dir/groute.odb
+define_corner_scenes
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_corner_constraints
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,6 +15,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The router starts only on a layout whose setup is nearly met; a far miss
 # goes back to the logic first.
 estimate_parasitics -global_routing
+# The port budgets take their reference register from the arrivals on
+# these wires, so the constraints are read again.
+read_corner_constraints
 set slack [sta::worst_slack -max -corner slow]
 if {$slack < $::env(ROUTE_SETUP_LIMIT)} {
   fail "setup misses by [format %.1f $slack] ps at global route, beyond ROUTE_SETUP_LIMIT"
@@ -51,6 +45,7 @@ write_spef $build_dir/droute.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/droute.spef
 }
+read_corner_constraints
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/droute_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \

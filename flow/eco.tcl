@@ -1,21 +1,12 @@
 source flow/common.tcl
+source flow/corners.tcl
 
 # LIBRARIES
-read_lef $::env(TECH_LEF)
-foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [env_list SLOW_LIB_FILES] {
-  read_liberty -corner slow $lib
-}
-foreach lib [env_list FAST_LIB_FILES] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build_dir/droute.odb
+define_corner_scenes
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_corner_constraints
 source $::env(SET_RC_TCL)
 set_dont_use [env_list LAYOUT_DONT_USE]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -37,24 +28,20 @@ proc needs_repair {found} {
     || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
 }
 
-# Sign-off times each corner alone and takes the port budgets from the
-# register whose clock arrives nearest that corner's mean. Its reference at
-# FF arrived 13 ps before this session's (run 06), so input paths are padded
-# to a wider hold margin here. A path is padded only where setup keeps room
-# for the buffer.
-proc port_hold_ends {} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    if {![[get_property $path startpoint] is_top_level_port]} {
-      continue
-    }
-    set end [get_property $path endpoint]
-    if {[get_property $end slack_max] >= $::env(ECO_PORT_SETUP_ROOM)} {
-      lappend ends [get_full_name $end]
+# Worst hold of the paths from input ports, whose budgets count from the
+# reference register
+proc input_hold {} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  return $ends
+  if {$worst eq ""} {
+    return none
+  }
+  return [format %.1f $worst]
 }
 
 # Each net by its pins, to find the ones that the edits rewired
@@ -76,15 +63,17 @@ proc net_pins {} {
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/droute.spef
 }
+# The port budgets take their reference register from the arrivals on
+# these wires, so the constraints are read again.
+read_corner_constraints
 set before [findings]
 set summary [open $report_dir/eco_timing.rpt w]
 puts $summary "before: $before"
-
-set port_ends [llength [port_hold_ends]]
-puts $summary "input paths short of the port hold margin: $port_ends"
-if {![needs_repair $before] && $port_ends == 0} {
+puts $summary "input hold before: [input_hold]"
+if {![needs_repair $before]} {
   puts "ECO: nothing to repair"
   puts $summary "nothing to repair"
+  puts $summary "after: $before"
   close $summary
   save_stage eco
   exit
@@ -99,7 +88,7 @@ set wiring [net_pins]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold repair can leave a few ends; each gets a buffer of its own.
 set stubborn [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
@@ -108,14 +97,6 @@ foreach path $stubborn {
     -buffer_name eco_hold_buf -net_name eco_hold
 }
 puts $summary "hold ends buffered one by one: [llength $stubborn]"
-
-set padded 0
-foreach end [port_hold_ends] {
-  insert_buffer -load_pins $end -buffer_cell $::env(ECO_HOLD_CELL) \
-    -buffer_name eco_port_hold_buf -net_name eco_port_hold
-  incr padded
-}
-puts $summary "input paths padded for hold: $padded"
 
 # Only new and resized cells move while the rest are held.
 set held {}
@@ -178,6 +159,8 @@ write_spef $build_dir/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.spef
 }
+read_corner_constraints
 set after [findings]
 puts $summary "after: $after"
+puts $summary "input hold after: [input_hold]"
 close $summary

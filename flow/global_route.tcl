@@ -1,21 +1,14 @@
 source flow/common.tcl
+source flow/corners.tcl
 
 # LIBRARIES
-read_lef $::env(TECH_LEF)
-foreach lef [concat [env_list SC_LEF] [env_list MACRO_LEF]] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib [env_list SLOW_LIB_FILES] {
-  read_liberty -corner slow $lib
-}
-foreach lib [env_list FAST_LIB_FILES] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build_dir/cts.odb
+define_corner_scenes
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# The router takes the clock nets from the constraints, to keep them on
+# their own layers.
+read_corner_constraints
 source $::env(SET_RC_TCL)
 set_dont_use [env_list LAYOUT_DONT_USE]
 
@@ -27,6 +20,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# The port budgets take their reference register from the arrivals on
+# these wires, so the constraints are read again.
+read_corner_constraints
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/groute_setup_before.rpt
 
