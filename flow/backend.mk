@@ -82,6 +82,9 @@ HANDOFF_IR_PREFIX = runs/pictures/ir-3-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
+# A full run writes its figures to runs/signoff.csv; a release adds
+# --release, under which nothing may stand open.
+SIGNOFF_FLAGS ?= --record
 
 # STAGE INPUTS
 BACKEND_STAGES = cts global_route detail_route eco finish gds
@@ -316,6 +319,6 @@ endef
 # and the project's own checks read its results; the checks run even where
 # sign-off fails, and either failing fails the target.
 signoff: $(BUILD)/final.def $(BUILD)/final.gds power-view
-	signoff run signoff/prf.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL); status=$$?; \
+	signoff run signoff/prf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL); status=$$?; \
 	$(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL) || status=1; \
 	exit $$status
