@@ -6,9 +6,9 @@ change (lanes that hold two records and land one a cycle), answered the
 mutant survivors of the previous draw, and settled whether the spill
 victim can index past the usage rows. The RTL is that of 8af9133
 ('Copy-back lanes hold two records'), the specification that of 3d06211
-and, for the rate rule, 640f7bd.
-The bench was run in the simulator and in Verilator, and by sign-off with
-``--only design,bench,coverage`` and ``--only mutants``.
+and, for the rate rule, 640f7bd. The bench was run in the simulator and
+in Verilator, and by sign-off with ``--only design,bench,coverage`` and
+``--only mutants``.
 
 Spill victim index
 ------------------
@@ -70,6 +70,11 @@ benches and is caught by the parity run again since 92cc222.
      - 6, 9, 13
    * - ``h-bench-mut-4``
      - 92cc222
+     - 28 of 30
+     - 20 of 20
+     - 6, 9
+   * - ``h-bench-mut-5``
+     - bf3b1b8
      - 28 of 30
      - 20 of 20
      - 6, 9
@@ -264,13 +269,14 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/prf.toml --only design,bench,coverage -j 4`` on
-92cc222 (``h-bench-2``), as on f1fe973 (``h-bench-1``):
+bf3b1b8 (``h-bench-3``), as on f1fe973 and 92cc222 (``h-bench-1`` and
+``h-bench-2``):
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 16 s
-   PASS  bench        15 of 15 items passed, 205 s
-   PASS  coverage     4 of 4 items passed, 223 s
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        15 of 15 items passed, 203 s
+   PASS  coverage     4 of 4 items passed, 221 s
    figures: bench_l1_reads_per_cycle=4 bench_copy_backs_per_cycle=2
 
 Lines and branches are both covered to 100 % (787 and 284).
@@ -281,7 +287,8 @@ Run time
 The twelve runs grew from 46,669 cycles (simulator, bench of 9a67651) to
 60,779 (Verilator, 92cc222), most of it in full (3,196 to 12,870) and
 meetings (2,272 to 5,296). In Verilator the twelve take 2.9 to 3.1 s, and
-sign-off gave ``rtl_simulation_s`` of 3.364 on f1fe973 and 3.719 on 92cc222.
+sign-off gave ``rtl_simulation_s`` of 3.364 on f1fe973, 3.719 on 92cc222
+and 3.877 on bf3b1b8.
 
 Not run
 -------
