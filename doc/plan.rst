@@ -25,35 +25,108 @@ Block and sizes
 ``L1_ENTRIES`` is 48, and 40 to 56 are allowed after the first synthesis. Port
 counts and per-cycle rates do not change with it.
 
+The estimate below was made before design work. The measured cells come from
+a synthesis that keeps the modules (``make synth-count``), and the flat
+synthesis that the layout starts from differs from it by about 0.1%.
+
 .. list-table::
    :header-rows: 1
 
    * - Module
      - Contents
      - Cells (estimate)
+     - Cells (synthesized)
+     - Registers
    * - ``prf_l1_bank``
      - 48 x 64 storage, one clock gate per entry, four 48:1 read muxes,
        bypass, four operand registers, write-port muxes
      - 32,000
+     - 17,803
+     - 3,434
    * - ``prf_usage``
      - usage rows, dead vector, ready bits
      - 6,000
+     - 13,360
+     - 1,248
    * - ``prf_rename``
      - map, L1 free list, 4-wide rename, checkpoint write and restore, undo
      - 5,000
+     - 8,793
+     - 749
    * - ``prf_copy``
      - victim pick, spill and copy-back lanes, 64 copy records, L2 free
        list, parity
      - 5,000
+     - 32,363
+     - 2,131
    * - ``prf_l2``
      - two banks of two macros and their muxes
      - 500
+     - 0 (4 macros)
+     - 0
    * - ``prf_ctl``
      - AXI4-Lite slave and registers
      - 1,500
-   * - ``prf_clocks``
+     - 874
+     - 186
+   * - ``prf_clocks`` and the top
      - control clock gate, reset synchronizers, test controls
      - 100
+     - 153 (10 macros at the top)
+     - 4
+   * - total
+     -
+     - 50,000
+     - 73,346
+     - 7,752
+
+The block is about 47% over the estimate of 50,000 cells. The copy engine
+accounts for most of it, because every one of its 64 records compares its
+own tags and former entry against every request and the compare, and the
+usage rows do the same for 48 entries. The bank came out at about half its
+estimate. We keep 48 entries for the read-rate goal and the flush limit
+(runs/03-entry-count.rst); at 40 entries the block is still over the
+estimate. The design was neither padded nor cut to move the count.
+
+The layout adds cells of its own. The census below is of the routed layout
+of run 08 (``scripts/cell_census.py`` on its final DEF, fillers and decaps
+left out). Repair includes the gates that timing repair remapped from
+synthesized ones, which is why fewer cells keep their synthesized names than
+the 73,450 that the flat synthesis wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - um2
+   * - synthesized, names kept
+     - 64,404
+     - 9,118
+   * - taps and row ends
+     - 3,214
+     - 94
+   * - port buffers
+     - 862
+     - 71
+   * - hold buffers
+     - 2,085
+     - 173
+   * - clock tree
+     - 416
+     - 108
+   * - repair (rebuffering, remapping, slew)
+     - 23,104
+     - 2,118
+   * - macros
+     - 10
+     - 1,021
+   * - placed
+     - 94,095
+     - 12,704
+
+The earlier sizing arguments below are kept as the estimate that set the
+first outline.
 
 That is about 50,000 cells and 6,800 flops. The bank holds 3,400 of the flops
 (3,072 storage, 256 operand registers, read names and spill lanes), the control
