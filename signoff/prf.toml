@@ -1,5 +1,9 @@
 include = "signoff/prf.limits.toml"
 design = "design.json"
+# The port audits of the timing checks need about 70 minutes a mode at SS on
+# 94,000 cells, and ran into their time-out of 60 minutes in run 08. Three
+# times every time-out leaves them room on a loaded machine.
+patience = 3
 
 # A layout built in another folder is judged with -D layout=FOLDER.
 [vars]
