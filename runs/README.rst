@@ -88,3 +88,63 @@ macros' 1,021 um2 on top.
      - pass
      - 9,761 at synthesis
      - `07-signoff-frozen.rst`
+   * - port hold and hold classes
+     - 0101fe5, dda11de, on layout C
+     - routed, ECO, GDS (layout C2), sign-off slack and electrical
+     - +16.6
+     - 0
+     - +10.3
+     - 0
+     - 0 router violations
+     - 9,761 at synthesis
+     - `port-hold-and-hold-classes.rst`
+   * - IR rounds
+     - 1766ece, layouts A to C
+     - IR maps and a global-route trial, no new layout
+     - see record
+     - see record
+     - see record
+     - 0
+     - not routed
+     - not changed
+     - `ir-rounds.rst`
+   * - bench closure
+     - 5026569 to 14808fc, RTL 8af9133
+     - bench, coverage and mutants in sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not changed
+     - `bench-closure.rst`
+   * - hand-off views
+     - ea3dfa2, layout C
+     - hand-off views and their readback
+     - +18.6 (flow, read back)
+     - 0
+     - +11.9 (flow, read back)
+     - 0
+     - not rerouted
+     - not changed
+     - `handoff-views.rst`
+   * - E
+     - RTL 8af9133, flow 9a67651
+     - routed, ECO, GDS, sign-off slack and electrical
+     - +13.4
+     - 0
+     - +6.1
+     - 0
+     - 0 router violations
+     - 10,236 at synthesis
+     - `08-signoff-copyback.rst`
+   * - 08
+     - 1250da7 (layout), 14808fc (sign-off)
+     - full sign-off with --record; four audit checks timed out
+     - +17.9
+     - 0
+     - +11.9
+     - 0
+     - pass
+     - 11,589 placed
+     - `08-signoff-copyback.rst`

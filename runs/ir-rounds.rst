@@ -374,6 +374,63 @@ Not checked
 - The clock-cell drop of A was recorded as 1.413% in run 06. Our rerun of
   the same check on the same voltages gives 1.412%.
 
+Final layout (run 08)
+---------------------
+
+The layout of run 08 carries the copy-back slots (47.2% start utilization)
+and the flow changes of ``port-hold-and-hold-classes.rst``. The grid, the
+feed points and the tree stage's macro buffers are those of layouts A to C.
+Its figures come from sign-off run 08 and ``make checks`` on it
+(``08-signoff-copyback.rst``). All are estimates, on the assumed 1.5 mW a
+macro and the plan's activity rule.
+
+.. list-table:: Drop at the virus power and at 1.25 times, % of 0.7 V
+   :header-rows: 1
+
+   * - Figure
+     - Layout C (run 07)
+     - Run 08
+     - Run 08 at 1.25 times
+     - Limit at 1.25 times
+   * - VDD, worst
+     - 1.295
+     - 1.279 (8.95 mV)
+     - 1.60
+     - 3
+   * - VSS, worst
+     - 1.03
+     - 0.975 (6.82 mV)
+     - 1.22
+     - 3
+   * - clock cells, worst
+     - 1.295
+     - 1.279 at ``clock_macro_10_buf``
+     - 1.60
+     - 2
+   * - over the bank (x = 140.1 to 288.3 um), VDD and VSS
+     - 2.92 and 3.45 mV
+     - 3.19 and 3.57 mV
+     -
+     -
+
+The change from C is small and local (``ir-rounds-change-c-08-*.png``, on
+the scale of -3 to +3 mV): the worst VDD drop fell by 0.11 mV and the worst
+VSS drop by 0.38 mV, and the largest local changes of about 3 mV sit at the
+macro clock buffers of the north-west column, which the tree placed a few
+rows apart from C. The bank's drop rose by about 0.2 mV with its denser
+cells. Setup at SS is +17.9 ps, hold at FF +11.9 ps and skew 50.5 and
+60.0 ps on this layout.
+
+.. image:: pictures/ir-rounds-change-c-08-VDD.png
+
+.. image:: pictures/ir-rounds-change-c-08-VSS.png
+
+Decision: no round on the final layout either. The reasons given for C hold:
+every figure passes with room, the bank's worst drop is a third of the
+clock-cell limit so there is nothing to win from more straps there, and
+thinner straps over the bank would buy a few ps on paths that already pass.
+The worst drop is still the local one at the macro clock buffers.
+
 Open
 ----
 
@@ -383,8 +440,5 @@ Open
   placed so that they share no rail. Either should remove most of the
   3.3 to 4.0 mV local part. This has not been built or measured, and it
   needs a change to ``flow/cts.tcl``.
-- The next layout (the copy-back slots raise the start utilization to
-  47.2%) should be read the same way: worst clock cells, drop over the
-  bank's centre columns and the router's tightest gcells.
 - The regional drop at the west corners (about 5 mV) rests on the assumed
   1.5 mW a macro, and a higher macro figure raises the west end first.
