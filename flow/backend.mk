@@ -176,8 +176,8 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 # The layout stages' stamps and logs stay in the layout's build folder, and
 # the hand-off keeps its own, so that views can be written from a layout
 # that another build folder holds without writing into it.
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v _func.sdc _shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc)) \
   $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME),_workload.saif _workload.vcd _ir_VDD.png _ir_VSS.png)
 
 handoff: $(HANDOFF)/manifest.tsv
@@ -218,15 +218,23 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF_WORK
 	  HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=lib \
 	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_$*.log)
 
-$(HANDOFF)/$(DESIGN_NAME)_func.sdc $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(HANDOFF_WORK)/handoff.sum
+$(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
-	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='sdc lef verilog' \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_func.log)
+	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='lef verilog' \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_abstract.log)
 
-$(HANDOFF)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_WORK)/handoff.sum
-	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=ss HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
-	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS=sdc \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_shift.log)
+# The port budgets count from the register nearest the mean clock arrival,
+# which differs between corners, so each mode's constraints are written once
+# a corner, as sign-off reads them at that corner.
+$(HANDOFF)/$(DESIGN_NAME)_func_%.sdc: $(HANDOFF_WORK)/handoff.sum
+	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=sdc \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_func_$*.log)
+
+$(HANDOFF)/$(DESIGN_NAME)_shift_%.sdc: $(HANDOFF_WORK)/handoff.sum
+	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
+	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=sdc \
+	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_shift_$*.log)
 
 # POWER VIRUS
 # The workload run of the bench on the hand-off netlist, dumped from time

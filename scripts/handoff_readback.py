@@ -88,10 +88,10 @@ def prepare(args):
     # The derates of the functional mode, as the views were written with
     # them. The macro's own derates are inside the Liberty view, so the run
     # around that view takes only the general ones.
-    sdc = read_text(Path(args.views) / f"{args.design}_func.sdc")
+    sdc = read_text(Path(args.views) / f"{args.design}_func_ss.sdc")
     derates = [line for line in sdc.splitlines() if line.startswith("set_timing_derate")]
     if not derates:
-        raise ReadbackError(f"{args.design}_func.sdc sets no derates")
+        raise ReadbackError(f"{args.design}_func_ss.sdc sets no derates")
     (work / "derates_flat.tcl").write_text("\n".join(derates) + "\n")
     (work / "derates_model.tcl").write_text("\n".join(line for line in derates if "get_lib_cells" not in line) + "\n")
     print(f"wrote {work}/top.v with {len(ports)} ports, and {len(derates)} derates")

@@ -145,7 +145,7 @@ switch $step {
   }
   mode {
     # SIGN-OFF CONSTRAINTS
-    read_checked_sdc $views/${design}_$::env(READBACK_MODE).sdc
+    read_checked_sdc $views/${design}_$::env(READBACK_MODE)_$corner.sdc
     set_propagated_clock [all_clocks]
     figure worst_setup [format %.3f [sta::worst_slack -max]]
     figure worst_hold [format %.3f [sta::worst_slack -min]]
