@@ -274,8 +274,10 @@ built it.
      - extracted in each corner's session with the kit's one set of RC
        rules, so they differ only through the cells' views
    * - constraints
-     - ``prf_func.sdc``, ``prf_shift.sdc``
-     - one file a mode, as sign-off reads them
+     - ``prf_func_ss.sdc`` to ``prf_shift_ff.sdc``
+     - one file a mode and corner, as sign-off reads them; the port budgets
+       count from the register nearest the mean clock arrival, which is a
+       different register at each corner
    * - power
      - ``virus/prf_workload.saif``, ``virus/prf_workload.vcd``,
        ``virus/prf_ir_VDD.png``, ``virus/prf_ir_VSS.png``
