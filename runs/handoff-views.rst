@@ -295,17 +295,49 @@ to its 32,363 cells in a hierarchical synthesis count. The bank's is 10,000
 above its 17,803 there, which the hold and port buffers may explain, but we
 have not checked that.
 
+Views of the released layout
+----------------------------
+
+The views were built again from the layout of run 08, which the release run
+judges, in a clean checkout of c7efcdb whose build folder links to that
+layout's, with ``make -o ... handoff handoff-readback``. Two changes came
+out of the first try on this layout (at 163b7ab). The netlist's worst setup
+at SS read -8.6 ps against +12.5 ps in the flow, and its hold in the shift
+mode at FF -12.2 ps. The single constraint file of each mode had been
+written at SS, and before the wires were extracted, so it named the port
+reference register that the SS session picked on arrivals without wire,
+which is not the register that sign-off picks at either corner. Each mode's
+constraints are now written once a corner (``prf_func_ss.sdc`` and so on),
+after extraction, and the readback reads each corner's own file:
+
+.. code-block:: text
+
+   PASS netlist/ss/setup 12.477 ps from the hand-off netlist, SPEF and func SDC, 12.47705078125 ps in the flow's report (tolerance 2.0 ps)
+   PASS netlist/ss/hold 33.019 ps from the hand-off netlist, SPEF and func SDC, 33.0191650390625 ps in the flow's report (tolerance 2.0 ps)
+   PASS netlist/ff/setup 208.599 ps from the hand-off netlist, SPEF and func SDC, 208.5987548828125 ps in the flow's report (tolerance 2.0 ps)
+   PASS netlist/ff/hold 8.709 ps from the hand-off netlist, SPEF and func SDC, 8.708633422851562 ps in the flow's report (tolerance 2.0 ps)
+   PASS sdc/shift/ff read with every name matched; worst setup 994.485 ps, hold 6.637 ps, not compared
+   FAIL lib/ss/timing 1732 figures, 6 differ by more than 2.0 ps, 3 of them within their allowance; largest not allowed 9.89 ps at axi_bready max (view 1107.710, netlist 1117.605)
+   FAIL lib/tt/timing 1732 figures, 5 differ by more than 2.0 ps, 4 of them within their allowance; largest not allowed 6.40 ps at axi_bready max (view 1120.690, netlist 1127.087)
+   FAIL lib/ff/timing 1732 figures, 5 differ by more than 2.0 ps, 4 of them within their allowance; largest not allowed 4.59 ps at axi_bready max (view 1123.630, netlist 1128.219)
+   24 passed, 3 failed
+
+The readback fails on the timing views at ``axi_bready``, an input of the
+control bus on ``ctl_clk``. The views give its setup 4.6 to 9.9 ps less slack
+than flat timing, which is the safe side for integration, but outside the
+2 ps tolerance, and no allowance was set for it. We left the check failing
+and list it as open. The allowed ports (``rn_valid``, ``rn_dst_valid``)
+stayed within their allowances, at up to 8.1 ps. Every other comparison
+passed: abstract, pins, parasitics, the netlist against the flow at SS and
+FF, the activity and the GDS (459,589 instances).
+
 Open
 ----
 
-- The Liberty views are optimistic by up to 9.5 ps at the setup of
-  ``rn_dst_valid`` and ``rn_valid`` (above). Integration should time those
-  ports with that margin, or flat.
-- ``doc/integration.rst``, 'Hand-off views', gives the SPEF files as
-  maximum, nominal and minimum RC. They carry one rule set. The section
-  names neither the VCD nor the manifest.
-- The README's layout picture is still the congestion map.
-- The allowances and the tolerance of 2 ps were set on layout C and have to
-  be checked again on the final layout.
+- The Liberty views are optimistic by up to 8.1 ps at the setup of
+  ``rn_dst_valid`` and ``rn_valid`` on the released layout (9.5 ps on
+  layout C), and pessimistic by up to 9.9 ps at ``axi_bready``, where the
+  readback fails. Integration should time those ports with that margin, or
+  flat.
 - The activity comes from a run 18 cycles longer than sign-off's run of the
   same test, with different traffic in detail (above).
