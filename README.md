@@ -1,68 +1,84 @@
-`prf` is the two-level integer physical register file of one out-of-order server core, built as one flat ASAP7 block at 900 MHz.
+`prf` is the two-level integer physical register file of one out-of-order server core, built as one flat ASAP7 block at 900 MHz on a frozen 4:1 strip of 311.04 x 77.76 um.
 
-The first level is a bank of 48 entries of 64 bits in flops with four read ports, two write ports and a writeback bypass. The second level holds 64 values in four 32x46 SRAM macros. The block also holds the rename map with 32 checkpoints in six more macros, a usage row for every first-level entry, a copy engine that spills dead values and copies live ones back after a mispredict, and an AXI4-Lite control port. The behaviour is specified in `doc/interface.rst`, the physical plan in `doc/plan.rst`.
+The first level is a bank of 48 entries of 64 bits in flops with four read ports, two write ports and a writeback bypass. The second level holds 64 values in four 32x46 SRAM macros, in two banks. The block also holds the rename map with 32 checkpoints in six more macros, a usage row for every first-level entry, a copy engine that spills dead values and copies live ones back after a mispredict (one record a bank a cycle, so two a cycle from a set split over both banks), and an AXI4-Lite control port. The behaviour is specified in `doc/interface.rst`, the physical plan in `doc/plan.rst`, and what chip integration needs in `doc/integration.rst`.
 
-![Routing congestion of the routed layout, 311.04 x 77.76 um](runs/pictures/routed-3-congestion.png)
+![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**The design is not signed off.** It is routed to GDS on the frozen outline. The full sign-off run on it (run 07) passed every check but the mutant check of that commit's bench, and the current bench passes that check, but no single run has yet given SIGNOFF PASS. The open items are listed below.
+**The design is not yet signed off.** It is routed to GDS on the frozen outline with two copy-backs a cycle. The full sign-off run 08 (layout of 1250da7, `--record`) passed 24 checks and failed none on a finding, but its four port-audit checks (clocks, sdc, constrained, exceptions) ran into the sign-off command's time-out of 60 minutes; the time-outs were tripled in 606f56d and the release run 09 on that commit judges them.
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs are described in `runs/`. Run 07 is the sign-off run of commit 7e6e5cb (RTL of de69fdd) on the layout that the flow of that commit builds.
+Figures come from full sign-off run 08 and the project's own checks after it (`runs/08-signoff-copyback.rst`), on the layout that `make gds` builds from 1250da7; the sign-off ran on 14808fc, which changed only a run record.
 
-| Target | Limit | Measured | Status | Run |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, func and shift | 0 ps | +18.4 ps func, +960 ps shift | met | 07 |
-| Hold at FF, func and shift | 0 ps | +11.1 ps | met | 07 |
-| Port budgets, slew, capacitance, fanout, port buffers | sign-off's electrical check | pass | met | 07 |
-| Core-domain skew | 80 ps | 23.7 ps SS, 28.0 ps FF (own script) | met | 07 |
-| Static IR drop at the virus power, per rail | 2.4% (3% at 1.25 times) | 1.30% VDD, 1.03% VSS | met | 07 |
-| Drop at clock-tree cells | 1.6% (2% at 1.25 times) | 1.295% at clock_macro_10_buf (own script) | met | 07 |
-| Power in the workload run | none | 35.67 mW, of it 16.29 mW in the macros | recorded | 07 |
-| DRC, LVS, routing, antennas | clean | pass; the kit has no antenna rules | met | 07 |
-| Equivalence, RTL to routed netlist | proved | pass | met | 07 |
-| Bench runs | 12 at most, under 40 s, all pass | 12 of 12 pass | met | 07, and commit 05621d3 |
-| Reads through the bank in the workload | at least 4.0 a cycle | 4.000 | met | 07 |
-| Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 items, on the bench of 7e6e5cb and of 618c655 | met | 07 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one item excluded with its reason | met | 07 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 on the bench of 05621d3; 22 of 30 on the bench of run 07 | met since 05621d3 | function checks on 618c655 (`runs/07-signoff-frozen.rst`) |
-| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 473 to 474 flops each (own script) | met | 06, layout C |
-| Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met | RTL of de69fdd |
-| SLVT share | 25% of cells | 0.50% | met | 07 |
-| Start utilization, 4:1 strip | 46% | 46.17%, 311.04 x 77.76 um die | met | 06, layout C |
-| Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met | 07 |
-| Copy-back rate | two a cycle from a split live set | two land in one cycle, one lane every other cycle | open | 07 |
-| Clock tree: slew at TT, port-register spread | sign-off's clocks check | clock slew 32.9 ps at TT (limit 60), port-register spread 14.9 ps | met | 07 |
-| Cells | about 50,000 | 71,699 synthesized, 90,952 placed and routed | over the estimate | 03, 07 |
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| Setup at SS, 5% OCV, func and shift | 0 ps | +17.9 ps func, +870.8 ps shift | met |
+| Hold at FF, func and shift | 0 ps | +11.9 ps | met |
+| Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | electrical pass; sdc not judged in run 08 (time-out) | electrical met |
+| Clock tree (slew, port-register spread) | sign-off's clocks check | not judged in run 08 (time-out) | open |
+| Core-domain skew | 80 ps | 50.5 ps SS, 60.0 ps FF (own script) | met |
+| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.279% VDD, 0.975% VSS (1.60% and 1.22% at 1.25 times) | met |
+| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.279% at clock_macro_10_buf (1.60% at 1.25 times) (own script) | met |
+| Power in the workload run, TT | none | 36.12 mW, of it 16.29 mW in the macros | recorded |
+| DRC, LVS, routing | clean | pass; the kit has no antenna rules | met |
+| Equivalence, RTL to routed netlist | proved | pass | met |
+| Bench runs | 12 at most | 12 of 12 pass | met |
+| Reads through the bank in the workload | at least 4.0 a cycle | 4.000 | met |
+| Copy-backs from a split live set, idle write ports | at least 2.0 a cycle | 2.000, rate assertion in every run | met |
+| Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 | met |
+| Coverage | 90% of lines and branches | 100% and 100%, one item excluded with its reason | met |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 20 of 20 | met |
+| Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met |
+| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 or 485 flops each (own script) | met |
+| Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
+| SLVT share | 25% of cells | 0.48% | met |
+| Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
+| Start utilization | 46% at freeze | 46.17% at freeze; 47.20% with the copy-back slots added after it | open, see below |
+| Cells | about 50,000 | 73,440 synthesized, 90,871 placed | over the estimate |
+
+## Release 1.0
+
+Release 1.0 is to be the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 606f56d on the layout of run 08) with `make handoff handoff-readback`. Until its verdict is SIGNOFF PASS, 1.0 is not signed off.
 
 ## RTL freeze
 
-RTL freeze is declared at de69fdd. The outline is fixed at a die of (0, 0) to (311.04, 77.76) um (24,186.5 um2) with the core at (1.08, 1.08) to (309.96, 76.68) um, 280 rows, 46.17% start utilization with the frozen RTL. The bumps are 16 um pads on a 50 um pitch in two rows: at y = 63.88 um, VSS at x = 25, 125 and 225 um and VDD at x = 75, 175 and 275 um; at y = 13.88 um, VDD at x = 25, 125 and 225 um and VSS at x = 75, 175 and 275 um. `doc/plan.rst` ('RTL freeze') gives the rule for later RTL changes.
+RTL freeze was declared at de69fdd. The outline is fixed at a die of (0, 0) to (311.04, 77.76) um (24,186.5 um2) with the core at (1.08, 1.08) to (309.96, 76.68) um, 280 rows, 46.17% start utilization with the frozen RTL. The bumps are 16 um pads on a 50 um pitch in two rows: at y = 63.88 um, VSS at x = 25, 125 and 225 um and VDD at x = 75, 175 and 275 um; at y = 13.88 um, VDD at x = 25, 125 and 225 um and VSS at x = 75, 175 and 275 um. `doc/plan.rst` ('RTL freeze') gives the rule for later RTL changes.
 
-The block is flat, so there is no hierarchy to time across, and the sign-off command's levels check has no hardened block to judge.
+One RTL change was made after freeze for an unmet requirement: the copy-back lanes hold two records and land one a cycle (8af9133), after the specification was changed and reviewed (`doc/design_review.rst`, rows C1 to C9). It added 168 flops and about 1,700 cells and raised the start utilization to 47.2% on the unchanged outline.
+
+## What is closed
+
+- Copy-back at two a cycle: each lane holds two records in flight and lands one a cycle; the mispredict run measures 2.000 on a split set of 16 records, and an assertion of the specification's rate rule runs in every run (`runs/bench-closure.rst`).
+- Port-budget hold: the layout stages time each corner in a mode of its own, so the flow's port reference is sign-off's, and the ECO's extra padding of input paths is gone (69 paths before, 0 now; `runs/port-hold-and-hold-classes.rst`).
+- Hold buffers by class: the scan stitch keeps each clock branch together, which took the scan shift class from 1,043 to 78 buffers; port-input padding and the remaining classes come from real logic and the constraints, and were left alone (same record).
+- Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
+- The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
+- IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
+- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`).
 
 ## What is open
 
-- Copy-back rate. Each copy-back lane picks its next record in the cycle its record lands, so a lane lands one record every other cycle. A live set split over both banks lands two copy-backs in one cycle, every other cycle, where the requirement asks for two a cycle. A second record in flight in each lane would close it and is not built.
-- No single full sign-off run has been made on the current bench. Run 07 passed every check on 7e6e5cb except the mutant check, which that commit's bench failed (22 of 30). On 618c655, with the bench of 05621d3 and the same layout, the bench, gate-level simulation, coverage and mutant checks pass (`runs/07-signoff-frozen.rst`). A full run on the current commit has to give SIGNOFF PASS before the block is signed off.
-- `runs/signoff.csv` holds the figures of run 07; the bench has changed since (commits a15eeb4 and 05621d3, in runs other than the workload), and no full run has been recorded on it.
-- Mutant survivors. Of the four left on the bench of 05621d3, two are believed equivalent without a proof and two are reachable by tests not yet written (`runs/07-signoff-frozen.rst`).
-- The flow and sign-off take the port budgets from different reference registers, because the reference is chosen from the corners loaded in a session. The ECO pads input paths to 22 ps of hold to cover the difference (`runs/06-routed-frozen-outline.rst`), which is a margin and not a cure.
-- The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in 1,101 of its 2,000 cycles. IR is judged at the power that sign-off measures from that run plus 1.5 mW for each macro, as the plan's activity rule gives.
-- The cell count is over the estimate of about 50,000 at every entry count from 40 to 56 (`runs/03-entry-count.rst`).
-- The layout picture is the congestion map, because the routed signal wires cover the whole strip in a plain picture.
+- Start utilization: 47.20% of the core against the 46% (within 1 point) that the floorplan check holds, after the copy-back slots were added to the frozen outline. The outline was fixed at freeze from 46.17% and did not change. It stands in `signoff/pending` as a row of the floorplan check, which reports it as open.
+- Cell count: 73,440 synthesized and 90,871 placed against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
+- Mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survive. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
+- Hand-off readback: the Liberty views read `axi_bready` setup up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first (`runs/handoff-views.rst`).
+- Skew rose from 28.0 to 60.0 ps at FF with the per-corner timing and the scan stitch by clock branch; it meets 80 ps, and the cause of the larger spread has not been traced (`runs/08-signoff-copyback.rst`).
+- The worst drop on every layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
+- The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in about half its cycles; IR is judged at the power sign-off measures from that run plus 1.5 mW a macro, as the plan's activity rule gives. Every IR figure is an estimate on that macro figure.
+- In the layout tool, the sign-off helper that picks the port reference register can pick a macro clock pin, which sign-off does not take (`runs/port-hold-and-hold-classes.rst`); the final layout's flow and sign-off figures agree, so it did not bite here.
+- The path from the L2 macros' read data to the copy engine's parity flags crosses about 170 um of the strip; it passes, but its slack moves by tens of ps between rebuilds.
 
-## Test
+## Test and build
 
 The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks (`checks.mk`).
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS, runs the whole sign-off with `--record` and the project's own checks (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. Build results go to `build/`, which may be a link to a folder elsewhere.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off; only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`. KLayout merges the GDS and OpenROAD draws the pictures.
+The project needs the installed `signoff` command, which is its sign-off; only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`. KLayout merges the GDS and draws the unit picture, and OpenROAD draws the other pictures.
 
 ## Layout of the repository
 
@@ -76,5 +92,5 @@ The project needs the installed `signoff` command, which is its sign-off; only i
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface specification, design review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table, records and pictures |
 | `tools/` | everything that names a particular tool |
