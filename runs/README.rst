@@ -148,3 +148,13 @@ macros' 1,021 um2 on top.
      - pass
      - 11,589 placed
      - `08-signoff-copyback.rst`
+   * - 09
+     - 606f56d, layout of run 08
+     - release run; every check of the design passes, record misses four figures
+     - +17.9
+     - 0
+     - +11.9
+     - 0
+     - pass
+     - 11,589 placed
+     - `09-release.rst`
