@@ -104,8 +104,8 @@ Clocks and ctl_phase
 The block has one clock pin, ``clk``, at the middle of the east edge. It runs
 at 900 MHz in function and carries the 100 MHz shift clock (``scan_clk`` in
 the shift constraints) in scan shift. The insertion delay from the pin to the
-flops is about 220 to 255 ps at SS on the routed layout (the tree stage's
-report), and the timing views carry it.
+flops is 254 to 304 ps at SS and 148 to 200 ps at FF on the routed layout
+(the skew check of run 08, derates removed), and the timing views carry it.
 
 ``ctl_clk`` is made inside the block by a clock gate on ``clk`` that
 ``ctl_phase`` opens every other cycle. The chip's clock controller must drive
