@@ -158,3 +158,13 @@ macros' 1,021 um2 on top.
      - pass
      - 11,589 placed
      - `09-release.rst`
+   * - 10
+     - f938d55, layout of run 08
+     - full sign-off with --record, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +11.9
+     - 0
+     - pass
+     - 11,589 placed
+     - `10-signoff-record.rst`

@@ -4,18 +4,18 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**The design is not yet signed off.** It is routed to GDS on the frozen outline with two copy-backs a cycle. The release run 09 (606f56d, on the layout of run 08) passed all 28 checks of the design, the timing, clock and constraint audits among them, and failed only the record check: four figures of the audit checks are missing from `runs/signoff.csv`, because those checks timed out in run 08, which wrote the record. A full run with `--record` whose audits finish (run 10) is the step that remains (`runs/09-release.rst`).
+**The block is signed off.** Full sign-off run 10 (`--record`, on a clean checkout of f938d55 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, and every own check passes (`runs/10-signoff-record.rst`). Release 1.0 is not signed off yet: its release run 09 passed every check of the design and failed only the record check, because the record it compared with, written by run 08, lacked four audit figures. Run 10 has written them.
 
 ## Targets and results
 
-Figures come from full sign-off run 08 and the project's own checks after it (`runs/08-signoff-copyback.rst`), on the layout that `make gds` builds from 1250da7; the sign-off ran on 14808fc, which changed only a run record. The clock and constraint checks, which timed out in run 08, come from release run 09 on the same files (`runs/09-release.rst`).
+Figures come from full sign-off run 10 and the project's own checks after it (`runs/10-signoff-record.rst`), on commit f938d55 and the layout that `make gds` builds from 1250da7 (the same files as runs 08 and 09, by checksum).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Setup at SS, 5% OCV, func and shift | 0 ps | +17.9 ps func, +870.8 ps shift | met |
 | Hold at FF, func and shift | 0 ps | +11.9 ps | met |
-| Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass (sdc in run 09) | met |
-| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 31.5 ps at TT (limit 60), port-register spread 28.1 ps at SS (limit 55.6), in run 09 | met |
+| Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass | met |
+| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 31.5 ps at TT (limit 60), port-register spread 28.1 ps at SS (limit 55.6) | met |
 | Core-domain skew | 80 ps | 50.5 ps SS, 60.0 ps FF (own script) | met |
 | Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.279% VDD, 0.975% VSS (1.60% and 1.22% at 1.25 times) | met |
 | Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.279% at clock_macro_10_buf (1.60% at 1.25 times) (own script) | met |
@@ -38,7 +38,7 @@ Figures come from full sign-off run 08 and the project's own checks after it (`r
 
 ## Release 1.0
 
-Release 1.0 is not signed off. Its release run 09 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 606f56d) gave SIGNOFF FAIL on one item, `record/listed`: the figures `timed_endpoints`, `exceptions`, `excepted_endpoints` and `max_delays_ns` are not in `runs/signoff.csv`, since run 08 timed out in the checks that make them. Every other check passed. The hand-off was built from the same layout at c7efcdb (`make handoff handoff-readback`, `runs/handoff-views.rst`); its readback fails on the timing views at `axi_bready` (open, below). To rebuild: a clean checkout, `build/` linked to an empty folder, `make gds`, then `make signoff` and `make signoff SIGNOFF_FLAGS=--release`, then `make handoff handoff-readback`.
+Release 1.0 is not signed off. Its release run 09 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 606f56d) gave SIGNOFF FAIL on one item, `record/listed`: the figures `timed_endpoints`, `exceptions`, `excepted_endpoints` and `max_delays_ns` are not in `runs/signoff.csv`, since run 08 timed out in the checks that make them. Every other check passed. The hand-off was built from the same layout at c7efcdb (`make handoff handoff-readback`, `runs/handoff-views.rst`); its readback fails on the timing views at `axi_bready` (open, below). Run 10 has since written the complete record, so a release run on f938d55 or a later commit with only documents changed can compare every figure; that run has not been made. To rebuild: a clean checkout, `build/` linked to an empty folder, `make gds`, then `make signoff` and `make signoff SIGNOFF_FLAGS=--release`, then `make handoff handoff-readback`.
 
 ## RTL freeze
 
