@@ -341,3 +341,43 @@ Open
   flat.
 - The activity comes from a run 18 cycles longer than sign-off's run of the
   same test, with different traffic in detail (above).
+
+The axi_bready difference, traced as far as it goes
+---------------------------------------------------
+
+After the release run the SS view of the released layout was written again
+in three scratch sessions of the layout tool, one corner each, and its
+setup arc at ``axi_bready`` read at zero slews on both pins: (a) as
+``make handoff`` writes it, from the layout database with the functional
+constraints less the driving cells; (b) from the database with only the
+clock, ``test_mode`` held at 0, the output loads and the derates; (c) from
+the hand-off netlist and SS parasitics alone with the same few
+constraints. All three give the same table as the handed-off view: 3.29 ps
+for a rising input and -12.49 ps for a falling one. The constraints are
+therefore not the cause.
+
+Flat timing of the same netlist and parasitics with the readback's
+constraints finds three endpoints from ``axi_bready``, all in the control
+unit (``ctl.bresp_q[1]``, ``ctl.bresp_q[0]``, ``ctl.bvalid_q``), behind
+the control clock gate. The worst for each edge is ``ctl.bresp_q[1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge at the port
+     - Flat: arrival at D, required, setup figure
+     - View's setup figure
+     - Difference
+   * - rising
+     - 172.36, 1,289.97, -6.61 ps
+     - 3.29 ps
+     - 9.90 ps pessimistic
+   * - falling
+     - 179.04, 1,302.74, -12.70 ps
+     - -12.49 ps
+     - 0.21 ps
+
+The view's rising figure matches no flat path and no mix of the two edges'
+arrivals and required times (those give -19.38 to +0.07 ps). The fault is
+inside the tool's view writer, on one arc, on the safe side; its cause was
+not found. The readback keeps failing on it, and the item stays open.
