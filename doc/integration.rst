@@ -105,7 +105,9 @@ The block has one clock pin, ``clk``, at the middle of the east edge. It runs
 at 900 MHz in function and carries the 100 MHz shift clock (``scan_clk`` in
 the shift constraints) in scan shift. The insertion delay from the pin to the
 flops is 254 to 304 ps at SS and 148 to 200 ps at FF on the routed layout
-(the skew check of run 08, derates removed), and the timing views carry it.
+(the skew check of runs 08 and 11, derates removed), and the timing views
+carry it. The bank's gated branches arrive earliest; the units behind the
+clock spine arrive 20 to 30 ps later (runs/skew-trace.rst).
 
 ``ctl_clk`` is made inside the block by a clock gate on ``clk`` that
 ``ctl_phase`` opens every other cycle. The chip's clock controller must drive
@@ -291,8 +293,10 @@ Arcs that pass through a macro come from its typical-only view, stretched by
 10% at SS, and are estimates in each corner's view. The timing views read
 up to 9.5 ps optimistic on setup at ``rn_valid`` and ``rn_dst_valid`` against
 the flat netlist (runs/handoff-views.rst), where the flat netlist keeps more
-than 30 ps of setup slack. Flat timing of the routed netlist with its SPEF is
-the reference where the two differ.
+than 30 ps of setup slack. They read the setup of a rising ``axi_bready``
+4.6 to 9.9 ps pessimistic (FF to SS), a fault of the view writer that the
+hand-off's readback reports as a failure. Flat timing of the routed netlist
+with its SPEF is the reference where the two differ.
 
 Open items
 ----------
@@ -300,7 +304,8 @@ Open items
 The open items of the block are listed in the README, with the run that
 shows each. Those that touch integration:
 
-- The timing views' setup at ``rn_valid`` and ``rn_dst_valid`` (above).
+- The timing views' setup at ``rn_valid``, ``rn_dst_valid`` and ``axi_bready``
+  (above).
 - Every IR and power figure is an estimate on the assumed macro power.
 - The workload run reads L2 only through copy-backs and writes a checkpoint
   in about half of its cycles; the plan's activity rule stands in for the

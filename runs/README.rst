@@ -168,3 +168,23 @@ macros' 1,021 um2 on top.
      - pass
      - 11,589 placed
      - `10-signoff-record.rst`
+   * - 11
+     - 4b99671, layout of run 08
+     - release run (--release), SIGNOFF PASS; release 1.0
+     - +17.9
+     - 0
+     - +11.9
+     - 0
+     - pass
+     - 11,589 placed
+     - `11-release.rst`
+   * - skew trace
+     - d36fbe0, layout of run 08 against layout C
+     - clock arrivals by unit and the clock spine, no new layout
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - `skew-trace.rst`

@@ -4,11 +4,11 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**The block is signed off.** Full sign-off run 10 (`--record`, on a clean checkout of f938d55 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, and every own check passes (`runs/10-signoff-record.rst`). Release 1.0 is not signed off yet: its release run 09 passed every check of the design and failed only the record check, because the record it compared with, written by run 08, lacked four audit figures. Run 10 has written them.
+**Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check passes (`runs/11-release.rst`). The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from full sign-off run 10 and the project's own checks after it (`runs/10-signoff-record.rst`), on commit f938d55 and the layout that `make gds` builds from 1250da7 (the same files as runs 08 and 09, by checksum).
+Figures come from release run 11 and the project's own checks after it (`runs/11-release.rst`), on commit 4b99671 and the layout that `make gds` builds from 1250da7 (the same files as runs 08 to 10, by checksum; run 10 gave the same figures).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -38,7 +38,11 @@ Figures come from full sign-off run 10 and the project's own checks after it (`r
 
 ## Release 1.0
 
-Release 1.0 is not signed off. Its release run 09 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 606f56d) gave SIGNOFF FAIL on one item, `record/listed`: the figures `timed_endpoints`, `exceptions`, `excepted_endpoints` and `max_delays_ns` are not in `runs/signoff.csv`, since run 08 timed out in the checks that make them. Every other check passed. The hand-off was built from the same layout at c7efcdb (`make handoff handoff-readback`, `runs/handoff-views.rst`); its readback fails on the timing views at `axi_bready` (open, below). Run 10 has since written the complete record, so a release run on f938d55 or a later commit with only documents changed can compare every figure; that run has not been made. To rebuild: a clean checkout, `build/` linked to an empty folder, `make gds`, then `make signoff` and `make signoff SIGNOFF_FLAGS=--release`, then `make handoff handoff-readback`.
+Release 1.0 is commit 4b99671. Its release run 11 (`--release`, nothing may stand open) gives **SIGNOFF PASS**: 29 checks pass, none fails, and the record check finds all 15 figures equal to `runs/signoff.csv`, which full run 10 wrote with `--record` on f938d55 (only documents changed between the two commits). The project's own checks pass on the same run. `make handoff handoff-readback` on the same checkout built views with the same checksums as the earlier build of this layout; the manifest names 4b99671.
+
+Open in 1.0, none of them a sign-off miss: the Liberty views' setup arc at `axi_bready` (4.6 to 9.9 ps pessimistic against flat timing, so the readback fails), the start utilization of 47.20% against 46 +- 1 on the frozen outline, the cell count over the estimate, mutants 6 and 9 without a proof, and the rest of the list below.
+
+To rebuild 1.0: a clean checkout of 4b99671, `build/` linked to an empty folder, `make NUM_CORES=4 gds` (a rebuild of the layout stages at 4 threads has given the same `final.def`, SHA-256 33eba0b4), then `make signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. Release run 11 ran the sign-off recipe directly on an existing build folder (`runs/11-release.rst` says why).
 
 ## RTL freeze
 
@@ -54,15 +58,16 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
 - The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
-- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`).
+- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`).
+- Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
 
 ## What is open
 
 - Start utilization: 47.20% of the core against the 46% (within 1 point) that the floorplan check holds, after the copy-back slots were added to the frozen outline. The outline was fixed at freeze from 46.17% and did not change. It stands in `signoff/pending` as a row of the floorplan check, which reports it as open.
 - Cell count: 73,440 synthesized and 90,871 placed against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
 - Mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survive. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
-- Hand-off readback: the Liberty views read `axi_bready` setup up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first (`runs/handoff-views.rst`).
-- Skew rose from 28.0 to 60.0 ps at FF with the per-corner timing and the scan stitch by clock branch; it meets 80 ps, and the cause of the larger spread has not been traced (`runs/08-signoff-copyback.rst`).
+- Hand-off readback: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
+- Skew rose from 23.7 and 28.0 ps (layout C) to 50.5 and 60.0 ps at SS and FF; it meets 80 ps. The routed clock spine that feeds every tap but the bank's carries 31% more capacitance than on layout C, its slew at the taps rose from 57 to 73 ps, and every unit behind it arrives 20 to 30 ps later while the bank's gated branches do not move. The tree stage levels the taps on estimated wires before routing. A cure (spine routed first, or levelled on the extracted spine) needs a new layout and was not made (`runs/skew-trace.rst`).
 - The worst drop on every layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
 - The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in about half its cycles; IR is judged at the power sign-off measures from that run plus 1.5 mW a macro, as the plan's activity rule gives. Every IR figure is an estimate on that macro figure.
 - In the layout tool, the sign-off helper that picks the port reference register can pick a macro clock pin, which sign-off does not take (`runs/port-hold-and-hold-classes.rst`); the final layout's flow and sign-off figures agree, so it did not bite here.
