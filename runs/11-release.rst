@@ -143,11 +143,32 @@ stays open. The flow's own figures read by the netlist check (12.5 ps setup
 at SS, 8.7 ps hold at FF) are the flow's timing of the ECO stage, not
 sign-off's (17.9 and 11.9 ps).
 
+Rebuild from an empty folder
+----------------------------
+
+After the run, a fresh clone of 4b99671 with no build folder was built with
+``make NUM_CORES=4 gds``, from synthesis to GDS, in 17.5 minutes (03:55 to
+04:12, with the CI dry run beside it):
+
+.. code-block:: text
+
+   33eba0b4e386716aebccef378f69ed74edb535f2d453c476d3f5dbe2b316bce1  build/flow/final.def
+   27f898a553bccf33ce08d629cd47c7f52a5b8a5877cb9b9a71f32594ff175f83  build/flow/final.gds
+   dbe75f0bfbf9afdd7ab61cbaf7d8b983e96411e9411522f024d545041063ba87  build/flow/synth.v
+
+The netlist and the routed DEF are the released ones byte for byte. The
+GDS differs from the released one (87d9be56) in 2,032 bytes, all in the
+dates of its 254 library and structure records: with those dates set to
+zero, both files read record by record give the same SHA-256, 1bb6ecd3.
+The merge script now writes no dates (``scripts/merge_gds.py``, after this
+release), and two merges of the same DEF gave that same file, 1bb6ecd3. A
+build of 4b99671 itself still writes the date of the build.
+
 Not run
 -------
 
-- The layout was not rebuilt from synthesis for this run. A rebuild of the
-  layout stages from synthesis at 4 threads, made by mistake before run 10,
-  gave the same ``final.def`` (``runs/09-release.rst``).
+- ``make gds`` of the rebuild was not followed by a sign-off run; its DEF
+  and netlist are the files that run 11 judged, and its GDS differs only in
+  dates.
 - ``make handoff`` wrote the IR maps from run 08 (``runs/pictures/ir-4-*``),
   whose figures equal this run's; the maps of this run were not drawn.

@@ -63,7 +63,11 @@ def main():
         print(f"ERROR layers read twice: {' '.join(duplicates)}")
         return 1
 
-    layout.write(args.output)
+    # No dates in the library and structure records, so that the same DEF
+    # always gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"wrote {args.output}: top {args.top}, {len(top.called_cells())} cells, {top.child_instances()} instances")
     return 0
 

@@ -42,7 +42,7 @@ Release 1.0 is commit 4b99671. Its release run 11 (`--release`, nothing may stan
 
 Open in 1.0, none of them a sign-off miss: the Liberty views' setup arc at `axi_bready` (4.6 to 9.9 ps pessimistic against flat timing, so the readback fails), the start utilization of 47.20% against 46 +- 1 on the frozen outline, the cell count over the estimate, mutants 6 and 9 without a proof, and the rest of the list below.
 
-To rebuild 1.0: a clean checkout of 4b99671, `build/` linked to an empty folder, `make NUM_CORES=4 gds` (a rebuild of the layout stages at 4 threads has given the same `final.def`, SHA-256 33eba0b4), then `make signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. Release run 11 ran the sign-off recipe directly on an existing build folder (`runs/11-release.rst` says why).
+To rebuild 1.0: a clean checkout of 4b99671, `build/` linked to an empty folder, `make NUM_CORES=4 gds` (a rebuild of 4b99671 from an empty folder gave the same `synth.v` and `final.def`, SHA-256 33eba0b4, and a GDS that differs from the released one only in the dates of its records; `runs/11-release.rst`), then `make signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. Release run 11 ran the sign-off recipe directly on an existing build folder (`runs/11-release.rst` says why).
 
 ## RTL freeze
 
