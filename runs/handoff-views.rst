@@ -378,6 +378,11 @@ the control clock gate. The worst for each edge is ``ctl.bresp_q[1]``:
      - 0.21 ps
 
 The view's rising figure matches no flat path and no mix of the two edges'
-arrivals and required times (those give -19.38 to +0.07 ps). The fault is
+arrivals and required times (those give -19.38 to +0.07 ps). It does come
+from ``ctl.bresp_q[1]``: with the setup check of that register disabled
+(``set_disable_timing -from CLK -to D``) in session (c), the view's figures
+fall to -71.88 ps rising and -41.28 ps falling, those of the next endpoint,
+and they agree with flat timing there within 0.3 ps (``ctl.bvalid_q``,
+-72.16 ps rising). Disabling the other two endpoints instead leaves 3.29 ps. The fault is
 inside the tool's view writer, on one arc, on the safe side; its cause was
 not found. The readback keeps failing on it, and the item stays open.
