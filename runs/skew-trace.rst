@@ -105,6 +105,30 @@ bank's gated branches, fed ahead of the spine, do not move. The tree stage
 levels the branches on estimated wires before routing; the routed spine is
 not the wire that it levelled against.
 
+The tree stage's own levelling report (``cts_levels.rpt``, latest late
+arrival of each branch on estimated wires at SS) shows that the branches
+left the tree stage level on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Spine taps 0 to 7
+     - Bank tap
+     - Other gate tap
+   * - C (report in its build folder)
+     - 272.5 to 283.6 ps
+     - 275.8 ps
+     - 276.9 ps
+   * - released (report of the rebuild of 4b99671, whose ``final.def``
+       equals the released one)
+     - 261.0 to 268.2 ps
+     - 268.1 ps
+     - 268.4 ps
+
+So the spread opened after the tree stage, on the routed wires, as the
+spine's figures above show.
+
 The copy-back slots put 168 more pins on the copy engine's taps; their share
 of the delay was not separated. Why the spine has the jog and the higher
 capacitance on this layout was not traced further (the two layouts differ
