@@ -64,3 +64,9 @@ report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record -flat $out_dir/registers.tsv
 
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
+
+# The count run also writes its modules whole, with their ports, for the
+# census of cells by structure.
+if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY) eq "units"} {
+  write_netlist $out_dir/units.v
+}
