@@ -188,3 +188,13 @@ macros' 1,021 um2 on top.
      - not changed
      - not changed
      - `skew-trace.rst`
+   * - 12
+     - 6b70a3e (count synthesis), layout of run 08 (repair cells)
+     - cell census of the copy engine, the usage rows and the repair cells, no new layout
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - `12-census.rst`
