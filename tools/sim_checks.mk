@@ -13,3 +13,9 @@ RESET_SIMULATOR = poppy sim -nospecify --threads 4 --build-threads 4 --top prf_r
 # of 0.5555 ns would round to 1 ns.
 workload_activity = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top prf_tb \
   $(1) -f $(2) +test=workload +period_ns=$(3) --activity $(4) --activity-scope prf_tb.dut -vcd $(5)
+
+# RELEASE DIFFERENTIAL RUN
+# The bench, its file list and plusargs follow. Two runs go side by side on
+# two threads each, inside the machine's four.
+RELEASE_DIFF_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --top prf_tb
+RELEASE_DIFF_JOBS = 2
