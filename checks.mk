@@ -10,7 +10,8 @@ CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CHECK_SDC ?= constraints/prf_func.sdc
 CHECK_RTL ?= rtl/files.f
 
-.PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases
+.PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases \
+  diff-1.0 diff-1.0-case
 
 CHECK_TARGETS = check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
 
@@ -87,4 +88,27 @@ check-cases:
 	$(call expect_fail,reset_x_ctl_rst_dropped,^FAIL xprop/axi_bvalid ,scripts/reset_x_sim \
 	  --files $(CHECK_RTL) --patch tests/cases/reset_x_ctl_rst_dropped.patch \
 	  --simulator '$(RESET_SIMULATOR)' --work $(CHECKS_OUT)/cases/xprop); \
+	exit $$failed
+
+# RELEASE 1.0 AT EVERY PIN
+# The bench drives the working tree's RTL and release 1.0 side by side, once
+# for each of its runs and for more seeds of the random run. Every output of
+# the two must agree in every cycle once both domains are out of reset.
+DIFF_RELEASE ?= 4b99671
+DIFF_SEEDS ?= 3 4 5 6 7 8 9 10
+release_diff = python3 scripts/release_diff.py --ref $(DIFF_RELEASE) --seeds '$(DIFF_SEEDS)' \
+  --simulator '$(RELEASE_DIFF_SIMULATOR)' --jobs $(RELEASE_DIFF_JOBS)
+
+diff-1.0:
+	@$(call check_run,diff_1.0,$(release_diff) --out $(CHECKS_OUT)/diff)
+
+# A copy of the RTL with bit 0 of scan_out inverted, which the bench does not
+# compare, must fail every run at that port.
+diff-1.0-case:
+	@failed=0; \
+	$(call expect_fail,diff_1.0_scan_out_bit,^FAIL run/test=workload mismatch at scan_out ,$(release_diff) \
+	  --patch tests/cases/diff_1.0_scan_out_bit.patch --out $(CHECKS_OUT)/cases/diff); \
+	if grep -q '^PASS run/' $(CHECKS_OUT)/cases/diff_1.0_scan_out_bit.log; then \
+	  grep '^PASS run/' $(CHECKS_OUT)/cases/diff_1.0_scan_out_bit.log; echo "case diff_1.0_scan_out_bit: runs passed"; failed=1; \
+	fi; \
 	exit $$failed
