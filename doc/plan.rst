@@ -125,6 +125,97 @@ the 73,450 that the flat synthesis wrote.
      - 94,095
      - 12,704
 
+Copy engine and usage rows in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes area and power back from the copy engine and the usage
+rows, with the same behaviour at every pin. The census of run 12
+(runs/12-census.rst) puts 10,160 of the copy engine's 32,363 cells in the
+three planes that turn the records' former entries into row events (grant,
+drop and release), 3,156 in the compares of the free requests with every
+record's former entry, and 3,772 in the records' tag compares. In the usage
+rows the next-state muxes (4,416 cells), the tag compares (2,712) and the
+count update (1,137) are the largest parts. The routed layout of 1.0 holds
+23,104 repair cells, 11,341 of them remapped gates, and the six ``oldest``
+bits alone carry 1,141 of them, because every tag compare reads them.
+
+The changes below keep every register that the pins can see and every
+cycle of the specification. The saving of each is counted from its
+structure, and the trial figure is the change of the count synthesis
+(``make synth-count``) when the change was added to the ones above it, which
+moves by about 200 cells between runs for unrelated timing reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Replaces
+     - Count from the structure
+     - Trial
+   * - Each record decodes its former entry once, into a group of eight lines
+       for bits 2:0 and one of eight for bits 5:3. Each plane's event gates
+       the record's high group, and each row's line of a plane is an OR of 64
+       two-input terms.
+     - 64 x 48 six-bit equalities shared by three planes of three-input terms
+     - 3 x 3,072 two-input terms, 1,024 decode lines and 1,152 gates instead
+       of 3 x 3,072 three-input terms and 3,072 equalities
+     - -1,962
+   * - A pending record is cancelled when a request frees its former entry.
+       The requests are already decoded into one vector of entries, and each
+       record reads its own bit through its decode lines.
+     - 64 x 6 six-bit equalities of request names with former entries
+     - 48 two-input terms a record instead of six equalities of 6 bits
+     - -739
+   * - A tag t is younger than branch b when (t - oldest) mod 64 is larger
+       than (b - oldest) mod 64. Each tag is now compared with ``oldest`` and
+       with b, and the result is selected by whether b lies below ``oldest``,
+       which is found once: younger = (t < oldest) == (b < oldest) ? t > b :
+       t < oldest. The identity holds for all 64 x 64 x 64 values.
+     - a 6-bit subtraction and a 6-bit compare for each of 224 tags (two in
+       each of 48 rows and 64 records)
+     - two 6-bit compares instead of a subtraction and a compare, and the
+       compare with ``oldest`` shares its terms with the settling equality
+     - -1,027 in the copy engine, with the next two changes -889 in the rows
+   * - A freed row clears only its valid and written flags. Its logical name,
+       tags, settled bits and linked and overwritten flags are read only while
+       the row is valid, and an allocation or a grant writes each one that is
+       read afterwards.
+     - the clear path of 21 flops in each row
+     - 48 x 21 mux inputs
+     -
+   * - A landing takes the start tag's settled bit from the copy engine, which
+       has already joined it with the compare against ``oldest``.
+     - the same compare in every row
+     - 48 six-bit equalities
+     -
+   * - Each of the 20 names that the rows decode (eight increments, four
+       reads, four previous names, two writebacks, two landings) is decoded
+       once into two groups of eight lines, and each row ANDs one line of each.
+     - 960 six-bit equalities against constants
+     - 20 x 16 decode lines and 960 AND2; each line reaches six or eight rows
+       instead of each name bit reaching all 48
+     - -132 (synthesis had shared most of the decode already)
+
+Two further changes were tried and dropped, because the trial gave no saving:
+finding the pending records freed by slot from the eight slot requests (four
+64:1 reads of a record's former entry) instead of the release plane (+157),
+and decoded selects for the undo step's former entry and the victim's row
+tags (+90).
+
+The three planes stay. In one compare cycle any number of the 64 records can
+become live or be dropped, and in any cycle up to eight can be freed by slot,
+each naming any of the 48 entries, so each plane needs every record against
+every row. Keeping the slot of the pending record in each entry's row turns
+the drop and release planes into 64:1 reads for each row, which take as many
+terms, and it cannot serve the grant plane: the records that a compare makes
+live are tied to no row until then, and giving a row its record's slot at a
+grant would take six more planes. With the changes above the count is about
+69,300 synthesized cells, so 62,000 cannot be reached without cutting
+function. The target of this release is therefore at most 70,000
+synthesized cells, with fewer placed cells by at least as many and less
+power in the workload run. The estimate of 50,000 and the 62,000 of the
+request stay open.
+
 The earlier sizing arguments below are kept as the estimate that set the
 first outline.
 
@@ -1225,3 +1316,9 @@ which the power grid stage writes for this outline).
 From freeze on, the outline and the pin sides do not change. Every RTL change
 needs a reason from a report, a review or a failing test, which its commit
 and the run record give.
+
+Release 1.1 changes the copy engine and the usage rows for area and power,
+with the cell count over the estimate as its reason (run 12 and `Copy engine
+and usage rows in release 1.1`_). Pins, per-cycle rates, the flush limit,
+the register map, the scan structure, the clocks and the outline do not
+change, and the locked testbench judges the release unchanged.
