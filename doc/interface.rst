@@ -315,8 +315,9 @@ And for every valid record:
   copy-back if one is pending or in flight;
 - otherwise, with no copy-back pending, an end tag younger than b makes the
   record live: it is marked pending, and its former L1 entry gets a usage row
-  at once (valid, written clear, overwritten clear, the record's start tag,
-  end open). The row's logical name is written when the copy-back lands.
+  at once (valid, written clear, overwritten clear, start tag settled, end
+  open). The row takes the record's start tag and logical name when the
+  copy-back lands.
 
 The former entry of a live record has no other valid row after the compare,
 because any owner it had since the spill is younger than b.

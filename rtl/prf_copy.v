@@ -295,32 +295,44 @@ module prf_copy #(
   assign undo_map_name = map_name;
 
   // RECORD COMPARE
-  wire [5:0]  branch_age;
+  wire [511:0] former_low;               // record r in bits 8r+7:8r
+  wire [511:0] former_high;
+  wire        branch_wrapped;
   reg  [63:0] rec_live;
   reg  [63:0] rec_dropped;               // freed by the compare
   reg  [63:0] rec_cancelled;             // pending, former entry freed
   reg  [63:0] rec_released;              // by the ROB and undo frees
   reg  [63:0] rec_freed;                 // by requests, outside the compare
-  reg  [5:0]  age;
   reg         start_younger;
   reg         end_younger;
 
-  assign branch_age = compare_tag - oldest;
+  assign branch_wrapped = compare_tag < oldest;
+
+  // A tag is younger than the branch when it lies further from oldest. Tags
+  // on the same side of oldest as the branch compare directly; of the others,
+  // only those below oldest have wrapped past the branch.
+  function automatic younger;
+    input [5:0] tag;
+    input [5:0] branch;
+    input [5:0] base;
+    input       wrapped;
+    begin
+      younger = ((tag < base) == wrapped) ? (tag > branch) : (tag < base);
+    end
+  endfunction
 
   always @* begin : record_compare
     integer r;
     integer q;
 
     for (r = 0; r < 64; r = r + 1) begin
-      age = rec_start_q[6*r +: 6] - oldest;
-      start_younger = ~rec_start_settled_q[r] & (age > branch_age);
-      age = rec_end_q[6*r +: 6] - oldest;
-      end_younger = ~rec_end_settled_q[r] & (age > branch_age);
+      start_younger = ~rec_start_settled_q[r] & younger(rec_start_q[6*r +: 6], compare_tag, oldest, branch_wrapped);
+      end_younger = ~rec_end_settled_q[r] & younger(rec_end_q[6*r +: 6], compare_tag, oldest, branch_wrapped);
       rec_dropped[r] = compare & rec_valid_q[r] & start_younger;
       rec_live[r] = compare & rec_valid_q[r] & ~rec_pending_q[r] & ~start_younger & end_younger;
       rec_cancelled[r] = 1'b0;
-      for (q = 0; q < 6; q = q + 1)
-        rec_cancelled[r] = rec_cancelled[r] | (request_entry[q] & (request_name[6*q +: 6] == rec_former_q[6*r +: 6]));
+      for (q = 0; q < ENTRIES; q = q + 1)
+        rec_cancelled[r] = rec_cancelled[r] | (former_high[8*r + q/8] & former_low[8*r + q%8] & release_any[q]);
       rec_cancelled[r] = rec_cancelled[r] & rec_valid_q[r] & rec_pending_q[r];
       rec_released[r] = (rec_valid_q[r] & slot_release[r]) | rec_cancelled[r];
       rec_freed[r] = rec_released[r] | cancel_undo[r];
@@ -338,23 +350,43 @@ module prf_copy #(
 
   assign slot_freed_pending = rec_valid_q & rec_pending_q & slot_release;
 
-  generate
-    for (g = 0; g < ENTRIES; g = g + 1) begin : plane
-      localparam [5:0] NAME = g;
+  // Each record's former entry is decoded in two groups of three bits. The
+  // event of each plane gates the high group once per record, so that every
+  // plane line is an OR of 64 two-input terms.
+  wire [511:0] grant_high;
+  wire [511:0] drop_high;
+  wire [511:0] release_high;
+  wire [63:0]  drop_event;
 
-      wire [63:0] former_hit;
+  assign drop_event = rec_dropped & rec_pending_q;
+
+  generate
+    for (k = 0; k < 64; k = k + 1) begin : record_decode
+      assign former_low[8*k +: 8] = 8'd1 << rec_former_q[6*k +: 3];
+      assign former_high[8*k +: 8] = 8'd1 << rec_former_q[6*k+3 +: 3];
+      assign grant_high[8*k +: 8] = {8{rec_live[k]}} & former_high[8*k +: 8];
+      assign drop_high[8*k +: 8] = {8{drop_event[k]}} & former_high[8*k +: 8];
+      assign release_high[8*k +: 8] = {8{slot_freed_pending[k]}} & former_high[8*k +: 8];
+    end
+
+    for (g = 0; g < ENTRIES; g = g + 1) begin : plane
+      wire [63:0] grant_term;
+      wire [63:0] drop_term;
+      wire [63:0] release_term;
 
       for (k = 0; k < 64; k = k + 1) begin : record
-        assign former_hit[k] = rec_former_q[6*k +: 6] == NAME;
+        assign grant_term[k] = grant_high[8*k + g/8] & former_low[8*k + g%8];
+        assign drop_term[k] = drop_high[8*k + g/8] & former_low[8*k + g%8];
+        assign release_term[k] = release_high[8*k + g/8] & former_low[8*k + g%8];
       end
 
-      assign grant_compare[g] = |(former_hit & rec_live);
-      assign drop_compare[g] = |(former_hit & rec_dropped & rec_pending_q);
-      assign release_former[g] = |(former_hit & slot_freed_pending);
+      assign grant_compare[g] = |grant_term;
+      assign drop_compare[g] = |drop_term;
+      assign release_former[g] = |release_term;
 
       always @(posedge clk) begin
         if (!rst)
-          assert ($countones(former_hit & rec_live) <= 1);
+          assert ($countones(grant_term) <= 1);
       end
     end
   endgenerate

@@ -49,12 +49,63 @@ module prf_usage #(
   output wire [ENTRIES-1:0]    row_end_settled
 );
 
-  wire [5:0] branch_age;
+  wire branch_wrapped;
 
-  assign branch_age = compare_tag - oldest;
+  assign branch_wrapped = compare_tag < oldest;
+
+  // A tag is younger than the branch when it lies further from oldest. Tags
+  // on the same side of oldest as the branch compare directly; of the others,
+  // only those below oldest have wrapped past the branch.
+  function automatic younger;
+    input [5:0] tag;
+    input [5:0] branch;
+    input [5:0] base;
+    input       wrapped;
+    begin
+      younger = ((tag < base) == wrapped) ? (tag > branch) : (tag < base);
+    end
+  endfunction
+
+  // NAME PREDECODE
+  // Each event name is decoded once, in two groups of three bits, and every
+  // row ANDs one line of each group.
+  function automatic [15:0] predecode;    // {low, high}, high gated by valid
+    input       valid;
+    input [5:0] name;
+    begin
+      predecode = {8'd1 << name[2:0], {8{valid}} & (8'd1 << name[5:3])};
+    end
+  endfunction
+
+  wire [63:0] source_high;
+  wire [63:0] source_low;
+  wire [31:0] read_high;
+  wire [31:0] read_low;
+  wire [31:0] prev_high;
+  wire [31:0] prev_low;
+  wire [15:0] wb_high;
+  wire [15:0] wb_low;
+  wire [15:0] land_high;
+  wire [15:0] land_low;
 
   genvar e;
   genvar k;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : source_name
+      assign {source_low[8*k +: 8], source_high[8*k +: 8]} = predecode(increment_valid[k], increment_name[6*k +: 6]);
+    end
+
+    for (k = 0; k < 4; k = k + 1) begin : port_name
+      assign {read_low[8*k +: 8], read_high[8*k +: 8]} = predecode(read_valid[k], read_name[6*k +: 6]);
+      assign {prev_low[8*k +: 8], prev_high[8*k +: 8]} = predecode(prev_valid[k], prev_name[6*k +: 6]);
+    end
+
+    for (k = 0; k < 2; k = k + 1) begin : lane_name
+      assign {wb_low[8*k +: 8], wb_high[8*k +: 8]} = predecode(wb_valid[k], wb_name[6*k +: 6]);
+      assign {land_low[8*k +: 8], land_high[8*k +: 8]} = predecode(land_valid[k], land_name[6*k +: 6]);
+    end
+  endgenerate
 
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : row
@@ -81,18 +132,18 @@ module prf_usage #(
       wire [1:0] land_hit;
 
       for (k = 0; k < 8; k = k + 1) begin : source
-        assign source_hit[k] = increment_valid[k] & (increment_name[6*k +: 6] == NAME);
+        assign source_hit[k] = source_high[8*k + e/8] & source_low[8*k + e%8];
       end
 
       for (k = 0; k < 4; k = k + 1) begin : port
-        assign read_hit[k] = read_valid[k] & (read_name[6*k +: 6] == NAME);
+        assign read_hit[k] = read_high[8*k + e/8] & read_low[8*k + e%8];
         assign alloc_hit[k] = alloc_row[ENTRIES*k + e];
-        assign prev_hit[k] = prev_valid[k] & (prev_name[6*k +: 6] == NAME);
+        assign prev_hit[k] = prev_high[8*k + e/8] & prev_low[8*k + e%8];
       end
 
       for (k = 0; k < 2; k = k + 1) begin : lane
-        assign wb_hit[k] = wb_valid[k] & (wb_name[6*k +: 6] == NAME);
-        assign land_hit[k] = land_valid[k] & (land_name[6*k +: 6] == NAME);
+        assign wb_hit[k] = wb_high[8*k + e/8] & wb_low[8*k + e%8];
+        assign land_hit[k] = land_high[8*k + e/8] & land_low[8*k + e%8];
       end
 
       // COUNT
@@ -132,17 +183,13 @@ module prf_usage #(
       // A stored tag settles when oldest reaches it. Every unsettled tag still
       // in use lies between oldest and next_tag, so the test against next_tag
       // is left out.
-      wire [5:0] start_age;
-      wire [5:0] end_age;
       wire       start_younger;
       wire       end_younger;
       wire       compare_free;
       wire       compare_open;
 
-      assign start_age = start_q - oldest;
-      assign end_age = end_q - oldest;
-      assign start_younger = ~start_settled_q & (start_age > branch_age);
-      assign end_younger = ~end_settled_q & (end_age > branch_age);
+      assign start_younger = ~start_settled_q & younger(start_q, compare_tag, oldest, branch_wrapped);
+      assign end_younger = ~end_settled_q & younger(end_q, compare_tag, oldest, branch_wrapped);
       assign compare_free = compare & valid_q & ~linked_q & start_younger;
       assign compare_open = compare & valid_q & end_younger;
 
@@ -202,15 +249,10 @@ module prf_usage #(
           end_settled_q   <= 1'b1;
           linked_q        <= 1'b1;
         end else if (freed) begin
+          // The other fields are read only while the row is valid, and an
+          // allocation or a grant sets each one that is read afterwards.
           valid_q         <= 1'b0;
-          lreg_q          <= 5'd0;
           written_q       <= 1'b0;
-          overwritten_q   <= 1'b0;
-          start_q         <= 6'd0;
-          start_settled_q <= 1'b1;
-          end_q           <= 6'd0;
-          end_settled_q   <= 1'b1;
-          linked_q        <= 1'b0;
         end else if (alloc) begin
           valid_q         <= 1'b1;
           lreg_q          <= alloc_lreg_e;
@@ -226,7 +268,7 @@ module prf_usage #(
             lreg_q          <= land_lreg_e;
             written_q       <= 1'b1;
             start_q         <= land_start_e;
-            start_settled_q <= land_settled_e | (land_start_e == oldest);
+            start_settled_q <= land_settled_e;   // joined with the oldest compare in the copy engine
             linked_q        <= 1'b0;
           end else begin
             if (valid_q & |wb_hit)
