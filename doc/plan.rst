@@ -160,12 +160,6 @@ moves by about 200 cells between runs for unrelated timing reasons.
      - 3 x 3,072 two-input terms, 1,024 decode lines and 1,152 gates instead
        of 3 x 3,072 three-input terms and 3,072 equalities
      - -1,962
-   * - A pending record is cancelled when a request frees its former entry.
-       The requests are already decoded into one vector of entries, and each
-       record reads its own bit through its decode lines.
-     - 64 x 6 six-bit equalities of request names with former entries
-     - 48 two-input terms a record instead of six equalities of 6 bits
-     - -739
    * - A tag t is younger than branch b when (t - oldest) mod 64 is larger
        than (b - oldest) mod 64. Each tag is now compared with ``oldest`` and
        with b, and the result is selected by whether b lies below ``oldest``,
@@ -196,11 +190,16 @@ moves by about 200 cells between runs for unrelated timing reasons.
        instead of each name bit reaching all 48
      - -132 (synthesis had shared most of the decode already)
 
-Two further changes were tried and dropped, because the trial gave no saving:
-finding the pending records freed by slot from the eight slot requests (four
-64:1 reads of a record's former entry) instead of the release plane (+157),
-and decoded selects for the undo step's former entry and the victim's row
-tags (+90).
+Three further changes were tried and dropped. Finding the pending records
+freed by slot from the eight slot requests (four 64:1 reads of a record's
+former entry) instead of the release plane gave no saving (+157), and nor did
+decoded selects for the undo step's former entry and the victim's row tags
+(+90). Reading a pending record's cancel from the decoded request vector
+through the record's own decode lines saved 739 cells, but each line of that
+vector then reaches all 64 records, after the redirect and the decode, and
+the path from an undo name to the copy-back pick missed setup by 92 ps on
+the placed design, where the six compares of 1.0 close with the rest (+3.5 ps
+worst slack after placement repair).
 
 The three planes stay. In one compare cycle any number of the 64 records can
 become live or be dropped, and in any cycle up to eight can be freed by slot,
@@ -210,7 +209,7 @@ the drop and release planes into 64:1 reads for each row, which take as many
 terms, and it cannot serve the grant plane: the records that a compare makes
 live are tied to no row until then, and giving a row its record's slot at a
 grant would take six more planes. With the changes above the count is about
-69,300 synthesized cells, so 62,000 cannot be reached without cutting
+69,750 synthesized cells, so 62,000 cannot be reached without cutting
 function. The target of this release is therefore at most 70,000
 synthesized cells, with fewer placed cells by at least as many and less
 power in the workload run. The estimate of 50,000 and the 62,000 of the

@@ -331,8 +331,8 @@ module prf_copy #(
       rec_dropped[r] = compare & rec_valid_q[r] & start_younger;
       rec_live[r] = compare & rec_valid_q[r] & ~rec_pending_q[r] & ~start_younger & end_younger;
       rec_cancelled[r] = 1'b0;
-      for (q = 0; q < ENTRIES; q = q + 1)
-        rec_cancelled[r] = rec_cancelled[r] | (former_high[8*r + q/8] & former_low[8*r + q%8] & release_any[q]);
+      for (q = 0; q < 6; q = q + 1)
+        rec_cancelled[r] = rec_cancelled[r] | (request_entry[q] & (request_name[6*q +: 6] == rec_former_q[6*r +: 6]));
       rec_cancelled[r] = rec_cancelled[r] & rec_valid_q[r] & rec_pending_q[r];
       rec_released[r] = (rec_valid_q[r] & slot_release[r]) | rec_cancelled[r];
       rec_freed[r] = rec_released[r] | cancel_undo[r];
