@@ -170,7 +170,7 @@ layout-picture: runs/pictures/layout-units.png
 
 runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 	python3 scripts/layout_units.py --def $(BUILD)/final.def --lef $(SC_LEF) $(MACRO_LEF) \
-	  --title '$(DESIGN_NAME), routed layout' -o $@
+	  --title '$(DESIGN_NAME), routed layout' --commit $$(git rev-parse --short=7 HEAD) -o $@
 
 # HAND-OFF
 # The layout stages' stamps and logs stay in the layout's build folder, and

@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the sizes of every cell and macro")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--title", default="prf", help="first words of the caption")
+    parser.add_argument("--def-name", help="the DEF as the caption names it, such as its path in the build (default: the path given)")
+    parser.add_argument("--commit", help="the commit that built the DEF, named in the caption")
     parser.add_argument("--counts", help="write the cells of each unit to this file")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -278,7 +280,10 @@ def main():
     gap = 4 * scale
     with open(args.def_file, "rb") as stream:
         checksum = hashlib.file_digest(stream, "sha256").hexdigest()[:8]
-    text(f"{args.title} ({args.def_file}, sha256 {checksum}), {x1 - x0:.2f} x {y1 - y0:.2f} um; "
+    source = args.def_name or args.def_file
+    if args.commit:
+        source += f" of {args.commit}"
+    text(f"{args.title} ({source}, sha256 {checksum}), {x1 - x0:.2f} x {y1 - y0:.2f} um; "
          "signal wiring, supply mesh and fill not drawn",
          x0, y1 + tick + 3 * gap + text_height)
     text(f"north: {pin_groups('N')}", x0, y1 + tick + gap)
