@@ -89,6 +89,16 @@ simulator, also with every register started at 0. A Verilator build of the
 plain bench, with a stand-in model of the clock-gate cell, passes seeds 1 and
 3. Sign-off runs seeds 1 and 2 only, in Verilator. The cause was not found.
 
+Two more runs narrowed it. The bench draws its stimulus from its own
+generator, so both simulators see the same stimulus until the design's
+answers part. The sign-off bench's own Verilator build of the RTL of eba2717
+passes seed 3 in 2,358 cycles, while the simulator, on one thread and with
+the sign-off bench's cell models in place of the kit's, still runs on to the
+failure in cycle 2699. The two simulators therefore evaluate the same bench
+and RTL differently somewhere before cycle 2,358; 1.0 and the restructured
+RTL part from the bench in the same way in the simulator, so the difference
+is older than this release. It stays open.
+
 Bad input
 ---------
 
