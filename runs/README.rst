@@ -198,3 +198,13 @@ macros' 1,021 um2 on top.
      - not changed
      - not changed
      - `12-census.rst`
+   * - 13
+     - 812fe0e (RTL), layout with the flow of 1.0
+     - restructured copy engine and usage rows; count synthesis, checks of the RTL, a first routed layout by the flow
+     - +32.6 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - not checked
+     - 11,238 placed
+     - `13-rtl-1.1.rst`
