@@ -7,7 +7,8 @@ review, its severity, the fix now in the specification or the plan, and the
 test or run that covers it. Rows R1 to R16 come from the first review, rows
 S1 to S6 from the second, and rows C1 to C9 from the review of the change to
 two copy-backs a lane in flight. Their fixes are in doc/interface.rst unless
-the row says otherwise.
+the row says otherwise. Rows D1 to D8 come from the review of release 1.1 and
+have a section of their own after the table.
 
 Tests are the testbench's planned runs (tb/prf_tb.sv, selected with
 ``+test=NAME``): workload, random, mispredict, exception, branches, release,
@@ -293,3 +294,173 @@ doc/interface.rst, and "plan" means doc/plan.rst.
        data registers load only from the macro and a registered head
        pointer selects the landing (plan, 'Copy-back lanes').
      - placed and routed timing at SS
+
+Review of release 1.1
+---------------------
+
+Release 1.1 restructures the copy engine and the usage rows ('Copy engine and
+usage rows in release 1.1' in the physical plan) and must keep every pin
+cycle-exact with release 1.0 (4b99671). We read the two versions side by side
+and followed every field of a row and of a record through allocation, grant,
+landing, free, spill, undo step, compare and reset, including two events on
+one entry in one cycle wherever the code lets them meet. We found no case in
+which the pins of 3665e01 can differ from 1.0 under the integration rules.
+D1 and D2 are the only rows that ask for a change.
+
+We ran the following on 3665e01:
+
+- The differential run against release 1.0 (``make -f checks.mk
+  diff-1.0``), with 19 of its 20 runs passing. Seed 3 of the random run
+  fails in the testbench as recorded in 'Differential run against release
+  1.0', with equal outputs in the 2,688 cycles compared.
+- The same run with seeds 11 to 50 of the random run added. 49 of 52 runs
+  pass, and seeds 34, 36 and 49 fail like seed 3 (D8).
+- Sign-off with ``--only design,bench``, which passed design (14 of 14
+  items) and bench (15 of 15).
+- The reset X check (``make -f checks.mk reset-x-sim``), with every control
+  output known in all 32 cycles after the release of reset.
+- An exhaustive simulator check of the new tag compare against the 1.0
+  subtraction, and of the name predecode against the 1.0 equality (D3, D5).
+- A bounded model check of the usage rows of 1.0 and 1.1 side by side (D1,
+  D2, D6).
+- A Yosys equivalence run (``equiv_make``, ``equiv_simple``) of the two copy
+  engines, whose registers are the same (D4, D7).
+
+The bounded check takes both versions of the rows at 12 entries with every
+input free, except that reset is asserted in the first cycle, the rows' own
+assertions are taken as assumptions, a landing whose start tag equals
+``oldest`` carries a settled bit, and no writeback names an entry between its
+grant and its landing or next allocation. It requires equal valid, written,
+cleared and dead bits in every cycle, and equal logical names, tags and
+settled bits in every row that is valid and written. The 1.0 rows take the
+new tag compare in this check, because the solver made little progress on
+the subtraction and D5 covers that change on its own. ABC's ``bmc3`` found no
+difference in cycles 0 to 7 (reset in cycle 0) before its 15-minute limit.
+With the writeback rule left out it finds the case of D1 in cycle 4. The
+harnesses of these checks are scratch files and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The comment on the free path of a row, like the plan's row for freed
+       rows, says that an allocation or a grant writes every field that is
+       read afterwards. A grant writes neither the logical name nor the start
+       tag. A row freed and later granted keeps its last owner's name and
+       start tag until its landing writes them. Only a spill reads them, and
+       only from a dead row, which must be written. A granted row is written
+       only by its landing, because no writeback reaches the entry before it
+       lands (a squashed result in cycle 1 loses to the grant, later ones are
+       not sent, and undone instructions send nothing after the first step).
+       Without that rule the difference shows: entry 1, held at reset with
+       logical name 1, is vacated, granted in the next cycle and written on
+       port 0 a cycle later. The row is then valid and written with name 0 in
+       1.0 and 1 in 1.1, and a spill would copy either into a record. Both
+       are wrong, so the rule carries the same weight in both versions.
+     - wording
+     - The comment and the plan row say that an allocation, or a grant
+       followed by its landing, writes each field that is read afterwards.
+     - bounded check of the rows, with and without the writeback rule
+   * - D2
+     - The rows now take the landing's start settled bit from the copy engine
+       alone. They match 1.0 only while the copy engine joins that bit with
+       its own compare of the record's start tag against ``oldest`` in the
+       landing cycle. A later change that registers ``land_start_settled`` or
+       drops the join would leave a landed start tag equal to ``oldest``
+       unsettled for a cycle, and nothing in the rows would notice. A first
+       run of the bounded check, with this input left free, differed in
+       cycle 2.
+     - minor
+     - An assertion among the rows' checks that a landing whose start tag
+       equals ``oldest`` carries a settled bit.
+     - differential run, which covers the join as built in 3665e01
+   * - D3
+     - With an unknown bit in a name whose valid bit is high, the predecode
+       makes a whole group of lines unknown, so more rows see an unknown hit
+       than with the 1.0 equality (name 00x000 with its valid high gives 6
+       unknown hits of 48 against 2). Only ``exe_wb_name`` reaches the rows
+       straight from the pins, and every other name comes from reset
+       registers. With its valid bit low a name gives no hit, known or not,
+       as in 1.0. No new path lets an unknown reach an output.
+     - none
+     - None needed.
+     - simulator check of both decodes for all names, both valid values and
+       entries 0 to 55, reset X check
+   * - D4
+     - The cancel of a pending record now reads the request vector only for
+       entries below N, where 1.0 compared the request names with the former
+       entry over all 64 names. The two differ only for a pending record
+       whose former entry is N or more, and the spill victim is always below
+       N (bench closure record, 'Spill victim index'). A request of N or more
+       is never sent either ('Names and sizes'). In the equivalence run at 48
+       entries the 64 cancel bits are the only signals left unproven. With
+       both engines set to 64 entries, where the new cancel reads every
+       name, all 4,956 matched signals are proven equal.
+     - none
+     - None needed.
+     - equivalence run and the argument above. Open: the locked testbench
+       cannot reach it, because it never sends a name of N or more
+   * - D5
+     - The tag compare without subtraction was checked against the 1.0
+       subtraction for all 262,144 combinations of tag, branch and ``oldest``,
+       in Python and in the simulator, with no difference. The function reads
+       only its four arguments in both modules, so an event-driven simulator
+       evaluates it again whenever one of its inputs changes.
+     - none
+     - None needed.
+     - exhaustive check, differential run
+   * - D6
+     - A freed row keeps everything but its valid and written flags. We
+       followed grant with drop, with a compare free and with a release,
+       release with vacate, landing with a free, allocation with landing, a
+       row freed and allocated in consecutive cycles, a row freed by vacate
+       and granted in the same cycle, overwrite and reopen of a freed row,
+       and the compare in the cycle of a free. The priorities are those of
+       1.0 (grant over free, free over allocation and landing). An
+       overwritten, linked, end or settled field is read only while its row
+       is valid, and an allocation or a grant writes each of them before
+       valid rises again. Reset and a compare cycle both stop a landing at
+       the port, so neither meets a landing half done.
+     - none
+     - None needed.
+     - bounded check of the rows, differential run
+   * - D7
+     - Records keep their fields when freed, as in 1.0. Every new read of a
+       record's former entry is gated by valid, through ``rec_live``, the
+       pending records that the compare drops, ``slot_freed_pending`` and the
+       valid and pending bits of the cancel. Given equal registers and equal
+       cancel bits, the equivalence run proves 4,636 of the 4,700 signals
+       that it matched by name equal, every output and register of the copy
+       engine among them.
+     - none
+     - None needed.
+     - equivalence run
+   * - D8
+     - Seeds 34, 36 and 49 of the random run fail in the testbench's final
+       check as seed 3 does (``entry 4 holds a dead value that is never
+       spilled: its count is not back at zero`` in seed 34), with every
+       output equal to 1.0 in the 2,745, 2,657 and 2,657 cycles compared.
+       The testbench sees only the outputs, so 1.0 fails them as well. In
+       seed 34 entry 4 is given to a value in cycle 2262 and written in 2263,
+       and the testbench's trace of the entry (``+trace=4``) prints nothing
+       more for it up to the end in cycle 2756.
+     - open
+     - Not caused by 1.1. The cause is open, as in the differential run's
+       record. Four of the 50 random seeds run so far reproduce it.
+     - differential run with seeds 11 to 50, while sign-off runs seeds 1
+       and 2 only
+
+We did not run synthesis, the equivalence of a netlist with the RTL,
+gate-level simulation or the mutant runs on 3665e01, so the gate-level
+simulation's handling of unknowns on the new structures is unchecked. The
+differential run uses the simulator alone. The bounded check covers the
+first seven cycles after reset and 12 entries, which reach the first two
+groups of the predecode, and the simulator check covers the others. The copy
+engines were compared with equal registers, not from reset. Only the default
+of 48 entries was simulated.
