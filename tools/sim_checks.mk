@@ -19,3 +19,8 @@ workload_activity = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build
 # two threads each, inside the machine's four.
 RELEASE_DIFF_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --top prf_tb
 RELEASE_DIFF_JOBS = 2
+
+# UNIT CASES
+# A small bench around one unit, which must end with exit status 1 when one of
+# the unit's assertions fails.
+UNIT_CASE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1
