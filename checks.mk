@@ -88,6 +88,8 @@ check-cases:
 	$(call expect_fail,reset_x_ctl_rst_dropped,^FAIL xprop/axi_bvalid ,scripts/reset_x_sim \
 	  --files $(CHECK_RTL) --patch tests/cases/reset_x_ctl_rst_dropped.patch \
 	  --simulator '$(RESET_SIMULATOR)' --work $(CHECKS_OUT)/cases/xprop); \
+	$(call expect_fail,usage_land_unsettled,landing at oldest without its settled bit,$(UNIT_CASE_SIMULATOR) \
+	  --top usage_land_case tests/cases/usage_land_unsettled.sv rtl/prf_usage.v); \
 	exit $$failed
 
 # RELEASE 1.0 AT EVERY PIN

@@ -172,8 +172,8 @@ moves by about 200 cells between runs for unrelated timing reasons.
      - -1,027 in the copy engine, with the next two changes -889 in the rows
    * - A freed row clears only its valid and written flags. Its logical name,
        tags, settled bits and linked and overwritten flags are read only while
-       the row is valid, and an allocation or a grant writes each one that is
-       read afterwards.
+       the row is valid, and an allocation, or a grant followed by its
+       landing, writes each one before it is read again.
      - the clear path of 21 flops in each row
      - 48 x 21 mux inputs
      -

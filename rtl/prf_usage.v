@@ -250,7 +250,8 @@ module prf_usage #(
           linked_q        <= 1'b1;
         end else if (freed) begin
           // The other fields are read only while the row is valid, and an
-          // allocation or a grant sets each one that is read afterwards.
+          // allocation, or a grant with its landing, sets each one before it
+          // is read again.
           valid_q         <= 1'b0;
           written_q       <= 1'b0;
         end else if (alloc) begin
@@ -307,6 +308,8 @@ module prf_usage #(
           assert (!(alloc && valid_q));
           assert (!(grant && valid_q && !(release_row[e] || vacate_row[e] || compare_free)));
           assert ($countones({alloc_hit, grant}) <= 1);
+          assert (!(land && land_start_e == oldest && !land_settled_e))
+            else $error("landing at oldest without its settled bit");
         end
       end
     end
