@@ -365,7 +365,8 @@ harnesses of these checks are scratch files and are not kept.
        are wrong, so the rule carries the same weight in both versions.
      - wording
      - The comment and the plan row say that an allocation, or a grant
-       followed by its landing, writes each field that is read afterwards.
+       followed by its landing, writes each field that is read afterwards
+       (done in e947adf).
      - bounded check of the rows, with and without the writeback rule
    * - D2
      - The rows now take the landing's start settled bit from the copy engine
@@ -378,8 +379,15 @@ harnesses of these checks are scratch files and are not kept.
        cycle 2.
      - minor
      - An assertion among the rows' checks that a landing whose start tag
-       equals ``oldest`` carries a settled bit.
-     - differential run, which covers the join as built in 3665e01
+       equals ``oldest`` carries a settled bit (done in e947adf).
+     - differential run, which covers the join as built in 3665e01; the
+       assertion runs in every bench run, and ``make -f checks.mk
+       check-cases`` lands such a record in a bench of the rows alone and
+       sees it fail. The locked bench never lands a record in the cycle in
+       which ``oldest`` reaches its start tag (33 landings at ``oldest`` in
+       six runs, all with the record already settled), so with the join
+       removed from the copy engine every run still passes; open for the
+       locked bench
    * - D3
      - With an unknown bit in a name whose valid bit is high, the predecode
        makes a whole group of lines unknown, so more rows see an unknown hit
@@ -405,7 +413,9 @@ harnesses of these checks are scratch files and are not kept.
      - none
      - None needed.
      - equivalence run and the argument above. Open: the locked testbench
-       cannot reach it, because it never sends a name of N or more
+       cannot reach it, because it never sends a name of N or more. The
+       cancel went back to the six compares of 1.0 in 812fe0e for timing
+       (doc/plan.rst), so the row no longer applies to the RTL
    * - D5
      - The tag compare without subtraction was checked against the 1.0
        subtraction for all 262,144 combinations of tag, branch and ``oldest``,
@@ -452,7 +462,11 @@ harnesses of these checks are scratch files and are not kept.
        more for it up to the end in cycle 2756.
      - open
      - Not caused by 1.1. The cause is open, as in the differential run's
-       record. Four of the 50 random seeds run so far reproduce it.
+       record. Four of the 50 random seeds run so far reproduce it. The
+       sign-off bench's Verilator build passes seeds 3, 34, 36 and 49, and
+       the synthesized netlist of 812fe0e fails seed 3 in the simulator in
+       the same cycle as the RTL, so RTL and netlist agree within each
+       simulator and the two simulators part on the same stimulus.
      - differential run with seeds 11 to 50, while sign-off runs seeds 1
        and 2 only
 
