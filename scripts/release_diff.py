@@ -376,7 +376,7 @@ def main():
     parser.add_argument("--patch", help="apply this patch to the copies of the working tree's RTL first")
     parser.add_argument("--seeds", default="3 4 5 6 7 8 9 10", help="extra seeds of the random run")
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
-    parser.add_argument("--only", help="run only these runs, by name, comma separated")
+    parser.add_argument("--only", help="run only these runs, by name, separated by spaces (names hold commas)")
     parser.add_argument("--time-limit", type=float, default=900, help="seconds a run may take")
     args = parser.parse_args()
 
@@ -427,7 +427,7 @@ def main():
 
     # SIMULATIONS
     if args.only:
-        wanted = set(args.only.split(","))
+        wanted = set(args.only.split())
         runs = [plusargs for plusargs in runs if run_name(plusargs) in wanted]
         if not runs:
             print(f"ERROR no run is named {args.only}")
