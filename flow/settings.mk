@@ -105,9 +105,10 @@ export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # and for the operand registers and bypass (south)
 export BANK_NORTH_SHARE = 0.10
 export BANK_SOUTH_SHARE = 0.06
-# Cells may gather to 62% in any bin, room for the bank's muxes around its
-# held registers without crowding the routes over them
-export PLACE_DENSITY = 0.62
+# Cells may gather to 68% in any bin. At 62% the copy engine, the largest
+# unit, found no room beside the usage rows and was spread over the whole
+# bank, which lengthened its wires and crowded more of the routes.
+export PLACE_DENSITY = 0.68
 # The placer's only random draw, fixed so that runs repeat
 export PLACE_SEED = 1
 

@@ -198,3 +198,13 @@ macros' 1,021 um2 on top.
      - not changed
      - not changed
      - `12-census.rst`
+   * - zones 1.1
+     - 812fe0e (RTL), placement density 0.68
+     - placed and globally routed, against density 0.62 at two seeds; trials of held copy-engine registers
+     - +21.9 at global route
+     - 0
+     - +10.1 at global route
+     - 0 at global route
+     - not routed
+     - 10,724 placed
+     - `zones-1.1.rst`
