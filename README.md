@@ -33,7 +33,7 @@ Figures come from release run 11 and the project's own checks after it (`runs/11
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
 | SLVT share | 25% of cells | 0.48% | met |
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
-| Start utilization | 46% at freeze | 46.17% at freeze; 47.20% with the copy-back slots added after it | open, see below |
+| Start utilization | 46% at freeze | 46.17% at freeze; 47.20% with the copy-back slots added after it | open in 1.0; 45.60% in 1.1, see below |
 | Cells | about 50,000 | 73,440 synthesized, 90,871 placed | over the estimate |
 
 ## Release 1.0
@@ -60,10 +60,10 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
 - Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`).
 - Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
+- Start utilization: release 1.1 starts at 45.60% of the frozen core, within the 46 +- 1 that the floorplan check holds (47.20% in 1.0), so the check passes with no open row. Its placement density is 0.68, which keeps the copy engine beside the usage rows instead of spreading it over the bank (`runs/zones-1.1.rst`).
 
 ## What is open
 
-- Start utilization: 47.20% of the core against the 46% (within 1 point) that the floorplan check holds, after the copy-back slots were added to the frozen outline. The outline was fixed at freeze from 46.17% and did not change. It stands in `signoff/pending` as a row of the floorplan check, which reports it as open.
 - Cell count: 73,440 synthesized and 90,871 placed against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
 - Mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survive. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
 - Hand-off readback: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
