@@ -12,10 +12,12 @@ placement and global route against the unchanged flow. The one change kept
 is the placement density, from 0.62 to 0.68.
 
 Every run below was made with ``make NUM_CORES=4`` in a build folder of its
-own, from the same synthesized netlist. Runs at seed 1 (``PLACE_SEED``, the
-flow's value) and seed 2 were made for each setting that reached global
-route, because the seed alone moved the placed worst slack by 13 ps and the
-placement repair by 230 cells on the unchanged flow.
+own, from the same synthesized netlist. Most settings were placed at seed 1
+(``PLACE_SEED``, the flow's value) and at seed 2, and the unchanged flow and
+the kept setting were also routed globally at both, because the seed alone
+moved the placed worst slack by 13 ps and the placement repair by 230 cells
+on the unchanged flow. Trials A, C, D and the density of 0.72 were routed
+globally at seed 1 only.
 
 Cause
 -----
