@@ -119,7 +119,8 @@ check-floorplan-case:
 	fi
 
 # POWER GRID ESTIMATE
-ir-estimate: $(BUILD)/placed.odb build/views/fakeregfile_32x46.lib
+# IR_STAGE=final judges the routed layout, clock tree included.
+ir-estimate: $(BUILD)/$(IR_STAGE).odb build/views/fakeregfile_32x46.lib
 	$(call run_layout,ir_estimate)
 
 # VIEWS

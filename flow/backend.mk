@@ -16,6 +16,10 @@ export CLOCK_TAP_PITCH = 40
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS = M6-M7
+# Capacitance in fF/um at which the tree stage prices the trunk's wide wire
+# on those layers, so that its estimate of the spine and feed loads meets
+# their extraction after routing (the kit gives 0.18 for the least width)
+export CLOCK_TRUNK_CAPACITANCE = 0.40
 # Clock wires are estimated on M5, near the layers that they take, rather
 # than at the platform's blend of all layers
 export CLOCK_WIRE_LAYER = M5
@@ -89,10 +93,10 @@ SIGNOFF_FLAGS ?= --record
 # STAGE INPUTS
 BACKEND_STAGES = cts global_route detail_route eco finish gds
 
-INPUTS_cts = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
+INPUTS_cts = flow/cts.tcl flow/corners.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/placed.odb
 VARS_cts = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER CLOCK_PORT CLOCK_FEED_BUFFERS CLOCK_TAP_PITCH CLOCK_TRUNK_CELL \
-  CLOCK_TAP_CELL CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CLOCK_TRIM_CELLS \
+  CLOCK_TAP_CELL CLOCK_TRUNK_LAYERS CLOCK_TRUNK_CAPACITANCE CLOCK_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CLOCK_TRIM_CELLS \
   CLOCK_DELAY_CELL CLOCK_TRIM_STAGES CLOCK_TRIM_TOLERANCE SETUP_MARGIN HOLD_MARGIN
 
 INPUTS_global_route = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/cts.odb
@@ -103,9 +107,10 @@ INPUTS_detail_route = flow/detail_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(
 VARS_detail_route = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   ROUTE_THREADS ROUTE_SEED ROUTE_SETUP_LIMIT EXTRACTION_RULES
 
-INPUTS_eco = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
+INPUTS_eco = flow/eco.tcl flow/corners.tcl flow/clock.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(BUILD)/droute.odb $(BUILD)/droute.spef
 VARS_eco = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLK_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL
+  MIN_CLK_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES ECO_HOLD_CELL \
+  CLOCK_TRIM_CELLS CLOCK_TRIM_TOLERANCE CLOCK_TRIM_STAGES CLOCK_DELAY_CELL
 
 INPUTS_finish = flow/finish.tcl $(STAGE_SCRIPTS) $(BUILD)/eco.odb
 VARS_finish = SLOW_LIB_FILES FILL_CELLS TAP_CELL_NAME
@@ -134,7 +139,7 @@ $(BUILD)/groute.odb $(BUILD)/groute.def &: $(STAMPS)/global_route.sum
 $(BUILD)/droute.odb $(BUILD)/droute.def $(BUILD)/droute.spef &: $(STAMPS)/detail_route.sum
 	$(call run_layout,detail_route)
 
-$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.sum
+$(BUILD)/eco.odb $(BUILD)/eco.def $(BUILD)/eco.spef &: $(STAMPS)/eco.sum
 	$(call run_layout,eco)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/finish.sum

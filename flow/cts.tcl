@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock.tcl
 
 # LIBRARIES
 read_corner_libraries
@@ -8,6 +9,11 @@ define_corner_scenes
 read_corner_constraints
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+# The trunk is priced on the layers that it is routed on, at their
+# capacitance for the least width; its wide wire extracts far heavier.
+foreach layer [split $::env(CLOCK_TRUNK_LAYERS) -] {
+  set_layer_rc -layer $layer -capacitance $::env(CLOCK_TRUNK_CAPACITANCE)
+}
 set_dont_use [env_list LAYOUT_DONT_USE]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -132,8 +138,14 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect [lindex $tap_nets $index]
 }
 
-# The feed and the spine take double width and spacing on the upper layers.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The feed and the spine take five times the least width, the first step of
+# the kit's width table on every layer that has one. The router drops a rule
+# whose width is not in the table, so a trunk at twice the width came out at
+# the least width while the tree stage levelled the taps on the wide wire.
+# Wide wires keep the spacing that the table gives them: with twice that,
+# global routing found M6 too full beside the bank and moved half of the
+# spine down to M4.
+create_ndr -name clock_trunk -width *5
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -207,47 +219,6 @@ read_corner_constraints
 # ones start early. Each branch that ends early is slowed to the latest one
 # by a smaller tap buffer, and by delay buffers ahead of its tap where that
 # is not enough.
-proc branch_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_flop $inst] || [is_macro $inst]} {
-        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-proc branch_latency {sinks} {
-  return [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
-}
-
-# The most recent delay buffer of a branch, the one that drives its tap, is
-# taken out again.
-proc remove_delay {tap_inst} {
-  set input [$tap_inst findITerm A]
-  set delay [[[$input getNet] getFirstOutput] getInst]
-  set net [$input getNet]
-  $input disconnect
-  $input connect [[$delay findITerm A] getNet]
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $net
-}
-
 set branches {}
 foreach net $tap_nets {
   dict set branches [$net getName] [branch_sinks $net]
@@ -265,7 +236,6 @@ foreach object $trunk {
   $object setDoNotTouch 0
 }
 set trim_cells [env_list CLOCK_TRIM_CELLS]
-set tolerance $::env(CLOCK_TRIM_TOLERANCE)
 set report [open $report_dir/cts_levels.rpt w]
 puts $report [format "latest branch %.1f ps" $target]
 dict for {name sinks} $branches {
@@ -273,30 +243,7 @@ dict for {name sinks} $branches {
     continue
   }
   set tap_inst [[[[block] findNet $name] getFirstOutput] getInst]
-  set location [lmap coordinate [$tap_inst getLocation] {um $coordinate}]
-  set best {}
-  set stages 0
-  while {1} {
-    foreach cell $trim_cells {
-      $tap_inst swapMaster [[ord::get_db] findMaster $cell]
-      set latency [branch_latency $sinks]
-      if {$best eq "" || abs($target - $latency) < abs($target - [lindex $best 2])} {
-        set best [list $stages $cell $latency]
-      }
-    }
-    if {$target - $latency <= $tolerance || $stages >= $::env(CLOCK_TRIM_STAGES)} {
-      break
-    }
-    $tap_inst swapMaster [[ord::get_db] findMaster [lindex $trim_cells 0]]
-    insert_buffer -load_pins [get_pins [$tap_inst getName]/A] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-      -location $location -buffer_name ${name}_delay_buf -net_name ${name}_delay
-    incr stages
-  }
-  lassign $best best_stages cell latency
-  for {} {$stages > $best_stages} {incr stages -1} {
-    remove_delay $tap_inst
-  }
-  $tap_inst swapMaster [[ord::get_db] findMaster $cell]
+  lassign [level_branch $tap_inst $sinks $target $trim_cells $::env(CLOCK_TRIM_STAGES)] stages cell latency
   puts $report [format "%-20s %-22s %d delay stages, %.1f ps" $name $cell $stages $latency]
 }
 foreach inst [[block] getInsts] {

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock.tcl
 
 # LIBRARIES
 read_corner_libraries
@@ -66,37 +67,98 @@ foreach corner {slow fast} {
 # The port budgets take their reference register from the arrivals on
 # these wires, so the constraints are read again.
 read_corner_constraints
-set before [findings]
 set summary [open $report_dir/eco_timing.rpt w]
-puts $summary "before: $before"
-puts $summary "input hold before: [input_hold]"
-if {![needs_repair $before]} {
-  puts "ECO: nothing to repair"
-  puts $summary "nothing to repair"
-  puts $summary "after: $before"
-  close $summary
-  save_stage eco
-  exit
-}
+puts $summary "extracted: [findings]"
 
-# EDITS
 set cells {}
 foreach inst [[block] getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set wiring [net_pins]
-
 global_route -start_incremental
-repair_design
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Hold repair can leave a few ends; each gets a buffer of its own.
-set stubborn [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
-foreach path $stubborn {
-  insert_buffer -load_pins [get_full_name [$path pin]] -buffer_cell $::env(ECO_HOLD_CELL) \
-    -buffer_name eco_hold_buf -net_name eco_hold
+# CLOCK LEVELS ON EXTRACTED WIRES
+# The tree stage levels the branches on estimated wires, which put the wide
+# trunk at about half its extracted capacitance, so the branches fed ahead of
+# the spine (the bank's and the control clock gate's) end well before those
+# behind it. Each early branch is slowed again to the latest one on these
+# wires, by a weaker tap buffer that fits in the place of the present one
+# and by delay buffers ahead of it. The extracted wires of the nets that
+# this leaves unchanged keep timing the branches meanwhile.
+set taps {}
+foreach net [[block] getNets] {
+  if {[regexp {^clock_tap_(\d+|bank|gate_\d+)$} [$net getName]]} {
+    dict set taps [$net getName] [branch_sinks $net]
+  }
 }
-puts $summary "hold ends buffered one by one: [llength $stubborn]"
+set target 0
+dict for {name sinks} $taps {
+  if {[llength $sinks] > 0} {
+    set target [expr {max($target, [branch_latency $sinks])}]
+  }
+}
+set trim_cells [env_list CLOCK_TRIM_CELLS]
+set levels [open $report_dir/eco_levels.rpt w]
+puts $levels [format "latest branch %.1f ps" $target]
+set levelled 0
+dict for {name sinks} $taps {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set tap_inst [[[[block] findNet $name] getFirstOutput] getInst]
+  set start [[$tap_inst getMaster] getName]
+  set initial [branch_latency $sinks]
+  set latency $initial
+  set stages 0
+  set cell $start
+  set index [lsearch -exact $trim_cells $start]
+  if {$index >= 0 && $target - $latency > $::env(CLOCK_TRIM_TOLERANCE)} {
+    $tap_inst setDoNotTouch 0
+    lassign [level_branch $tap_inst $sinks $target [lrange $trim_cells $index end] $::env(CLOCK_TRIM_STAGES)] \
+      stages cell latency
+    $tap_inst setDoNotTouch 1
+  }
+  if {$stages > 0 || $cell ne $start} {
+    incr levelled
+  }
+  puts $levels [format "%-20s %-22s %d delay stages more, %.1f ps (was %s, %.1f ps)" $name $cell $stages $latency \
+    $start $initial]
+}
+close $levels
+foreach inst [[block] getInsts] {
+  if {[string match clock_tap_*_delay_buf* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts $summary "branches levelled again: $levelled"
+
+set before [findings]
+puts $summary "before: $before"
+puts $summary "input hold before: [input_hold]"
+if {![needs_repair $before] && $levelled == 0} {
+  puts "ECO: nothing to repair"
+  puts $summary "nothing to repair"
+  puts $summary "after: $before"
+  close $summary
+  save_stage eco
+  # The layout is the routing stage's, and so are its wires.
+  file copy -force $build_dir/droute.spef $build_dir/eco.spef
+  exit
+}
+
+# EDITS
+if {[needs_repair $before]} {
+  repair_design
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # Hold repair can leave a few ends; each gets a buffer of its own.
+  set stubborn [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  foreach path $stubborn {
+    insert_buffer -load_pins [get_full_name [$path pin]] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -buffer_name eco_hold_buf -net_name eco_hold
+  }
+  puts $summary "hold ends buffered one by one: [llength $stubborn]"
+}
 
 # Only new and resized cells move while the rest are held.
 set held {}

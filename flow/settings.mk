@@ -89,6 +89,7 @@ export BUMP_PAD_WIDTH = 16
 export IR_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) build/views/fakeregfile_32x46.lib
 export IR_ACTIVITY = 0.5
 export IR_MACRO_MW = 1.5
+export IR_STAGE ?= placed
 
 # SCAN
 # The chains that the scan ports of the RTL provide for
