@@ -218,3 +218,13 @@ macros' 1,021 um2 on top.
      - not routed
      - 10,724 placed
      - `zones-1.1.rst`
+   * - 14
+     - 4c02540 and 880e55b (spine cure)
+     - routed to GDS; sign-off parasitics and IR checks alone, own skew and clock-drop checks; mutants alone
+     - +16.8 and +15.6 (flow)
+     - 0
+     - +10.3 and +6.8 (flow)
+     - 1 track at global route
+     - 0 router violations; sign-off DRC not run
+     - 11,290 and 11,146 placed
+     - `14-layout-1.1.rst`
