@@ -4,7 +4,7 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
+**Release 1.1 (area and power recovery, same behaviour at the pins) is built to GDS but not yet signed off**: see 'Release 1.1' for what is closed and open. **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
@@ -35,6 +35,47 @@ Figures come from release run 11 and the project's own checks after it (`runs/11
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
 | Start utilization | 46% at freeze | 46.17% at freeze; 47.20% with the copy-back slots added after it | open in 1.0; 45.60% in 1.1, see below |
 | Cells | about 50,000 | 73,440 synthesized, 90,871 placed | over the estimate |
+
+## Release 1.1
+
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not released: no full sign-off run has been made on it. Its figures below come from run 14 (`runs/14-layout-1.1.rst`, commits 4c02540 and 880e55b) and runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`); the targets table above is still release 1.0's.
+
+| Figure | 1.0 (4b99671, release run 11) | 1.1 (880e55b, run 14 unless named) |
+|---|---|---|
+| Synthesized cells, flat | 73,440 | 69,754 (run 13) |
+| Copy engine, usage rows (count synthesis) | 32,363, 13,360 | 30,065, 12,459 (run 13) |
+| Placed cells | 94,095 | 88,338 |
+| of them repair, hold buffers | 23,104, 2,085 | 19,297, 1,240 |
+| Placed area with macros | 12,704 um2 | 12,167 um2 |
+| Start utilization | 47.20% | 45.60% (`runs/zones-1.1.rst`) |
+| Setup at SS | +17.9 ps (sign-off) | +15.6 ps (flow only; sign-off not run) |
+| Hold at FF | +11.9 ps (sign-off) | +6.8 ps (flow only; sign-off not run) |
+| Skew SS, FF (own script) | 50.5, 60.0 ps | 37.7, 23.6 ps |
+| IR drop VDD, VSS at the virus power | 1.279%, 0.975% | 1.266%, 1.281% (sign-off's ir check alone); 1.25 times not run |
+| Clock-cell drop (own script) | 1.279% at clock_macro_10_buf | 1.281% at clock_macro_6_buf |
+| Routed wire length | not recorded | 816,640 um |
+| Power in the workload run, TT | 36.12 mW | not run |
+
+![Routed layout of 1.1 (880e55b) with each unit in its own colour (scripts/layout_units.py)](runs/pictures/layout-units-1.1.png)
+
+Closed in 1.1:
+
+- Bench lock: `signoff lock` passes with the locked testbench, model and macro model.
+- Cell census before the RTL (run 12) and the restructure written in `doc/plan.rst` ('Copy engine and usage rows in release 1.1'), with the target set from the count there.
+- Restructured RTL (812fe0e and the landing assertion in e947adf): the locked bench, both gate-level simulations, equivalence and coverage pass (run 13); the design review's rows D1 to D8 are in `doc/design_review.rst`.
+- Start utilization 45.60%, within 46 +- 1; the floorplan row is gone from `signoff/pending`.
+- Clock spine skew: the trunk's wide wire is kept by the router, priced on its layers, and the branches are levelled again on the extracted wires (880e55b); FF skew 41.0 to 23.6 ps on the same netlist (run 14).
+
+Open in 1.1:
+
+- No full sign-off run, no release run and no hand-off views of the 1.1 layout yet. Until then 1.0 is the release.
+- Hold at FF in the flow is +6.8 ps after the spine cure (+10.3 ps before it), under 1.0's sign-off figure of +11.9 ps; sign-off's figure is not measured.
+- The clock-cell drop is 1.281% against 1.279% in 1.0, at the macro clock buffers of the south-west column; sizing the macro clock buffers to their 25 fF pins (the cure that `runs/ir-rounds.rst` names) is not built.
+- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`); survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed; with this row open, a release run cannot give SIGNOFF PASS.
+- Cells: 69,754 synthesized against the issue's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
+- Differential simulation against 1.0: seeds 3, 34, 36 and 49 of the random differential run fail the bench's final check in the event-driven simulator on 1.0 and 1.1 alike, and pass in the sign-off bench's build (`runs/release-diff.rst`).
+
+To rebuild 1.1 as it stands: a clean checkout of 880e55b or later, `build/` linked to an empty folder, `make NUM_CORES=4 power-view gds` (about 7 minutes in run 14), then `make signoff`. To rebuild 1.0, see 'Release 1.0'.
 
 ## Release 1.0
 
