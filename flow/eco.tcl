@@ -113,10 +113,15 @@ dict for {name sinks} $taps {
   set cell $start
   set index [lsearch -exact $trim_cells $start]
   if {$index >= 0 && $target - $latency > $::env(CLOCK_TRIM_TOLERANCE)} {
+    # A delay buffer ahead of a spine tap goes on the spine, which is held.
+    set feed [[$tap_inst findITerm A] getNet]
+    set feed_held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     $tap_inst setDoNotTouch 0
     lassign [level_branch $tap_inst $sinks $target [lrange $trim_cells $index end] $::env(CLOCK_TRIM_STAGES)] \
       stages cell latency
     $tap_inst setDoNotTouch 1
+    $feed setDoNotTouch $feed_held
   }
   if {$stages > 0 || $cell ne $start} {
     incr levelled
