@@ -143,6 +143,24 @@ Reading
 - Global route left one overflowing track on one gcell edge on both
   layouts; the router closed with no violations.
 
+Trial: macro clock buffers sized to their pins
+----------------------------------------------
+
+On branch ``layout`` (not on main), the tree stage gave each macro clock
+buffer the weakest of BUFx4, BUFx6f, BUFx8 and BUFx12f whose arrival at its
+macro pin was no later than the registers of the leaves fed from the same
+net plus a tolerance (``cts_macro_buffers.rpt``). With a tolerance of 5 ps
+every buffer kept BUFx12f: BUFx6f arrives about 9.5 ps later and BUFx4
+about 30 ps later than BUFx12f on a 25 fF pin. With 15 ps all 20 took
+BUFx6f. That layout first stopped in the ECO stage (RSZ-3017: the levelling
+wanted a delay buffer ahead of spine tap 4, and the spine net was held);
+48b9223 on main lets that buffer go on the spine. The layout then
+finished, with the flow's ECO at SS setup +12.0 ps and FF hold +0.6 ps,
+against +15.6 and +6.8 ps without the sizing: the later macro pins raised
+the latest branch, and the levelling added delay ahead of the others. The
+sizing was not kept. Its IR and skew figures were started with sign-off's
+``parasitics`` and ``ir`` checks alone; see below if they finished.
+
 Pictures
 --------
 

@@ -70,7 +70,7 @@ Open in 1.1:
 
 - No full sign-off run, no release run and no hand-off views of the 1.1 layout yet. Until then 1.0 is the release.
 - Hold at FF in the flow is +6.8 ps after the spine cure (+10.3 ps before it), under 1.0's sign-off figure of +11.9 ps; sign-off's figure is not measured.
-- The clock-cell drop is 1.281% against 1.279% in 1.0, at the macro clock buffers of the south-west column; sizing the macro clock buffers to their 25 fF pins (the cure that `runs/ir-rounds.rst` names) is not built.
+- The clock-cell drop is 1.281% against 1.279% in 1.0, at the macro clock buffers of the south-west column. Sizing the macro clock buffers to their 25 fF pins (the cure that `runs/ir-rounds.rst` names) was tried: BUFx6f made the macro pins about 9.5 ps later and the flow's hold at FF fell to +0.6 ps, so it was not kept (`runs/14-layout-1.1.rst`). Separating the two buffers of each macro onto rails of their own is the other cure named there, not tried.
 - Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`); survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed; with this row open, a release run cannot give SIGNOFF PASS.
 - Cells: 69,754 synthesized against the issue's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
 - Differential simulation against 1.0: seeds 3, 34, 36 and 49 of the random differential run fail the bench's final check in the event-driven simulator on 1.0 and 1.1 alike, and pass in the sign-off bench's build (`runs/release-diff.rst`).
