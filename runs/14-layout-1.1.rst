@@ -158,8 +158,11 @@ wanted a delay buffer ahead of spine tap 4, and the spine net was held);
 finished, with the flow's ECO at SS setup +12.0 ps and FF hold +0.6 ps,
 against +15.6 and +6.8 ps without the sizing: the later macro pins raised
 the latest branch, and the levelling added delay ahead of the others. The
-sizing was not kept. Its IR and skew figures were started with sign-off's
-``parasitics`` and ``ir`` checks alone; see below if they finished.
+sizing was not kept. On sign-off's ``parasitics`` and ``ir`` checks alone and
+the own checks, that layout gave a clock-cell drop of 1.208% VDD at
+``clock_macro_10_buf`` and 1.198% VSS at ``clock_macro_6_buf`` (1.281% without
+the sizing), and skew of 34.8 ps at SS and 36.4 ps at FF (37.7 and 23.6
+without). The drop gain is 0.07 points; the hold cost is 6 ps.
 
 Pictures
 --------
