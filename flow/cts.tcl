@@ -186,10 +186,31 @@ foreach inst [[block] getInsts] {
     dict set leaves [[$driver getInst] getName] [$driver getInst]
   }
 }
+# A macro's two clock pins stand 0.1 um apart, so buffers beside both would
+# sit on one rail and add their currents on its short segment (the local part
+# of the drop at the macro clock buffers, runs/ir-rounds.rst). The buffer of
+# each macro's lower pin goes MACRO_CLOCK_ROW_OFFSET rows below it, that of
+# the upper pin as many rows above, so that the pair shares no rail.
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set row_offset [expr {$::env(MACRO_CLOCK_ROW_OFFSET) * $row_height}]
+set pin_side {}
+set pair_buffers {}
+foreach iterm $macro_pins {
+  set macro [[$iterm getInst] getName]
+  set y [[$iterm getBBox] yCenter]
+  foreach other $macro_pins {
+    if {$other ne $iterm && [[$other getInst] getName] eq $macro} {
+      dict set pin_side $iterm [expr {$y < [[$other getBBox] yCenter] ? -1 : 1}]
+    }
+  }
+}
 set macro_index 0
 foreach iterm $macro_pins {
   set x [[$iterm getBBox] xCenter]
   set y [[$iterm getBBox] yCenter]
+  if {[dict exists $pin_side $iterm]} {
+    set y [expr {$y + [dict get $pin_side $iterm] * $row_offset}]
+  }
   set nearest {}
   set best 0
   dict for {name leaf} $leaves {
@@ -199,11 +220,30 @@ foreach iterm $macro_pins {
       set best $distance
     }
   }
+  dict lappend pair_buffers [[$iterm getInst] getName] clock_macro_${macro_index}_buf
   $iterm connect [add_clock_buffer clock_macro_$macro_index [[$nearest getMaster] getName] $x $y \
     [[$nearest findITerm A] getNet]]
   incr macro_index
 }
 detailed_placement
+
+# The rows that the macro clock buffers came to after legalisation; a pair
+# less than two rows apart shares a rail and is marked.
+set rows_report [open $report_dir/cts_macro_rows.rpt w]
+set core_y0 [[[block] getCoreArea] yMin]
+set shared 0
+dict for {macro names} $pair_buffers {
+  set rows [lmap name $names {
+    expr {([lindex [[[block] findInst $name] getLocation] 1] - $core_y0) / $row_height}
+  }]
+  set apart [expr {[llength $rows] == 2 ? abs([lindex $rows 0] - [lindex $rows 1]) : 2}]
+  if {$apart < 2} {
+    incr shared
+  }
+  puts $rows_report [format "%-12s %s rows %s%s" $macro $names $rows [expr {$apart < 2 ? "  shares a rail" : ""}]]
+}
+puts $rows_report "pairs on a shared rail: $shared"
+close $rows_report
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, so the
