@@ -53,11 +53,12 @@ export ROUTE_SETUP_LIMIT = -25
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-# Slack kept in hand on extracted wires, in ps, less than before routing
-# since no estimate is left to cover; hold ends that timing repair leaves get
-# a buffer each
-export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 5
+# Slack kept in hand on extracted wires, in ps: the ECO repairs whenever a
+# slack is below it. Sign-off's slack at SS and FF lay within a few ps of
+# these figures on earlier layouts (runs/port-hold-and-hold-classes.rst);
+# hold ends that timing repair leaves get a buffer each
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 15
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # FINISH

@@ -23,9 +23,14 @@ proc findings {} {
     capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Repair runs where a slack falls short of its margin, not only where it
+# fails: clock levelling on extracted wires takes setup and hold from paths
+# that met, and the margins are the slack that the layout is to keep.
 proc needs_repair {found} {
-  return [expr {[dict get $found slow_setup] < 0 || [dict get $found fast_setup] < 0
-    || [dict get $found slow_hold] < 0 || [dict get $found fast_hold] < 0
+  set setup $::env(ECO_SETUP_MARGIN)
+  set hold $::env(ECO_HOLD_MARGIN)
+  return [expr {[dict get $found slow_setup] < $setup || [dict get $found fast_setup] < $setup
+    || [dict get $found slow_hold] < $hold || [dict get $found fast_hold] < $hold
     || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
 }
 
