@@ -228,3 +228,13 @@ macros' 1,021 um2 on top.
      - 0 router violations; sign-off DRC not run
      - 11,290 and 11,146 placed
      - `14-layout-1.1.rst`
+   * - 15
+     - 1068193 (A), 67e8b1e (B), 01509a6 (C), a7aa701 (D)
+     - routed to GDS; sign-off slack alone on A, B, D; parasitics and IR alone on C; own skew and clock-drop checks
+     - +23.9, +21.1, +18.6 (sign-off, A, B, D)
+     - 0
+     - +1.2, +13.7, +17.7 (sign-off, A, B, D)
+     - 1 track at global route
+     - 0 router violations; sign-off DRC not run
+     - 11,146, 11,226, 11,078, 11,154 placed
+     - `15-rails-and-eco-margins.rst`
