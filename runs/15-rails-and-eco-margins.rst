@@ -133,6 +133,11 @@ Figures
      - 817,041
      - 818,161
 
+Global route: the final congestion report of every layout shows no
+overflow; its last logged extra iteration had 1 track short on A and B and
+24 on C and D. The router closed every layout with no violations, in the
+routing stage and in the ECO.
+
 Counts and areas come from ``scripts/cell_census.py`` on each
 ``final.def``, wire length from the ECO stage's router log.
 

@@ -234,7 +234,7 @@ macros' 1,021 um2 on top.
      - +23.9, +21.1, +18.6 (sign-off, A, B, D)
      - 0
      - +1.2, +13.7, +17.7 (sign-off, A, B, D)
-     - 1 track at global route
+     - 0 in the final congestion report (the last extra iteration logged 1 track on A and B, 24 on C and D)
      - 0 router violations; sign-off DRC not run
      - 11,146, 11,226, 11,078, 11,154 placed
      - `15-rails-and-eco-margins.rst`
