@@ -758,6 +758,12 @@ minimum delay of 0. Short paths from a pin to its register, the scan chains
 and the macro inputs (50 ps of hold in the typical-only view, an estimate) get
 hold buffers where the wire does not cover them.
 
+After routing, the ECO repairs every hold slack under 15 ps at FF on the
+extracted wires. Sign-off picks the port-budget reference register from its
+own extraction, and on the 1.1 layouts its pick at FF arrived about 5 ps
+before the flow's, so input paths read some 5 ps less hold in sign-off than
+in the flow (runs/15-rails-and-eco-margins.rst).
+
 Port budgets
 ------------
 
@@ -1215,7 +1221,12 @@ loads, about 45 ps.
 Below the taps the tree builder builds and balances the branches, including
 the 48 entry gates and the control clock gate. The macros' clock pins
 (``rclk`` and ``wclk``, 25 fF each) hang on the register tree, and macro reads
-and writes are timed against the same edges as the flops. The insertion delay
+and writes are timed against the same edges as the flops. Each macro pin has
+a buffer of its own beside the macro, of the size of the nearest leaf buffer;
+the two buffers of one macro stand at least two rows apart, so that they
+share no rail. In release 1.0 and the first 1.1 layouts they stood side by
+side, and that pair of BUFx12f on one rail segment gave the worst clock-cell
+drop of the block (runs/15-rails-and-eco-margins.rst). The insertion delay
 is about 440 ps (feed 150, spine 50, tap 45, two levels 100, entry gate 96),
 of which about 300 ps is not shared between two taps. That is the clock path
 the OCV line of the timing frame rests on.
