@@ -83,10 +83,10 @@ HANDOFF_CORNERS = ss tt ff
 LIB_FILES_ss = $(SLOW_LIB_FILES)
 LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 LIB_FILES_ff = $(FAST_LIB_FILES)
-# Drop maps of each rail, PREFIX then the net, from sign-off run 08 on the
-# layout that the release signs off (runs/08-signoff-copyback.rst)
-HANDOFF_IR_RUN = 08
-HANDOFF_IR_PREFIX = runs/pictures/ir-4-
+# Drop maps of each rail, PREFIX then the net, from sign-off run 16 on the
+# layout of release 1.1 (runs/16-signoff-1.1.rst)
+HANDOFF_IR_RUN = 16
+HANDOFF_IR_PREFIX = runs/pictures/ir-5-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
