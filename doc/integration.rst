@@ -104,10 +104,11 @@ Clocks and ctl_phase
 The block has one clock pin, ``clk``, at the middle of the east edge. It runs
 at 900 MHz in function and carries the 100 MHz shift clock (``scan_clk`` in
 the shift constraints) in scan shift. The insertion delay from the pin to the
-flops is 254 to 304 ps at SS and 148 to 200 ps at FF on the routed layout
-(the skew check of runs 08 and 11, derates removed), and the timing views
-carry it. The bank's gated branches arrive earliest; the units behind the
-clock spine arrive 20 to 30 ps later (runs/skew-trace.rst).
+flops is 246.6 to 284.1 ps at SS and 149.5 to 172.7 ps at FF on the routed
+layout of release 1.1 (the skew check of run 16, derates removed; 254 to
+304 ps and 148 to 200 ps on release 1.0, runs 08 and 11), and the timing
+views carry it. The macro clock pins hang on the register tree, each behind
+a buffer of its own.
 
 ``ctl_clk`` is made inside the block by a clock gate on ``clk`` that
 ``ctl_phase`` opens every other cycle. The chip's clock controller must drive

@@ -238,3 +238,13 @@ macros' 1,021 um2 on top.
      - 0 router violations; sign-off DRC not run
      - 11,146, 11,226, 11,078, 11,154 placed
      - `15-rails-and-eco-margins.rst`
+   * - 16
+     - a7aa701, clean checkout
+     - full sign-off with ``--record``: SIGNOFF OPEN (27 pass, mutants open); own checks pass
+     - +18.6
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,060 (sign-off)
+     - `16-signoff-1.1.rst`

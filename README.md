@@ -4,22 +4,22 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.1 (area and power recovery, same behaviour at the pins) is built to GDS but not yet signed off**: see 'Release 1.1' for what is closed and open. **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
+**Release 1.1 (area and power recovery, same behaviour at the pins) is not signed off.** Full sign-off run 16 (`make signoff`, `--record`, on a clean checkout of a7aa701) passes 27 checks and leaves one open, the mutant score (25 of 30 caught, 83.3% against 85%), so its verdict is SIGNOFF OPEN; every other figure meets its limit and 1.0's figures (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from release run 11 and the project's own checks after it (`runs/11-release.rst`), on commit 4b99671 and the layout that `make gds` builds from 1250da7 (the same files as runs 08 to 10, by checksum; run 10 gave the same figures).
+Figures come from full sign-off run 16 of release 1.1 and the project's own checks after it (`runs/16-signoff-1.1.rst`), on a clean checkout of commit a7aa701. No release run of 1.1 has completed; release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, func and shift | 0 ps | +17.9 ps func, +870.8 ps shift | met |
-| Hold at FF, func and shift | 0 ps | +11.9 ps | met |
+| Setup at SS, 5% OCV, func and shift | 0 ps | +18.6 ps func, +777.7 ps shift | met |
+| Hold at FF, func and shift | 0 ps | +17.7 ps | met |
 | Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass | met |
-| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 31.5 ps at TT (limit 60), port-register spread 28.1 ps at SS (limit 55.6) | met |
-| Core-domain skew | 80 ps | 50.5 ps SS, 60.0 ps FF (own script) | met |
-| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.279% VDD, 0.975% VSS (1.60% and 1.22% at 1.25 times) | met |
-| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.279% at clock_macro_10_buf (1.60% at 1.25 times) (own script) | met |
-| Power in the workload run, TT | none | 36.12 mW, of it 16.29 mW in the macros | recorded |
+| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 27.2 ps at TT (limit 60), port-register spread 18.7 ps at SS (limit 55.6) | met |
+| Core-domain skew | 80 ps | 37.5 ps SS, 23.3 ps FF (own script) | met |
+| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.040% VDD, 0.952% VSS (1.30% and 1.19% at 1.25 times, scaled) | met |
+| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.040% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
+| Power in the workload run, TT | none | 35.33 mW, of it 16.29 mW in the macros | recorded |
 | DRC, LVS, routing | clean | pass; the kit has no antenna rules | met |
 | Equivalence, RTL to routed netlist | proved | pass | met |
 | Bench runs | 12 at most | 12 of 12 pass | met |
@@ -27,55 +27,58 @@ Figures come from release run 11 and the project's own checks after it (`runs/11
 | Copy-backs from a split live set, idle write ports | at least 2.0 a cycle | 2.000, rate assertion in every run | met |
 | Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 | met |
 | Coverage | 90% of lines and branches | 100% and 100%, one item excluded with its reason | met |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 20 of 20 | met |
+| Mutants | 85% of all, 70% of control | 25 of 30 (83.3%), 20 of 20 | **open** (`signoff/pending`) |
 | Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met |
 | Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 or 485 flops each (own script) | met |
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
-| SLVT share | 25% of cells | 0.48% | met |
+| SLVT share | 25% of cells | 0.26% | met |
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
-| Start utilization | 46% at freeze | 46.17% at freeze; 47.20% with the copy-back slots added after it | open in 1.0; 45.60% in 1.1, see below |
-| Cells | about 50,000 | 73,440 synthesized, 90,871 placed | over the estimate |
+| Start utilization | 46 +- 1% | 45.60% | met |
+| Cells | about 50,000; 62,000 synthesized for 1.1 | 69,744 synthesized, 85,878 placed | over both |
 
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not released: no full sign-off run has been made on it. Its figures below come from run 14 (`runs/14-layout-1.1.rst`, commits 4c02540 and 880e55b) and runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`); the targets table above is still release 1.0's.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not released: full sign-off run 16 on a7aa701 gives SIGNOFF OPEN, with the mutant score the one open check, and no release run has completed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`) unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
-| Figure | 1.0 (4b99671, release run 11) | 1.1 (880e55b, run 14 unless named) |
+| Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
-| Synthesized cells, flat | 73,440 | 69,754 (run 13) |
+| Synthesized cells, flat (sign-off's count) | 73,440 | 69,744 |
 | Copy engine, usage rows (count synthesis) | 32,363, 13,360 | 30,065, 12,459 (run 13) |
-| Placed cells | 94,095 | 88,338 |
-| of them repair, hold buffers | 23,104, 2,085 | 19,297, 1,240 |
-| Placed area with macros | 12,704 um2 | 12,167 um2 |
+| Placed cells, by origin (`scripts/cell_census.py`) | 94,095 | 89,102 (run 15, layout D, the same `final.def`) |
+| of them repair, hold buffers | 23,104, 2,085 | 19,268, 2,470 |
+| Cell area (sign-off), placed area with macros | 11,589 um2, 12,704 um2 | 11,060 um2, 12,175 um2 |
 | Start utilization | 47.20% | 45.60% (`runs/zones-1.1.rst`) |
-| Setup at SS | +17.9 ps (sign-off) | +15.6 ps (flow only; sign-off not run) |
-| Hold at FF | +11.9 ps (sign-off) | +6.8 ps (flow only; sign-off not run) |
-| Skew SS, FF (own script) | 50.5, 60.0 ps | 37.7, 23.6 ps |
-| IR drop VDD, VSS at the virus power | 1.279%, 0.975% | 1.266%, 1.281% (sign-off's ir check alone); 1.25 times not run |
-| Clock-cell drop (own script) | 1.279% at clock_macro_10_buf | 1.281% at clock_macro_6_buf |
-| Routed wire length | not recorded | 816,640 um |
-| Power in the workload run, TT | 36.12 mW | not run |
+| Power in the workload run, TT | 36.12 mW (16.29 mW macros) | 35.33 mW (16.29 mW macros) |
+| Setup at SS | +17.9 ps | +18.6 ps, `exe_wb_name[1]` to `bank.column[23].port[2].operand_q` |
+| Hold at FF | +11.9 ps | +17.7 ps, `rename.group_dst_lreg_q[11]` to `rename.group_dst_lreg_q[4]/SI` |
+| Skew SS, FF (own script) | 50.5, 60.0 ps | 37.5, 23.3 ps |
+| IR drop VDD, VSS at the virus power | 1.279%, 0.975% | 1.040% at `clock_macro_11_buf`, 0.952% at `clock_macro_7_buf` |
+| IR drop VDD, VSS at 1.25 times (scaled) | 1.60%, 1.22% | 1.30%, 1.19% |
+| Clock-cell drop (own script) | 1.279% at clock_macro_10_buf | 1.040% at clock_macro_11_buf |
+| Routed wire length | 886,728 um | 818,162 um |
 
-![Routed layout of 1.1 (880e55b) with each unit in its own colour (scripts/layout_units.py)](runs/pictures/layout-units-1.1.png)
+![Routed layout of 1.1 (a7aa701) with each unit in its own colour (scripts/layout_units.py)](runs/pictures/layout-units-1.1.png)
 
 Closed in 1.1:
 
 - Bench lock: `signoff lock` passes with the locked testbench, model and macro model.
 - Cell census before the RTL (run 12) and the restructure written in `doc/plan.rst` ('Copy engine and usage rows in release 1.1'), with the target set from the count there.
-- Restructured RTL (812fe0e and the landing assertion in e947adf): the locked bench, both gate-level simulations, equivalence and coverage pass (run 13); the design review's rows D1 to D8 are in `doc/design_review.rst`.
+- Restructured RTL (812fe0e and the landing assertion in e947adf): the locked bench, both gate-level simulations, equivalence and coverage pass (runs 13 and 16); the design review's rows D1 to D8 are in `doc/design_review.rst`.
 - Start utilization 45.60%, within 46 +- 1; the floorplan row is gone from `signoff/pending`.
-- Clock spine skew: the trunk's wide wire is kept by the router, priced on its layers, and the branches are levelled again on the extracted wires (880e55b); FF skew 41.0 to 23.6 ps on the same netlist (run 14).
+- Clock spine skew: the trunk's wide wire is kept by the router, priced on its layers, and the branches are levelled again on the extracted wires (880e55b); FF skew 41.0 to 23.6 ps on the same netlist (run 14), 23.3 ps in run 16.
+- Macro clock buffers: each macro's two buffers stand two rows apart, so they share no rail (01509a6); the clock-cell drop fell from 1.281% to 1.038% on the same netlist (run 15), 1.040% in run 16, against 1.279% in 1.0. Sizing the buffers to their pins, the other cure, was tried and not kept: it cost 6 ps of hold (run 14).
+- Hold at FF: the ECO repairs any slack under its margin, with 15 ps of hold in hand (a7aa701); sign-off's FF hold went from +1.2 ps to +17.7 ps (runs 15 and 16). Sign-off picks its port-budget reference register on its own extraction, about 5 ps earlier at FF than the flow's pick, so the flow's margin covers that gap; the gap itself is not cured.
+- Every figure that 1.1 was to keep at 1.0's level or better meets it: setup, hold, skew at both corners, IR on each rail and the clock-cell drop (run 16), with power 0.79 mW lower.
 
 Open in 1.1:
 
-- No full sign-off run, no release run and no hand-off views of the 1.1 layout yet. Until then 1.0 is the release.
-- Hold at FF in the flow is +6.8 ps after the spine cure (+10.3 ps before it), under 1.0's sign-off figure of +11.9 ps; sign-off's figure is not measured.
-- The clock-cell drop is 1.281% against 1.279% in 1.0, at the macro clock buffers of the south-west column. Sizing the macro clock buffers to their 25 fF pins (the cure that `runs/ir-rounds.rst` names) was tried: BUFx6f made the macro pins about 9.5 ps later and the flow's hold at FF fell to +0.6 ps, so it was not kept (`runs/14-layout-1.1.rst`). Separating the two buffers of each macro onto rails of their own is the other cure named there, not tried.
-- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`); survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed; with this row open, a release run cannot give SIGNOFF PASS.
-- Cells: 69,754 synthesized against the issue's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
+- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`), so run 16 is SIGNOFF OPEN and a release run cannot give SIGNOFF PASS; survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed.
+- Release run: no `--release` run of 1.1 has completed, and the hand-off below was built from the record run's checkout.
+- Cells: 69,744 synthesized against this release's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
+- Hold buffers: 2,470 against 1.0's 2,085, from the ECO's 15 ps hold margin (1,240 before it, run 15).
 - Differential simulation against 1.0: seeds 3, 34, 36 and 49 of the random differential run fail the bench's final check in the event-driven simulator on 1.0 and 1.1 alike, and pass in the sign-off bench's build (`runs/release-diff.rst`).
 
-To rebuild 1.1 as it stands: a clean checkout of 880e55b or later, `build/` linked to an empty folder, `make NUM_CORES=4 power-view gds` (about 7 minutes in run 14), then `make signoff`. To rebuild 1.0, see 'Release 1.0'.
+To rebuild 1.1: a clean checkout of a7aa701 or later, `build/` linked to an empty folder, then `make NUM_CORES=4 signoff` (layout about 18 minutes, sign-off about two hours at 4 threads in run 16), `make signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. To rebuild 1.0, see 'Release 1.0'.
 
 ## Release 1.0
 
@@ -94,7 +97,7 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 ## What is closed
 
 - Copy-back at two a cycle: each lane holds two records in flight and lands one a cycle; the mispredict run measures 2.000 on a split set of 16 records, and an assertion of the specification's rate rule runs in every run (`runs/bench-closure.rst`).
-- Port-budget hold: the layout stages time each corner in a mode of its own, so the flow's port reference is sign-off's, and the ECO's extra padding of input paths is gone (69 paths before, 0 now; `runs/port-hold-and-hold-classes.rst`).
+- Port-budget hold: the layout stages time each corner in a mode of its own, so the flow's port reference was sign-off's on layout C, and the ECO's extra padding of input paths went (69 paths before, 0 after; `runs/port-hold-and-hold-classes.rst`). On the 1.1 layouts the two picks differ again, by about 5 ps at FF, since sign-off extracts the clock feed faster; the ECO's 15 ps hold margin covers the gap (`runs/15-rails-and-eco-margins.rst`).
 - Hold buffers by class: the scan stitch keeps each clock branch together, which took the scan shift class from 1,043 to 78 buffers; port-input padding and the remaining classes come from real logic and the constraints, and were left alone (same record).
 - Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
 - The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
@@ -105,13 +108,13 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 
 ## What is open
 
-- Cell count: 73,440 synthesized and 90,871 placed against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
-- Mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survive. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
+- Cell count: 69,744 synthesized and 85,878 placed in 1.1 (73,440 and 90,871 in 1.0) against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
+- Mutants on 1.1: 25 of 30, below the 85% bar (listed in 'Release 1.1' and `signoff/pending`). On 1.0, mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survived. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
 - Hand-off readback: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
-- Skew rose from 23.7 and 28.0 ps (layout C) to 50.5 and 60.0 ps at SS and FF; it meets 80 ps. The routed clock spine that feeds every tap but the bank's carries 31% more capacitance than on layout C, its slew at the taps rose from 57 to 73 ps, and every unit behind it arrives 20 to 30 ps later while the bank's gated branches do not move. The tree stage levels the taps on estimated wires before routing. A cure (spine routed first, or levelled on the extracted spine) needs a new layout and was not made (`runs/skew-trace.rst`).
-- The worst drop on every layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
+- In 1.0 only (cured in 1.1, see 'Release 1.1'): skew rose from 23.7 and 28.0 ps (layout C) to 50.5 and 60.0 ps at SS and FF; it meets 80 ps. The routed clock spine that feeds every tap but the bank's carries 31% more capacitance than on layout C, its slew at the taps rose from 57 to 73 ps, and every unit behind it arrives 20 to 30 ps later while the bank's gated branches do not move. The tree stage levels the taps on estimated wires before routing. A cure (spine routed first, or levelled on the extracted spine) needs a new layout and was not made (`runs/skew-trace.rst`).
+- In 1.0 only (cured in 1.1 by buffers that share no rail, see 'Release 1.1'): the worst drop on every 1.0 layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
 - The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in about half its cycles; IR is judged at the power sign-off measures from that run plus 1.5 mW a macro, as the plan's activity rule gives. Every IR figure is an estimate on that macro figure.
-- In the layout tool, the sign-off helper that picks the port reference register can pick a macro clock pin, which sign-off does not take (`runs/port-hold-and-hold-classes.rst`); the final layout's flow and sign-off figures agree, so it did not bite here.
+- In the layout tool, the sign-off command's SDC procedure that picks the port reference register can pick a macro clock pin, which sign-off does not take (`runs/port-hold-and-hold-classes.rst`); on 1.0's final layout the flow's and sign-off's figures agreed, so it did not bite there.
 - The path from the L2 macros' read data to the copy engine's parity flags crosses about 170 um of the strip; it passes, but its slack moves by tens of ps between rebuilds.
 
 ## Test and build
