@@ -131,6 +131,36 @@ Drop maps of this run, on the scale of the earlier maps (0 to 16.8 mV,
 
 .. image:: pictures/ir-5-VSS.png
 
+Hand-off
+--------
+
+In the same checkout, pulled to 5610d8f (which adds the record's
+``runs/signoff.csv`` and points the hand-off's drop maps at this run's maps,
+``runs/pictures/ir-5-*.png``; no layout input changed, and the stages were
+not rebuilt)::
+
+   make NUM_CORES=4 handoff handoff-readback
+
+The views were built in about 8 minutes; ``manifest.tsv`` names 5610d8f with
+a clean tree and 21 files, among them ``prf.def`` (0f18709e, the layout
+above) and ``prf.gds`` (c58fdf25). The readback gives 24 passed and 3
+failed, the same three as on release 1.0 (``11-release.rst``): the Liberty
+views' setup arc of a rising ``axi_bready`` reads 9.44, 6.11 and 4.47 ps
+below flat timing at SS, TT and FF (pessimistic), outside the 2 ps
+tolerance. Flat timing of the hand-off netlist with its SPEF equals the
+flow's report at SS and FF for setup and hold within 0.01 ps, and the
+``rn_valid`` and ``rn_dst_valid`` arcs stand within their allowances (4.58 ps
+at most). The target fails, as on 1.0.
+
+.. code-block:: text
+
+   FAIL lib/ss/timing 1732 figures, 9 differ by more than 2.0 ps, 8 of them within their allowance; largest not allowed 9.44 ps at axi_bready max (view 1128.580, netlist 1138.020)
+   FAIL lib/tt/timing 1732 figures, 1 differ by more than 2.0 ps; largest not allowed 6.11 ps at axi_bready max (view 1134.660, netlist 1140.771)
+   FAIL lib/ff/timing 1732 figures, 1 differ by more than 2.0 ps; largest not allowed 4.47 ps at axi_bready max (view 1135.420, netlist 1139.891)
+   PASS netlist/ss/setup 22.976 ps from the hand-off netlist, SPEF and func SDC, 22.97607421875 ps in the flow's report (tolerance 2.0 ps)
+   PASS netlist/ff/hold 18.066 ps from the hand-off netlist, SPEF and func SDC, 18.065841674804688 ps in the flow's report (tolerance 2.0 ps)
+   24 passed, 3 failed
+
 Not run
 -------
 
