@@ -164,8 +164,12 @@ at most). The target fails, as on 1.0.
 Not run
 -------
 
-- The release run (``make signoff SIGNOFF_FLAGS=--release``): a run at 4
-  threads takes about two hours, which did not fit in what was left of the
-  session after this run. It could not give SIGNOFF PASS while the mutants
-  row is open.
+- The release run did not finish. It was started at 23:14 in the same
+  checkout at 5610d8f, with run 16's outputs copied aside first, as
+  ``signoff run signoff/prf.toml -j 10 --release --out build/signoff/full``.
+  By 00:37, when the work had to land, 22 checks had passed, mutants had
+  failed (25 of 30; under ``--release`` an open row fails), and the timing
+  audits behind the clocks, sdc, constrained and exceptions checks and the
+  record check were still running. That run has no verdict, and it could
+  not have given SIGNOFF PASS while the mutants row is open.
 - Dynamic drop and electromigration are not judged by sign-off here.

@@ -73,7 +73,7 @@ Closed in 1.1:
 Open in 1.1:
 
 - Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`), so run 16 is SIGNOFF OPEN and a release run cannot give SIGNOFF PASS; survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed.
-- Release run: no `--release` run of 1.1 has completed.
+- Release run: a `--release` run on 5610d8f was started and did not finish. 22 checks had passed and mutants had failed when it was stopped; it has no verdict (`runs/16-signoff-1.1.rst`).
 - Hand-off of 1.1: `make handoff handoff-readback` in run 16's checkout, pulled to 5610d8f (record figures and drop maps added, no layout input changed), built the views of the a7aa701 layout; the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/16-signoff-1.1.rst`).
 - Cells: 69,744 synthesized against this release's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
 - Hold buffers: 2,470 against 1.0's 2,085, from the ECO's 15 ps hold margin (1,240 before it, run 15).
