@@ -248,3 +248,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,060 (sign-off)
      - `16-signoff-1.1.rst`
+   * - 17
+     - 8b2c36a (layout of a7aa701, documents changed since)
+     - release run (``--release``): SIGNOFF FAIL on mutants alone (28 pass, record 17 of 17 equal); own checks pass; hand-off readback 24 of 27
+     - +18.6
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,060 (sign-off)
+     - `17-release-1.1.rst`

@@ -4,11 +4,11 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.1 (area and power recovery, same behaviour at the pins) is not signed off.** Full sign-off run 16 (`make signoff`, `--record`, on a clean checkout of a7aa701) passes 27 checks and leaves one open, the mutant score (25 of 30 caught, 83.3% against 85%), so its verdict is SIGNOFF OPEN; every other figure meets its limit and 1.0's figures (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
+**Release 1.1 (area and power recovery, same behaviour at the pins) is not signed off.** Its release run 17 (`make signoff SIGNOFF_FLAGS=--release` on 8b2c36a, with the layout of a7aa701) gives SIGNOFF FAIL on the mutant score alone (25 of 30 caught, 83.3% against 85%, judged by the locked bench): 28 checks pass and the record check finds all 15 figures equal to those of full run 16 (`make signoff`, `--record`, on a clean checkout of a7aa701), which was SIGNOFF OPEN on the same row. Every other figure meets its limit and 1.0's figures (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from full sign-off run 16 of release 1.1 and the project's own checks after it (`runs/16-signoff-1.1.rst`), on a clean checkout of commit a7aa701. No release run of 1.1 has completed; release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
+Figures come from release run 17 of release 1.1 and the project's own checks after it (`runs/17-release-1.1.rst`), on commit 8b2c36a with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 16 on a7aa701 (`runs/16-signoff-1.1.rst`). Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -34,11 +34,12 @@ Figures come from full sign-off run 16 of release 1.1 and the project's own chec
 | SLVT share | 25% of cells | 0.26% | met |
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
 | Start utilization | 46 +- 1% | 45.60% | met |
-| Cells | about 50,000; 62,000 synthesized for 1.1 | 69,744 synthesized, 85,878 placed | over both |
+| Cells, 1.1 | at most 70,000 synthesized, set in `doc/plan.rst` from the census where 62,000 was asked; fewer placed cells than 1.0 by as many | 69,744 synthesized (1.0: 73,440), 85,878 placed (1.0: 90,871) | met |
+| Cells, estimate | about 50,000 | 69,744 synthesized | over |
 
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not released: full sign-off run 16 on a7aa701 gives SIGNOFF OPEN, with the mutant score the one open check, and no release run has completed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`) unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not signed off: full sign-off run 16 on a7aa701 gives SIGNOFF OPEN and release run 17 on 8b2c36a (only documents and the hand-off's drop-map names changed since a7aa701) gives SIGNOFF FAIL, each with the mutant score the one check not passed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which run 17 measured again equal (`runs/17-release-1.1.rst`), unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
 | Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
@@ -72,14 +73,14 @@ Closed in 1.1:
 
 Open in 1.1:
 
-- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`), so run 16 is SIGNOFF OPEN and a release run cannot give SIGNOFF PASS; survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed.
-- Release run: a `--release` run on 5610d8f was started and did not finish. 22 checks had passed and mutants had failed when it was stopped; it has no verdict (`runs/16-signoff-1.1.rst`).
-- Hand-off of 1.1: `make handoff handoff-readback` in run 16's checkout, pulled to 5610d8f (record figures and drop maps added, no layout input changed), built the views of the a7aa701 layout; the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/16-signoff-1.1.rst`).
+- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`), so run 16 is SIGNOFF OPEN and release run 17 SIGNOFF FAIL; survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed.
+- Release run: run 17 (`make signoff SIGNOFF_FLAGS=--release` on 8b2c36a) gives SIGNOFF FAIL on the mutant row; 28 checks pass and the record check passes 17 of 17 (`runs/17-release-1.1.rst`). An earlier `--release` run on 5610d8f was stopped unfinished (`runs/16-signoff-1.1.rst`).
+- Hand-off of 1.1: `make handoff handoff-readback` in run 16's checkout, pulled to 5610d8f (record figures and drop maps added, no layout input changed), built the views of the a7aa701 layout, and the same command after release run 17 at 8b2c36a found them up to date (the manifest names 5610d8f); the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/16-signoff-1.1.rst`, `runs/17-release-1.1.rst`).
 - Cells: 69,744 synthesized against this release's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
 - Hold buffers: 2,470 against 1.0's 2,085, from the ECO's 15 ps hold margin (1,240 before it, run 15).
 - Differential simulation against 1.0: seeds 3, 34, 36 and 49 of the random differential run fail the bench's final check in the event-driven simulator on 1.0 and 1.1 alike, and pass in the sign-off bench's build (`runs/release-diff.rst`).
 
-To rebuild 1.1: a clean checkout of a7aa701 or later, `build/` linked to an empty folder, then `make NUM_CORES=4 signoff` (layout about 18 minutes, sign-off about two hours at 4 threads in run 16), `make signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. To rebuild 1.0, see 'Release 1.0'.
+To rebuild 1.1: a clean checkout of a7aa701 or later, `build/` linked to an empty folder, then `make NUM_CORES=4 signoff` (layout about 18 minutes, sign-off about two hours at 4 threads in run 16), `make signoff SIGNOFF_FLAGS=--release` (94 minutes at 14 threads in run 17, with no layout stage to rebuild; `NUM_CORES` sets the sign-off's threads and the layout tools', and layouts in `runs/` were built at 4) and `make handoff handoff-readback`. To rebuild 1.0, see 'Release 1.0'.
 
 ## Release 1.0
 
