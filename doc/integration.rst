@@ -290,6 +290,18 @@ built it.
      - ``manifest.tsv``
      - checksums and sources
 
+Power from the VCD in a timer that loads the kit's macro view with its
+internal power is not sign-off's figure. The hand-off readback of run 17
+prints 68.9 mW at TT, of it 49.7 mW in the ten macros; sign-off's power
+check gives 35.33 mW, of it 16.29 mW in the macros. The kit's macro view
+carries a placeholder internal power, which sign-off's copy of the view
+leaves out: sign-off counts the view's leakage (0.13 mW a macro) and the
+assumed 1.5 mW a macro instead (doc/plan.rst, 'Power-virus activity').
+Outside the macros the two agree within 1%: 19.15 mW from the VCD
+(sequential 8.04, combinational 5.09, clock 6.02) against 19.04 mW. A
+chip-level power run should put the memory's real figure in place of
+either.
+
 Arcs that pass through a macro come from its typical-only view, stretched by
 10% at SS, and are estimates in each corner's view. The timing views read
 up to 9.5 ps optimistic on setup at ``rn_valid`` and ``rn_dst_valid`` against
