@@ -190,8 +190,13 @@ module prf_tb;
     return 32'((rng * 64'h2545_f491_4f6c_dd1d) >> 32);
   endfunction
 
+  // Calls that draw from the generator are made one statement at a time,
+  // because the order in which a simulator evaluates the operands of one
+  // expression is not defined, and the two simulators differ in it.
   function automatic logic [63:0] rand64();
-    return {rand32(), rand32()};
+    logic [31:0] high;
+    high = rand32();
+    return {high, rand32()};
   endfunction
 
   function automatic int below(input int limit);
@@ -1737,6 +1742,9 @@ module prf_tb;
 
   task automatic axi_random_access();
     int pick;
+    int low_field;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
     pick = below(10);
     case (pick)
       0: axi_queue(1'b0, 12'h000, '0, 2'b00, 1'b1, 32'h5052_4600 + 32'(N));
@@ -1744,9 +1752,19 @@ module prf_tb;
       2: axi_queue(1'b0, 12'h008, '0, 2'b00, 1'b1, {30'h0, ctrl_view});
       3: axi_queue(1'b0, 12'(16 + 4 * below(4)), '0, 2'b00, 1'b0, '0);
       4: axi_queue(1'b0, 12'(32 + 4 * below(1000)), '0, 2'b00, 1'b1, '0);
-      5, 6: axi_queue(1'b1, 12'h004, 32'(4 + below(40)) | (rand32() & 32'hffff_ffc0), 2'b00, 1'b0, '0);
-      7: axi_queue(1'b1, 12'h008, {rand32()[31:2], rand32()[1], chance(900)}, 2'b00, 1'b0, '0);
-      8: axi_queue(1'b1, 12'(16 + 4 * below(4)), rand32(), 2'b00, 1'b0, '0);
+      5, 6: begin
+        low_field = 4 + below(40);
+        axi_queue(1'b1, 12'h004, 32'(low_field) | (rand32() & 32'hffff_ffc0), 2'b00, 1'b0, '0);
+      end
+      7: begin
+        first_word = rand32();
+        second_word = rand32();
+        axi_queue(1'b1, 12'h008, {first_word[31:2], second_word[1], chance(900)}, 2'b00, 1'b0, '0);
+      end
+      8: begin
+        low_field = 16 + 4 * below(4);
+        axi_queue(1'b1, 12'(low_field), rand32(), 2'b00, 1'b0, '0);
+      end
       default: axi_queue(1'b1, 12'hffc, rand32(), 2'b00, 1'b0, '0);
     endcase
   endtask
@@ -1883,6 +1901,7 @@ module prf_tb;
 
   // ONE CYCLE
   task automatic drive_idle_core(input bit noise);
+    logic [63:0] high_word;
     sch_rd_valid = noise ? rand32()[3:0] : '0;
     sch_rd_release = noise ? rand32()[3:0] : '0;
     sch_rd_name = noise ? rand32()[23:0] : '0;
@@ -1895,7 +1914,12 @@ module prf_tb;
     rn_branch = noise ? rand32()[3:0] : '0;
     exe_wb_valid = noise ? rand32()[1:0] : '0;
     exe_wb_name = noise ? rand32()[11:0] : '0;
-    exe_wb_data = noise ? {rand64(), rand64()} : '0;
+    if (noise) begin
+      high_word = rand64();
+      exe_wb_data = {high_word, rand64()};
+    end else begin
+      exe_wb_data = '0;
+    end
     br_mispredict = noise ? rand32()[0] : 1'b0;
     br_mispredict_tag = noise ? rand32()[5:0] : '0;
     br_resolve = noise ? rand32()[0] : 1'b0;
@@ -2176,6 +2200,10 @@ module prf_tb;
     fixed_dst_valid = 4'hf;
     k_offer = 0;
     k_offer_blind = 0;
+    // Random control accesses stop before spills are enabled, because a
+    // random write to CTRL or WATERMARK after the two below can stop the
+    // spills that the rounds wait for.
+    k_axi = 0;
     for (int e = 0; e < N; e++)
       examined[e] = 1'b0;
     axi_write(12'h008, 32'h1, 2'b00);
