@@ -460,15 +460,21 @@ harnesses of these checks are scratch files and are not kept.
        seed 34 entry 4 is given to a value in cycle 2262 and written in 2263,
        and the testbench's trace of the entry (``+trace=4``) prints nothing
        more for it up to the end in cycle 2756.
-     - open
-     - Not caused by 1.1. The cause is open, as in the differential run's
-       record. Four of the 50 random seeds run so far reproduce it. The
-       sign-off bench's Verilator build passes seeds 3, 34, 36 and 49, and
-       the synthesized netlist of 812fe0e fails seed 3 in the simulator in
-       the same cycle as the RTL, so RTL and netlist agree within each
-       simulator and the two simulators part on the same stimulus.
-     - differential run with seeds 11 to 50, while sign-off runs seeds 1
-       and 2 only
+     - minor
+     - The fault is in the testbench, and the design is right in every
+       seed. The final check enabled spills and set ``WATERMARK`` to 63 while
+       the random run's control accesses were still on, so a random write
+       cleared ``CTRL.spill_enable`` (seeds 3 and 34) or lowered the
+       watermark to 8 or 11 (36 and 49) after them, and the block then made
+       no spill, as specified. The final check now stops random control
+       accesses first. The Verilator build passed the four seeds only
+       because it drew other stimulus from the same seed: the testbench drew
+       from its generator several times inside one expression, whose operand
+       order the language leaves open. Each draw is now a statement of its
+       own (14a4fde, ``runs/18-bench-1.1.rst``).
+     - seeds 1 to 50 of the random run in both simulators, the four seeds
+       on the synthesized netlist, differential run with seeds 3 to 50
+       (run 18)
 
 We did not run synthesis, the equivalence of a netlist with the RTL,
 gate-level simulation or the mutant runs on 3665e01, so the gate-level

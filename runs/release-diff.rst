@@ -99,6 +99,16 @@ and RTL differently somewhere before cycle 2,358; 1.0 and the restructured
 RTL part from the bench in the same way in the simulator, so the difference
 is older than this release. It stays open.
 
+The cause was found later (``runs/18-bench-1.1.rst``, design review row D8),
+and the paragraph above is wrong in one point: the two simulators did not see
+the same stimulus. The bench drew from its generator several times inside
+one expression in five places, and the two simulators evaluate such operands
+in different orders, so their inputs parted in cycle 1. Seed 3 fails in the
+bench's final check because random control writes stayed on during it, and
+one cleared ``CTRL.spill_enable`` after the check had set it. Both are fixed
+in the bench. On 14a4fde ``diff-1.0`` passes 20 of 20 runs, and with seeds 3
+to 50 it passes 60 of 60, every output equal in every cycle compared.
+
 Bad input
 ---------
 

@@ -125,7 +125,7 @@ The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS, runs the whole sign-off with `--record` and the project's own checks (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference, and fails on seed 3 of the random run, which the bench fails on the design alone (`runs/release-diff.rst`). Build results go to `build/`, which may be a link to a folder elsewhere.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS, runs the whole sign-off with `--record` and the project's own checks (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
 
 ## Tools
 
