@@ -3202,6 +3202,265 @@ module prf_tb;
     axi_write(12'h008, 32'h1, 2'b00);
   endtask
 
+  // RANGE SEQUENCES
+  // Rows are compared at a mispredict whose branch and end tag lie on
+  // different sides of the wrap of oldest. Spills are off while the rows are
+  // set up, so that every value is still in L1 at the compare; they are
+  // switched on after it, and a row that the compare left closed is then
+  // spilled as dead, while a reopened one stays.
+  int          range_reopened = 0;     // end tag across the wrap, younger than the branch
+  int          range_closed = 0;       // end tag across the wrap, not younger
+  bit          range_row_reopened [N];
+  bit          range_row_closed [N];
+  int          range_bit4 [2][2];      // by bit 4 of the end tag equal to that of oldest, and reopened
+  int          landing_at_oldest = 0;  // copy-back landed as oldest reached its start tag
+  int          landing_before_oldest = 0;
+
+  // Oldest and next_tag both reach `tag`, every branch before it resolved.
+  task automatic move_oldest(input logic [5:0] tag);
+    int branch;
+    hold_resolve = 1'b0;
+    while (fe_next_tag != tag)
+      offer_branch(branch);
+    for (int waited = 0; waited < 300 && model.oldest != tag; waited++)
+      step();
+    if (model.oldest != tag)
+      fail($sformatf("oldest stays at %0d, not %0d, with every branch resolved", model.oldest, tag));
+  endtask
+
+  // Classify the rows in the compare cycle of the mispredict just forced.
+  // An unsettled end tag counts when it lies across the wrap from the branch
+  // and its row is not freed by its start tag.
+  task automatic note_range_compare();
+    logic [5:0] b;
+    logic [5:0] o;
+    logic [5:0] n;
+    for (int waited = 0; waited < 4 && !model.mp1_valid; waited++)
+      step();
+    if (!model.mp1_valid) begin
+      fail("the forced mispredict never reached its compare cycle");
+      return;
+    end
+    b = model.mp1_tag;
+    o = model.oldest;
+    n = model.next_tag;
+    for (int e = 0; e < N; e++) begin
+      logic [5:0] s;
+      logic [5:0] t;
+      bit start_young;
+      bit end_young;
+      if (!model.row[e].valid || !model.row[e].overwritten)
+        continue;
+      s = model.row[e].start_tag;
+      t = model.row[e].end_tag;
+      if (model.row[e].end_settled || t == o || 6'(t - o) > 6'(n - o))
+        continue;
+      start_young = !model.row[e].start_settled && s != o && 6'(s - o) <= 6'(n - o) && 6'(s - o) > 6'(b - o);
+      if (start_young || (t < o) == (b < o))
+        continue;
+      end_young = 6'(t - o) > 6'(b - o);
+      range_bit4[t[4] == o[4]][end_young]++;
+      if (end_young) begin
+        range_reopened++;
+        range_row_reopened[e] = 1'b1;
+      end else begin
+        range_closed++;
+        range_row_closed[e] = 1'b1;
+      end
+      if (trace_entry == 98)
+        $display("trace %0d: row %0d end %0d, branch %0d, oldest %0d: %s", cyc, e, t, b, o,
+                 end_young ? "reopened" : "kept closed");
+    end
+  endtask
+
+  // After the compare, dead rows go to L2 and the restored registers are read.
+  task automatic spill_after_compare(input logic [31:0] regs);
+    run(3);
+    axi_write(12'h008, 32'h1, 2'b00);
+    run(12);
+    hold_resolve = 1'b0;
+    read_regs(regs);
+    run(8);
+  endtask
+
+  // With spills off, `regs` are written into every free entry, the last
+  // register into the highest one, and committed there.
+  task automatic lift_registers(input logic [31:0] regs);
+    axi_write(12'h008, 32'h0, 2'b00);
+    axi_write(12'h004, 32'd63, 2'b00);
+    write_regs(regs);
+    quiesce(3000);
+  endtask
+
+  // The committed values of `regs` are overwritten at a tag past the wrap,
+  // and a branch before the wrap mispredicts: their rows must reopen.
+  task automatic reopen_across_wrap(input logic [5:0] oldest_tag, input int end_offset, input int branch_offset,
+                                    input logic [31:0] regs);
+    int branches [32];
+    go_directed();
+    lift_registers(regs);
+    move_oldest(oldest_tag);
+    hold_resolve = 1'b1;
+    for (int j = 0; j < end_offset; j++)
+      offer_branch(branches[j]);
+
+    // overwrites past the wrap
+    write_regs(regs);
+    wait_answered(next_seq - 1);
+    force_mispredict_seq = branches[branch_offset];
+    note_range_compare();
+    spill_after_compare(regs);
+  endtask
+
+  // `regs` are written after the first branch and again `end_offset` tags
+  // later, still before the wrap, and a branch past the wrap mispredicts:
+  // the rows of the committed values and of the first writes stay closed.
+  // Up to six registers, because the branches after the second writes need
+  // four free entries.
+  task automatic closed_across_wrap(input logic [5:0] oldest_tag, input int end_offset, input int branch_offset,
+                                    input logic [31:0] lifted, input logic [31:0] regs);
+    int branches [32];
+    go_directed();
+    lift_registers(lifted);
+    move_oldest(oldest_tag);
+    hold_resolve = 1'b1;
+    offer_branch(branches[0]);
+    write_regs(regs);
+    for (int j = 1; j <= end_offset; j++)
+      offer_branch(branches[j]);
+    write_regs(regs);
+
+    // branches up to the one past the wrap
+    for (int j = end_offset + 1; j <= branch_offset; j++)
+      offer_branch(branches[j]);
+    wait_answered(next_seq - 1);
+    force_mispredict_seq = branches[branch_offset];
+    note_range_compare();
+    spill_after_compare(regs);
+  endtask
+
+  function automatic int rows_marked(input bit marks [N]);
+    int total;
+    total = 0;
+    for (int e = 0; e < N; e++)
+      total += marks[e];
+    return total;
+  endfunction
+
+  // Oldest at several tags before the wrap; end tags and branches at
+  // several distances on either side of it. The two halves of the registers
+  // take turns in the free entries, so the reopened rows, which are the free
+  // entries of each turn, cover the bank in three turns. The closed rows are
+  // six lifted entries and the lowest free ones.
+  task automatic ranges_across_wrap();
+    logic [5:0] oldest_tags [8] = '{6'd63, 6'd60, 6'd56, 6'd50, 6'd47, 6'd44, 6'd40, 6'd35};
+    for (int i = 0; i < 8; i++) begin
+      logic [5:0] x;
+      int low;
+      x = oldest_tags[i];
+      low = 64 - int'(x);
+      reopen_across_wrap(x, low + (i * 5) % (31 - low), low - 1 - (i * 3) % low, 32'hffff << (16 * (i % 2)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [5:0] x;
+      int low;
+      x = i == 0 ? 6'd62 : oldest_tags[i];
+      low = 64 - int'(x);
+      closed_across_wrap(x, (i * 7) % (low - 1), low + (i * 5) % (31 - low), 32'hffff << (16 * (i % 2)),
+                         32'h3f << (16 * (i % 2) + 5 * (2 - i / 2 % 3)));
+    end
+    $display("end tags compared across the wrap: reopened %0d on %0d rows, kept closed %0d on %0d rows",
+             range_reopened, rows_marked(range_row_reopened), range_closed, rows_marked(range_row_closed));
+    $display("  by bit 4 of the end tag against oldest: equal %0d reopened, %0d closed; different %0d reopened, %0d closed",
+             range_bit4[1][1], range_bit4[1][0], range_bit4[0][1], range_bit4[0][0]);
+    expect_seen(range_reopened, "an end tag past the wrap reopened by a branch before it");
+    expect_seen(range_closed, "an end tag before the wrap kept closed by a branch past it");
+  endtask
+
+  // A value of start tag s is spilled, made live by the mispredict of the
+  // branch of tag s, and copied back while the branch of tag s-1 resolves
+  // `delay` cycles after the mispredict, so that oldest passes s in the
+  // cycle of the landing or next to it. Oldest then goes round the tag space
+  // to s-2, and the branch of tag s-1 mispredicts: the value must stay.
+  task automatic landing_at_start_tag(input int delay);
+    int  older;
+    int  b;
+    int  v;
+    int  landed;
+    logic [5:0] start;
+    logic [5:0] oldest_seen;
+    logic [5:0] oldest_then;
+    go_directed();
+    axi_write(12'h004, 32'd63, 2'b00);
+    move_oldest(fe_next_tag);
+
+    // value of start tag s, spilled
+    hold_resolve = 1'b1;
+    offer_branch(older);
+    write_regs(32'h0000_0800);
+    v = prod_map[11];
+    start = ins_tag[older] + 6'd1;
+    offer_branch(b);
+    write_regs(32'h0000_0800);
+    for (int waited = 0; waited < 100 && val_loc[v] != L_L2; waited++)
+      step();
+    if (val_loc[v] != L_L2)
+      fail("the value of the landing sequence was never spilled");
+
+    // copy-back against the resolve
+    wait_answered(b);
+    hold_exec = 1'b1;
+    force_mispredict_seq = b;
+    step();
+    run(delay - 1);
+    force_resolve_seq = older;
+    landed = -1;
+    oldest_then = model.oldest;
+    for (int waited = 0; waited < 20 && landed < 0; waited++) begin
+      oldest_seen = oldest_then;
+      step();
+      oldest_then = model.oldest;
+      for (int k = 0; k < 2; k++)
+        if (d_sch_wake_valid[k] && d_sch_wake_name[6*k +: 6] == val_entry[v])
+          landed = cyc - 1;
+    end
+    hold_exec = 1'b0;
+    if (landed < 0)
+      fail("the value of the landing sequence was never copied back");
+    else if (oldest_seen == start)
+      landing_at_oldest++;
+    else if (oldest_seen == start - 6'd1 && oldest_then == start)
+      landing_before_oldest++;
+    if (trace_entry == 98)
+      $display("trace %0d: landing in cycle %0d, start tag %0d, oldest %0d then %0d", cyc, landed, start,
+               oldest_seen, oldest_then);
+
+    // one lap of the tag space
+    hold_resolve = 1'b0;
+    move_oldest(start - 6'd2);
+    hold_resolve = 1'b1;
+    offer_branch(older);
+    offer_branch(b);
+    wait_answered(b);
+    force_mispredict_seq = b;
+    run(12);
+    hold_resolve = 1'b0;
+    read_regs(32'h0000_0800);
+    write_regs(32'h0000_0700);
+    run(8);
+    if (val_loc[v] != L_L1 || l1_owner[val_entry[v]] != v)
+      fail($sformatf("value %0d, landed with start tag %0d, did not stay in its entry", v, start));
+  endtask
+
+  task automatic landings_at_start_tag();
+    for (int delay = 1; delay <= 4; delay++)
+      landing_at_start_tag(delay);
+    $display("copy-backs landed as oldest reached their start tag %0d, one cycle before %0d",
+             landing_at_oldest, landing_before_oldest);
+    expect_seen(landing_at_oldest, "a copy-back landing in the cycle in which oldest reaches its start tag");
+    expect_seen(landing_before_oldest, "a copy-back landing in the cycle before oldest reaches its start tag");
+  endtask
+
   // RUNS
   task automatic test_random();
     k_mispredict = 25;
@@ -3332,6 +3591,8 @@ module prf_tb;
     tag_distance_window();
     wrapped_tags(1'b0);
     wrapped_tags(1'b1);
+    ranges_across_wrap();
+    landings_at_start_tag();
   endtask
 
   // Releases held back for many cycles behind storms of mispredicts, so
@@ -3722,6 +3983,8 @@ module prf_tb;
     $display("  corruptions placed %0d, landed %0d; releases after a restore %0d; wrong-path results %0d+%0d",
              injected, expected_parity, release_restored, wb_squashed[0], wb_squashed[1]);
     $display("  lane cycles in which the rate rule asked for a landing %0d", rate_cycles);
+    $display("  end tags across the wrap: reopened %0d, kept closed %0d; copy-backs landing as oldest reaches the start tag %0d, one cycle before %0d",
+             range_reopened, range_closed, landing_at_oldest, landing_before_oldest);
     report_lane_records();
   endtask
 
