@@ -3105,6 +3105,454 @@ module prf_tb;
     $display("record and entry pairs matched by the compare planes: %0d of %0d", record_entries, 64 * N);
   endtask
 
+  // PENDING RECORD DROPS
+  // A value written after branch b0 and overwritten after branch b1 is
+  // spilled; b1 mispredicts, which makes its record pending and gives its
+  // former entry a row, and b0 mispredicts one or two cycles later, which
+  // drops the record and must free the row again. The restore for b0 gives
+  // back the entries of its checkpoint and every entry without a row, so a
+  // row left behind is seen only on an entry that was not free in the
+  // checkpoint. Before b0, a filler register is therefore written once for
+  // every entry the batch needs, with execution held, and those values die
+  // and leave their entries only after the checkpoint. The next batch is
+  // renamed onto the same entries, and an entry still held shows in
+  // rn_dst_name.
+  localparam int DROP_VALUES = 8;      // spilled values of one batch
+  localparam int DROP_HOLDERS = 2;     // most values after b0 that stay live and push the batch up the free list
+  localparam int DROP_FILLER = 31;     // register whose old values take the entries before b0
+
+  bit          drop_seen [64][N];      // by slot and former entry, with the entry taken in b0's checkpoint
+  int          drop_pairs = 0;
+  int          drop_batches = 0;
+  int          drop_unseen = 0;        // drops on an entry that was free in b0's checkpoint
+
+  function automatic int drop_missing(input int entry);
+    int total;
+    total = 0;
+    for (int s = 0; s < 64; s++)
+      total += !drop_seen[s][entry];
+    return total;
+  endfunction
+
+  function automatic int free_slots();
+    int total;
+    total = 0;
+    for (int s = 0; s < 64; s++)
+      total += !model.record[s].valid;
+    return total;
+  endfunction
+
+  // Missing pairs between the free entries from rank `holders` up and the
+  // free slots after the first `skip`, which the fillers of the batch take.
+  function automatic int drop_score(input int holders, input int skip);
+    int entries [$];
+    int slots [$];
+    int rank;
+    int total;
+    rank = 0;
+    for (int e = 0; e < N; e++)
+      if (model.free_list[e]) begin
+        if (rank >= holders && entries.size() < DROP_VALUES)
+          entries.push_back(e);
+        rank++;
+      end
+    rank = 0;
+    for (int s = 0; s < 64; s++)
+      if (!model.record[s].valid) begin
+        if (rank >= skip && slots.size() < DROP_VALUES)
+          slots.push_back(s);
+        rank++;
+      end
+    total = 0;
+    foreach (entries[i])
+      foreach (slots[j])
+        total += !drop_seen[slots[j]][entries[i]];
+    return total;
+  endfunction
+
+  // Groups of up to four operations that write `lregs` in order.
+  task automatic offer_writes(input int lregs [$], output int first);
+    int i;
+    int seq;
+    first = -1;
+    i = 0;
+    while (i < lregs.size()) begin
+      logic [3:0]  valid;
+      logic [19:0] dst;
+      valid = '0;
+      dst = '0;
+      for (int j = 0; j < 4 && i < lregs.size(); j++) begin
+        valid[j] = 1'b1;
+        dst[5*j +: 5] = 5'(lregs[i]);
+        i++;
+      end
+      offer_group(valid, valid, dst, '0, '0, '0, seq);
+      if (first < 0)
+        first = seq;
+    end
+  endtask
+
+  // Operations without a destination that read `lregs`, two each.
+  task automatic offer_reads(input int lregs [$]);
+    int i;
+    int seq;
+    i = 0;
+    while (i < lregs.size()) begin
+      logic [3:0]  valid;
+      logic [7:0]  src_valid;
+      logic [39:0] src;
+      valid = '0;
+      src_valid = '0;
+      src = '0;
+      for (int j = 0; j < 8 && i < lregs.size(); j++) begin
+        valid[j / 2] = 1'b1;
+        src_valid[j] = 1'b1;
+        src[5*j +: 5] = 5'(lregs[i]);
+        i++;
+      end
+      offer_group(valid, '0, '0, src_valid, src, '0, seq);
+    end
+  endtask
+
+  // Old values of the filler register spill to L2 and stay there while
+  // commits are held, which moves the next batch up by four rows.
+  task automatic drop_filler_step();
+    int first;
+    int dying [$];
+    int fillers [$];
+    bit done;
+    dying.push_back(prod_map[DROP_FILLER]);
+    for (int i = 0; i < DROP_VALUES; i++)
+      fillers.push_back(DROP_FILLER);
+    offer_writes(fillers, first);
+    for (int i = 0; i < DROP_VALUES - 1; i++)
+      dying.push_back(first + i);
+    done = 1'b0;
+    for (int waited = 0; waited < 60 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      foreach (dying[i])
+        if (val_loc[dying[i]] != L_L2)
+          done = 1'b0;
+    end
+    if (!done)
+      fail("the old values of the filler register were never spilled");
+  endtask
+
+  // With `held` set, commits stay held and the old values of the filler
+  // register stay in L2, below the batch; otherwise they commit and the
+  // batch takes the lowest rows.
+  task automatic drop_batch(input int regs [DROP_VALUES], input int holder_regs [DROP_HOLDERS],
+                            input int holders, input int turn, input bit held);
+    int  older;
+    int  younger;
+    int  first;
+    int  fillers [$];
+    int  readers [$];
+    int  writers [$];
+    int  dying [$];
+    int  values [DROP_VALUES];
+    int  slots [DROP_VALUES];
+    int  order [DROP_VALUES];
+    int  holder_of [DROP_VALUES];     // slot that takes each value
+    bit  taken [64];
+    int  lane;
+    int  spilled;
+    bit  done;
+    logic [4:0] tag;
+
+    // fillers own the entries of the batch in b0's checkpoint
+    hold_exec = 1'b1;
+    hold_reads = 1'b1;
+    dying.push_back(prod_map[DROP_FILLER]);
+    for (int i = 0; i < DROP_VALUES + holders; i++)
+      fillers.push_back(DROP_FILLER);
+    offer_writes(fillers, first);
+    for (int i = 0; i < DROP_VALUES + holders - 1; i++)
+      dying.push_back(first + i);
+
+    // b0 and the readers that keep the values before it in L1
+    for (int i = 0; i < holders; i++)
+      readers.push_back(holder_regs[i]);
+    for (int i = 0; i < DROP_VALUES; i++)
+      readers.push_back(regs[i]);
+    offer_group(4'b1111, '0, '0, 8'b1111_1100,
+                {5'(readers[5]), 5'(readers[4]), 5'(readers[3]), 5'(readers[2]), 5'(readers[1]), 5'(readers[0]), 10'd0},
+                4'b0001, older);
+    tag = ins_tag[older][4:0];
+    readers = readers[6:$];
+    offer_reads(readers);
+    hold_exec = 1'b0;
+    done = 1'b0;
+    for (int waited = 0; waited < 60 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      foreach (dying[i])
+        if (held ? val_loc[dying[i]] != L_L2 : val_loc[dying[i]] != L_NONE)
+          done = 1'b0;
+      if (!held && free_slots() != 64)
+        done = 1'b0;
+    end
+    if (!done)
+      fail("the old values of the filler register never left L1");
+
+    // the holders, then the values on the entries the fillers left
+    for (int i = 0; i < holders; i++)
+      writers.push_back(holder_regs[i]);
+    for (int i = 0; i < DROP_VALUES; i++)
+      writers.push_back(regs[i]);
+    offer_writes(writers, first);
+    for (int i = 0; i < DROP_VALUES; i++)
+      values[i] = prod_map[regs[i]];
+    done = 1'b0;
+    for (int waited = 0; waited < 40 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      for (int i = 0; i < DROP_VALUES; i++)
+        if (!(ins_wb_done[values[i]] && val_ready[values[i]] < cyc))
+          done = 1'b0;
+    end
+
+    // slots of single spills, which alternate between the lanes while
+    // both banks have room; values beyond the free slots stay live
+    for (int s = 0; s < 64; s++)
+      taken[s] = model.record[s].valid;
+    lane = model.last_lane ? 0 : 1;
+    spilled = 0;
+    for (int i = 0; i < DROP_VALUES; i++) begin
+      slots[i] = -1;
+      for (int k = 0; k < 2 && slots[i] < 0; k++)
+        for (int s = 62 + (lane ^ k); s >= 0; s -= 2)
+          if (!taken[s])
+            slots[i] = s;
+      if (slots[i] < 0)
+        break;
+      taken[slots[i]] = 1'b1;
+      lane = 1 - slots[i] % 2;
+      spilled++;
+    end
+
+    // overwrite order: a largest matching of slots to values whose pairs
+    // are still missing, grown by augmenting paths; other slots take the
+    // values left
+    for (int u = 0; u < DROP_VALUES; u++)
+      holder_of[u] = -1;
+    for (int i = 0; i < DROP_VALUES; i++)
+      order[i] = -1;
+    for (int i = 0; i < spilled; i++) begin
+      int queue [$];
+      int parent [DROP_VALUES];
+      bit seen [DROP_VALUES];
+      int found;
+      for (int u = 0; u < DROP_VALUES; u++)
+        seen[u] = 1'b0;
+      queue.push_back(i);
+      found = -1;
+      while (queue.size() > 0 && found < 0) begin
+        int x;
+        x = queue.pop_front();
+        for (int j = 0; j < DROP_VALUES && found < 0; j++) begin
+          int u;
+          u = (j + turn) % DROP_VALUES;
+          if (!seen[u] && !drop_seen[slots[x]][val_entry[values[u]]]) begin
+            seen[u] = 1'b1;
+            parent[u] = x;
+            if (holder_of[u] < 0)
+              found = u;
+            else
+              queue.push_back(holder_of[u]);
+          end
+        end
+      end
+      while (found >= 0) begin
+        int x;
+        int previous;
+        x = parent[found];
+        previous = order[x];
+        order[x] = found;
+        holder_of[found] = x;
+        found = previous;
+      end
+    end
+    for (int i = 0; i < spilled; i++)
+      for (int j = 0; j < DROP_VALUES && order[i] < 0; j++) begin
+        int u;
+        u = (i + j + turn) % DROP_VALUES;
+        if (holder_of[u] < 0) begin
+          order[i] = u;
+          holder_of[u] = i;
+        end
+      end
+
+    // b1, then one overwrite a group, so that one value at a time is dead
+    offer_group(4'b0011, 4'b0010, 20'(regs[order[0]]) << 5, '0, '0, 4'b0001, younger);
+    for (int i = 1; i < spilled; i++)
+      offer_group(4'b0001, 4'b0001, 20'(regs[order[i]]), '0, '0, '0, first);
+    done = 1'b0;
+    for (int waited = 0; waited < 40 && !done; waited++) begin
+      step();
+      done = 1'b1;
+      for (int i = 0; i < spilled; i++)
+        if (val_loc[values[order[i]]] != L_L2)
+          done = 1'b0;
+    end
+    if (!done)
+      fail("the values of a drop batch were never all spilled");
+    wait_answered(younger);
+
+    // both mispredicts while the write ports are held
+    ports_held = 2'b11;
+    k_filler = 1'b1;
+    force_mispredict_seq = younger;
+    run(1 + turn % 2);
+    force_mispredict_seq = older;
+    run(2);
+    for (int i = 0; i < spilled; i++) begin
+      int s;
+      int e;
+      s = val_slot[values[order[i]]];
+      e = val_entry[values[order[i]]];
+      if (model.record[s].valid && model.record[s].pending && model.record[s].former == 6'(e)) begin
+        if (model.ck_free[tag][e]) begin
+          drop_unseen++;
+        end else if (!drop_seen[s][e]) begin
+          drop_seen[s][e] = 1'b1;
+          drop_pairs++;
+        end
+      end
+    end
+    run(2);
+    ports_held = '0;
+    k_filler = 1'b0;
+    hold_reads = 1'b0;
+    drop_batches++;
+  endtask
+
+  // One epoch: the registers on the entries that miss the most pairs are
+  // written again first, so that those entries come free. Each turn then
+  // drops a batch from the lowest rows with commits flowing, and batches
+  // from the rows above the old values of the filler register, which stay
+  // in L2 while commits are held.
+  task automatic drop_epoch(input int epoch, input int turns, input int cycles_end);
+    int  regs [DROP_VALUES];
+    int  holder_regs [DROP_HOLDERS];
+    go_directed();
+
+    // entries that miss the most pairs come free as the lowest ones: with
+    // spills off and commits held, their registers and those of the highest
+    // entries are written again, onto every free entry below them
+    if (epoch > 0) begin
+      int wanted [$];
+      int highest;
+      int below;
+      logic [31:0] again;
+      // With sixteen entries free, the six highest never come low enough
+      // in the free list for a batch, so they are left out.
+      for (int n = 0; n < DROP_VALUES; n++) begin
+        int best;
+        best = -1;
+        for (int e = 0; e < N - 6; e++)
+          if (l1_owner[e] >= 0 && drop_missing(e) > 0 && !(e inside {wanted})
+              && (best < 0 || drop_missing(e) > drop_missing(best)))
+            best = e;
+        if (best >= 0)
+          wanted.push_back(best);
+      end
+      highest = -1;
+      foreach (wanted[i])
+        if (wanted[i] > highest)
+          highest = wanted[i];
+      below = 0;
+      for (int e = 0; e < highest; e++)
+        below += model.free_list[e];
+      again = '0;
+      foreach (wanted[i])
+        again[val_lreg[l1_owner[wanted[i]]]] = 1'b1;
+      for (int e = N - 1; e >= 0 && $countones(again) < below && $countones(again) < 16; e--)
+        if (l1_owner[e] >= 0 && !(e inside {wanted}))
+          again[val_lreg[l1_owner[e]]] = 1'b1;
+      axi_write(12'h004, 32'd0, 2'b00);
+      hold_commit = 1'b1;
+      write_regs(again);
+      hold_commit = 1'b0;
+      quiesce(2000);
+      axi_write(12'h004, 32'd63, 2'b00);
+    end
+    for (int i = 0; i < DROP_VALUES + DROP_HOLDERS; i++) begin
+      int r;
+      r = (7 * epoch + i) % 31;
+      if (i < DROP_VALUES)
+        regs[i] = r;
+      else
+        holder_regs[i - DROP_VALUES] = r;
+    end
+    for (int turn = 0; turn < turns && cyc < cycles_end; turn++) begin
+      int holders;
+      int earlier;
+      earlier = drop_pairs;
+      hold_resolve = 1'b1;
+      holders = 0;
+      for (int k = 1; k <= DROP_HOLDERS; k++)
+        if (drop_score(k, 0) > drop_score(holders, 0))
+          holders = k;
+      if (drop_score(holders, 0) >= DROP_VALUES)
+        drop_batch(regs, holder_regs, holders, turn, 1'b0);
+
+      // rows above, each batch over the fillers of its own entries
+      hold_commit = 1'b1;
+      while (free_slots() >= 2 * DROP_VALUES && cyc < cycles_end) begin
+        holders = 0;
+        for (int k = 1; k <= DROP_HOLDERS && free_slots() >= DROP_VALUES + k + 2; k++)
+          if (drop_score(k, DROP_VALUES + k) > drop_score(holders, DROP_VALUES + holders))
+            holders = k;
+        if (drop_score(holders, DROP_VALUES + holders) >= DROP_VALUES)
+          drop_batch(regs, holder_regs, holders, turn, 1'b1);
+        else
+          drop_filler_step();
+      end
+      if (free_slots() >= DROP_VALUES + 2 && drop_score(0, DROP_VALUES) > 0)
+        drop_batch(regs, holder_regs, 0, turn, 1'b1);
+      hold_commit = 1'b0;
+      quiesce(2000);
+      if (drop_pairs - earlier < DROP_VALUES / 2)
+        break;
+    end
+    hold_resolve = 1'b0;
+  endtask
+
+  task automatic pending_drops();
+    int slots;
+    int groups;
+    int cycles_end;
+    go_directed();
+    cycles_end = cyc + 25000;
+    cycle_limit = cyc + 35000;
+    axi_write(12'h004, 32'd63, 2'b00);
+    for (int epoch = 0; epoch < 24 && cyc < cycles_end; epoch++)
+      drop_epoch(epoch, 12, cycles_end);
+    slots = 0;
+    groups = 0;
+    for (int s = 0; s < 64; s++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int e = 0; e < N; e++)
+        seen |= drop_seen[s][e];
+      slots += seen;
+      expect_seen(seen, $sformatf("a pending record dropped from slot %0d", s));
+    end
+    for (int g = 0; g < N / 8; g++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int s = 0; s < 64; s++)
+        for (int e = 8 * g; e < 8 * g + 8; e++)
+          seen |= drop_seen[s][e];
+      groups += seen;
+      expect_seen(seen, $sformatf("a pending record dropped with a former entry from %0d to %0d", 8 * g, 8 * g + 7));
+    end
+    $display("pending records dropped: %0d slot-entry pairs of %0d in %0d batches, every slot %0d of 64, every group of eight %0d of %0d; %0d drops on an entry free in the checkpoint",
+             drop_pairs, 64 * N, drop_batches, slots, groups, N / 8, drop_unseen);
+  endtask
+
   // BRANCH SEQUENCES
   // With nothing resolved, rename stops after exactly 32 branches and goes
   // on by one when the oldest resolves.
@@ -3348,6 +3796,7 @@ module prf_tb;
     expect_seen(release_reuse, "a release that reaches its entry under a new owner");
     expect_seen(release_restored, "a release that reaches its entry after a restore");
     expect_seen(flushes_with_releases, "a restart of rename with eight releases outstanding");
+    pending_drops();
   endtask
 
   // Each reset alone in mid-traffic, and traffic in the first cycle after it.
