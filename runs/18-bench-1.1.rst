@@ -119,3 +119,122 @@ On 14a4fde:
      - 12 of 12 pass in 5.3 s together
 
 Not run: the four seeds on the routed netlist, and seeds beyond 50.
+
+A stronger bench
+----------------
+
+Two directed sequences were added, each in a run of its own, after that
+run's traffic. No run was added or dropped, every plusarg of ``design.json``
+stays, and every check, assertion and FIGURE line of the bench is kept; the
+sequences make no draw from the generator.
+
+- Branches run, range ends across the wrap of ``oldest`` (7c8a0be). With
+  ``oldest`` at eight positions from 63 down to 35, committed values are
+  overwritten at a tag past the wrap and a branch before the wrap
+  mispredicts, so their rows must reopen; in the other rounds values are
+  overwritten before the wrap and a branch past it mispredicts, so their rows
+  must stay closed. Spills are off while the rows are set up and switched on
+  after the compare, so a row that is wrongly kept closed is spilled as dead
+  and a row wrongly reopened is not, and the restored registers are read.
+  The same run lands a copy-back in the cycle in which ``oldest`` reaches
+  the record's start tag, and one in the cycle before (design review D2).
+  The branches run grows from 1,664 to 4,838 cycles.
+- Release run, pending records dropped (9b0e35d). A value written after
+  branch b0 and overwritten after b1 is spilled; b1 mispredicts, which makes
+  its record pending and gives its former entry a row, and b0 mispredicts
+  one or two cycles later, which drops the record and must free the row. The
+  restore for b0 returns every entry of b0's checkpoint and every entry with
+  no row, so a row left behind shows only on an entry that was not free in
+  the checkpoint. The sequence therefore fills those entries with older
+  values of a spare register before b0, and renames the next batch onto the
+  same entries, where a row left behind shows in ``rn_dst_name``. The
+  release run grows from 2,660 to 27,776 cycles.
+
+Each sequence counts what it reached and fails the run through
+``expect_seen`` if a case was never reached:
+
+.. code-block:: text
+
+   end tags across the wrap: reopened 128, kept closed 96; copy-backs landing as oldest reaches the start tag 1, one cycle before 1
+   pending records dropped: 2512 slot-entry pairs of 3072 in 460 batches, every slot 64 of 64, every group of eight 6 of 6; 103 drops on an entry free in the checkpoint
+
+Rows reopened across the wrap cover all 48 rows; rows kept closed cover 41
+(rows 26, 28 and 30 to 34 are not reached). The drops reach every slot and
+every group of eight of former entries, but not entries 42 to 47: with 16
+entries free and four needed by the rename, they never come low enough in the
+free list.
+
+Mutants
+-------
+
+The survivors of sign-off's draw were rebuilt as one-line changes of the RTL
+and run through the twelve runs in the event-driven simulator, with the bench
+at each step (scratch copies, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Bench of 85c44c1
+     - 14a4fde (D8 fixed)
+     - With both sequences
+   * - 6, checkpoint read enable held high
+     - survives
+     - survives
+     - survives
+   * - 10, a row's end compare without its wrap select
+     - survives in Verilator
+     - caught (release run, cycle 2288, ``rob_move_valid``)
+     - caught (branches run, cycle 1973, ``exe_opd_data``, after a reopen)
+   * - 14, one drop term held low
+     - survives
+     - survives
+     - caught (release run, cycle 6343, ``rn_dst_name``)
+   * - 20, bit 4 of a row's end tag held high in the compare with ``oldest``
+     - survives
+     - survives
+     - survives
+
+Survivor 10 was caught in the event-driven simulator by the bench of 85c44c1
+too; the Verilator build missed it only because it drew other stimulus.
+Survivor 11 was not rebuilt (it needs a change inside one iteration of a
+loop). Survivor 14 is caught only at about 2,500 pairs; trials at 2,000 to
+2,350 missed it, so the drop sequence's budget of 25,000 cycles is what
+catches it.
+
+Survivor 20 changes the compare only for an end tag T with bit 4 clear and
+``T < oldest <= T + 16``, that is an unsettled end tag 48 or more tags ahead
+of ``oldest``. Every unsettled stored tag lies between ``oldest`` and
+``next_tag``, at most 32 tags ahead, because a stored tag settles in the
+cycle in which ``oldest`` reaches it and every action that skips that cycle
+frees the row or writes the tag again. A scratch check in all twelve runs
+found no unsettled end tag outside that window. This is an argument and a
+simulation, not a proof, so 20 is listed as believed equivalent, with 6 and
+11. The RTL settles a tag only when ``oldest`` equals it and leaves the
+specification's test against ``next_tag`` out, relying on the same window
+(the comment in ``prf_usage.v`` says so); the two cannot differ under the
+integration rules.
+
+Sign-off's own run of the function checks, ``signoff run signoff/prf.toml
+--only lock,design,bench,coverage,mutants -j 10`` on 1cacb28 (the revised
+bench, with the mutant row gone from ``signoff/pending``), 11 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  bench        15 of 15 items passed, 354 s
+   PASS  coverage     4 of 4 items passed, 459 s
+   PASS  mutants      2 of 2 items passed, 650 s
+           note: survivor 6 (all): rtl/prf_sram_32x46.v:12: rename.compare_q stuck at 1 at pin ren_in of rename.checkpoint[2].macro.macro
+           note: survivor 11 (all): rtl/prf_copy.v:870: copy.rec_written[45] stuck at 0 as the condition of 'end else if (rec_written[r]) begin', in the logic of copy.rec_pending_q
+           note: survivor 20 (all): rtl/prf_usage.v:65: usage.row[33].end_q[4] stuck at 1 in 'tag < base', in the logic of usage.row[33].end_younger (Yosys's $lt, pin A, bit 4 of 6)
+   figures: bench_l1_reads_per_cycle=4 bench_copy_backs_per_cycle=2
+
+Mutants of all 27 of 30 (90%, at least 85) and of control 20 of 20, with one
+more proved equivalent by sign-off; lines 783 of 783 and branches 287 of 287.
+
+On the RTL of release 1.0, in a worktree of 4b99671 with the bench of 3545f4e
+(the range sequences, before the drop sequence), ``--only mutants`` caught 28
+of 30, survivors 6 and 9, as the bench of 1.0 did. The twelve runs pass on
+1.0's RTL with the final bench in the event-driven simulator.
