@@ -380,14 +380,15 @@ harnesses of these checks are scratch files and are not kept.
      - minor
      - An assertion among the rows' checks that a landing whose start tag
        equals ``oldest`` carries a settled bit (done in e947adf).
-     - differential run, which covers the join as built in 3665e01; the
-       assertion runs in every bench run, and ``make -f checks.mk
-       check-cases`` lands such a record in a bench of the rows alone and
-       sees it fail. The locked bench never lands a record in the cycle in
-       which ``oldest`` reaches its start tag (33 landings at ``oldest`` in
-       six runs, all with the record already settled), so with the join
-       removed from the copy engine every run still passes; open for the
-       locked bench
+     - branches run, which since run 18 lands a record in the cycle in
+       which ``oldest`` reaches its start tag and one in the cycle before.
+       With the join removed from the copy engine and the rows' assertion
+       taken out as well, the branches run fails at the pins in cycle 4450
+       (``rn_src_ready``); with the assertion kept, the assertion fails
+       first. ``make -f checks.mk check-cases`` lands such a record in a
+       bench of the rows alone and sees the assertion fail. Before run 18
+       no run reached the case, and with the join removed every run
+       passed
    * - D3
      - With an unknown bit in a name whose valid bit is high, the predecode
        makes a whole group of lines unknown, so more rows see an unknown hit

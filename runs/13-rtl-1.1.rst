@@ -135,6 +135,10 @@ Checks of the RTL
      - the compare result changes three times (parity and release runs), and
        the difference never reaches a pin
 
+Run 18 revised the bench, which is no longer locked: it catches 10 and 14
+with two directed sequences, and argues 20 equivalent like 6 and 11
+(``runs/18-bench-1.1.rst``).
+
 The counts in the last column come from a scratch copy of the RTL with
 ``$display`` lines at each case, run through the 12 runs in the simulator;
 the copy was not kept.

@@ -238,3 +238,14 @@ On the RTL of release 1.0, in a worktree of 4b99671 with the bench of 3545f4e
 (the range sequences, before the drop sequence), ``--only mutants`` caught 28
 of 30, survivors 6 and 9, as the bench of 1.0 did. The twelve runs pass on
 1.0's RTL with the final bench in the event-driven simulator.
+
+Design review row D2 asked for a landing in the cycle in which ``oldest``
+reaches the record's start tag. A scratch copy of the RTL without the copy
+engine's join (the landing's settled bit from the record alone) survives the
+bench of 85c44c1 in all twelve runs and fails the revised branches run on the
+rows' assertion. With that assertion also taken out, the branches run fails
+at the pins:
+
+.. code-block:: text
+
+   ERROR cycle 4450: rn_src_ready: design 0, model 1
