@@ -234,10 +234,12 @@ bench, with the mutant row gone from ``signoff/pending``), 11 minutes:
 Mutants of all 27 of 30 (90%, at least 85) and of control 20 of 20, with one
 more proved equivalent by sign-off; lines 783 of 783 and branches 287 of 287.
 
-On the RTL of release 1.0, in a worktree of 4b99671 with the bench of 3545f4e
-(the range sequences, before the drop sequence), ``--only mutants`` caught 28
-of 30, survivors 6 and 9, as the bench of 1.0 did. The twelve runs pass on
-1.0's RTL with the final bench in the event-driven simulator.
+On the RTL of release 1.0, in a worktree of 4b99671 with the bench of the
+release (1cacb28 and later), ``--only mutants -j 8`` caught 28 of 30
+(93.3%) and 20 of 20 of control, survivors 6 and 9, as the bench of 1.0 did;
+an earlier run with the bench of 3545f4e (before the drop sequence) gave the
+same. The twelve runs pass on 1.0's RTL with the final bench in the
+event-driven simulator.
 
 Design review row D2 asked for a landing in the cycle in which ``oldest``
 reaches the record's start tag. A scratch copy of the RTL without the copy
