@@ -9,7 +9,7 @@ prf,exceptions,7
 prf,hold_slack_ns,0.017716
 prf,max_delays_ns,1.111
 prf,period_ns,1.111
-prf,power_mw,35.3315
+prf,power_mw,35.2913
 prf,setup_slack_ns,0.018627
 prf,synth_cells,69744
 prf,timed_endpoints,40894
