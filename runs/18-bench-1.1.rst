@@ -251,3 +251,45 @@ at the pins:
 .. code-block:: text
 
    ERROR cycle 4450: rn_src_ready: design 0, model 1
+
+Full sign-off with --record
+---------------------------
+
+A clean clone of main at d199237 (the revised bench and the empty pending
+list; RTL, constraints and flow as in a7aa701), with ``build/`` linked to the
+folder of runs 16 and 17 under /var/cache. ``make NUM_CORES=4
+build/flow/final.def build/flow/final.gds power-view`` ran no layout stage
+(``final.def`` 0f18709e, ``final.gds`` c58fdf25 and ``synth.v`` 984cfb2e, as
+in runs 16 and 17). Then, with nothing else on the machine but a mutant run
+of 1.0's RTL in the last half hour::
+
+   make NUM_CORES=14 signoff
+
+It started at 05:08 UTC; the sign-off took 4,887 s, of which the four
+timing audits took the last 39 minutes. The report folder was emptied by the
+release run that followed, so the lines below come from the make log.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 425 s
+   PASS  coverage     4 of 4 items passed, 611 s
+   PASS  gatesim      24 of 24 items passed, 1474 s
+   PASS  slack        42 of 42 items passed, 1488 s
+   PASS  mutants      2 of 2 items passed, 1737 s
+           note: survivor 6 (all): rtl/prf_sram_32x46.v:12: rename.compare_q stuck at 1 at pin ren_in of rename.checkpoint[2].macro.macro
+           note: survivor 11 (all): rtl/prf_copy.v:870: copy.rec_written[45] stuck at 0 as the condition of 'end else if (rec_written[r]) begin', in the logic of copy.rec_pending_q
+           note: survivor 20 (all): rtl/prf_usage.v:65: usage.row[33].end_q[4] stuck at 1 in 'tag < base', in the logic of usage.row[33].end_younger (Yosys's $lt, pin A, bit 4 of 6)
+   PASS  power        3 of 3 items passed, 2110 s
+   PASS  ir           2 of 2 items passed, 2549 s
+   PASS  sdc          20 of 20 items passed, 4887 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_l1_reads_per_cycle=4 bench_copy_backs_per_cycle=2 synth_cells=69744 die_area_um2=24186 core_area_um2=23351 cell_area_um2=11060 wire_length_um=8.1816e+05 power_mw=35.291 period_ns=1.111 setup_slack_ns=0.018627 hold_slack_ns=0.017716 timed_endpoints=40894 exceptions=7 excepted_endpoints=16 max_delays_ns=1.111
+   SIGNOFF PASS prf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every one of the project's own checks passed after it, and all six check
+cases failed as expected. Of the 15 figures in ``runs/signoff.csv`` only the
+power moved, from 35.33 to 35.29 mW: the workload run's written data are the
+other halves of the generator's 64-bit draws now, so the bank and the
+operand registers toggle a little differently. The clock-cell drop moved
+with it from 1.040 to 1.041% (own check, VDD at ``clock_macro_11_buf``),
+still within 1.6%. Skew is 37.5 and 23.3 ps as before.
