@@ -265,8 +265,8 @@ of 1.0's RTL in the last half hour::
 
    make NUM_CORES=14 signoff
 
-It started at 05:08 UTC; the sign-off took 4,887 s, of which the four
-timing audits took the last 39 minutes. The report folder was emptied by the
+It started at 05:08 UTC; the sign-off took 4,887 s, and the four timing
+audits ended 39 minutes after the last other check. The report folder was emptied by the
 release run that followed, so the lines below come from the make log.
 
 .. code-block:: text
