@@ -258,3 +258,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,060 (sign-off)
      - `17-release-1.1.rst`
+   * - 18
+     - d199237, clean checkout (layout of a7aa701; bench revised since)
+     - bench revision (D8 found in the bench, range and drop sequences); full sign-off with ``--record``: SIGNOFF PASS (28 pass, mutants 27 of 30); own checks pass
+     - +18.6
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,060 (sign-off)
+     - `18-bench-1.1.rst`
