@@ -118,6 +118,11 @@ On 14a4fde:
    * - the twelve runs of ``design.json``, Verilator
      - 12 of 12 pass in 5.3 s together
 
+With the final bench (1cacb28, the two sequences below added), seeds 1 to 50
+pass again in both simulators with equal reports, the four seeds pass on the
+synthesized netlist, and ``diff-1.0`` passes 20 of 20 (the branches run in
+4,827 and the release run in 27,765 cycles compared, every output equal).
+
 Not run: the four seeds on the routed netlist, and seeds beyond 50.
 
 A stronger bench
