@@ -4,11 +4,11 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.1 (area and power recovery, same behaviour at the pins) is not signed off.** Its release run 17 (`make signoff SIGNOFF_FLAGS=--release` on 8b2c36a, with the layout of a7aa701) gives SIGNOFF FAIL on the mutant score alone (25 of 30 caught, 83.3% against 85%, judged by the locked bench): 28 checks pass and the record check finds all 15 figures equal to those of full run 16 (`make signoff`, `--record`, on a clean checkout of a7aa701), which was SIGNOFF OPEN on the same row. Every other figure meets its limit and 1.0's figures (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
+**Release 1.1 (area and power recovery, same behaviour at the pins) is signed off.** Its release run 19 (`make signoff SIGNOFF_FLAGS=--release` on 74545a1, a clean checkout with the layout of a7aa701) gives SIGNOFF PASS: 29 checks pass, none fails, and the record check finds all 15 figures equal to those of full run 18 (`make signoff`, `--record`, on d199237), which also gave SIGNOFF PASS; every own check passes after each run (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`). Between a7aa701 and the release only the testbench, the pending list and documents changed. The bench was revised for this release: the random-seed failures of the final check were the bench's own, and it now catches two more mutants (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from release run 17 of release 1.1 and the project's own checks after it (`runs/17-release-1.1.rst`), on commit 8b2c36a with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 16 on a7aa701 (`runs/16-signoff-1.1.rst`). Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
+Figures come from release run 19 of release 1.1 and the project's own checks after it (`runs/19-release-1.1.rst`), on commit 74545a1 with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 18 on d199237 (`runs/18-bench-1.1.rst`). Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -17,9 +17,9 @@ Figures come from release run 17 of release 1.1 and the project's own checks aft
 | Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass | met |
 | Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 27.2 ps at TT (limit 60), port-register spread 18.7 ps at SS (limit 55.6) | met |
 | Core-domain skew | 80 ps | 37.5 ps SS, 23.3 ps FF (own script) | met |
-| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.040% VDD, 0.952% VSS (1.30% and 1.19% at 1.25 times, scaled) | met |
-| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.040% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
-| Power in the workload run, TT | none | 35.33 mW, of it 16.29 mW in the macros | recorded |
+| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.041% VDD, 0.953% VSS (1.30% and 1.19% at 1.25 times, scaled) | met |
+| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.041% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
+| Power in the workload run, TT | none | 35.29 mW, of it 16.29 mW in the macros | recorded |
 | DRC, LVS, routing | clean | pass; the kit has no antenna rules | met |
 | Equivalence, RTL to routed netlist | proved | pass | met |
 | Bench runs | 12 at most | 12 of 12 pass | met |
@@ -27,7 +27,7 @@ Figures come from release run 17 of release 1.1 and the project's own checks aft
 | Copy-backs from a split live set, idle write ports | at least 2.0 a cycle | 2.000, rate assertion in every run | met |
 | Gate-level simulation of synthesized and routed netlists | all runs pass | 24 of 24 | met |
 | Coverage | 90% of lines and branches | 100% and 100%, one item excluded with its reason | met |
-| Mutants | 85% of all, 70% of control | 25 of 30 (83.3%), 20 of 20 | **open** (`signoff/pending`) |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 20 of 20 | met |
 | Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met |
 | Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 or 485 flops each (own script) | met |
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
@@ -39,7 +39,7 @@ Figures come from release run 17 of release 1.1 and the project's own checks aft
 
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is not signed off: full sign-off run 16 on a7aa701 gives SIGNOFF OPEN and release run 17 on 8b2c36a (only documents and the hand-off's drop-map names changed since a7aa701) gives SIGNOFF FAIL, each with the mutant score the one check not passed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which run 17 measured again equal (`runs/17-release-1.1.rst`), unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
 | Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
@@ -49,14 +49,15 @@ Release 1.1 takes back area and power in the copy engine and the usage rows with
 | of them repair, hold buffers | 23,104, 2,085 | 19,268, 2,470 |
 | Cell area (sign-off), placed area with macros | 11,589 um2, 12,704 um2 | 11,060 um2, 12,175 um2 |
 | Start utilization | 47.20% | 45.60% (`runs/zones-1.1.rst`) |
-| Power in the workload run, TT | 36.12 mW (16.29 mW macros) | 35.33 mW (16.29 mW macros) |
+| Power in the workload run, TT | 36.12 mW (16.29 mW macros) | 35.29 mW (16.29 mW macros; runs 18 and 19, with the revised bench's data; 35.33 mW in run 16) |
 | Setup at SS | +17.9 ps | +18.6 ps, `exe_wb_name[1]` to `bank.column[23].port[2].operand_q` |
 | Hold at FF | +11.9 ps | +17.7 ps, `rename.group_dst_lreg_q[11]` to `rename.group_dst_lreg_q[4]/SI` |
 | Skew SS, FF (own script) | 50.5, 60.0 ps | 37.5, 23.3 ps |
-| IR drop VDD, VSS at the virus power | 1.279%, 0.975% | 1.040% at `clock_macro_11_buf`, 0.952% at `clock_macro_7_buf` |
+| IR drop VDD, VSS at the virus power | 1.279%, 0.975% | 1.041% at `clock_macro_11_buf`, 0.953% at `clock_macro_7_buf` (runs 18 and 19; 1.040% and 0.952% in run 16) |
 | IR drop VDD, VSS at 1.25 times (scaled) | 1.60%, 1.22% | 1.30%, 1.19% |
-| Clock-cell drop (own script) | 1.279% at clock_macro_10_buf | 1.040% at clock_macro_11_buf |
+| Clock-cell drop (own script) | 1.279% at clock_macro_10_buf | 1.041% at clock_macro_11_buf (runs 18 and 19; 1.040% in run 16) |
 | Routed wire length | 886,728 um | 818,162 um |
+| Mutants caught, all and control (bench of the release) | 28 of 30, 20 of 20 (bench of 1.0); 28 of 30 with the revised bench | 27 of 30, 20 of 20 (runs 18 and 19) |
 
 ![Routed layout of 1.1 (a7aa701) with each unit in its own colour (scripts/layout_units.py)](runs/pictures/layout-units-1.1.png)
 
@@ -69,22 +70,23 @@ Closed in 1.1:
 - Clock spine skew: the trunk's wide wire is kept by the router, priced on its layers, and the branches are levelled again on the extracted wires (880e55b); FF skew 41.0 to 23.6 ps on the same netlist (run 14), 23.3 ps in run 16.
 - Macro clock buffers: each macro's two buffers stand two rows apart, so they share no rail (01509a6); the clock-cell drop fell from 1.281% to 1.038% on the same netlist (run 15), 1.040% in run 16, against 1.279% in 1.0. Sizing the buffers to their pins, the other cure, was tried and not kept: it cost 6 ps of hold (run 14).
 - Hold at FF: the ECO repairs any slack under its margin, with 15 ps of hold in hand (a7aa701); sign-off's FF hold went from +1.2 ps to +17.7 ps (runs 15 and 16). Sign-off picks its port-budget reference register on its own extraction, about 5 ps earlier at FF than the flow's pick, so the flow's margin covers that gap; the gap itself is not cured.
+- Random-seed failures of the final check (design review D8): the bench's own, not the design's. The final check left random control writes on, and one could clear `CTRL.spill_enable` or lower `WATERMARK` after the check had set them, after which the block rightly made no spill. The two simulators drew other stimulus from one seed, because the bench drew from its generator several times inside one expression, whose operand order the language leaves open. Both are fixed in the bench (14a4fde). Seeds 1 to 50 pass in both simulators with equal reports, the four seeds that failed pass on the synthesized netlist, and `diff-1.0` passes 60 of 60 runs with seeds 3 to 50 (`runs/18-bench-1.1.rst`).
+- Mutants: the revised bench lands range ends across the wrap of `oldest` and a copy-back as `oldest` reaches its start tag (branches run, design review D2) and drops pending records from all 64 slots with former entries from every group of eight (release run, 2,512 of 3,072 pairs). It catches survivors 10 and 14, and 27 of 30 (90%) in runs 18 and 19; the pending list is empty. Survivors 6, 11 and 20 are believed equivalent, with the argument for each in `runs/bench-closure.rst` and `runs/18-bench-1.1.rst`; none is proved.
 - Every figure that 1.1 was to keep at 1.0's level or better meets it: setup, hold, skew at both corners, IR on each rail and the clock-cell drop (run 16), with power 0.79 mW lower.
 
 Open in 1.1:
 
-- Mutants: 25 of 30 (83.3%) against 85% on the 1.1 RTL with the locked bench (`signoff/pending`), so run 16 is SIGNOFF OPEN and release run 17 SIGNOFF FAIL; survivors 6 and 11 as in 1.0, 10 and 20 (usage rows' end-tag compares whose effect does not reach a pin in the bench) and 14 (a drop-plane line never exercised). The bench is locked, so they stay listed.
-- Release run: run 17 (`make signoff SIGNOFF_FLAGS=--release` on 8b2c36a) gives SIGNOFF FAIL on the mutant row; 28 checks pass and the record check passes 17 of 17 (`runs/17-release-1.1.rst`). An earlier `--release` run on 5610d8f was stopped unfinished (`runs/16-signoff-1.1.rst`).
 - Hand-off of 1.1: `make handoff handoff-readback` in run 16's checkout, pulled to 5610d8f (record figures and drop maps added, no layout input changed), built the views of the a7aa701 layout, and the same command after release run 17 at 8b2c36a found them up to date (the manifest names 5610d8f); the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/16-signoff-1.1.rst`, `runs/17-release-1.1.rst`).
 - Cells: 69,744 synthesized against this release's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
 - Hold buffers: 2,470 against 1.0's 2,085, from the ECO's 15 ps hold margin (1,240 before it, run 15).
-- Differential simulation against 1.0: seeds 3, 34, 36 and 49 of the random differential run fail the bench's final check in the event-driven simulator on 1.0 and 1.1 alike, and pass in the sign-off bench's build (`runs/release-diff.rst`).
 
-To rebuild 1.1: a clean checkout of a7aa701 or later, `build/` linked to an empty folder, then `make NUM_CORES=4 signoff` (layout about 18 minutes, sign-off about two hours at 4 threads in run 16), `make signoff SIGNOFF_FLAGS=--release` (94 minutes at 14 threads in run 17, with no layout stage to rebuild; `NUM_CORES` sets the sign-off's threads and the layout tools', and layouts in `runs/` were built at 4) and `make handoff handoff-readback`. To rebuild 1.0, see 'Release 1.0'.
+To rebuild 1.1: a clean checkout of 74545a1, `build/` linked to an empty folder as `DEVELOPERS.md` says, then `make NUM_CORES=4 signoff` (layout about 18 minutes from an empty folder; it gives the `final.def` of a7aa701, and the sign-off took 81 minutes at 14 threads in run 18), `make NUM_CORES=14 signoff SIGNOFF_FLAGS=--release` and `make handoff handoff-readback`. `NUM_CORES` sets the sign-off's threads and the layout tools'; the layouts in `runs/` were built at 4. To rebuild 1.0, see 'Release 1.0'.
 
 ## Release 1.0
 
 Release 1.0 is commit 4b99671. Its release run 11 (`--release`, nothing may stand open) gives **SIGNOFF PASS**: 29 checks pass, none fails, and the record check finds all 15 figures equal to `runs/signoff.csv`, which full run 10 wrote with `--record` on f938d55 (only documents changed between the two commits). The project's own checks pass on the same run. `make handoff handoff-readback` on the same checkout built views with the same checksums as the earlier build of this layout; the manifest names 4b99671.
+
+The revised bench of 1.1 (run 18) found nothing new on 1.0: all twelve runs pass on 1.0's RTL, it catches 28 of 30 of 1.0's mutants as 1.0's bench did, and the differential run finds every output of 1.1 equal to 1.0's in every cycle of 60 runs. The four random seeds that failed on 1.0 were a fault of the bench, so 1.0 has no erratum (`runs/18-bench-1.1.rst`).
 
 Open in 1.0, none of them a sign-off miss: the Liberty views' setup arc at `axi_bready` (4.6 to 9.9 ps pessimistic against flat timing, so the readback fails), the start utilization of 47.20% against 46 +- 1 on the frozen outline, the cell count over the estimate, mutants 6 and 9 without a proof, and the rest of the list below.
 
@@ -106,12 +108,13 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
 - Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) and for the 1.1 layout from 5610d8f (`runs/16-signoff-1.1.rst`).
 - Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
+- Release 1.1: full run 18 on d199237 and release run 19 on 74545a1, SIGNOFF PASS, with the revised bench (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`).
 - Start utilization: release 1.1 starts at 45.60% of the frozen core, within the 46 +- 1 that the floorplan check holds (47.20% in 1.0), so the check passes with no open row. Its placement density is 0.68, which keeps the copy engine beside the usage rows instead of spreading it over the bank (`runs/zones-1.1.rst`).
 
 ## What is open
 
 - Cell count: 69,744 synthesized and 85,878 placed in 1.1 (73,440 and 90,871 in 1.0) against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
-- Mutants on 1.1: 25 of 30, below the 85% bar (listed in 'Release 1.1' and `signoff/pending`). On 1.0, mutants 6 (checkpoint read enable held high) and 9 (`rec_written[45]` in the pending update) survived. Bench assertions of the invariants that make them equivalent run in every run, which is an argument and not a proof (`runs/bench-closure.rst`). The sweep behind mutants 0 and 10 reaches 243 of 256 commit lane and slot pairs and 279 of 3,072 record and entry pairs.
+- Mutants without a proof: 6 (checkpoint read enable held high) and 11 (`rec_written[45]` in the pending update; 9 in 1.0's draw) survive in 1.0 and 1.1, and 20 (bit 4 of a row's end tag in the compare with `oldest`) in 1.1. Each is believed equivalent: the first two have bench assertions of their invariants in every run (`runs/bench-closure.rst`), and 20 changes the compare only for an unsettled end tag 48 or more tags ahead of `oldest`, which the tag window never holds (`runs/18-bench-1.1.rst`). These are arguments, not proofs. The drop sequence reaches 2,512 of 3,072 record and entry pairs (not entries 42 to 47), and rows kept closed across the wrap miss rows 26, 28 and 30 to 34.
 - Hand-off readback: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
 - In 1.0 only (cured in 1.1, see 'Release 1.1'): skew rose from 23.7 and 28.0 ps (layout C) to 50.5 and 60.0 ps at SS and FF; it meets 80 ps. The routed clock spine that feeds every tap but the bank's carries 31% more capacitance than on layout C, its slew at the taps rose from 57 to 73 ps, and every unit behind it arrives 20 to 30 ps later while the bank's gated branches do not move. The tree stage levels the taps on estimated wires before routing. A cure (spine routed first, or levelled on the extracted spine) needs a new layout and was not made (`runs/skew-trace.rst`).
 - In 1.0 only (cured in 1.1 by buffers that share no rail, see 'Release 1.1'): the worst drop on every 1.0 layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
