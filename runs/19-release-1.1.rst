@@ -66,3 +66,27 @@ Every margin of 1.0 is kept as run 16 gave it.
 Not run in this record: sign-off on a layout rebuilt from an empty build
 folder (the layout stages' content stamps matched those of a7aa701, whose
 rebuild from empty is recorded in run 16).
+
+Hand-off
+--------
+
+``make NUM_CORES=4 handoff handoff-readback`` in the same checkout, right
+after the release run, 7.7 minutes. The views were written again (the
+workload activity follows the revised bench), and the manifest names the
+release commit:
+
+.. code-block:: text
+
+   wrote build/handoff/manifest.tsv: 21 files, commit 74545a17e1a8, tree clean
+   FAIL lib/ss/timing 1732 figures, 9 differ by more than 2.0 ps, 8 of them within their allowance; largest not allowed 9.44 ps at axi_bready max (view 1128.580, netlist 1138.020)
+   FAIL lib/tt/timing 1732 figures, 1 differ by more than 2.0 ps; largest not allowed 6.11 ps at axi_bready max (view 1134.660, netlist 1140.771)
+   FAIL lib/ff/timing 1732 figures, 1 differ by more than 2.0 ps; largest not allowed 4.47 ps at axi_bready max (view 1135.420, netlist 1139.891)
+   24 passed, 3 failed
+
+The three failures are the Liberty views' setup arc at ``axi_bready``, the
+same figures as in runs 16 and 17 and pessimistic on the safe side; it stays
+open as in 1.0 (``runs/handoff-views.rst``). The manifest gives
+``prf.def`` 0f18709e and ``prf.gds`` c58fdf25, the files that sign-off
+judged. The drop maps that the hand-off carries are still those of run 16
+(``runs/pictures/ir-5-*``), whose worst drops differ from run 19's by 0.001
+points.

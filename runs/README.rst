@@ -268,3 +268,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,060 (sign-off)
      - `18-bench-1.1.rst`
+   * - 19
+     - 74545a1 (run 18's checkout; records only changed since)
+     - release run (``--release``): SIGNOFF PASS (29 pass, record 17 of 17 equal); own checks pass; hand-off readback 24 of 27
+     - +18.6
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,060 (sign-off)
+     - `19-release-1.1.rst`

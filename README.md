@@ -76,7 +76,7 @@ Closed in 1.1:
 
 Open in 1.1:
 
-- Hand-off of 1.1: `make handoff handoff-readback` in run 16's checkout, pulled to 5610d8f (record figures and drop maps added, no layout input changed), built the views of the a7aa701 layout, and the same command after release run 17 at 8b2c36a found them up to date (the manifest names 5610d8f); the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/16-signoff-1.1.rst`, `runs/17-release-1.1.rst`).
+- Hand-off of 1.1: `make handoff handoff-readback` in the checkout of release run 19 (74545a1) wrote the views of the a7aa701 layout, and the manifest names 74545a1 with a clean tree; the readback gives 24 passed and 3 failed, the same `axi_bready` arc of the Liberty views as on 1.0 (9.44 ps pessimistic at SS; `runs/19-release-1.1.rst`). The drop maps it carries are run 16's, 0.001 points from run 19's figures.
 - Cells: 69,744 synthesized against this release's 62,000 target; the plan sets the target from the census, since the three copy planes are needed by function (`doc/plan.rst`).
 - Hold buffers: 2,470 against 1.0's 2,085, from the ECO's 15 ps hold margin (1,240 before it, run 15).
 
@@ -106,7 +106,7 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
 - The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
-- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) and for the 1.1 layout from 5610d8f (`runs/16-signoff-1.1.rst`).
+- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) and for release 1.1 from 74545a1 (`runs/19-release-1.1.rst`).
 - Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
 - Release 1.1: full run 18 on d199237 and release run 19 on 74545a1, SIGNOFF PASS, with the revised bench (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`).
 - Start utilization: release 1.1 starts at 45.60% of the frozen core, within the 46 +- 1 that the floorplan check holds (47.20% in 1.0), so the check passes with no open row. Its placement density is 0.68, which keeps the copy engine beside the usage rows instead of spreading it over the bank (`runs/zones-1.1.rst`).
