@@ -39,7 +39,7 @@ Figures come from release run 19 of release 1.1 and the project's own checks aft
 
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS, and an annotated tag v1.1 marks 74545a1. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
 | Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
