@@ -4,7 +4,7 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.1 (area and power recovery, same behaviour at the pins) is signed off.** Its release run 19 (`make signoff SIGNOFF_FLAGS=--release` on 74545a1, a clean checkout with the layout of a7aa701) gives SIGNOFF PASS: 29 checks pass, none fails, and the record check finds all 15 figures equal to those of full run 18 (`make signoff`, `--record`, on d199237), which also gave SIGNOFF PASS; every own check passes after each run (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`). Between a7aa701 and the release only the testbench, the pending list and documents changed. The bench was revised for this release: the random-seed failures of the final check were the bench's own, and it now catches two more mutants (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
+**Release 1.1 (area and power recovery, same behaviour at the pins) is signed off.** Its release run 19 (`make signoff SIGNOFF_FLAGS=--release` on 74545a1, a clean checkout with the layout of a7aa701) gives SIGNOFF PASS: 29 checks pass, none fails, and the record check finds all 15 figures equal to those of full run 18 (`make signoff`, `--record`, on d199237), which also gave SIGNOFF PASS; every own check passes after each run (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`). Between a7aa701 and the release only the testbench, the pending list, the names of the drop maps that the hand-off copies (`flow/backend.mk`) and documents changed. The bench was revised for this release: the random-seed failures of the final check were the bench's own, and it now catches two more mutants (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Figures come from release run 19 of release 1.1 and the project's own checks aft
 
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS, and an annotated tag v1.1 marks 74545a1. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS, and an annotated tag v1.1 marks 74545a1. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list, the hand-off's drop-map names and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
 | Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
