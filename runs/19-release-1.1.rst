@@ -90,3 +90,12 @@ open as in 1.0 (``runs/handoff-views.rst``). The manifest gives
 judged. The drop maps that the hand-off carries are still those of run 16
 (``runs/pictures/ir-5-*``), whose worst drops differ from run 19's by 0.001
 points.
+
+Continuous integration
+----------------------
+
+A dry run of the landing checks on c98b634 (later commits change documents
+only): a fresh clone, ``env -i`` with an empty ``HOME`` and ``CI=true``,
+``.ci/run``: 5 passed, 0 failed, in 18 minutes. The function step takes
+longer than before (15 minutes in the last dry run in all), because the
+mutant runs now include the longer release run.
