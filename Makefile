@@ -135,3 +135,4 @@ build/views/fakeregfile_32x46.lib: scripts/lib_power_view.py $(MACRO_LIB)
 clean-flow:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include eco.mk
