@@ -31,3 +31,33 @@ $(ECO_DIR)/design.json: $(ECO_STAMPS)/sources.sum
 # its own: sign-off's reference for the ECO's netlist.
 eco-synth: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory synth FLOW_BUILD_DIR=$(ECO_DIR)/synth VERILOG_FILELIST=$(ECO_SRC)/rtl/files.f
+
+# THE ECO'S LAYOUT
+# The ECO starts from 1.1's final database and the wires extracted at its
+# ECO stage, and writes release 1.2's database, netlist, wires and GDS.
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_START ?= $(BUILD)/final.odb
+ECO_START_SPEF ?= $(BUILD)/eco.spef
+.PHONY: eco-layout eco-gds
+
+INPUTS_eco_layout = flow/overflow_eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(ECO_START) $(ECO_START_SPEF)
+VARS_eco_layout = SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER ECO_HOLD_MARGIN ECO_HOLD_CELL ROUTE_THREADS ROUTE_SEED EXTRACTION_RULES FILL_CELLS TAP_CELL_NAME
+$(ECO_STAMPS)/layout.sum: $(INPUTS_eco_layout) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_eco_layout); $(foreach var,$(sort $(VARS_eco_layout)),echo '$(var)=$($(var))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef &: $(ECO_STAMPS)/layout.sum
+	@mkdir -p $(ECO_LOGS)
+	ECO_LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
+	  $(call run_layout_log,flow/overflow_eco.tcl,$(ECO_LOGS)/layout.log)
+
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/final.gds: scripts/merge_gds.py $(ECO_LAYOUT)/final.def
+	python3 scripts/merge_gds.py --def $(ECO_LAYOUT)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(GDS_FILES) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $@ 2>&1 | tee $(ECO_LOGS)/gds.log
