@@ -1,0 +1,41 @@
+# Release 1.2: release 1.1 with the PARITY_LOG overflow bit, made as an ECO
+# on 1.1's routed database. The sources are 1.1's with the patches of eco/
+# (make eco-sources), and files.synth is the patched RTL synthesized again,
+# so that equivalence proves the ECO's netlist against the changed RTL.
+include = "signoff/prf.common.toml"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
+
+# FROZEN
+# The ECO keeps 1.1's ports, pin shapes and order, outline and every placed
+# cell where it was, and its clock tree but for the one flop that it adds.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "ECO_FILLER_*", "ctl.log_overflow*"]
+reason = "fillers give way where the new cells go, and the rest of each run they took is filled again; the overflow flop is a new sink of log_valid's clock leaf"
+
+# TARGETS OF THE ECO
+# The plan's counts (doc/plan.rst, 'Release 1.2'): no start cell moves, five
+# cells and no more than four hold buffers are added, no more than 40 fillers
+# give way, and no more than the 14 nets that the change rewires and those
+# the router moves beside them are routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
