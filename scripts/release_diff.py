@@ -18,6 +18,15 @@ MACRO_MODEL = ROOT / "sim" / "fakeregfile_32x46.v"
 MACRO = "fakeregfile_32x46"
 FAULT_FLAG = "prf_fault_pkg::flip_armed"
 GENERATOR = "scripts/release_diff.py"
+BENCH_MODEL = "model/prf_model.sv"
+
+# The one difference that release 1.2 may show: PARITY_LOG bit 30, read from
+# the 1.2 side where the log has missed an error since its last clear.
+OVERFLOW_ADDRESS = 0x010
+OVERFLOW_BIT = 30
+# Signals of release 1.1's control registers from which the comparison works
+# out when that bit must be set, and which read is on the data channel.
+OVERFLOW_SIGNALS = ["core_rst", "clear", "log_valid", "parity_event", "read_go", "araddr_q"]
 
 
 class InputError(Exception):
@@ -135,11 +144,11 @@ def generated_line(what):
 
 
 # GENERATED TOP
-def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror):
+def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror, watched, overflow, origin):
     outputs = [(kind, name) for direction, kind, name in ports if direction == "output"]
     inputs = [name for direction, _, name in ports if direction == "input"]
     width = max(len(name) for _, _, name in ports)
-    lines = [generated_line(f"release {commit} beside the working tree, compared at every output").rstrip()]
+    lines = [generated_line(f"release {commit} beside {origin}, compared at every output").rstrip()]
     if parameters:
         lines.append(f"module {top} #(")
         lines.append(",\n".join(f"  parameter {name} = {value}" for name, value in parameters))
@@ -149,9 +158,15 @@ def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror
     lines.append(",\n".join(f"  {direction:<6} wire {kind + ' ' if kind else ''}{name}" for direction, kind, name in ports))
     lines.append(");\n")
 
-    lines.append("  // RELEASE OUTPUTS")
+    lines.append("  // OUTPUTS OF BOTH DESIGNS")
+    for kind, name in outputs:
+        lines.append(f"  wire {kind + ' ' if kind else ''}new_{name};")
     for kind, name in outputs:
         lines.append(f"  wire {kind + ' ' if kind else ''}ref_{name};")
+    lines.append("")
+    lines.append(f"  // The bench sees the {'release' if watched == 'release' else 'new design'} only.")
+    for _, name in outputs:
+        lines.append(f"  assign {name} = {'ref' if watched == 'release' else 'new'}_{name};")
     lines.append("")
 
     def instance(module, label, passed, prefix):
@@ -166,7 +181,7 @@ def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror
         return text
 
     lines.append("  // DESIGNS")
-    lines += instance(f"{top}_new", "new_design", [name for name, _ in parameters], "")
+    lines += instance(f"{top}_new", "new_design", [name for name, _ in parameters], "new_")
     reference_names = {name for name, _ in ref_parameters}
     lines += instance(reference, "reference", [name for name, _ in parameters if name in reference_names], "ref_")
 
@@ -186,8 +201,67 @@ def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror
   // rising edge checks the outputs of the cycle that the bench just judged.
   always @(negedge clk)
     cycle = cycle + 1;
+""")
+    if overflow:
+        lines.append(f"""  // PARITY_LOG OVERFLOW
+  // The bit that the new design must show is worked out from the release's
+  // own parity log, by the rule of the new bit: set after a cycle in which an
+  // erroneous record lands while the log is valid, or lands on both lanes;
+  // cleared, first, by a core reset and by the log's clear (clear[0]).
+  reg        overflow_expected;
+  reg        beat_overflow = 1'b0;
+  reg [11:0] beat_address = 12'd0;
+  integer    beats = 0;
+  integer    beats_log = 0;
+  integer    beats_overflow = 0;
+  integer    allowed = 0;
+  reg        log_beat;
+
+  // Cases of the rule that the run reaches, counted for the report
+  integer    both_lanes_empty = 0;
+  integer    error_at_clear = 0;
+  integer    core_resets_set = 0;
+  integer    control_resets_set = 0;
+  integer    reads_in_core_reset = 0;
+  reg        core_reset_before = 1'b0;
+  reg        control_reset_before = 1'b0;
 
   always @(posedge clk) begin
+    if (reference.ctl.core_rst === 1'b1 || reference.ctl.clear[0] === 1'b1)
+      overflow_expected <= 1'b0;
+    else if ((reference.ctl.log_valid & |reference.ctl.parity_event) === 1'b1 || &reference.ctl.parity_event === 1'b1)
+      overflow_expected <= 1'b1;
+
+    if (reference.ctl.core_rst === 1'b0 && &reference.ctl.parity_event === 1'b1 && reference.ctl.log_valid === 1'b0)
+      both_lanes_empty = both_lanes_empty + 1;
+    if (reference.ctl.core_rst === 1'b0 && reference.ctl.clear[0] === 1'b1 && |reference.ctl.parity_event === 1'b1)
+      error_at_clear = error_at_clear + 1;
+    if (reference.ctl.core_rst === 1'b1 && core_reset_before === 1'b0 && overflow_expected === 1'b1)
+      core_resets_set = core_resets_set + 1;
+    if (reference.ctl_rst === 1'b1 && control_reset_before === 1'b0 && overflow_expected === 1'b1)
+      control_resets_set = control_resets_set + 1;
+    core_reset_before = reference.ctl.core_rst === 1'b1;
+    control_reset_before = reference.ctl_rst === 1'b1;
+  end
+
+  // Read data is loaded at the control edge after the address is taken, with
+  // the register's value at that edge; a core reset makes it SLVERR and 0.
+  always @(posedge reference.ctl_clk) begin
+    if (reference.ctl.read_go === 1'b1) begin
+      beat_address <= reference.ctl.araddr_q;
+      beat_overflow <= overflow_expected & ~reference.ctl.core_rst;
+      beats = beats + 1;
+      if (reference.ctl.araddr_q === 12'h{OVERFLOW_ADDRESS:03x}) begin
+        beats_log = beats_log + 1;
+        if (reference.ctl.core_rst === 1'b1)
+          reads_in_core_reset = reads_in_core_reset + 1;
+        if ((overflow_expected & ~reference.ctl.core_rst) === 1'b1)
+          beats_overflow = beats_overflow + 1;
+      end
+    end
+  end
+""")
+    lines.append("""  always @(posedge clk) begin
     if (rst_n !== 1'b1 && test_mode !== 1'b1)
       core_edges = 0;
     else if (core_edges < 3)
@@ -208,8 +282,25 @@ def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror
       compared = compared + 1;
       differences = 0;""")
     for _, name in outputs:
-        lines.append(f"      if ({name} !== ref_{name}) begin")
-        lines.append(f"        $display(\"DIFF MISMATCH {name} in cycle %0d: new %h, release %h\", cycle, {name}, ref_{name});")
+        if overflow and name == "axi_rdata":
+            mask = f"32'h{1 << OVERFLOW_BIT:08x}"
+            lines.append(f"""      // Bit {OVERFLOW_BIT} of a PARITY_LOG read may be set on the new side alone, and must
+      // be where the overflow is expected; every other bit stays equal.
+      log_beat = ref_axi_rvalid === 1'b1 && beat_address === 12'h{OVERFLOW_ADDRESS:03x} && beat_overflow === 1'b1;
+      if (log_beat && ref_axi_rdata[{OVERFLOW_BIT}] === 1'b0 && new_axi_rdata === (ref_axi_rdata | {mask})) begin
+        $display("DIFF ALLOWED axi_rdata[{OVERFLOW_BIT}] in cycle %0d: read %0d of 0x%03h, new %h, release %h",
+                 cycle, beats, beat_address, new_axi_rdata, ref_axi_rdata);
+        allowed = allowed + 1;
+      end else if (log_beat || new_axi_rdata !== ref_axi_rdata) begin
+        $display("DIFF MISMATCH axi_rdata in cycle %0d: new %h, release %h", cycle, new_axi_rdata, ref_axi_rdata);
+        if (log_beat)
+          $display("DIFF EXPECTED axi_rdata to differ in bit {OVERFLOW_BIT} alone, set on the new side, in cycle %0d (read %0d of 0x%03h)",
+                   cycle, beats, beat_address);
+        differences = differences + 1;
+      end""")
+            continue
+        lines.append(f"      if (new_{name} !== ref_{name}) begin")
+        lines.append(f"        $display(\"DIFF MISMATCH {name} in cycle %0d: new %h, release %h\", cycle, new_{name}, ref_{name});")
         lines.append("        differences = differences + 1;")
         lines.append("      end")
     lines.append(f"""      if (differences != 0)
@@ -217,9 +308,14 @@ def top_module(top, parameters, ports, reference, ref_parameters, commit, mirror
     end
   end
 
-  final
-    $display("DIFF compared %0d cycles from cycle %0d", compared, first_compared);
-""")
+  final begin
+    $display("DIFF compared %0d cycles from cycle %0d", compared, first_compared);""")
+    if overflow:
+        lines.append(f"""    $display("DIFF reads %0d, of 0x{OVERFLOW_ADDRESS:03x} %0d, with the overflow expected %0d; cycles allowed %0d",
+             beats, beats_log, beats_overflow, allowed);
+    $display("DIFF overflow cases: both lanes in error with the log empty %0d, an error in the clear's cycle %0d, core resets with the bit set %0d, control resets with the bit set %0d, PARITY_LOG reads in a core reset %0d",
+             both_lanes_empty, error_at_clear, core_resets_set, control_resets_set, reads_in_core_reset);""")
+    lines.append("  end\n")
     if mirror:
         lines.append(f"  bind {MACRO} prf_diff_flip_mirror flip_mirror (.wclk(wclk), .wen_in(wen_in), .waddr_in(waddr_in),")
         lines.append("    .wdata_in(wdata_in), .wmask_in(wmask_in));\n")
@@ -289,23 +385,31 @@ def reference_sources(commit, out, suffix):
     return paths, texts, names
 
 
-def current_sources(top, out, patch):
-    sources = file_list((ROOT / "rtl" / "files.f").read_text(), "rtl/files.f")
+def current_sources(top, out, patch, new_root, origin):
+    """Copies of the new side's RTL, named by their place under new_root."""
+    list_path = new_root / "rtl" / "files.f"
+    listed = file_list(list_path.read_text(), str(list_path.relative_to(ROOT)))
     copy_root = out / "new"
     shutil.rmtree(copy_root, ignore_errors=True)
-    for source in sources:
-        if not (ROOT / source).is_file():
-            raise InputError(f"rtl/files.f names {source}, which does not exist")
+    sources = []
+    for entry in listed:
+        path = Path(os.path.normpath(ROOT / entry))
+        if not path.is_file():
+            raise InputError(f"{list_path.relative_to(ROOT)} names {entry}, which does not exist")
+        try:
+            source = path.relative_to(new_root).as_posix()
+        except ValueError:
+            raise InputError(f"{list_path.relative_to(ROOT)} names {entry}, outside {new_root.relative_to(ROOT)}")
         target = copy_root / source
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(ROOT / source, target)
+        shutil.copyfile(path, target)
+        sources.append(source)
     if patch:
         run = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(copy_root), "-i", str(Path(patch).resolve())],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if run.returncode != 0:
             raise InputError(f"the patch {patch} does not apply: {run.stdout.strip().splitlines()[-1]}")
     texts, paths = {}, []
-    origin = f"working tree{', with ' + str(patch) if patch else ''}"
     for source in sources:
         path = copy_root / source
         texts[source] = path.read_text()
@@ -313,6 +417,20 @@ def current_sources(top, out, patch):
                         + rename_identifiers(texts[source], {top: top + "_new"}))
         paths.append(path)
     return paths, texts
+
+
+def overflow_signals(texts, commit):
+    """The release's control registers must hold every signal the overflow rule reads."""
+    holders = [text for text in texts.values() if "prf_ctl" in declared_modules(text)]
+    if len(holders) != 1:
+        raise InputError(f"{commit} declares module prf_ctl {len(holders)} times")
+    code = strip_comments(holders[0])
+    missing = [name for name in OVERFLOW_SIGNALS if not re.search(r"\b" + name + r"\b", code)]
+    if missing:
+        raise InputError(f"prf_ctl of {commit} has no {', '.join(missing)}, which the overflow rule reads")
+    code = strip_comments(top_text(texts, "prf", commit))
+    if not re.search(r"\bprf_ctl\s+ctl\b", code) or not all(re.search(rf"\b{name}\b", code) for name in ("ctl_clk", "ctl_rst")):
+        raise InputError(f"prf of {commit} has no instance ctl of prf_ctl, no ctl_clk or no ctl_rst")
 
 
 def top_text(texts, top, where):
@@ -342,29 +460,83 @@ def simulate(simulator, bench_files, file_list_path, plusargs, work, limit):
     return status, time.monotonic() - start, log_path
 
 
-def judge(name, status, seconds, log_path):
+def allowed_differences(text):
+    """Reads that show the overflow bit on the new side alone, each checked again here."""
+    reads, wrong = {}, []
+    pattern = rf"^DIFF ALLOWED axi_rdata\[{OVERFLOW_BIT}\] in cycle (\d+): read (\d+) of 0x(\w+), new (\w+), release (\w+)$"
+    for cycle, read, address, new, release in re.findall(pattern, text, re.M):
+        try:
+            new_value, release_value, address_value = int(new, 16), int(release, 16), int(address, 16)
+        except ValueError:
+            wrong.append(f"read {read} in cycle {cycle} carries unknown bits (new {new}, release {release})")
+            continue
+        if address_value != OVERFLOW_ADDRESS or new_value ^ release_value != 1 << OVERFLOW_BIT \
+                or not new_value >> OVERFLOW_BIT & 1:
+            wrong.append(f"read {read} of 0x{address} in cycle {cycle}: new {new}, release {release}")
+            continue
+        entry = reads.setdefault(int(read), {"first": int(cycle), "last": int(cycle), "cycles": 0,
+                                             "address": address_value, "values": set()})
+        entry["last"] = int(cycle)
+        entry["cycles"] += 1
+        entry["values"].add((new, release))
+    return reads, wrong
+
+
+def judge(name, status, seconds, log_path, overflow):
     text = log_path.read_text(errors="replace")
     mismatches = re.findall(r"^DIFF MISMATCH (\w+) in cycle (\d+): new (\S+), release (\S+)$", text, re.M)
     compared = re.search(r"^DIFF compared (\d+) cycles from cycle (\d+)$", text, re.M)
     bench = re.findall(r"^BENCH (PASS|FAIL)$", text, re.M)
     errors = [line for line in text.splitlines() if re.match(r"\s*(ERROR|FATAL|Error|%Error)\b", line)]
+    reads, wrong = allowed_differences(text)
+    counts = re.search(r"^DIFF reads (\d+), of 0x\w+ (\d+), with the overflow expected (\d+); cycles allowed (\d+)$",
+                       text, re.M)
     where = f"{seconds:.1f} s"
     if mismatches:
         port, cycle, new, release = mismatches[0]
         others = f", {len(mismatches) - 1} more ports" if len(mismatches) > 1 else ""
-        return False, f"FAIL run/{name} mismatch at {port} in cycle {cycle}: new {new}, release {release}{others} ({where})"
+        expected = re.search(r"^DIFF EXPECTED (.*)$", text, re.M)
+        because = f"; {expected.group(1)}" if expected else ""
+        return False, f"FAIL run/{name} mismatch at {port} in cycle {cycle}: new {new}, release {release}{others}{because} ({where})", reads
+    if wrong:
+        return False, f"FAIL run/{name} allowed a difference that is not the overflow bit: {wrong[0]} ({where})", reads
+    if reads and not overflow:
+        return False, f"FAIL run/{name} reports allowed differences where none is allowed ({where})", reads
     if status is None:
-        return False, f"FAIL run/{name} timed out ({where})"
+        return False, f"FAIL run/{name} timed out ({where})", reads
     if not compared:
-        return False, f"FAIL run/{name} exit {status}, no comparison was reported ({where}); see {log_path}"
+        return False, f"FAIL run/{name} exit {status}, no comparison was reported ({where}); see {log_path}", reads
     if int(compared.group(1)) == 0:
-        return False, f"FAIL run/{name} exit {status}, no cycle was compared ({where})"
+        return False, f"FAIL run/{name} exit {status}, no cycle was compared ({where})", reads
+    if overflow and (not counts or int(counts.group(4)) != sum(read["cycles"] for read in reads.values())):
+        return False, f"FAIL run/{name} the allowed differences listed do not add up to the count of the run ({where})", reads
     if status != 0 or errors or bench != ["PASS"]:
         first = f", first error: {errors[0].strip()}" if errors else ""
         return False, (f"FAIL run/{name} exit {status}, bench {'/'.join(bench) or 'never ended'}{first}, "
-                       f"outputs equal in the {compared.group(1)} cycles compared ({where}); see {log_path}")
+                       f"outputs equal in the {compared.group(1)} cycles compared ({where}); see {log_path}"), reads
+    if overflow:
+        total, log_reads, expected = (int(counts.group(number)) for number in (1, 2, 3))
+        return True, (f"PASS run/{name} {compared.group(1)} cycles from cycle {compared.group(2)} equal but for "
+                      f"{counts.group(4)} allowed in {len(reads)} reads; {total} reads, {log_reads} of PARITY_LOG, "
+                      f"{expected} with the overflow expected; BENCH PASS ({where})"), reads
     return True, (f"PASS run/{name} {compared.group(1)} cycles equal from cycle {compared.group(2)}, "
-                  f"BENCH PASS ({where})")
+                  f"BENCH PASS ({where})"), reads
+
+
+# BENCH OF EACH SIDE
+# One bench drives both designs and checks one side's outputs against its
+# model; the other side is judged by the comparison alone. Bench, model and
+# macro model come from the new side's tree, for release 1.2 the copy with
+# eco/ applied. While that model is still 1.1's it knows no bit 30, so the
+# bench checks the 1.1 side and the 1.2 side is held to it but for the bit.
+# Once eco/ patches the model, the bench checks the 1.2 side, and the 1.1
+# side, which never shows the bit, is seen by the comparison only.
+def bench_side(choice, new_root, commit):
+    """The side whose outputs the bench checks against its model."""
+    if choice != "auto":
+        return choice
+    model = (new_root / BENCH_MODEL).read_text()
+    return "release" if model == git("show", f"{commit}:{BENCH_MODEL}") else "new"
 
 
 def main():
@@ -372,8 +544,17 @@ def main():
                                                  "comparing every output in every cycle.")
     parser.add_argument("--simulator", required=True, help="simulator command line; bench files, -f LIST and plusargs follow")
     parser.add_argument("--ref", default="4b99671", help="commit of the release")
+    parser.add_argument("--new-root", default=".",
+                        help="tree that holds the new side's rtl/files.f, bench, model and macro model (default: the "
+                             "working tree; build/eco/src for release 1.2)")
+    parser.add_argument("--overflow-bit", action="store_true",
+                        help=f"allow bit {OVERFLOW_BIT} of a PARITY_LOG read on the new side alone, where the "
+                             "release's parity log says it is set (release 1.2 against 1.1)")
+    parser.add_argument("--bench-watches", choices=["new", "release", "auto"], default="new",
+                        help="side whose outputs the bench checks against its model; auto takes the new side when "
+                             "its model differs from the release's, and the release otherwise")
     parser.add_argument("--out", default="build/diff/release")
-    parser.add_argument("--patch", help="apply this patch to the copies of the working tree's RTL first")
+    parser.add_argument("--patch", help="apply this patch to the copies of the new side's RTL first")
     parser.add_argument("--seeds", default="3 4 5 6 7 8 9 10", help="extra seeds of the random run")
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
     parser.add_argument("--only", help="run only these runs, by name, separated by spaces (names hold commas)")
@@ -381,9 +562,11 @@ def main():
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
+    new_root = Path(os.path.normpath(ROOT / args.new_root))
     design = json.loads((ROOT / "design.json").read_text())
     top = design["top"]
-    bench_files = design["bench"]["files"]
+    bench_files = [new_root / path for path in design["bench"]["files"]]
+    macro_model = new_root / "sim" / MACRO_MODEL.name
     runs = list(design["bench"]["plusargs"]) + [f"+test=random +seed={seed}" for seed in args.seeds.split()]
 
     # SOURCES
@@ -391,25 +574,36 @@ def main():
         commit = git("rev-parse", "--short", args.ref + "^{commit}").strip()
         head = git("rev-parse", "--short", "HEAD").strip()
         dirty = git("status", "--porcelain", "--", "rtl").strip()
-        for path in (MACRO_MODEL, CELL_MODELS):
+        if new_root != ROOT and ROOT not in new_root.parents:
+            raise InputError(f"{args.new_root} is not inside the checkout")
+        for path in bench_files + [macro_model, CELL_MODELS, new_root / "rtl" / "files.f"]:
             if not path.is_file():
                 raise InputError(f"no file {path}")
+        if new_root == ROOT:
+            origin = f"the working tree at {head} ({'with changes in rtl/' if dirty else 'rtl/ clean'})"
+        else:
+            origin = f"the copy in {new_root.relative_to(ROOT)}"
+        watched = bench_side(args.bench_watches, new_root, commit)
         if out.exists():
             shutil.rmtree(out)
         out.mkdir(parents=True)
         reference_paths, reference_texts, renamed = reference_sources(commit, out, "_ref")
-        new_paths, new_texts = current_sources(top, out, args.patch)
+        new_paths, new_texts = current_sources(top, out, args.patch, new_root,
+                                               origin + (f", with {args.patch}" if args.patch else ""))
         if top not in renamed:
             raise InputError(f"{commit} has no module {top}")
-        parameters, ports = module_header(top_text(new_texts, top, "the working tree's RTL"), top)
+        if args.overflow_bit:
+            overflow_signals(reference_texts, commit)
+        parameters, ports = module_header(top_text(new_texts, top, "the new side's RTL"), top)
         ref_parameters, ref_ports = module_header(top_text(reference_texts, top, commit), top)
         if sorted(ports, key=lambda port: port[2]) != sorted(ref_ports, key=lambda port: port[2]):
             ours, theirs = set(ports), set(ref_ports)
             changed = sorted(port[2] for port in ours ^ theirs)
             raise InputError(f"the ports of {top} differ from {commit} at {', '.join(changed)}")
-        mirror = FAULT_FLAG in MACRO_MODEL.read_text()
+        mirror = FAULT_FLAG in macro_model.read_text()
         generated = out / f"{top}_release_diff.sv"
-        generated.write_text(top_module(top, parameters, ports, renamed[top], ref_parameters, commit, mirror))
+        generated.write_text(top_module(top, parameters, ports, renamed[top], ref_parameters, commit, mirror,
+                                        watched, args.overflow_bit, origin))
     except (InputError, OSError) as error:
         print(f"ERROR {error}")
         print("RESULT FAIL")
@@ -417,13 +611,18 @@ def main():
 
     list_path = out / "files.f"
     list_path.write_text("\n".join([str(path) for path in reference_paths + new_paths]
-                                   + [str(generated), str(MACRO_MODEL), f"-v {CELL_MODELS}"]) + "\n")
-    state = "with changes in rtl/" if dirty else "rtl/ clean"
+                                   + [str(generated), str(macro_model), f"-v {CELL_MODELS}"]) + "\n")
     print(f"note: release {commit} ({len(reference_paths)} files, {len(renamed)} modules renamed with _ref) "
-          f"beside the working tree at {head} ({state}){', patched with ' + args.patch if args.patch else ''}")
+          f"beside {origin}{', patched with ' + args.patch if args.patch else ''}")
+    bench_origin = "the working tree" if new_root == ROOT else str(new_root.relative_to(ROOT))
+    print(f"note: bench and model from {bench_origin}, checking the "
+          f"{'release' if watched == 'release' else 'new side'} against the model")
     outputs = [name for direction, _, name in ports if direction == "output"]
     print(f"note: {len(outputs)} outputs of {top} compared at every rising clk edge once both domains are out of reset"
           f"{'; corruptions armed by the bench reach both designs' if mirror else ''}")
+    if args.overflow_bit:
+        print(f"note: allowed only: axi_rdata[{OVERFLOW_BIT}] set on the new side alone in the data beat of a read "
+              f"of 0x{OVERFLOW_ADDRESS:03x} that the release's parity log says overflowed; there it must be set")
 
     # SIMULATIONS
     if args.only:
@@ -441,10 +640,28 @@ def main():
 
     # VERDICT
     passed = 0
+    listed = []
     for name, status, seconds, log_path in results:
-        good, line = judge(name, status, seconds, log_path)
+        good, line, reads = judge(name, status, seconds, log_path, args.overflow_bit)
         passed += good
         print(line)
+        listed += [(name, number, read) for number, read in sorted(reads.items())]
+
+    # ALLOWED DIFFERENCES
+    if args.overflow_bit:
+        for name, number, read in listed:
+            cycles = f"cycle {read['first']}" if read["first"] == read["last"] else f"cycles {read['first']} to {read['last']}"
+            values = "; ".join(f"new {new}, release {release}" for new, release in sorted(read["values"]))
+            print(f"ALLOWED run/{name} {cycles}: read {number} of 0x{read['address']:03x}, {values}")
+        counted = {}
+        for name, _, read in listed:
+            counted.setdefault(name, [0, 0])
+            counted[name][0] += 1
+            counted[name][1] += read["cycles"]
+        for name, _, _, log_path in results:
+            reads, cycles = counted.get(name, [0, 0])
+            cases = re.search(r"^DIFF overflow cases: (.*)$", log_path.read_text(errors="replace"), re.M)
+            print(f"allowed run/{name} {reads} reads, {cycles} cycles; {cases.group(1) if cases else 'no cases reported'}")
     print(f"note: {len(results)} runs in {time.monotonic() - start:.0f} s wall time, {args.jobs} at once; logs in {out / 'runs'}")
     print(f"{passed} passed, {len(results) - passed} failed")
     verdict = "PASS" if passed == len(results) else "FAIL"
