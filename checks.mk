@@ -11,7 +11,7 @@ CHECK_SDC ?= constraints/prf_func.sdc
 CHECK_RTL ?= rtl/files.f
 
 .PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases \
-  diff-1.0 diff-1.0-case
+  diff-1.0 diff-1.0-case diff-1.1 diff-1.1-case
 
 CHECK_TARGETS = check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
 
@@ -113,4 +113,34 @@ diff-1.0-case:
 	if grep -q '^PASS run/' $(CHECKS_OUT)/cases/diff_1.0_scan_out_bit.log; then \
 	  grep '^PASS run/' $(CHECKS_OUT)/cases/diff_1.0_scan_out_bit.log; echo "case diff_1.0_scan_out_bit: runs passed"; failed=1; \
 	fi; \
+	exit $$failed
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# Release 1.2 is the copy under build/eco/src, with every patch in eco/, and
+# release 1.1 is the RTL of its release commit. They must agree at every
+# output in every cycle, except bit 30 of a PARITY_LOG read, which the 1.2
+# side alone shows where 1.1's parity log has missed an error since its last
+# clear, and must show there. The bench and model come from the copy too.
+# While eco/ leaves the model as 1.1's, the bench checks the 1.1 side, whose
+# model does not know the new bit; once the model is patched, the 1.2 side.
+DIFF_1_1_RELEASE ?= 74545a1
+DIFF_1_1_SOURCES = build/eco/src
+release_diff_1_1 = python3 scripts/release_diff.py --ref $(DIFF_1_1_RELEASE) --new-root $(DIFF_1_1_SOURCES) \
+  --overflow-bit --bench-watches auto --seeds '$(DIFF_SEEDS)' --simulator '$(RELEASE_DIFF_SIMULATOR)' \
+  --jobs $(RELEASE_DIFF_JOBS)
+
+diff-1.1:
+	@$(MAKE) --no-print-directory eco-sources > /dev/null
+	@$(call check_run,diff_1.1,$(release_diff_1_1) --out $(CHECKS_OUT)/diff_1.1)
+
+# Two copies of release 1.2 that each show the overflow bit once more than
+# specified must fail the parity run at axi_rdata: one sets bit 29 of
+# PARITY_LOG with it, the other sets bit 30 of PARITY_COUNT.
+diff-1.1-case:
+	@$(MAKE) --no-print-directory eco-sources > /dev/null
+	@failed=0; \
+	$(call expect_fail,diff_1.1_overflow_bit_29,^FAIL run/test=parity mismatch at axi_rdata ,$(release_diff_1_1) \
+	  --only test=parity --patch tests/cases/diff_1.1_overflow_bit_29.patch --out $(CHECKS_OUT)/cases/diff_1.1_bit_29); \
+	$(call expect_fail,diff_1.1_overflow_on_count,^FAIL run/test=parity mismatch at axi_rdata ,$(release_diff_1_1) \
+	  --only test=parity --patch tests/cases/diff_1.1_overflow_on_count.patch --out $(CHECKS_OUT)/cases/diff_1.1_count); \
 	exit $$failed
