@@ -22,8 +22,8 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@sha256sum $(INPUTS_eco_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The copy is made afresh whenever a patch or a frozen source changes, and
-# the stamp is kept outside it.
+# The copy under src/ is made afresh whenever a patch or a frozen source
+# changes; the synthesis and layout beside it stay.
 $(ECO_DIR)/design.json: $(ECO_STAMPS)/sources.sum
 	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
 

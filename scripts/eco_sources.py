@@ -29,9 +29,9 @@ def main():
     if out.is_absolute():
         sys.exit("eco_sources: --out must be relative to the project's root")
     target = ROOT / out
-    if target.exists():
-        shutil.rmtree(target)
     src = target / "src"
+    if src.exists():
+        shutil.rmtree(src)
     for folder in COPIED:
         shutil.copytree(ROOT / folder, src / folder)
 
