@@ -1,0 +1,92 @@
+// The rising-input setup at axi_bready, cut out of the routed block (release
+// 1.1, hand-off netlist) with the instance and net names it has there: the
+// path from axi_bready to ctl.bresp_q[1], the clock through the control clock
+// gate, the control reset synchronizer with its first stage tied high, and the
+// ready output that the synchronized reset gates. Nets without a driver stand
+// for block logic that the difference does not need; they carry no arrival.
+module bready_view (bvalid_scan_in, ctl_gate_en, axi_bready, clk, ctl_rst_n, ctl_gate_scan, scan_en, sync_set_n, axi_awready);
+  input bvalid_scan_in;
+  input ctl_gate_en;
+  input axi_bready;
+  input clk;
+  input ctl_rst_n;
+  input ctl_gate_scan;
+  input scan_en;
+  input sync_set_n;
+  output axi_awready;
+  wire _003308_;
+  wire _003869_;
+  wire _004614_;
+  wire _004615_;
+  wire _004638_;
+  wire _004678_;
+  wire _008213_;
+  wire _011071_;
+  wire _012974_;
+  wire _013028_;
+  wire _014957_;
+  wire _025294_;
+  wire _025295_;
+  wire _025297_;
+  wire _032284_;
+  wire _032331_;
+  wire _032333_;
+  wire _033168_;
+  wire _041825_;
+  wire _041853_;
+  wire _041854_;
+  wire clknet_0__008213_;
+  wire clknet_leaf_0__008213_;
+  wire clknet_leaf_2__008213_;
+  wire clock_feed_0;
+  wire clock_feed_1;
+  wire clock_tap_gate_0;
+  wire clock_tap_gate_0_delay21108;
+  wire clock_tap_gate_0_delay35007;
+  wire net11697;
+  wire net2581;
+  wire net29757;
+  wire net3501;
+  wire net3502;
+  wire net3503;
+  wire net3504;
+  wire net35171;
+  wire net3746;
+  wire net4;
+  wire net4136;
+  wire net6636;
+
+  INVx1_ASAP7_75t_R _075193_ (.Y(_013028_), .A(net2581));
+  AND2x2_ASAP7_75t_R _087740_ (.Y(_025294_), .A(_011071_), .B(_003869_));
+  INVx1_ASAP7_75t_R _087741_ (.Y(_025295_), .A(_025294_));
+  OR3x1_ASAP7_75t_R _094725_ (.Y(_032284_), .A(_004614_), .B(_004615_), .C(net3503));
+  AOI21x1_ASAP7_75t_R _094771_ (.Y(_032331_), .A1(_013028_), .A2(net35171), .B(_025297_));
+  INVx1_ASAP7_75t_R _094773_ (.Y(_032333_), .A(_032331_));
+  AND4x1_ASAP7_75t_R _104042_ (.Y(_041853_), .A(net6636), .B(_032333_), .C(_033168_), .D(net3746));
+  AO21x1_ASAP7_75t_R _104043_ (.Y(_041854_), .A1(_012974_), .A2(_032331_), .B(_041853_));
+  DFFASRHQNx1_ASAP7_75t_R clocks_ctl_sync_second_q__DFF_PN0_ (.QN(_003869_), .CLK(clknet_leaf_0__008213_), .D(_014957_), .RESETN(ctl_rst_n), .SETN(sync_set_n));
+  SDFHx1_ASAP7_75t_R ctl_bresp_q_1___DFFE_PP_ (.QN(_003308_), .CLK(clknet_leaf_2__008213_), .D(_041854_), .SE(scan_en), .SI(_004614_));
+  SDFHx1_ASAP7_75t_R ctl_bvalid_q__DFFE_PP_ (.QN(_004638_), .CLK(clknet_leaf_2__008213_), .D(_041825_), .SE(scan_en), .SI(bvalid_scan_in));
+  BUFx2_ASAP7_75t_R hold37948 (.Y(net29757), .A(net11697));
+  BUFx2_ASAP7_75t_R hold46888 (.Y(net35171), .A(net29757));
+  BUFx2_ASAP7_75t_R input11697 (.Y(net11697), .A(axi_bready));
+  BUFx2_ASAP7_75t_R rebuffer2581 (.Y(net2581), .A(_004638_));
+  BUFx2_ASAP7_75t_R rebuffer3501 (.Y(net3501), .A(_025295_));
+  INVx1_ASAP7_75t_R rebuffer3503 (.Y(net3503), .A(net3501));
+  INVx1_ASAP7_75t_R rebuffer3504 (.Y(net3504), .A(net3503));
+  INVx1_ASAP7_75t_R rebuffer3746 (.Y(net3746), .A(_032284_));
+  OAI21x1_ASAP7_75t_R remap16353 (.Y(_025297_), .A1(_004615_), .A2(_004614_), .B(net3504));
+  BUFx12f_ASAP7_75t_L clkbuf_leaf_2__008213_ (.Y(clknet_leaf_2__008213_), .A(clknet_0__008213_));
+  BUFx12f_ASAP7_75t_L clkbuf_0__008213_ (.Y(clknet_0__008213_), .A(_008213_));
+  ICGx1_ASAP7_75t_R clocks_ctl_gate_gate (.GCLK(_008213_), .CLK(clock_tap_gate_0), .ENA(ctl_gate_en), .SE(ctl_gate_scan));
+  BUFx4_ASAP7_75t_L clock_tap_gate_0_buf (.Y(clock_tap_gate_0), .A(clock_tap_gate_0_delay35007));
+  BUFx16f_ASAP7_75t_L clock_feed_1_buf (.Y(clock_feed_1), .A(clock_feed_0));
+  BUFx2_ASAP7_75t_R clock_tap_gate_0_delay_buf46724 (.Y(clock_tap_gate_0_delay35007), .A(clock_tap_gate_0_delay21108));
+  BUFx16f_ASAP7_75t_L clock_feed_0_buf (.Y(clock_feed_0), .A(clk));
+  BUFx2_ASAP7_75t_R clock_tap_gate_0_delay_buf24674 (.Y(clock_tap_gate_0_delay21108), .A(clock_feed_1));
+  AND3x1_ASAP7_75t_R _087779_ (.A(net2581), .B(_004614_), .C(net3502), .Y(net4136));
+  BUFx2_ASAP7_75t_R output12058 (.A(net4136), .Y(axi_awready));
+  TIEHIx1_ASAP7_75t_R clocks_ctl_sync_first_tie (.H(net4));
+  DFFASRHQNx1_ASAP7_75t_R clocks_ctl_sync_first_q (.CLK(clknet_leaf_0__008213_), .D(net4), .QN(_004678_), .RESETN(ctl_rst_n), .SETN(sync_set_n));
+  INVx1_ASAP7_75t_R _077230_ (.A(_004678_), .Y(_014957_));
+endmodule
