@@ -311,6 +311,25 @@ than 30 ps of setup slack. They read the setup of a rising ``axi_bready``
 hand-off's readback reports as a failure. Flat timing of the routed netlist
 with its SPEF is the reference where the two differ.
 
+The axi_bready setup in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pessimistic figure at ``axi_bready`` comes from the tool that writes the
+views, not from the constraints or from ``flow/handoff.tcl``. A cut of 33
+cells of the hand-off netlist (tests/cases/bready_view) shows it with
+nothing but the clock: its view asks 4.07 ps more rising setup than flat
+timing at SS, 2.65 ps at TT and 1.92 ps at FF, and the falling edge agrees
+within 0.2 ps. The difference needs the first stage of the control reset
+synchronizer with its D tied high, the synchronized reset reaching
+``axi_awready`` and the same reset reaching a side input of the path to
+``ctl.bresp_q[1]``. With that stage tied low, or without the output buffer
+of ``axi_awready``, the view agrees with flat timing, and flat timing is the
+same in every variant. On the whole block, the same swap to a tie-low cell
+brings the SS view's figure to flat timing within 0.01 ps. The block needs
+its tie high, so nothing in the block or its constraints is to change. The
+view errs on the safe side, and flat timing remains the reference for this
+port.
+
 Open items
 ----------
 
