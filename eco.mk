@@ -61,3 +61,14 @@ $(ECO_LAYOUT)/final.gds: scripts/merge_gds.py $(ECO_LAYOUT)/final.def
 	python3 scripts/merge_gds.py --def $(ECO_LAYOUT)/final.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(GDS_FILES) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# UNITS PICTURE OF THE ECO
+# 1.2's routed layout by unit, with a ring round each cell that the ECO added
+ECO_MARKED = ctl.log_overflow* ctl.eco_* eco_overflow_hold*
+.PHONY: eco-picture
+eco-picture: runs/pictures/layout-units-1.2.png
+
+runs/pictures/layout-units-1.2.png: scripts/layout_units.py $(ECO_LAYOUT)/final.def
+	python3 scripts/layout_units.py --def $(ECO_LAYOUT)/final.def --lef $(SC_LEF) $(MACRO_LEF) \
+	  --title '$(DESIGN_NAME) release 1.2, routed ECO layout' --def-name $(ECO_LAYOUT)/final.def \
+	  --commit $$(git rev-parse --short=7 HEAD) --mark $(ECO_MARKED) --mark-label 'cells added by the ECO' -o $@

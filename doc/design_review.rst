@@ -485,3 +485,40 @@ first seven cycles after reset and 12 entries, which reach the first two
 groups of the predecode, and the simulator check covers the others. The copy
 engines were compared with equal registers, not from reset. Only the default
 of 48 entries was simulated.
+
+Release 1.2
+-----------
+
+Row E1 is the one change of release 1.2, made as an ECO on release 1.1's
+routed database (plan, 'Release 1.2: parity log overflow by ECO'). Each of
+its cases is tested at the pins inside the existing runs of the bench of
+release 1.2 (``eco/bench.patch``), at the cycles that run 20's record gives
+for seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software reads ``PARITY_LOG`` and ``PARITY_COUNT`` in two transfers,
+       an error can land between them, and ``PARITY_COUNT`` is cleared on
+       its own, so software cannot tell whether the logged error is the only
+       one since it last cleared the log.
+     - moderate
+     - ``PARITY_LOG`` bit 30 ``overflow`` ('Parity log overflow'): set when
+       an erroneous record lands and the log does not capture it (log
+       already valid, or lane 1 beside lane 0); cleared with bit 31 and by a
+       core reset, kept by a control reset; a write of bit 30 alone, an
+       error in the clear's cycle and a dropped record change nothing.
+     - parity: both lanes with the log empty and full, one error with the
+       log full, a dropped record, a write of bit 30 alone, an error in the
+       clear's cycle; reset: a control reset alone and a core reset alone
+       with the bit set, a read during a core reset; four-state reset run
+       (bit 30 known after each reset); differential run against 1.1
+       (``make -f checks.mk diff-1.1``); equivalence of the ECO netlist with
+       the patched RTL (sign-off, ``signoff/prf_eco.toml``)

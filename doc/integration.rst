@@ -330,6 +330,30 @@ its tie high, so nothing in the block or its constraints is to change. The
 view errs on the safe side, and flat timing remains the reference for this
 port.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one change: ``PARITY_LOG`` bit 30, the
+overflow bit (interface specification, 'Parity log overflow'). At the pins
+only ``axi_rdata[30]`` differs, on reads of address 0x010 while the bit is
+set; ports, pin shapes and places, outline, bumps and every other register
+are as in 1.1, and so are the clocks, modes and port budgets. The views of
+1.2 replace those of 1.1 as a set (``build/handoff``, its manifest naming
+the commit); the abstract has the same pins.
+
+The change is an ECO on 1.1's routed database: one scan flop and four gates
+in free sites, no placed cell moved, 14 nets routed again (plan, 'Release
+1.2: parity log overflow by ECO'). The 1.1 base holds no spare cells, so
+the ECO adds cells and uses every layer from the cells up, with the base
+layers, M1 and the vias of the new cells all changed: had 1.1 been taped
+out, this change would need new masks for every layer. A fix after tapeout
+on metal alone needs spare gates and flops placed in the base beforehand
+(tied off and kept from the tree builder, as the plan's ECO notes say), or
+gate-array filler cells that metal can turn into logic. The kit's standard
+cell libraries list no gate-array cell, so spare cells would have to be
+added to a later base. The new flop is on the scan chain of log_valid, which
+is one flop longer; the other 15 chains are unchanged.
+
 Open items
 ----------
 

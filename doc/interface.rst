@@ -397,7 +397,8 @@ read, ``PARITY_LOG`` captures the first error to land (lane 0 first when both
 lanes land in one cycle, see `Registers`_), ``PARITY_COUNT`` counts every
 error that lands, and ``rob_parity_error`` is high for one cycle after each
 cycle in which an erroneous record lands. A dropped record with an error is
-neither logged nor counted.
+neither logged nor counted. From release 1.2 an error that lands and is not
+captured sets ``PARITY_LOG``'s overflow bit (`Parity log overflow`_).
 
 Wakes
 ^^^^^
@@ -482,8 +483,9 @@ low. An unmapped address answers OKAY, reads 0 and ignores writes.
      - ``PARITY_LOG``
      - RO, W1C
      - core
-     - bit 31 valid; bits 21:16 former L1 name; bits 12:8 logical name; bits
-       5:0 slot; writing 1 to bit 31 clears it
+     - bit 31 valid; bit 30 overflow (from release 1.2); bits 21:16 former
+       L1 name; bits 12:8 logical name; bits 5:0 slot; writing 1 to bit 31
+       clears bits 31 and 30
    * - 0x014
      - ``PARITY_COUNT``
      - RO, write clears
@@ -507,6 +509,44 @@ in the cycle between is lost.
 
 While the core domain is in reset, a read of a core-domain register answers
 SLVERR with data 0 and a write to one answers SLVERR and has no effect.
+
+Parity log overflow
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, ``PARITY_LOG`` bit 30 (``overflow``, read-only) tells
+software whether the logged error is the only one since it last cleared the
+log. The bit is set at the end of a core cycle in which an erroneous record
+lands and the log does not capture it: bit 31 was already set, or both lanes
+landed erroneous records in that cycle, when lane 0 is captured and lane 1
+sets bit 30. Release 1.1 reads the bit as 0. Every other bit, register, port
+and cycle is as in release 1.1. The cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - both lanes land erroneous records in one cycle, log empty
+     - lane 0 is captured and bit 30 is set in the same cycle
+   * - both lanes land erroneous records in one cycle, log full
+     - the log keeps its record and bit 30 is set
+   * - one erroneous record lands with the log full
+     - bit 30 is set
+   * - an erroneous record lands in the cycle in which a clear takes effect
+     - lost to bit 30 as to the log: both read 0 afterwards
+   * - a dropped record with an error
+     - sets nothing, as it is neither logged nor counted
+   * - write of 1 to bit 31
+     - clears bits 31 and 30 at the same ``clk`` edge
+   * - write with bit 30 set and bit 31 clear
+     - changes nothing
+   * - core reset alone with bit 30 set
+     - clears bit 30
+   * - control reset alone with bit 30 set
+     - leaves bit 30 set
+   * - read during a core reset
+     - SLVERR with data 0, as for every core-domain register
 
 Resets
 ------

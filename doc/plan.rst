@@ -1332,3 +1332,139 @@ with the cell count over the estimate as its reason (run 12 and `Copy engine
 and usage rows in release 1.1`_). Pins, per-cycle rates, the flush limit,
 the register map, the scan structure, the clocks and the outline do not
 change, and the locked testbench judges the release unchanged.
+
+Release 1.2: parity log overflow by ECO
+---------------------------------------
+
+Release 1.2 adds ``PARITY_LOG`` bit 30 (`Parity log overflow` in the
+interface specification) and changes nothing else. Release 1.1's views are
+with chip integration, so the change is an ECO on 1.1's routed database
+(``final.def`` 0f18709e), which stays as built: ``make`` still rebuilds it
+from 1.1's sources, and the ECO stage (``flow/overflow_eco.tcl``,
+``make eco-layout``) changes a copy of it. The RTL, model and bench changes
+are patches in ``eco/`` that ``make eco-sources`` applies to a copy of the
+sources under ``build/eco/src``; the patched RTL is synthesized again as the
+reference for equivalence (``make eco-synth``, 69,042 cells, one register
+more than 1.1's netlist).
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The synthesized RTL gives the new register its name,
+``ctl.log_overflow$_SDFFE_PP0P_``. Rather than copy the cones of the patched
+netlist, the ECO joins nets that 1.1's netlist already has, which the stage
+checks against their drivers before it changes anything:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net in 1.1
+     - What it carries, and where it was found
+   * - ``_013722_``
+     - log_valid, the inverter of the flop's QN that feeds its next state
+       (OA21 ``_120810_`` A1)
+   * - ``_058863_``
+     - an erroneous record lands on either lane (``_120810_`` A2)
+   * - ``_026945_``
+     - neither a core reset nor a clear of the log (``_120810_`` B)
+   * - ``_058861_``
+     - both lanes land erroneous records, the parity counter's AND of the
+       two lanes (``_120788_``)
+   * - ``_013076_``
+     - bit 30 of the read multiplexer ahead of ``rdata_q[30]`` (``_075241_``)
+   * - ``_013051_``
+     - the decode of address 0x010, the term that reads log_valid into
+       ``rdata_q[31]`` (``_075216_``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell added
+     - Type
+     - Function
+   * - ``ctl.log_overflow$_SDFFE_PP0P_``
+     - SDFHx1 (RVT)
+     - the overflow bit; clock leaf and scan enable of log_valid, stitched
+       into log_valid's chain just ahead of it
+   * - ``ctl.eco_overflow_inv``
+     - INVx1
+     - overflow from the flop's QN
+   * - ``ctl.eco_overflow_set``
+     - AO21x1
+     - log_valid and an error, or both lanes in error
+   * - ``ctl.eco_overflow_next``
+     - OA21x2
+     - (overflow or set) and neither reset nor clear
+   * - ``ctl.eco_read_30``
+     - AO21x1
+     - address 0x010 and overflow, or 1.1's bit 30, into the AO32 of
+       ``rdata_q[30]`` in place of ``_013076_``
+
+The chain that holds log_valid grows by one flop; every other chain is as in
+1.1. Equivalence with the resynthesized RTL is sign-off's (``equiv`` of
+``signoff/prf_eco.toml``); the ``rtl`` check compares the netlist with the
+patched Verilog.
+
+Placement, routing and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell takes the run of fillers nearest the middle of the pins it
+joins; the fillers under it go, no placed cell moves, and the rest of each run
+is filled again (prefix ``ECO_FILLER_``). Hold on the four new path ends is
+timed on estimated wires, and a delay buffer is added in front of any end
+below the ECO's 15 ps margin at FF. Every net that the change rewires loses
+its wires and is routed again with 1.1's routing around it, on every layer
+from M2 to M7: the base has no spare cells, so the change is not a metal-only
+one.
+
+The paths that the ECO touches, and their slack in 1.1 at SS (setup) and FF
+(hold) in the flow's timing of 1.1's extracted wires (the report
+``build/eco/layout/reports/overflow_eco.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - Setup, ps
+     - Hold, ps
+     - Why it is touched
+   * - ``_120810_/A2`` (any error)
+     - 90.7
+     - 68.1
+     - one more load, for the set term
+   * - ``_120788_/Y`` (both lanes)
+     - 59.2
+     - 93.1
+     - one more load
+   * - ``_120810_/B`` (not reset or clear)
+     - 360.9
+     - 66.5
+     - one more load
+   * - ``_120810_/A1`` (log_valid)
+     - 708.5
+     - 64.0
+     - one more load
+   * - ``_075241_/Y`` (read bit 30)
+     - 795.3
+     - 55.5
+     - one gate more to ``rdata_q[30]``
+   * - ``_075216_/Y`` (address 0x010)
+     - 1,451.7
+     - 147.2
+     - one more load
+   * - ``ctl.log_valid/SI``
+     - 956.5
+     - 20.2
+     - the chain now reaches it from the new flop
+
+The plan's counts, which ``signoff/prf_eco.toml`` holds as goals: no start
+cell moved; five cells added and at most four hold buffers; at most 40
+fillers removed (27 in the ECO as built, 13 of them under the flop) and the
+new fillers of the runs' rests (7 as built); at most 40 nets routed again
+(the 14 that the change rewires, five of them new, the clock leaf
+``clknet_leaf_7_clock_tap_6`` and the scan enable ``net5666`` among them,
+and any that the router moves beside them). The ECO's ``[frozen]`` table
+keeps ports, pin shapes and order, outline, placement and clock tree, with
+fillers and the new flop as its exceptions.

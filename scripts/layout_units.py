@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -27,7 +28,7 @@ MACRO_UNITS = {"l2": ("L2 macros", 0xe89090), "rename": ("checkpoint macros", 0x
 PREFIXES = {"bank": "bank", "usage": "usage", "rename": "rename", "copy": "copy", "l2": "l2",
             "ctl": "control", "clocks": "control"}
 CLOCK_CELL = re.compile(r"^(clkbuf_|clock_|CTS_)")
-SKIPPED = re.compile(r"^(FILLER|TAP|PHY_)")
+SKIPPED = re.compile(r"^(FILLER|ECO_FILLER|TAP|PHY_)")
 CLOCK_PINS = {"CLK", "GCLK", "rclk", "wclk"}
 # Nets this wide are clock, reset, scan enable or select trees, which would
 # join every unit to every other.
@@ -191,6 +192,8 @@ def main():
     parser.add_argument("--def-name", help="the DEF as the caption names it, such as its path in the build (default: the path given)")
     parser.add_argument("--commit", help="the commit that built the DEF, named in the caption")
     parser.add_argument("--counts", help="write the cells of each unit to this file")
+    parser.add_argument("--mark", nargs="+", default=[], help="name patterns of cells to ring, such as an ECO's new cells")
+    parser.add_argument("--mark-label", default="marked cells", help="legend text of the ringed cells")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -228,6 +231,7 @@ def main():
     layer("die", 0xffffff, 0x000000, width=2, dither=1)
     layer("pins", PIN_COLOUR, PIN_COLOUR)
     layer("text", 0x000000, 0x000000)
+    layer("mark", 0xff0000, 0xff0000, width=3, dither=1, transparent=True)
 
     counts = Counter()
     for name, (master, x, y, orient) in cells.items():
@@ -240,6 +244,18 @@ def main():
 
     x0, y0, x1, y1 = die
     top.shapes(layers["die"]).insert(db.DBox(x0, y0, x1, y1))
+
+    # MARKED CELLS
+    # A ring several microns across round each, since a cell is a few
+    # pixels wide at the picture's scale.
+    marked = sorted(name for name in cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.mark))
+    if args.mark and not marked:
+        print(f"ERROR no cell matches {' '.join(args.mark)}")
+        return 1
+    ring = 3.0
+    for name in marked:
+        box = footprint(sizes, *cells[name])
+        top.shapes(layers["mark"]).insert(db.DBox(box.left - ring, box.bottom - ring, box.right + ring, box.top + ring))
 
     # Each pin is a tick outside its edge, long enough to show at the
     # picture's scale, where the pin itself is smaller than a pixel.
@@ -306,6 +322,11 @@ def main():
         what = "macros" if key.startswith("macro_") else "cells"
         text(f"{legend_text}: {counts[key]} {what}", left + text_height * 2.2, bottom)
     rows = (len(legend) + 3) // 4
+    if marked:
+        bottom = top_y - (rows + 1) * row_height
+        top.shapes(layers["mark"]).insert(db.DBox(x0, bottom, x0 + text_height * 1.6, bottom + text_height))
+        text(f"{args.mark_label}: {len(marked)} ({', '.join(marked)})", x0 + text_height * 2.2, bottom)
+        rows += 1
     text("cells without a module path in their name are given the unit of the nearest named cell in the netlist",
          x0, top_y - rows * row_height - row_height)
 
