@@ -134,5 +134,5 @@ build/views/fakeregfile_32x46.lib: scripts/lib_power_view.py $(MACRO_LIB)
 
 clean-flow:
 	rm -rf $(BUILD)
-include flow/backend.mk
 include eco.mk
+include flow/backend.mk

@@ -83,10 +83,10 @@ HANDOFF_CORNERS = ss tt ff
 LIB_FILES_ss = $(SLOW_LIB_FILES)
 LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 LIB_FILES_ff = $(FAST_LIB_FILES)
-# Drop maps of each rail, PREFIX then the net, from sign-off run 16 on the
-# layout of release 1.1 (runs/16-signoff-1.1.rst)
-HANDOFF_IR_RUN = 16
-HANDOFF_IR_PREFIX = runs/pictures/ir-5-
+# Drop maps of each rail, PREFIX then the net, from sign-off run 20 on the
+# ECO layout of release 1.2 (runs/20-signoff-1.2.rst)
+HANDOFF_IR_RUN = 20
+HANDOFF_IR_PREFIX = runs/pictures/ir-1.2-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
@@ -182,6 +182,14 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 	  --title '$(DESIGN_NAME), routed layout' --commit $$(git rev-parse --short=7 HEAD) -o $@
 
 # HAND-OFF
+# The hand-off is of the current release, 1.2: the ECO's database, with the
+# sources of eco/ for the workload run and the ECO's last timing report for
+# the readback. HANDOFF_LAYOUT=$(BUILD) with HANDOFF_DESIGN=design.json and
+# HANDOFF_FLOW_REPORT=$(BUILD)/reports/eco_timing.rpt hands off 1.1.
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+HANDOFF_DESIGN ?= $(ECO_DIR)/design.json
+HANDOFF_FLOW_REPORT ?= $(ECO_LAYOUT)/reports/overflow_eco.rpt
+
 # The layout stages' stamps and logs stay in the layout's build folder, and
 # the hand-off keeps its own, so that views can be written from a layout
 # that another build folder holds without writing into it.
@@ -192,13 +200,13 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v \
 handoff: $(HANDOFF)/manifest.tsv
 
 $(HANDOFF)/manifest.tsv: scripts/handoff_manifest.py $(HANDOFF_VIEWS)
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --exclude work --layout $(BUILD)/final.odb \
-	  --source $(DESIGN_NAME).odb=$(BUILD)/final.odb --source $(DESIGN_NAME).def=$(BUILD)/final.def \
-	  --source $(DESIGN_NAME).gds=$(BUILD)/final.gds \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --exclude work --layout $(HANDOFF_LAYOUT)/final.odb \
+	  --source $(DESIGN_NAME).odb=$(HANDOFF_LAYOUT)/final.odb --source $(DESIGN_NAME).def=$(HANDOFF_LAYOUT)/final.def \
+	  --source $(DESIGN_NAME).gds=$(HANDOFF_LAYOUT)/final.gds \
 	  $(foreach net,VDD VSS,--source virus/$(DESIGN_NAME)_ir_$(net).png='$(HANDOFF_IR_PREFIX)$(net).png of sign-off run $(HANDOFF_IR_RUN)') \
 	  -o $@
 
-INPUTS_handoff = flow/handoff.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(BUILD)/final.odb
+INPUTS_handoff = flow/handoff.tcl $(STAGE_SCRIPTS) $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF_LAYOUT)/final.odb
 VARS_handoff = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES EXTRACTION_RULES FILL_CELLS TAP_CELL_NAME
 
 $(HANDOFF_WORK)/handoff.sum: FORCE $(INPUTS_handoff)
@@ -207,9 +215,9 @@ $(HANDOFF_WORK)/handoff.sum: FORCE $(INPUTS_handoff)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Layout, database and GDS as the flow wrote them
-$(HANDOFF)/$(DESIGN_NAME).odb: $(BUILD)/final.odb
-$(HANDOFF)/$(DESIGN_NAME).def: $(BUILD)/final.def
-$(HANDOFF)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN_NAME).odb: $(HANDOFF_LAYOUT)/final.odb
+$(HANDOFF)/$(DESIGN_NAME).def: $(HANDOFF_LAYOUT)/final.def
+$(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF_LAYOUT)/final.gds
 $(HANDOFF)/$(DESIGN_NAME).odb $(HANDOFF)/$(DESIGN_NAME).def $(HANDOFF)/$(DESIGN_NAME).gds:
 	@mkdir -p $(@D)
 	cp $< $@
@@ -225,12 +233,12 @@ $(HANDOFF_WORK)/views.sdc: $(SDC_FILE)
 $(HANDOFF)/$(DESIGN_NAME)_%.lib $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF_WORK)/handoff.sum $(HANDOFF_WORK)/views.sdc
 	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=lib \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_$*.log)
+	  FLOW_BUILD_DIR=$(HANDOFF_LAYOUT) $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_$*.log)
 
 $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=ss HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
 	  HANDOFF_LIB_FILES='$(SLOW_LIB_FILES)' HANDOFF_VIEWS='lef verilog' \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_abstract.log)
+	  FLOW_BUILD_DIR=$(HANDOFF_LAYOUT) $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_abstract.log)
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which differs between corners, so each mode's constraints are written once
@@ -238,20 +246,20 @@ $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v &: $(HANDOFF_WORK)/han
 $(HANDOFF)/$(DESIGN_NAME)_func_%.sdc: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(SDC_FILE) \
 	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=sdc \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_func_$*.log)
+	  FLOW_BUILD_DIR=$(HANDOFF_LAYOUT) $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_func_$*.log)
 
 $(HANDOFF)/$(DESIGN_NAME)_shift_%.sdc: $(HANDOFF_WORK)/handoff.sum
 	@mkdir -p $(HANDOFF_WORK)/logs; HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC_FILE) \
 	  HANDOFF_LIB_FILES='$(LIB_FILES_$*)' HANDOFF_VIEWS=sdc \
-	  $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_shift_$*.log)
+	  FLOW_BUILD_DIR=$(HANDOFF_LAYOUT) $(call run_layout_log,flow/handoff.tcl,$(HANDOFF_WORK)/logs/handoff_shift_$*.log)
 
 # POWER VIRUS
 # The workload run of the bench on the hand-off netlist, dumped from time
 # zero to its end at the period that sign-off gives the bench, since
 # signoff/prf.toml sets no window. The kit has cell models of RVT alone;
 # the LVT and SLVT cells are copies with the names changed.
-HANDOFF_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-HANDOFF_BENCH = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+HANDOFF_PERIOD_NS = $(if $(wildcard $(HANDOFF_DESIGN)),$(shell python3 -c 'import json; print(json.load(open("$(HANDOFF_DESIGN)"))["clocks"][0]["period_ns"])'))
+HANDOFF_BENCH = $(if $(wildcard $(HANDOFF_DESIGN)),$(shell python3 -c 'import json; print(*json.load(open("$(HANDOFF_DESIGN)"))["bench"]["files"])'))
 HANDOFF_MACRO_MODELS = sim/fakeregfile_32x46.v
 HANDOFF_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
@@ -272,7 +280,7 @@ $(HANDOFF_WORK)/activity/files.f: $(HANDOFF_CELL_MODELS)
 HANDOFF_ACTIVITY = $(addprefix $(HANDOFF)/virus/$(DESIGN_NAME)_workload,.saif .vcd)
 
 $(HANDOFF_ACTIVITY) &: $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF_WORK)/activity/files.f \
-  $(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) design.json
+  $(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) $(HANDOFF_DESIGN)
 	@mkdir -p $(@D)
 	$(call workload_activity,$(HANDOFF_BENCH) $(HANDOFF_MACRO_MODELS) $<,$(HANDOFF_WORK)/activity/files.f,$(HANDOFF_PERIOD_NS),$(filter %.saif,$(HANDOFF_ACTIVITY)),$(filter %.vcd,$(HANDOFF_ACTIVITY))) \
 	  > $(HANDOFF_WORK)/activity/workload.log 2>&1; status=$$?; tail -4 $(HANDOFF_WORK)/activity/workload.log; \
@@ -292,7 +300,7 @@ $(HANDOFF)/virus/$(DESIGN_NAME)_ir_%.png: $(HANDOFF_IR_PREFIX)%.png
 # folder of views, to see the comparisons fail on a spoilt copy.
 READBACK_VIEWS ?= $(HANDOFF)
 READBACK = $(HANDOFF_WORK)/readback
-READBACK_REPORT = $(BUILD)/reports/eco_timing.rpt
+READBACK_REPORT = $(HANDOFF_FLOW_REPORT)
 # Port slack of a Liberty view against the netlist, and worst slack of the
 # hand-off netlist against the flow's report, in ps. Interpolation in the
 # views' tables leaves under 1 ps on all other ports.
