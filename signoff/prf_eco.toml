@@ -13,8 +13,10 @@ gds = "build/eco/layout/final.gds"
 # FROZEN
 # The ECO keeps 1.1's ports, pin shapes and order, outline and every placed
 # cell where it was, and its clock tree but for the one flop that it adds.
+# The start is 1.1's final DEF: sign-off's layout reader takes databases of
+# an older schema than the layout tool writes.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER_*", "ECO_FILLER_*", "ctl.log_overflow*"]
 reason = "fillers give way where the new cells go, and the rest of each run they took is filled again; the overflow flop is a new sink of log_valid's clock leaf"
