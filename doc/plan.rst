@@ -1460,11 +1460,12 @@ The paths that the ECO touches, and their slack in 1.1 at SS (setup) and FF
      - the chain now reaches it from the new flop
 
 The plan's counts, which ``signoff/prf_eco.toml`` holds as goals: no start
-cell moved; five cells added and at most four hold buffers; at most 40
-fillers removed (27 in the ECO as built, 13 of them under the flop) and the
-new fillers of the runs' rests (7 as built); at most 40 nets routed again
-(the 14 that the change rewires, five of them new, the clock leaf
-``clknet_leaf_7_clock_tap_6`` and the scan enable ``net5666`` among them,
-and any that the router moves beside them). The ECO's ``[frozen]`` table
-keeps ports, pin shapes and order, outline, placement and clock tree, with
-fillers and the new flop as its exceptions.
+cell moved or removed; five cells added and at most four hold buffers; at
+most 40 nets routed again (the 14 that the change rewires, five of them new,
+the clock leaf ``clknet_leaf_7_clock_tap_6`` and the scan enable ``net5666``
+among them, and any that the router moves beside them). Fillers give way
+under the new cells (27 in the ECO as built, 13 of them under the flop) and
+the rest of each run is filled again (7 new fillers); sign-off's frozen
+check does not count fillers as cells. The ECO's ``[frozen]`` table keeps
+ports, pin shapes and order, outline, placement and clock tree, with the new
+flop, a new sink of its clock leaf, as its one exception.

@@ -18,25 +18,24 @@ gds = "build/eco/layout/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "ECO_FILLER_*", "ctl.log_overflow*"]
-reason = "fillers give way where the new cells go, and the rest of each run they took is filled again; the overflow flop is a new sink of log_valid's clock leaf"
+except = ["ctl.log_overflow*"]
+reason = "the overflow flop is a new sink of log_valid's clock leaf; fillers, which give way under the new cells, are not counted as cells"
 
 # TARGETS OF THE ECO
-# The plan's counts (doc/plan.rst, 'Release 1.2'): no start cell moves, five
-# cells and no more than four hold buffers are added, no more than 40 fillers
-# give way, and no more than the 14 nets that the change rewires and those
-# the router moves beside them are routed again.
+# The plan's counts (doc/plan.rst, 'Release 1.2: parity log overflow by
+# ECO'): no start cell moves or goes, five cells and no more than four hold
+# buffers are added, and no more than 40 nets are routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 60
+figure = "cells_removed"
+max = 0
 
 [[goal]]
-figure = "cells_removed"
-max = 40
+figure = "cells_added"
+max = 9
 
 [[goal]]
 figure = "nets_rerouted"
