@@ -341,20 +341,19 @@ endef
 
 # SIGN-OFF
 # Every stage is rebuilt as far as its inputs changed, 1.1's and the ECO's,
-# then both configurations are signed off side by side, each on half the
-# threads, each printing to a log beside its report folder. The project's
-# own checks then read each run's results; they run even where sign-off
-# fails, and any failure fails the target.
+# then both configurations are signed off one after the other, each printing
+# to a log beside its report folder: side by side they ran out of memory on
+# a machine of 47 GB (run 20). The project's own checks then read each run's
+# results; they run even where sign-off fails, and any failure fails the
+# target.
 SIGNOFF_ECO = build/signoff/eco
-SIGNOFF_THREADS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds power-view eco-synth eco-gds
 	@mkdir -p build/signoff
-	{ signoff run signoff/prf.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1; \
-	  echo $$? > $(SIGNOFF_FULL).status; } & \
-	{ signoff run signoff/prf_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO) > $(SIGNOFF_ECO).log 2>&1; \
-	  echo $$? > $(SIGNOFF_ECO).status; } & \
-	wait; \
+	signoff run signoff/prf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1; \
+	  echo $$? > $(SIGNOFF_FULL).status; \
+	signoff run signoff/prf_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO) > $(SIGNOFF_ECO).log 2>&1; \
+	  echo $$? > $(SIGNOFF_ECO).status; \
 	status=0; \
 	for run in $(SIGNOFF_FULL) $(SIGNOFF_ECO); do \
 	  echo "=== $$run"; cat $$run.log; [ "$$(cat $$run.status)" = 0 ] || status=1; \
@@ -362,6 +361,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds power-view eco-synth eco-gds
 	echo "=== own checks of release 1.1"; \
 	$(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL) || status=1; \
 	echo "=== own checks of release 1.2"; \
-	$(MAKE) -f checks.mk checks diff-1.1 SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
+	$(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
 	  CHECK_RTL=$(ECO_SRC)/rtl/files.f || status=1; \
+	$(MAKE) -f checks.mk diff-1.1 CHECKS_OUT=build/checks-eco || status=1; \
 	exit $$status
