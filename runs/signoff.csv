@@ -14,3 +14,18 @@ prf,setup_slack_ns,0.018627
 prf,synth_cells,69744
 prf,timed_endpoints,40894
 prf,wire_length_um,818162
+prf_eco,bench_copy_backs_per_cycle,2
+prf_eco,bench_l1_reads_per_cycle,4
+prf_eco,cell_area_um2,11060.7
+prf_eco,core_area_um2,23351.3
+prf_eco,die_area_um2,24186.5
+prf_eco,excepted_endpoints,16
+prf_eco,exceptions,7
+prf_eco,hold_slack_ns,0.017716
+prf_eco,max_delays_ns,1.111
+prf_eco,period_ns,1.111
+prf_eco,power_mw,35.2926
+prf_eco,setup_slack_ns,0.021776
+prf_eco,synth_cells,69032
+prf_eco,timed_endpoints,40899
+prf_eco,wire_length_um,818280
