@@ -74,5 +74,104 @@ check of 1.2 fails; in this run it did not start.
 Outcome
 -------
 
-The run of release 1.2 alone started at 14:36 UTC. Its figures follow once
-it ends; until then release 1.2 is not signed off.
+The run of release 1.2 alone started at 14:36 UTC and took 4,430 s, the
+four timing audits last. Its report lists ``final.def`` 1fb115a3 and the
+patched sources of ``build/eco/src``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 360 s
+   PASS  equiv        6 of 6 items passed, 500 s
+   PASS  frozen       7 of 7 items passed, 730 s
+   PASS  coverage     4 of 4 items passed, 805 s
+   PASS  lvs          7 of 7 items passed, 977 s
+   PASS  slack        42 of 42 items passed, 1267 s
+   PASS  gatesim      24 of 24 items passed, 1391 s
+   PASS  drc          3 of 3 items passed, 1536 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  rtl          7 of 7 items passed, 1787 s
+   PASS  ir           2 of 2 items passed, 2126 s
+   PASS  sdc          20 of 20 items passed, 4430 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS prf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From the report:
+
+.. code-block:: text
+
+   setup/func/SS      0.021776 ns (at least 0), exe_wb_name[1] to bank.column[23].port[2].operand_q$_SDFFE_PP0P_/D
+   hold/func/FF       0.017716 ns (at least 0), rename.group_dst_lreg_q[11]$_SDFF_PP0_/QN to rename.group_dst_lreg_q[4]$_SDFF_PP0_/SI
+   mutants all        90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants control    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   power total        35.29 mW on the run test=workload, mode func, corner TT
+   drop/VDD           1.0413 % (at most 2.4), 7.29 mV at clock_macro_11_buf (16.956, 75.87)
+   drop/VSS           0.95257 % (at most 2.4), 6.67 mV at clock_macro_7_buf (31.104, 17.28)
+   goals cells_moved 0 (at most 0), cells_removed 0 (at most 0), cells_added 5 (at most 9), nets_rerouted 16 (at most 40)
+   frozen clock_tree: frozen.except allows 1 changes
+
+The project's checks on 1.2's sign-off results (``make -f checks.mk checks``
+with ``SIGNOFF_OUT=build/signoff/eco`` and 1.2's patched RTL) all pass: skew
+37.5 ps at SS and 23.3 ps at FF, clock-cell drop 1.041% (VDD at
+``clock_macro_11_buf``), SLVT 0.26% of cells, 16 of 16 chains shifting with
+7,749 flops (the chain that holds log_valid grew from 484 to 485 flops),
+and the four-state reset run with its four reads of ``PARITY_LOG``, bit 30
+known in each. The differential run against 1.1 (``make -f checks.mk
+diff-1.1``, the twelve runs and seeds 3 to 10 of the random run, with the
+bench of 1.2) passes 20 of 20 runs.
+
+Against 1.1 (run 19, the same figures in this run's 1.1 half):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - setup at SS
+     - +18.6 ps
+     - +21.8 ps, the same path; the ports' budgets count from the
+       register nearest the mean clock arrival, which the new sink moves
+   * - hold at FF
+     - +17.7 ps
+     - +17.7 ps, the same path
+   * - skew SS, FF (own script)
+     - 37.5, 23.3 ps
+     - 37.5, 23.3 ps
+   * - IR VDD, VSS; clock-cell drop
+     - 1.041%, 0.953%; 1.041%
+     - 1.041%, 0.953%; 1.041%, at the same cells
+   * - SLVT share
+     - 0.26%
+     - 0.26%
+   * - power, workload at TT
+     - 35.291 mW
+     - 35.293 mW
+   * - synthesized cells (sign-off), registers
+     - 69,744, 7,752
+     - 69,032, 7,753 (a new synthesis of the patched RTL, the reference
+       for equivalence only; the layout keeps 1.1's netlist plus five
+       cells)
+   * - placed cells, cell area, wire length
+     - 85,878, 11,060.0 um2, 818,162 um
+     - 85,883, 11,060.7 um2, 818,280 um
+
+Hand-off
+--------
+
+``make NUM_CORES=4 handoff handoff-readback`` in the same checkout, at
+df0736f (which adds only the drop maps of this run,
+``runs/pictures/ir-1.2-*.png``), beside the audits of the sign-off: the
+manifest names df0736f with a clean tree, the layout ``final.def``
+1fb115a3 and ``final.gds`` a0d02b31; the workload run of the bench of 1.2
+on the hand-off netlist passed. The readback gives 24 passed and 3 failed,
+the same ``axi_bready`` arc of the Liberty views as 1.1 (9.44, 6.11 and
+4.47 ps pessimistic at SS, TT and FF), whose cause the case under
+``tests/cases/bready_view`` narrows to the view writer.
+
+Not run
+-------
+
+The release runs (``--release``) of both configurations were not run in
+this session; release 1.2 has the full run's SIGNOFF PASS but no release
+run.

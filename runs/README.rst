@@ -278,3 +278,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,060 (sign-off)
      - `19-release-1.1.rst`
+   * - 20
+     - fe4194a, clean checkout (1.1's database rebuilt byte-equal; ECO of release 1.2)
+     - ECO of 1.2 (5 cells, 0 moved, 16 nets); full sign-off with ``--record``: prf SIGNOFF PASS (28), prf_eco SIGNOFF PASS (29, run alone after an out-of-memory stop); own checks and diff-1.1 pass; hand-off readback 24 of 27
+     - +21.8
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,061 (sign-off)
+     - `20-signoff-1.2.rst`

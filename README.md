@@ -4,11 +4,13 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
+**Release 1.2 (release 1.1 with one change, `PARITY_LOG` bit 30 `overflow`, made as an ECO on 1.1's routed database) has SIGNOFF PASS in its full run and no release run yet.** Run 20 (`make NUM_CORES=14 signoff` on a clean checkout of fe4194a) signed off both configurations with `--record`: `signoff/prf.toml` (1.1's database, rebuilt byte-equal from its sources) gave SIGNOFF PASS with 28 passed, and `signoff/prf_eco.toml` (the ECO's database, `final.def` 1fb115a3), run again alone after the side-by-side run ran out of memory, gave SIGNOFF PASS with 29 passed, frozen and goals included; every own check passes on each (`runs/20-signoff-1.2.rst`). The release runs (`--release`) of the two configurations are open. The hand-off of 1.2 was built from df0736f and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.2').
+
 **Release 1.1 (area and power recovery, same behaviour at the pins) is signed off.** Its release run 19 (`make signoff SIGNOFF_FLAGS=--release` on 74545a1, a clean checkout with the layout of a7aa701) gives SIGNOFF PASS: 29 checks pass, none fails, and the record check finds all 15 figures equal to those of full run 18 (`make signoff`, `--record`, on d199237), which also gave SIGNOFF PASS; every own check passes after each run (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`). Between a7aa701 and the release only the testbench, the pending list, the names of the drop maps that the hand-off copies (`flow/backend.mk`) and documents changed. The bench was revised for this release: the random-seed failures of the final check were the bench's own, and it now catches two more mutants (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from release run 19 of release 1.1 and the project's own checks after it (`runs/19-release-1.1.rst`), on commit 74545a1 with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 18 on d199237 (`runs/18-bench-1.1.rst`). Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
+Figures come from release run 19 of release 1.1 and the project's own checks after it (`runs/19-release-1.1.rst`), on commit 74545a1 with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 18 on d199237 (`runs/18-bench-1.1.rst`) and of 1.1's half of run 20 on fe4194a. Release 1.2 has no release run yet; its full run 20 (fe4194a) meets every target below with the same figures but setup at SS (+21.8 ps), power (35.29 mW, 0.002 mW more) and the cell counts, which 'Release 1.2' gives. Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -37,9 +39,47 @@ Figures come from release run 19 of release 1.1 and the project's own checks aft
 | Cells, 1.1 | at most 70,000 synthesized, set in `doc/plan.rst` from the census where 62,000 was asked; fewer placed cells than 1.0 by as many | 69,744 synthesized (1.0: 73,440), 85,878 placed (1.0: 90,871) | met |
 | Cells, estimate | about 50,000 | 69,744 synthesized | over |
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with one change asked for by chip integration: `PARITY_LOG` bit 30 `overflow` tells software whether the logged parity error is the only one since it last cleared the log (`doc/interface.rst`, 'Parity log overflow', with the outcome of every case; design review E1). Every other bit, register, port and cycle is as in 1.1. It is made the way a late change to a handed-off block is made: 1.1's sources, constraints and layout scripts stay as they are and `make` still rebuilds 1.1's database; the RTL, model and bench changes are patches in `eco/` that `make eco-sources` applies to a copy under `build/eco/src`, and the ECO stage (`flow/overflow_eco.tcl`, `make eco-layout eco-gds`) changes 1.1's routed database by the plan in `doc/plan.rst` ('Release 1.2: parity log overflow by ECO'). Sign-off judges it with `signoff/prf_eco.toml`, which shares 1.1's limits and settings (`signoff/prf.common.toml`), takes the patched RTL synthesized again as the reference for equivalence, freezes 1.1's ports, pins, pin order, outline, placement and clock tree, and holds the plan's counts as goals.
+
+| Figure | 1.1 (run 19; 1.1's half of run 20) | 1.2 (run 20, fe4194a) |
+|---|---|---|
+| Cells added, moved, removed; nets routed again (sign-off's frozen figures) | | 5 (one scan flop, INV, two AO21, OA21), 0, 0; 16 (the 14 rewired and two beside them); goals 9, 0, 0, 40 |
+| Setup at SS | +18.6 ps, `exe_wb_name[1]` to `bank.column[23].port[2].operand_q` | +21.8 ps, the same path; the port budgets count from the register nearest the mean clock arrival, which the new sink moved |
+| Hold at FF | +17.7 ps, `rename.group_dst_lreg_q[11]` to `rename.group_dst_lreg_q[4]/SI` | +17.7 ps, the same path |
+| Skew SS, FF (own script) | 37.5, 23.3 ps | 37.5, 23.3 ps |
+| IR drop VDD, VSS at the virus power | 1.041% at `clock_macro_11_buf`, 0.953% at `clock_macro_7_buf` | the same |
+| Clock-cell drop (own script) | 1.041% | 1.041%, the same cell |
+| SLVT share | 0.26% | 0.26% |
+| Power in the workload run, TT | 35.291 mW | 35.293 mW |
+| Placed cells, cell area, wire length | 85,878, 11,060.0 um2, 818,162 um | 85,883, 11,060.7 um2, 818,280 um |
+| Scan | 16 chains, 7,748 flops | 16 chains, 7,749 flops; log_valid's chain 484 to 485 |
+| Bench, mutants, coverage (patched bench on patched RTL) | 12 of 12; 27 of 30, 20 of 20; 100% | 12 of 12; 27 of 30, 20 of 20; 100% and 100% |
+| Differential run against 1.1 (`make -f checks.mk diff-1.1`) | | 20 of 20 runs; differences only at `axi_rdata[30]` on 430 reads of `PARITY_LOG` in the parity and reset runs, each listed and expected |
+
+![Routed ECO layout of 1.2 (final.def 1fb115a3) by unit, the five added cells ringed (scripts/layout_units.py)](runs/pictures/layout-units-1.2.png)
+
+Closed in 1.2:
+
+- The change, its specification, plan and design-review row; model and bench patches test every case at the pins inside the existing runs (twelve runs, 10.6 s together in Verilator); the patched bench fails on 1.1's RTL; the four-state reset run reads `PARITY_LOG` after each reset and finds bit 30 known; the differential run against 1.1 (run 20).
+- The ECO: five cells in free filler runs beside the logic they join, no placed cell moved, the new flop stitched into log_valid's chain, 14 nets routed again with no router violation; the stage gives the same `final.def` in every build folder (run 20).
+- Sign-off of both configurations with `--record`, SIGNOFF PASS each, own checks passing on each (run 20).
+- Hand-off of 1.2 (`make handoff handoff-readback`, now of the ECO's database): the manifest names df0736f with a clean tree and carries run 20's drop maps; readback 24 passed and 3 failed on the `axi_bready` arc (run 20).
+- `axi_bready`: a standalone cut of 33 cells (`tests/cases/bready_view`, `make -f tests/cases/bready_view/case.mk`) shows the view's 4.07 ps of extra rising setup at SS with only the clock; it needs the tied-high first stage of the control reset synchronizer, the synchronized reset reaching `axi_awready` and a side input of the path. The project's constraints and scripts are not its cause, so the fault lies in the view writer; the readback keeps failing on it (`doc/integration.rst`).
+
+Open in 1.2:
+
+- Release runs: `make NUM_CORES=14 signoff SIGNOFF_FLAGS=--release` was not run for 1.2; the two configurations now run one after the other, about three hours.
+- The readback's `axi_bready` arc, as above; no tool row stands, since the check is the project's own.
+- The 1.1 base has no spare cells, so the ECO changed every layer; a fix after tapeout on metal alone would need spare cells placed in a later base (`doc/integration.rst`, 'Release 1.2').
+- Every open item of 1.1 stands for 1.2.
+
+To rebuild 1.2: a clean checkout of 1e05bb0 or later (fe4194a, run 20's commit, started the two sign-offs side by side, which ran out of memory on 47 GB), `build/` linked to an empty folder as `DEVELOPERS.md` says, then `make NUM_CORES=14 signoff` (1.1's layout about 25 minutes at 4 threads from an empty folder, the ECO stage two minutes, each sign-off about 75 to 80 minutes alone), and `make handoff handoff-readback`. No tag marks a release in this repository: the tags v1.0 and v1.1 were made in working clones and are not in it, so releases are named by their commits.
+
 ## Release 1.1
 
-Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS, and an annotated tag v1.1 marks 74545a1. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list, the hand-off's drop-map names and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
+Release 1.1 takes back area and power in the copy engine and the usage rows without changing the block's behaviour at its pins, on the frozen outline. It is signed off: full run 18 on d199237 and release run 19 on 74545a1 both give SIGNOFF PASS. Its layout is that of a7aa701 (`final.def` 0f18709e, `final.gds` c58fdf25, `synth.v` 984cfb2e), and since then only the testbench, the pending list, the hand-off's drop-map names and documents changed. Its figures below come from run 16 (`runs/16-signoff-1.1.rst`), which runs 18 and 19 measured again equal but for the power and the drops that follow it, unless another run is named: runs 12 and 13 (`runs/12-census.rst`, `runs/13-rtl-1.1.rst`) for the RTL, and runs 14 and 15 (`runs/14-layout-1.1.rst`, `runs/15-rails-and-eco-margins.rst`) for the layout changes.
 
 | Figure | 1.0 (4b99671, release run 11) | 1.1 (a7aa701, run 16 unless named) |
 |---|---|---|
@@ -128,7 +168,7 @@ The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS, runs the whole sign-off with `--record` and the project's own checks (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the lock, design and bench checks of release 1.2's configuration on its patched sources, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and the ECO, runs the whole sign-off of both configurations with `--record` and the project's own checks on each (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make eco-sources eco-synth eco-layout eco-gds` builds release 1.2 from 1.1's database, `make eco-picture` draws its picture, and `make -f checks.mk diff-1.1` runs release 1.2 beside 1.1 at every pin. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
 
 ## Tools
 
@@ -147,4 +187,5 @@ The project needs the installed `signoff` command, which is its sign-off; only i
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, records and pictures |
+| `eco/` | the patches of release 1.2 to RTL, model, bench and reset bench |
 | `tools/` | everything that names a particular tool |
