@@ -175,3 +175,11 @@ Not run
 The release runs (``--release``) of both configurations were not run in
 this session; release 1.2 has the full run's SIGNOFF PASS but no release
 run.
+
+CI dry run
+----------
+
+A fresh clone of 751c60b (``env -i``, ``CI=true``, ``.ci/run``, with the
+lock, design and bench checks of ``signoff/prf_eco.toml`` as a step of
+their own): 6 passed, 0 failed, in 15.5 minutes. Later commits change
+documents only.
