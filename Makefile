@@ -135,4 +135,5 @@ build/views/fakeregfile_32x46.lib: scripts/lib_power_view.py $(MACRO_LIB)
 clean-flow:
 	rm -rf $(BUILD)
 include eco.mk
+include eco13.mk
 include flow/backend.mk
