@@ -32,7 +32,8 @@ Each neighbour must meet its share of the clock period at the pins. The
 shares are taken from the mean clock arrival at the block's registers, so the
 block's clock latency gives neither side any margin. The budgets assume a
 BUFx2_ASAP7_75t_R driving each input and 5 fF on each output. Every output
-leaves from a register. Every input is registered, except ``exe_wb_*``, which
+leaves from a register, and the AXI outputs also fall as soon as
+``ctl_rst_n`` falls. Every input is registered, except ``exe_wb_*``, which
 feed the bypass, the copy-back landing and the entry clock gates in their own
 cycle. The execution cluster's 50% is therefore a hard edge, and a later
 result cannot be absorbed inside the block.
@@ -129,6 +130,8 @@ active low, asserted asynchronously and released through a two-stage
 synchronizer, on ``clk`` for the core and on ``ctl_clk`` for the control
 domain. A domain leaves reset at the third rising edge of its clock after its
 pin rises. The chip may drive the resets from any clock domain.
+``ctl_rst_n`` is the control port's AXI reset and must be asserted with the
+bus master's own reset.
 
 All flops except the synchronizers reset synchronously, so ``clk`` and
 ``ctl_phase`` must run while a reset is asserted, and each reset must stay low
@@ -147,9 +150,9 @@ over at least two rising edges of its domain's clock.
        are low, and inputs on those edges are ignored; core registers read
        over AXI answer SLVERR
    * - control (``ctl_rst_n``)
-     - an AXI address or data beat at the first ``ctl_clk`` edge after the
-       ready outputs have risen, which they do at the edge at which the
-       domain leaves reset
+     - an AXI address or data beat at the third ``ctl_clk`` edge after
+       ``ctl_rst_n`` rises, at which the domain leaves reset; the ready
+       outputs rise at the second
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
        ``axi_rvalid`` are low; the core runs on
    * - both

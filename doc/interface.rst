@@ -17,8 +17,9 @@ inputs also pass through logic before that register: ``rn_valid``,
 ``rn_dst_valid`` and ``rn_branch`` into ``rn_ready``, ``br_mispredict`` into
 ``rn_ready`` and the answer registers, and ``rob_undo_valid`` into ``rn_ready``
 and the spill pick.
-Every output leaves from a register. Every output field whose valid bit is low
-is zero, except ``exe_opd_data``.
+Every output leaves from a register. The AXI outputs are also gated by the
+control reset, so they fall as soon as ``ctl_rst_n`` falls. Every output field
+whose valid bit is low is zero, except ``exe_opd_data``.
 
 .. contents::
    :local:
@@ -96,8 +97,10 @@ Read ports
    * - t+2
      - ``exe_opd_valid[p]`` is high and ``exe_opd_data[p]`` holds the operand
 
-A request with ``sch_rd_release[p]`` high reads nothing: it only lowers the
-count, and ``exe_opd_valid[p]`` stays low in t+2. A read sees the L1 value
+A request is a cycle with ``sch_rd_valid[p]`` high, and ``sch_rd_release[p]``
+is ignored while ``sch_rd_valid[p]`` is low. A request with
+``sch_rd_release[p]`` high reads nothing: it only lowers the count, and
+``exe_opd_valid[p]`` stays low in t+2. A read sees the L1 value
 written at the end of t or earlier. A copy-back that lands in t+1 is not seen
 by a read in t+1.
 
@@ -111,8 +114,8 @@ Write ports
 
 A result on ``exe_wb_valid[w]``, ``exe_wb_name[w]`` and ``exe_wb_data[w]`` in
 cycle t is written at the end of t. It also sets the entry's written flag, if
-the entry has a valid usage row that is not freed or restored in the same
-cycle; the data is written in either case.
+the entry has a valid usage row that is not freed, or given a row by a compare
+or an undo step, in the same cycle. The data is written in either case.
 Two writebacks never name one entry in one cycle. Write port w carries a
 copy-back from L2 bank w in any cycle in which ``exe_wb_valid[w]`` is low; a
 writeback always has the port. If a copy-back on one port and a writeback on
@@ -195,9 +198,9 @@ Every L1 entry has a consumer count, kept across owners. It rises by one for
 every valid source that names the entry at the end of the cycle in which the
 rename answers (t+2 above). It falls by one for every read or release that
 names the entry, at the end of the read cycle (t+1 above). Both may meet in
-one cycle, and the result is the sum. A count that reaches 7 is saturated: it
-sticks at 7 and the entry is never spilled while it is. A count of 0 that a
-release names stays 0.
+one cycle, and the result is the sum, where a sum below 0 gives 0. A count
+that reaches 7 is saturated: it sticks at 7 and the entry is never spilled
+while it is.
 
 A saturated count is cleared to 0 when its entry is freed by ``rob_free_*`` or
 by an undo step, but only when no squash is open. A squash is open from a
@@ -219,9 +222,11 @@ has no increment pending from a rename answer in the same cycle, and that is
 not already being spilled. The engine has two lanes. Lane k spills to L2 bank
 k. When the engine starts spills, lane 0 takes the lowest-numbered dead entry
 and lane 1 the highest-numbered one. A lane needs a free slot in its bank and
-takes the lowest. With one dead entry, it goes to the lane after the one that
-last started a spill (lane 0 after reset), or to the other if that lane has
-no free slot.
+takes the lowest slot that is neither used nor held by a spill in flight. A
+spill holds its slot from its pick. With one dead entry, it goes to the lane
+after the one that last started a spill (lane 0 after reset), or to the other
+if that lane has no free slot or is still in s1. When both lanes start in one
+cycle, lane 1 counts as the last.
 
 .. list-table::
    :header-rows: 1
@@ -292,14 +297,15 @@ branch unit never raises ``br_mispredict`` and ``br_resolve`` in one cycle.
        registers is dropped, with ``rn_out_valid`` low, no count increments and
        no checkpoint write;
        the checkpoint at slot ``b[4:0]`` is read; every usage row and copy
-       record compares its tags with b; ``next_tag`` becomes b+1; tags younger
-       than b become resolved
+       record compares its tags with b; entries that the compare frees join
+       the free list at the restore, and entries that it gives a row leave it
+       at once; ``next_tag`` becomes b+1; tags younger than b become resolved
    * - 2
      - the map is restored from the checkpoint; the free list is the
        checkpoint's free list joined with every entry that has no valid row
-       after the compare, less every entry that a compare or an undo step
-       gives a row in the same cycle (as when an older branch mispredicts
-       in cycle 1)
+       after the compare or whose row a commit free or an undo step clears in
+       the same cycle, less every entry that a compare or an undo step gives a
+       row in the same cycle (as when an older branch mispredicts in cycle 1)
    * - 4
      - ``rn_ready`` follows the normal rule again
 
@@ -311,13 +317,14 @@ The compare, for every valid row:
 
 And for every valid record:
 
-- a start tag younger than b frees the record and its slot, and cancels its
-  copy-back if one is pending or in flight;
+- a start tag younger than b frees the record and its slot, cancels its
+  copy-back if one is pending or in flight, and, if the record is pending,
+  frees the row of its former entry;
 - otherwise, with no copy-back pending, an end tag younger than b makes the
   record live: it is marked pending, and its former L1 entry gets a usage row
   at once (valid, written clear, overwritten clear, start tag settled, end
-  open). The row takes the record's start tag and logical name when the
-  copy-back lands.
+  open). The row takes the record's start tag, with its settled bit, and
+  logical name when the copy-back lands.
 
 The former entry of a live record has no other valid row after the compare,
 because any owner it had since the spill is younger than b.
@@ -333,11 +340,11 @@ Copy-back
 Each L2 bank has its own copy-back lane, and a lane holds up to two records
 at a time. Lane k picks the lowest-numbered pending record in bank k that it
 does not already hold and that is not freed in the same cycle, no earlier
-than cycle 2 after the mispredict that made it pending. It picks in every
-cycle in which it holds at most one record once that cycle's landing and
-drops are taken away: when it holds no record, when
-it holds one, and when it holds two of which one lands or is dropped in that
-cycle. A record picked by a lane stays pending until it lands or is freed.
+than cycle 2 after the mispredict, or cycle t+2 after the undo step of cycle
+t, that made it pending. It picks in every cycle in which it holds at most one
+record once that cycle's landing and drops are taken away: when it holds no
+record, when it holds one, and when it holds two of which one lands or is
+dropped in that cycle. A record picked by a lane stays pending until it lands or is freed.
 
 .. list-table::
    :header-rows: 1
@@ -427,26 +434,34 @@ A step of cycle t takes effect at the end of t+1, step 0 first:
   ``rob_undo_prev_name``, whose row gets overwritten clear and its end tag
   open; an L1 name that matches a recent move is taken as that move's slot;
 - with ``rob_undo_prev_l2`` high, the record at slot ``rob_undo_prev_name``
-  becomes pending, its former entry gets a row as in a mispredict, with a
-  settled start tag, and the map names that entry.
+  becomes pending, its former entry gets a row as in a mispredict, whose
+  start tag is settled until the landing writes the record's start tag and
+  settled bit, and the map names that entry.
 
 ``rn_ready`` is low in the two cycles after every cycle with a step at the
-pins. A walk is open from its first step until two cycles after its last.
+pins. A walk is open in every cycle with a step at the pins and in the two
+cycles after it.
+
+The excepting instruction need not be the oldest. Older instructions may
+read, write back, resolve and commit during the walk, but no branch
+mispredicts from the exception's mispredict, or its first step when it has
+none, until two cycles after its last step.
 
 Registers
 ---------
 
 The control port is an AXI4-Lite slave on ``ctl_clk``, with a 12-bit byte
-address and 32-bit data. Registers are word-aligned; ``axi_wstrb`` is
-ignored and a write writes the whole word. The port takes one write and one
-read at a time. All edges below are ``ctl_clk`` edges.
+address and 32-bit data. Registers are word-aligned, and an address whose
+bits 1:0 are not zero is unmapped. ``axi_wstrb`` is ignored and a write
+writes the whole word. The port takes one write and one read at a time. All
+edges below are ``ctl_clk`` edges.
 
 - ``axi_awready`` is high while no write address is held and ``axi_bvalid`` is
   low; ``axi_wready`` likewise for write data. Address and data may be taken at
   one edge or in either order.
-- At the first edge at which both are held, the register is written, both are
-  released and ``axi_bvalid`` rises with ``axi_bresp``. ``axi_bvalid`` falls at
-  the edge at which ``axi_bready`` is high.
+- At the first edge after both have been taken, the register is written,
+  both are released and ``axi_bvalid`` rises with ``axi_bresp``.
+  ``axi_bvalid`` falls at the edge at which ``axi_bready`` is high.
 - ``axi_arready`` is high while no read address is held and ``axi_rvalid`` is
   low. At the edge after the address is taken, ``axi_rdata`` and ``axi_rresp``
   are loaded with the register's value at that edge, and ``axi_rvalid`` rises.
@@ -495,12 +510,14 @@ low. An unmapped address answers OKAY, reads 0 and ignores writes.
      - ``SPILL_COUNT``
      - RO, write clears
      - core
-     - moves reported on ``rob_move_*``, 32 bits, wrapping
+     - moves, each counted at the end of the cycle in which it is on
+       ``rob_move_*``; 32 bits, wrapping
    * - 0x01C
      - ``COPYBACK_COUNT``
      - RO, write clears
      - core
-     - copy-backs landed, 32 bits, wrapping
+     - copy-backs landed, counted at the end of the landing cycle; 32 bits,
+       wrapping
 
 Core-domain registers count on ``clk``, so no event is missed, and are read
 over the synchronous path at the ``ctl_clk`` edge. A write that clears one,
@@ -555,19 +572,21 @@ Resets
 asserted asynchronously and released through a two-stage synchronizer on its
 domain's clock, ``clk`` for the core and ``ctl_clk`` for the control domain.
 A domain leaves reset at the third rising edge of its clock after the pin
-rises, so the AXI outputs change only at ``ctl_clk`` edges. A reset pin must stay low for at least two rising edges of ``clk``,
-and for a control reset at least two ``ctl_clk`` edges, because the registers
-behind the synchronizers reset synchronously.
+rises. The inputs of the cycle that ends at that edge are the first that it
+takes. The AXI ready outputs rise at the second ``ctl_clk`` edge, so that a
+beat can be taken at the third. A reset pin must stay low for at least two
+rising edges of ``clk``, and for a control reset at least two ``ctl_clk``
+edges, because the registers behind the synchronizers reset synchronously.
 
 A core reset alone sets the map to the identity (logical r on entry r), gives
-entries 0 to 31 a row (valid, written, count 0, tags settled) and a value of
-zero, frees entries 32 to N-1 and every L2 slot, clears every checkpoint's
-use, ``next_tag`` and ``oldest``, and cancels all spills and copy-backs. It
-leaves ``WATERMARK`` and ``CTRL`` as they were. During a core reset,
-``rn_ready`` and every valid output on the north, south and west edges are
-low, and inputs on those edges are ignored. The first cycle after the reset
-may carry a read and a result. ``rn_ready``, being registered, rises in the
-second cycle, so the first group is accepted there.
+entries 0 to 31 a row (valid, written, tags settled) and a value of zero,
+clears every count, frees entries 32 to N-1 and every L2 slot, clears every
+checkpoint's use, ``next_tag`` and ``oldest``, and cancels all spills and
+copy-backs. It leaves ``WATERMARK`` and ``CTRL`` as they were. During a core
+reset, ``rn_ready`` and every valid output on the north, south and west edges
+are low, and inputs on those edges are ignored. The first cycle after the
+reset may carry a read and a result. ``rn_ready``, being registered, rises in
+the second cycle, so the first group is accepted there.
 
 A control reset alone sets ``WATERMARK`` and ``CTRL`` to their reset values
 and ends any AXI transfer in progress without a response. While it lasts,
