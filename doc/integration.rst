@@ -147,14 +147,19 @@ over at least two rising edges of its domain's clock.
      - reads and results in the first cycle out of reset; the first rename
        group in the second, when the registered ``rn_ready`` rises
      - ``rn_ready`` and the valid outputs of the north, south and west edges
-       are low, and inputs on those edges are ignored; core registers read
-       over AXI answer SLVERR
+       are low, and inputs on those edges are ignored; AXI reads and writes
+       of core-domain registers answer SLVERR with data 0 from the fourth
+       ``ctl_clk`` edge after ``rst_n`` falls (the third either way) to the
+       second at or after the ``clk`` edge at which the core leaves reset
+       (interface specification, 'Core reset at the control port')
    * - control (``ctl_rst_n``)
      - an AXI address or data beat at the third ``ctl_clk`` edge after
        ``ctl_rst_n`` rises, at which the domain leaves reset; the ready
        outputs rise at the second
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-       ``axi_rvalid`` are low; the core runs on
+       ``axi_rvalid`` are low; a write whose address and data were both taken
+       before ``ctl_rst_n`` fell is still performed, without a response; the
+       core runs on
    * - both
      - as each of the two above
      - as each of the two above

@@ -524,8 +524,37 @@ over the synchronous path at the ``ctl_clk`` edge. A write that clears one,
 performed at a ``ctl_clk`` edge, clears it at the next ``clk`` edge; an event
 in the cycle between is lost.
 
-While the core domain is in reset, a read of a core-domain register answers
-SLVERR with data 0 and a write to one answers SLVERR and has no effect.
+Core reset at the control port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response registers take SLVERR from a two-stage copy of the core reset on
+``ctl_clk``, so the port answers a core reset some edges after the core has
+taken it. We count E1, E2, ... as the ``ctl_clk`` edges after ``rst_n`` falls,
+with the core out of reset before, and D1, D2, ... as the ``ctl_clk`` edges
+at or after the ``clk`` edge at which the core leaves reset, the third after
+``rst_n`` rises. The core registers reset at the first ``clk`` edge after
+``rst_n`` falls. A read or write of a core-domain register answers by the edge
+at which it is performed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Performed at
+     - Answer
+   * - E1, E2
+     - OKAY; a read returns the register's value as it stands at that edge,
+       which the core reset may already have cleared, in whole or in part
+   * - E3
+     - OKAY or SLVERR, since ``rst_n`` is not synchronous to ``ctl_clk``
+       and the copy may take it at E1 or at E2
+   * - E4 to D2
+     - SLVERR with data 0
+   * - D3 and later
+     - OKAY
+
+A write performed from E1 to D2 changes nothing that the core reset does
+not, whatever it answers. A reset held low over only two or three ``clk``
+edges can make D1 the same edge as E3, and the E3 row then holds.
 
 Parity log overflow
 ~~~~~~~~~~~~~~~~~~~
@@ -563,7 +592,8 @@ and cycle is as in release 1.1. The cases:
    * - control reset alone with bit 30 set
      - leaves bit 30 set
    * - read during a core reset
-     - SLVERR with data 0, as for every core-domain register
+     - answered as for every core-domain register (see `Core reset at the
+       control port`_)
 
 Resets
 ------
@@ -584,12 +614,18 @@ clears every count, frees entries 32 to N-1 and every L2 slot, clears every
 checkpoint's use, ``next_tag`` and ``oldest``, and cancels all spills and
 copy-backs. It leaves ``WATERMARK`` and ``CTRL`` as they were. During a core
 reset, ``rn_ready`` and every valid output on the north, south and west edges
-are low, and inputs on those edges are ignored. The first cycle after the
-reset may carry a read and a result. ``rn_ready``, being registered, rises in
-the second cycle, so the first group is accepted there.
+are low, and inputs on those edges are ignored. The control port answers
+core-domain accesses by a copy of the reset on ``ctl_clk`` (see `Core reset
+at the control port`_). The first cycle after the reset may carry a read and
+a result. ``rn_ready``, being registered, rises in the second cycle, so the
+first group is accepted there.
 
 A control reset alone sets ``WATERMARK`` and ``CTRL`` to their reset values
-and ends any AXI transfer in progress without a response. While it lasts,
+and ends any AXI transfer in progress without a response. A write whose
+address and data beats were both taken before ``ctl_rst_n`` falls is still
+performed at the next ``ctl_clk`` edge, even if the reset has asserted by
+then: a clearing write clears its core register, but no response is given
+and every control register returns to its reset value. While it lasts,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low. The core runs on.
 
@@ -675,4 +711,5 @@ Meetings on one entry, slot or port
    * - parity error on copy-back
      - the value lands as read; the error is logged and reported
    * - control access to a core-domain register during a core reset
-     - SLVERR, reads 0, writes ignored
+     - answered by the edge at which it is performed, OKAY or SLVERR with
+       data 0 (see `Core reset at the control port`_)
