@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""Find the netlist changes of release 1.3's ECO by simulating two netlists.
+
+The old netlist is release 1.2's routed netlist, the new one release 1.3's
+RTL synthesized. Registers keep their names in both, so the script gives
+every register, macro output and input port the same random values in both,
+evaluates the logic between them bit-parallel from the cells' Liberty
+functions, and compares the next state of every register.
+
+Each change is one input pin of one cell in the old netlist. For a register
+whose next state differs, it tries every input pin in the register's fan-in
+cone, with the pin held at a constant (a tie) or moved to a named new signal
+(a rewire), and keeps the pins with which the register, and every other
+register that the cell reaches, then agrees with the new netlist on every
+vector. It writes the changes as a table for the ECO stage. The table is a
+finding on random vectors; equivalence of the changed netlist is proved
+afterwards.
+"""
+import argparse
+import collections
+import gzip
+import random
+import re
+import sys
+
+# CHANGES SOUGHT
+# Registers whose next state the mends change, and what may stand in for a
+# pin: a constant, or a new signal given by registers of both netlists.
+TIES = ["copy.rec_start_settled_q["]
+REWIRES = {
+    "core_rst_ctl": ["ctl.rdata_q[", "ctl.rresp_q[", "ctl.bresp_q["],
+    "write_both": ["ctl.clear_toggle["],
+}
+NEW_REGISTERS = {"ctl.core_rst_meta", "ctl.core_rst_ctl"}
+ADDRESSES = [0x000, 0x004, 0x008, 0x010, 0x014, 0x018, 0x01C]
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeregfile|fakeram)")
+NOT_NEXT_STATE = {"CLK", "clk", "rclk", "wclk", "SE", "SI", "SETN", "RESETN"}
+
+
+def cell_base(cell):
+    return re.sub(r"_ASAP7_75t_(R|L|SL|SRAM)$", "", cell)
+
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [m for m in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)]
+        for k, m in enumerate(starts):
+            body = text[m.end(): starts[k + 1].start() if k + 1 < len(starts) else len(text)]
+            outputs = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s{4}\}", body, re.S):
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin.group(2))
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin.group(2))
+                if function and direction and direction.group(1) == "output":
+                    expression = function.group(1).replace("!", " ~").replace("*", "&").replace("+", "|")
+                    expression = re.sub(r"\b([A-Z][A-Z0-9_]*)\b", r"p['\1']", expression).strip()
+                    outputs[pin.group(1)] = compile(expression, m.group(1), "eval")
+            functions.setdefault(cell_base(m.group(1)), outputs)
+    return functions
+
+
+class Netlist:
+    def __init__(self, path, functions):
+        self.functions = functions
+        self.cells = {}
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        text = open(path).read()
+        for m in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+            master, name, body = m.group(1), m.group(2).lstrip("\\"), m.group(3)
+            if master in ("module", "input", "output", "wire", "assign", "inout"):
+                continue
+            pins = {p: n.strip() for p, n in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body)}
+            base = cell_base(master)
+            sequential = bool(SEQUENTIAL.match(base)) or base not in functions
+            if sequential:
+                outputs = {p for p in pins if p in ("Q", "QN", "GCLK") or p.endswith("_out")}
+            else:
+                outputs = set(functions[base])
+            self.cells[name] = (master, base, pins, sequential, outputs)
+            for pin, net in pins.items():
+                for bit in bus(net):
+                    if pin in outputs:
+                        self.driver[bit] = (name, pin)
+                    else:
+                        self.loads[bit].append((name, pin))
+        self.order = self.sort()
+        self.position = {name: k for k, name in enumerate(self.order)}
+
+    def sort(self):
+        logic = [n for n, c in self.cells.items() if not c[3]]
+        users = collections.defaultdict(list)
+        waiting = {}
+        for name in logic:
+            master, base, pins, sequential, outputs = self.cells[name]
+            before = {self.driver[n][0] for p, n in pins.items()
+                      if p not in outputs and n in self.driver and not self.cells[self.driver[n][0]][3]}
+            waiting[name] = len(before)
+            for other in before:
+                users[other].append(name)
+        ready = [n for n in logic if waiting[n] == 0]
+        order = []
+        while ready:
+            name = ready.pop()
+            order.append(name)
+            for user in users[name]:
+                waiting[user] -= 1
+                if waiting[user] == 0:
+                    ready.append(user)
+        if len(order) != len(logic):
+            sys.exit(f"eco_find: a loop through {len(logic) - len(order)} cells")
+        return order
+
+    def evaluate(self, name, get, mask, held=None):
+        master, base, pins, sequential, outputs = self.cells[name]
+        p = {}
+        for pin, net in pins.items():
+            if pin not in outputs:
+                value = held.get((name, pin)) if held else None
+                p[pin] = get(net) if value is None else value
+        scope = {"p": p}
+        return {pins[o]: eval(f, scope) & mask for o, f in self.functions[base].items() if o in pins}
+
+    def register_inputs(self):
+        """(register, pin, bit) -> net, for every next-state input"""
+        inputs = {}
+        for name, (master, base, pins, sequential, outputs) in self.cells.items():
+            if not sequential:
+                continue
+            for pin, net in pins.items():
+                if pin in outputs or pin in NOT_NEXT_STATE:
+                    continue
+                bits = bus(net)
+                for k, bit in enumerate(bits):
+                    inputs[(register(name), pin, len(bits) - 1 - k)] = bit
+        return inputs
+
+
+def bus(net):
+    net = net.strip()
+    if net.startswith("{"):
+        return [b.strip() for b in net.strip("{}").split(",")]
+    return [net]
+
+
+def register(name):
+    return name.split("$")[0]
+
+
+class Vectors:
+    """The same random value for each register, macro output and port in both netlists"""
+
+    def __init__(self, width, seed):
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.random = random.Random(seed)
+        self.values = {}
+        pick = random.Random(seed + 1)
+        self.addresses = [pick.choice(ADDRESSES + [pick.getrandbits(12)]) for _ in range(width)]
+
+    def state(self, name):
+        if name not in self.values:
+            address = re.match(r"ctl\.(ar|aw)addr_q\[(\d+)\]$", name)
+            if address:
+                bit = int(address.group(2))
+                self.values[name] = sum(((a >> bit) & 1) << k for k, a in enumerate(self.addresses))
+            else:
+                self.values[name] = self.random.getrandbits(self.width)
+        return self.values[name]
+
+    def sources(self, netlist):
+        values = {"1'b0": 0, "1'b1": self.mask}
+        for name, (master, base, pins, sequential, outputs) in netlist.cells.items():
+            if not sequential:
+                continue
+            for pin in outputs:
+                bits = bus(pins[pin])
+                for k, bit in enumerate(bits):
+                    if pin == "Q":
+                        values[bit] = self.state(register(name))
+                    elif pin == "QN":
+                        values[bit] = ~self.state(register(name)) & self.mask
+                    else:
+                        values[bit] = self.state(f"{name}/{pin}[{len(bits) - 1 - k}]")
+        for net in set(netlist.loads) | set(netlist.driver):
+            if net not in values and net not in netlist.driver:
+                values[net] = self.state(f"port {net}")
+        return values
+
+    def simulate(self, netlist):
+        values = self.sources(netlist)
+        for name in netlist.order:
+            values.update(netlist.evaluate(name, values.__getitem__, self.mask))
+        return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--old", required=True, help="netlist that the ECO changes")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--vectors", type=int, default=8192)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depth", type=int, default=8, help="levels of logic searched in front of a register")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    functions = read_functions(args.liberty)
+    old = Netlist(args.old, functions)
+    new = Netlist(args.new, functions)
+    vectors = Vectors(args.vectors, args.seed)
+    mask = vectors.mask
+    old_values = vectors.simulate(old)
+    new_values = vectors.simulate(new)
+    old_inputs = old.register_inputs()
+    new_inputs = new.register_inputs()
+    by_net = collections.defaultdict(list)
+    for key, net in old_inputs.items():
+        by_net[net].append(key)
+
+    # NEW SIGNALS
+    state = vectors.state
+    test_mode = state("port test_mode")
+    core_rst = ~state("clocks.core_sync.second_q") & ~test_mode & mask
+    ctl_rst = ~state("clocks.ctl_sync.second_q") & ~test_mode & mask
+    signals = {
+        "core_rst_ctl": (core_rst, state("ctl.core_rst_ctl")),
+        "write_both": (state("ctl.aw_held") & state("ctl.w_held") & ~ctl_rst & mask,
+                       state("ctl.aw_held") & state("ctl.w_held")),
+    }
+
+    def agrees(key, get):
+        return get(old_inputs[key]) == new_values[new_inputs[key]]
+
+    def fan_in(net):
+        found = {}
+        stack = [(net, 0)]
+        while stack:
+            net, depth = stack.pop()
+            driver = old.driver.get(net)
+            if not driver or old.cells[driver[0]][3]:
+                continue
+            name = driver[0]
+            if name in found and found[name] <= depth:
+                continue
+            found[name] = depth
+            if depth < args.depth:
+                master, base, pins, sequential, outputs = old.cells[name]
+                stack.extend((n, depth + 1) for p, n in pins.items() if p not in outputs)
+        return sorted(found, key=lambda n: (found[n], n))
+
+    def fan_out(name):
+        cells = set()
+        reached = set()
+        stack = [name]
+        while stack:
+            cell = stack.pop()
+            if cell in cells:
+                continue
+            cells.add(cell)
+            master, base, pins, sequential, outputs = old.cells[cell]
+            for pin in outputs:
+                net = pins[pin]
+                reached.update(by_net.get(net, []))
+                stack.extend(c for c, p in old.loads.get(net, []) if not old.cells[c][3])
+        return sorted(cells, key=old.position.get), reached
+
+    def trial(cell, pin, value):
+        order, reached = fan_out(cell)
+        changed = {}
+
+        def get(net):
+            return changed[net] if net in changed else old_values[net]
+        for name in order:
+            changed.update(old.evaluate(name, get, mask, {(cell, pin): value}))
+        return get, reached
+
+    # REGISTERS THAT DIFFER
+    differ = sorted(k for k, net in new_inputs.items()
+                    if k in old_inputs and old_values[old_inputs[k]] != new_values[net])
+    missing = sorted({k[0] for k in new_inputs if k not in old_inputs} - NEW_REGISTERS)
+    if missing:
+        sys.exit(f"eco_find: registers of the new netlist missing in the old one: {missing[:8]}")
+
+    changes = []
+    settled = set()
+    for key in differ:
+        if key in settled:
+            continue
+        kind = "tie" if any(key[0].startswith(p) for p in TIES) else None
+        signal = next((s for s, prefixes in REWIRES.items() if any(key[0].startswith(p) for p in prefixes)), None)
+        if kind is None and signal is None:
+            sys.exit(f"eco_find: {key[0]}/{key[1]} differs, and no change is sought for it")
+        found = None
+        for cell in fan_in(old_inputs[key]):
+            master, base, pins, sequential, outputs = old.cells[cell]
+            for pin in sorted(p for p in pins if p not in outputs):
+                net = pins[pin]
+                tries = []
+                if kind:
+                    tries = [("tie0", 0), ("tie1", mask)]
+                else:
+                    was, now = signals[signal]
+                    if old_values[net] == was:
+                        tries = [(signal, now)]
+                    elif old_values[net] == ~was & mask:
+                        tries = [(f"~{signal}", ~now & mask)]
+                for change, value in tries:
+                    if value == old_values[net]:
+                        continue
+                    get, reached = trial(cell, pin, value)
+                    if agrees(key, get) and all(agrees(k, get) for k in reached if k in new_inputs):
+                        found = (cell, master, pin, net, change, reached)
+                        break
+                if found:
+                    break
+            if found:
+                break
+        if not found:
+            sys.exit(f"eco_find: no single pin mends {key[0]}/{key[1]}")
+        cell, master, pin, net, change, reached = found
+        settled.update(k for k in reached if k in differ)
+        changes.append((register(key[0]), cell, master, pin, net, change))
+        print(f"{key[0]:32s} {cell:16s} {master:24s} {pin:3s} {net:12s} {change}", flush=True)
+
+    # CHECK
+    # Every change at once, on the whole old netlist: every register of both
+    # netlists must now agree.
+    held = {}
+    for reg, cell, master, pin, net, change in changes:
+        held[(cell, pin)] = 0 if change == "tie0" else mask if change == "tie1" else \
+            signals[change.lstrip("~")][1] ^ (mask if change.startswith("~") else 0)
+    values = vectors.sources(old)
+    for name in old.order:
+        values.update(old.evaluate(name, values.__getitem__, mask, held))
+    still = [k for k in new_inputs if k in old_inputs and values[old_inputs[k]] != new_values[new_inputs[k]]]
+    if still:
+        sys.exit(f"eco_find: with every change, {len(still)} register inputs still differ: {still[:4]}")
+
+    with open(args.output, "w") as out:
+        out.write("# Generated by scripts/eco_find.py; do not edit.\n")
+        out.write(f"# old {args.old}, new {args.new}, {args.vectors} vectors, seed {args.seed}\n")
+        out.write(f"# {len(differ)} register inputs differed; {len(changes)} changes mend them all\n")
+        out.write("# register cell master pin net change\n")
+        for change in changes:
+            out.write(" ".join(change) + "\n")
+    print(f"eco_find: {len(differ)} register inputs differ, {len(changes)} changes written to {args.output}")
+
+
+if __name__ == "__main__":
+    main()
