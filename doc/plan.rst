@@ -1469,3 +1469,168 @@ the rest of each run is filled again (7 new fillers); sign-off's frozen
 check does not count fillers as cells. The ECO's ``[frozen]`` table keeps
 ports, pin shapes and order, outline, placement and clock tree, with the new
 flop, a new sink of its clock leaf, as its one exception.
+
+Release 1.3: two RTL mends by ECO
+---------------------------------
+
+Release 1.3 mends two faults of 1.2's RTL and changes nothing else. An undo
+step that names a value in L2 settled the record's own start tag, so a later
+mispredict of a branch older than the value's writer kept the value and its
+row (`Mispredict` and `Exception walk` in the interface specification). The
+control port's response registers, which only the control reset resets,
+took the core reset's asynchronous assertion as data, so a read performed
+as ``rst_n`` fell could return part of a value with OKAY (`Core reset at the
+control port`). The same pattern reached ``clear_toggle`` from the control
+reset through the write strobe. As for 1.2, the change is an ECO, here on
+1.2's routed database (``final.def`` 1fb115a3), which ``make`` still
+rebuilds. The RTL, model and bench changes are patches in ``eco/1.3``, which
+``make eco13-sources`` applies after those of ``eco/`` to a copy under
+``build/eco13/src``; ``make eco13-synth`` synthesizes it again as the
+reference for equivalence. The ECO stage is ``flow/mend_eco.tcl``
+(``make eco13-layout eco13-gds``).
+
+RTL change
+~~~~~~~~~~
+
+* ``prf_copy.v``: the record update sets a record's settled start bit only
+  when its start tag becomes the oldest, no longer on the undo step that
+  makes the record pending. The granted row's settled start tag stands until
+  the landing, which writes the record's tag and settled bit.
+* ``prf_ctl.v``: ``core_rst_meta`` and ``core_rst_ctl``, two flops on
+  ``ctl_clk`` without a reset, carry the core reset to the control port, and
+  ``bresp_q``, ``rresp_q`` and ``rdata_q`` decide SLVERR from
+  ``core_rst_ctl``. ``write_go`` no longer takes ``ctl_rst``: every register
+  that the control reset resets gives the reset priority anyway, and
+  ``clear_toggle``, which only the core reset resets, must not see the
+  control reset's assertion.
+
+We read the RTL for other registers that take a reset's assertion as data
+without being reset by it. ``awaddr_q``, ``wdata_q`` and ``araddr_q`` load
+on the AXI handshakes, whose ready outputs fall with ``ctl_rst``; a load
+torn by the reset's assertion is never read, since ``aw_held``, ``w_held``
+and ``ar_held``, which the control reset clears, gate every use and the next
+handshake loads them again. The core's data registers that load under
+``~rst`` are read only behind valid bits that the core reset clears. Neither
+is changed.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The 64 records' settled start bits have 64 different cones in 1.2's
+netlist, so the pins to change were found by simulation rather than by
+hand. ``scripts/eco_find.py`` gives every register, macro output and input
+the same random values in 1.2's routed netlist and in the resynthesized RTL
+(8,192 vectors), compares every register's next state, and for each one
+that differs tries each input pin of its fan-in cone, held at a constant or
+moved to a new signal. It keeps the first pin with which that register, and
+every other register that the pin's cell reaches, agrees on every vector,
+and checks at the end that all changes together leave no register input
+differing. Its table, ``flow/mend_eco.changes``, is committed with the
+script (``make eco13-find`` writes it again and compares):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Registers
+     - Changes
+     - Pin
+   * - ``copy.rec_start_settled_q[0..63]``
+     - 64
+     - one input of one cell that only that register reads, tied low: the
+       pin that carries the record's undo grant (26 AO21, 19 OAI21, 11
+       OA21, 2 OR2, 2 AO331, 2 NOR2, one AO32 and one AO221)
+   * - ``ctl.rdata_q[*]``, ``ctl.rresp_q[1]``
+     - 1
+     - ``_089368_/C`` (AND3 of ``read_core`` and the core reset), moved
+       from the core reset's buffer net ``net6636`` to ``core_rst_ctl``
+   * - ``ctl.bresp_q[1]``
+     - 1
+     - ``_104042_/A`` (AND4), moved from ``net6636`` to ``core_rst_ctl``
+   * - ``ctl.clear_toggle[0..3]``
+     - 4
+     - ``_103992_/A``, ``_104015_/A``, ``_104018_/A``, ``_104019_/A``,
+       moved from ``write_go`` (``_032285_``, ``net3746``) to the new
+       strobe of both held flags
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Cell added
+     - Type
+     - Function
+   * - ``copy.eco_start_tie_0`` to ``_63``
+     - TIELOx1
+     - the low input of each record's change, beside the cell it feeds
+   * - ``ctl.core_rst_meta$_SDFF_PP0_``
+     - SDFHx1
+     - first stage of the copy, D from ``net6636``; clock leaf and scan
+       enable of ``rresp_q[1]``, stitched into its chain
+   * - ``ctl.eco_core_rst_meta_inv``
+     - INVx1
+     - the first stage's value from its QN
+   * - ``ctl.core_rst_ctl$_DFF_P_``
+     - SDFHx1
+     - second stage, next in the chain, ahead of ``rresp_q[1]``
+   * - ``ctl.eco_core_rst_ctl_inv``
+     - INVx1
+     - ``core_rst_ctl`` from its QN, to ``_089368_/C`` and ``_104042_/A``
+   * - ``ctl.eco_write_both``
+     - NOR2x1
+     - ``aw_held`` and ``w_held`` from their QN, without ``ctl_rst``
+
+The chain of ``rresp_q[1]`` grows by two flops. Equivalence with the
+resynthesized RTL is sign-off's ``equiv`` check of
+``signoff/prf_eco13.toml``, and its ``rtl`` check compares the netlist with
+the patched Verilog.
+
+Placement, routing and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells go into free sites as in 1.2 (``flow/eco_procs.tcl``), each
+tie within 0.9 um of the centre of the pins it joins; no placed cell moves.
+Hold on the new and rewired path ends (the copy's two flops, the response
+and clear registers, ``rresp_q[1]/SI``) is timed on estimated wires, with a
+delay buffer in front of any end below 15 ps at FF; none was needed. Every
+rewired net loses its wires and is routed again with 1.2's routing around
+it.
+
+The rewired paths and their slack, at SS for setup and FF for hold, in the
+flow's timing of 1.2's extracted wires and after the ECO
+(``build/eco13/layout/reports/mend_eco.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - 1.2 setup, hold (ps)
+     - 1.3 setup, hold (ps)
+   * - ``_089368_/C`` (to ``rdata_q``, ``rresp_q[1]``)
+     - 228.6, 211.9
+     - 1,634.2, 82.0
+   * - ``_104042_/A`` (to ``bresp_q[1]``)
+     - 491.4, 206.4
+     - 1,898.7, 77.4
+   * - ``_103992_/A`` (to ``clear_toggle[0]``)
+     - 1,586.3, 112.6
+     - 1,840.7, 86.5
+   * - ``_104015_/A`` and the other two clear bits
+     - 1,611.3, 124.4
+     - 1,831.6, 103.1
+   * - ``ctl.rresp_q[1]/SI``
+     - 2,069.4, 20.6
+     - 2,037.9, 33.0
+   * - ``ctl.core_rst_meta/D``, ``ctl.core_rst_ctl/D``
+     - new
+     - 574.8, 174.5 and 2,017.6, 40.4
+
+The tied pins have a constant input and no path. The plan's counts, which
+``signoff/prf_eco13.toml`` holds as goals: no start cell moved or removed;
+69 cells added and at most eight hold buffers; at most 170 nets routed
+again (141 in the ECO as built: the 70 changed pins' old and new nets, the
+copy's and strobe's nets, the clock leaf and scan enable of ``rresp_q[1]``,
+and any that the router moves beside them). The ``[frozen]`` table keeps
+1.2's ports, pin shapes and order, outline, placement and clock tree, with
+the copy's two flops, new sinks of the control clock leaf, as its
+exceptions.

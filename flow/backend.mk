@@ -83,10 +83,10 @@ HANDOFF_CORNERS = ss tt ff
 LIB_FILES_ss = $(SLOW_LIB_FILES)
 LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 LIB_FILES_ff = $(FAST_LIB_FILES)
-# Drop maps of each rail, PREFIX then the net, from sign-off run 20 on the
-# ECO layout of release 1.2 (runs/20-signoff-1.2.rst)
-HANDOFF_IR_RUN = 20
-HANDOFF_IR_PREFIX = runs/pictures/ir-1.2-
+# Drop maps of each rail, PREFIX then the net, from sign-off run 21 on the
+# ECO layout of release 1.3 (runs/21-signoff-1.3.rst)
+HANDOFF_IR_RUN = 21
+HANDOFF_IR_PREFIX = runs/pictures/ir-1.3-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
@@ -182,13 +182,14 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 	  --title '$(DESIGN_NAME), routed layout' --commit $$(git rev-parse --short=7 HEAD) -o $@
 
 # HAND-OFF
-# The hand-off is of the current release, 1.2: the ECO's database, with the
-# sources of eco/ for the workload run and the ECO's last timing report for
-# the readback. HANDOFF_LAYOUT=$(BUILD) with HANDOFF_DESIGN=design.json and
-# HANDOFF_FLOW_REPORT=$(BUILD)/reports/eco_timing.rpt hands off 1.1.
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
-HANDOFF_DESIGN ?= $(ECO_DIR)/design.json
-HANDOFF_FLOW_REPORT ?= $(ECO_LAYOUT)/reports/overflow_eco.rpt
+# The hand-off is of the current release, 1.3: its ECO's database, with the
+# sources of eco/ and eco/1.3 for the workload run and the ECO's last timing
+# report for the readback. HANDOFF_LAYOUT=$(ECO_LAYOUT) with
+# HANDOFF_DESIGN=$(ECO_DIR)/design.json and
+# HANDOFF_FLOW_REPORT=$(ECO_LAYOUT)/reports/overflow_eco.rpt hands off 1.2.
+HANDOFF_LAYOUT ?= $(ECO13_LAYOUT)
+HANDOFF_DESIGN ?= $(ECO13_DIR)/design.json
+HANDOFF_FLOW_REPORT ?= $(ECO13_LAYOUT)/reports/mend_eco.rpt
 
 # The layout stages' stamps and logs stay in the layout's build folder, and
 # the hand-off keeps its own, so that views can be written from a layout
@@ -340,28 +341,40 @@ define newline
 endef
 
 # SIGN-OFF
-# Every stage is rebuilt as far as its inputs changed, 1.1's and the ECO's,
-# then both configurations are signed off one after the other, each printing
-# to a log beside its report folder: side by side they ran out of memory on
-# a machine of 47 GB (run 20). The project's own checks then read each run's
+# Every stage is rebuilt as far as its inputs changed, then each
+# configuration of SIGNOFF_CONFIGS is signed off in turn, each printing to a
+# log beside its report folder: two side by side ran out of memory on a
+# machine of 47 GB (run 20). The project's own checks then read each run's
 # results; they run even where sign-off fails, and any failure fails the
-# target.
+# target. SIGNOFF_CONFIGS=prf_eco13 signs off release 1.3 alone.
+SIGNOFF_CONFIGS ?= prf prf_eco prf_eco13
 SIGNOFF_ECO = build/signoff/eco
+SIGNOFF_ECO13 = build/signoff/eco13
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds power-view eco-synth eco-gds
+SIGNOFF_OUT_prf = $(SIGNOFF_FULL)
+SIGNOFF_OUT_prf_eco = $(SIGNOFF_ECO)
+SIGNOFF_OUT_prf_eco13 = $(SIGNOFF_ECO13)
+SIGNOFF_NEEDS_prf = $(BUILD)/final.def $(BUILD)/final.gds
+SIGNOFF_NEEDS_prf_eco = eco-synth eco-gds
+SIGNOFF_NEEDS_prf_eco13 = eco13-synth eco13-gds
+SIGNOFF_CHECKS_prf = $(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL)
+SIGNOFF_CHECKS_prf_eco = ( $(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
+  CHECK_RTL=$(ECO_SRC)/rtl/files.f; checked=$$?; $(MAKE) -f checks.mk diff-1.1 CHECKS_OUT=build/checks-eco || checked=1; \
+  exit $$checked )
+SIGNOFF_CHECKS_prf_eco13 = $(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO13) CHECKS_OUT=build/checks-eco13 \
+  CHECK_RTL=$(ECO13_SRC)/rtl/files.f
+
+signoff: power-view $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@mkdir -p build/signoff
-	signoff run signoff/prf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) > $(SIGNOFF_FULL).log 2>&1; \
-	  echo $$? > $(SIGNOFF_FULL).status; \
-	signoff run signoff/prf_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO) > $(SIGNOFF_ECO).log 2>&1; \
-	  echo $$? > $(SIGNOFF_ECO).status; \
-	status=0; \
-	for run in $(SIGNOFF_FULL) $(SIGNOFF_ECO); do \
-	  echo "=== $$run"; cat $$run.log; [ "$$(cat $$run.status)" = 0 ] || status=1; \
-	done; \
-	echo "=== own checks of release 1.1"; \
-	$(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL) || status=1; \
-	echo "=== own checks of release 1.2"; \
-	$(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
-	  CHECK_RTL=$(ECO_SRC)/rtl/files.f || status=1; \
-	$(MAKE) -f checks.mk diff-1.1 CHECKS_OUT=build/checks-eco || status=1; \
+	@status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+	  signoff run signoff/$(config).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$(config)) \
+	    > $(SIGNOFF_OUT_$(config)).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT_$(config)).status;) \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+	  echo "=== $(config)"; cat $(SIGNOFF_OUT_$(config)).log; \
+	  [ "$$(cat $(SIGNOFF_OUT_$(config)).status)" = 0 ] || status=1;) \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+	  echo "=== own checks of $(config)"; \
+	  { $(SIGNOFF_CHECKS_$(config)); } || status=1;) \
 	exit $$status
