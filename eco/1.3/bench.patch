@@ -1,6 +1,26 @@
 --- a/tb/prf_tb.sv
 +++ b/tb/prf_tb.sv
-@@ -1719,11 +1719,14 @@
+@@ -395,6 +395,7 @@
+   int          walk_delay = -1;        // cycles from the earliest first step, random when negative
+   int          walk_steps = 0;         // steps a cycle, random when zero
+   int          walks_after_mispredict = 0;
++  int          undo_l2_under_branch = 0;   // undo steps from L2 of a value younger than an unresolved branch
+ 
+   // FIGURE
+   int          measure_from = -1;
+@@ -1122,6 +1123,11 @@
+       if (rob_knows_slot(p)) begin
+         rob_undo_prev_l2[u] = 1'b1;
+         rob_undo_prev_name[6*u +: 6] = val_slot[p];
++        for (int s = rob_head; s < p; s++)
++          if (live_in_rob(s) && ins_branch[s] && !ins_resolved[s]) begin
++            undo_l2_under_branch++;
++            break;
++          end
+       end else begin
+         rob_undo_prev_name[6*u +: 6] = val_entry[p];
+       end
+@@ -1719,11 +1725,14 @@
      ax_tail++;
    endtask
  
@@ -18,7 +38,7 @@
      if (ax_write[i] && resp == 2'b00) begin
        if (ax_addr[i][11:2] == 10'h001) wm_view = ax_data[i][5:0];
        if (ax_addr[i][11:2] == 10'h002) ctrl_view = ax_data[i][1:0];
-@@ -2688,6 +2691,104 @@
+@@ -2688,6 +2697,104 @@
      hold_commit_seq = -1;
    endtask
  
@@ -123,7 +143,7 @@
    // PARITY SEQUENCES
    // Every spilled value of a live set is corrupted, and both write ports are
    // held after the mispredict, so that the copy-backs land one at a time and
-@@ -4078,6 +4179,113 @@
+@@ -4078,6 +4185,113 @@
      expect_seen(landing_before_oldest, "a copy-back landing in the cycle before oldest reaches its start tag");
    endtask
  
@@ -237,7 +257,31 @@
    // RUNS
    task automatic test_random();
      k_mispredict = 25;
-@@ -4181,6 +4389,10 @@
+@@ -4164,15 +4378,21 @@
+ 
+   // Exception walks at random, with and without a mispredict first, over
+   // few registers so that undo steps often restore a value that the next
+-  // step undoes; then walks after wrapped tags, undo steps that free
+-  // entries with pending copy-backs, and restores through recent moves.
++  // step undoes, and with branches resolved slowly so that some undo steps
++  // restore a value younger than an older unresolved branch; then
++  // walks after wrapped tags, undo steps that free entries with pending
++  // copy-backs, restores through recent moves and undo steps from L2 under
++  // an older branch that then mispredicts.
+   task automatic test_exception();
+     axi_write(12'h004, 32'd30, 2'b00);
+     k_exception = 40;
+     k_mispredict = 20;
++    k_resolve = 200;
+     k_lregs = 6;
+     k_lag0 = 200;
+     run(1600);
++    expect_seen(undo_l2_under_branch, "an undo step from L2 of a value younger than an unresolved branch, at random");
++    k_resolve = 500;
+     k_lregs = 32;
+     exception_after_wrap(1'b0);
+     exception_after_wrap(1'b1);
+@@ -4181,6 +4401,10 @@
      for (int offset = 0; offset < 8; offset++)
        for (int steps = 1; steps <= 2; steps++)
          undo_through_move(offset, steps);
@@ -248,7 +292,7 @@
      expect_seen(walks - walks_after_mispredict, "a walk with no mispredict first");
      expect_seen(walks_after_mispredict, "a walk after a mispredict");
      expect_seen(model.cov_undo_l2 - model.cov_undo_moved, "an undo step that names a slot");
-@@ -4286,6 +4498,7 @@
+@@ -4286,6 +4510,7 @@
      core_reset(24);
      if (ax_active >= 0 || ax_head != ax_tail)
        fail("the read of PARITY_LOG queued during the core reset did not finish inside it");
@@ -256,7 +300,7 @@
      axi_read(12'h010, 2'b00, 1'b1, 32'h0);
    endtask
  
-@@ -4335,6 +4548,18 @@
+@@ -4335,6 +4560,18 @@
      axi_read(12'h018, 2'b00, 1'b1, 32'(moves_seen - moves_before));
      axi_read(12'h01c, 2'b00, 1'b1, 32'(wakes_seen - wakes_before));
  
@@ -275,7 +319,7 @@
      // back to back
      for (int i = 0; i < 12; i++) begin
        if (i % 3 == 2)
-@@ -4357,6 +4582,8 @@
+@@ -4357,6 +4594,8 @@
      core_reset(120);
      if (ax_active >= 0 || ax_head != ax_tail)
        fail("control accesses queued during the core reset did not finish inside it");
