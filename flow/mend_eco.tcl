@@ -7,8 +7,8 @@ source flow/eco_procs.tcl
 # doc/plan.rst. The changes to existing cells are the table that
 # scripts/eco_find.py wrote from 1.2's netlist and 1.3's synthesized RTL:
 # 64 inputs tied low (an undo step no longer settles a record's start tag),
-# two inputs moved to the core reset's copy on ctl_clk and four to the write
-# strobe without the control reset. The new cells go into free sites beside
+# two inputs moved to the core reset's copy on ctl_clk and four to a clear
+# strobe that takes neither the control reset nor a write answered SLVERR. The new cells go into free sites beside
 # the logic that they join; no placed cell moves.
 set eco_dir $::env(ECO_LAYOUT_DIR)
 file mkdir $eco_dir $eco_dir/reports
@@ -49,14 +49,15 @@ if {[llength $changes] != 70} {
 }
 
 # The core reset's copy takes the core reset from the net that fed the two
-# response terms; the write strobe is built from the two held flags.
+# response terms; the clear strobe is built from the two held flags and the
+# copy.
 set response_pins {}
 set strobe_pins {}
 foreach row $changes {
   lassign $row register inst pin net change
   switch $change {
     core_rst_ctl { lappend response_pins [list $inst $pin $net] }
-    write_both { lappend strobe_pins [list $inst $pin $net] }
+    write_clear { lappend strobe_pins [list $inst $pin $net] }
   }
 }
 set core_rst [[block] findNet [lindex $response_pins 0 2]]
@@ -152,16 +153,18 @@ foreach entry $response_pins {
 touch $core_rst
 touch $chain_in
 
-# The write strobe for clear_toggle: both held flags, without ctl_rst
-set strobe [new_inst NOR2x1_ASAP7_75t_R ctl.eco_write_both]
-set write_both [new_net ctl.write_both]
+# The clear strobe for clear_toggle: both held flags, without ctl_rst, and
+# not while the copy answers SLVERR
+set strobe [new_inst NOR3x1_ASAP7_75t_R ctl.eco_write_clear]
+set write_clear [new_net ctl.write_clear]
 join_pin $strobe A [pin_net $aw_held QN]
 join_pin $strobe B [pin_net $w_held QN]
-join_pin $strobe Y $write_both
+join_pin $strobe C $copy_q
+join_pin $strobe Y $write_clear
 foreach entry $strobe_pins {
   lassign $entry inst pin
   touch [pin_net $inst $pin]
-  join_pin $inst $pin $write_both
+  join_pin $inst $pin $write_clear
 }
 lappend added $meta $meta_inv $copy $copy_inv $strobe
 

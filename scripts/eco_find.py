@@ -29,7 +29,7 @@ import sys
 TIES = ["copy.rec_start_settled_q["]
 REWIRES = {
     "core_rst_ctl": ["ctl.rdata_q[", "ctl.rresp_q[", "ctl.bresp_q["],
-    "write_both": ["ctl.clear_toggle["],
+    "write_clear": ["ctl.clear_toggle["],
 }
 NEW_REGISTERS = {"ctl.core_rst_meta", "ctl.core_rst_ctl"}
 ADDRESSES = [0x000, 0x004, 0x008, 0x010, 0x014, 0x018, 0x01C]
@@ -228,8 +228,8 @@ def main():
     ctl_rst = ~state("clocks.ctl_sync.second_q") & ~test_mode & mask
     signals = {
         "core_rst_ctl": (core_rst, state("ctl.core_rst_ctl")),
-        "write_both": (state("ctl.aw_held") & state("ctl.w_held") & ~ctl_rst & mask,
-                       state("ctl.aw_held") & state("ctl.w_held")),
+        "write_clear": (state("ctl.aw_held") & state("ctl.w_held") & ~ctl_rst & mask,
+                        state("ctl.aw_held") & state("ctl.w_held") & ~state("ctl.core_rst_ctl") & mask),
     }
 
     def agrees(key, get):

@@ -56,7 +56,21 @@
      end else begin
        if (aw_take)
          aw_held <= 1'b1;
-@@ -283,8 +301,8 @@
+@@ -152,10 +170,12 @@
+   assign clear_write[SPILL] = awaddr_q == ADDR_SPILL_COUNT;
+   assign clear_write[COPYBACK] = awaddr_q == ADDR_COPYBACK_COUNT;
+ 
++  // A write that is answered SLVERR clears nothing, also in the two edges
++  // after the core leaves reset, while core_rst_ctl still stands.
+   always @(posedge ctl_clk) begin
+     if (core_rst)
+       clear_toggle <= 4'd0;
+-    else if (write_go)
++    else if (write_go & ~core_rst_ctl)
+       clear_toggle <= clear_toggle ^ clear_write;
+   end
+ 
+@@ -283,8 +303,8 @@
      end else if (read_go) begin
        ar_held  <= 1'b0;
        rvalid_q <= 1'b1;
