@@ -522,3 +522,63 @@ for seed 1.
        (bit 30 known after each reset); differential run against 1.1
        (``make -f checks.mk diff-1.1``); equivalence of the ECO netlist with
        the patched RTL (sign-off, ``signoff/prf_eco.toml``)
+
+Release 1.3
+-----------
+
+Rows E2 to E4 are the faults that release 1.3 mends, as an ECO on release
+1.2's routed database (plan, 'Release 1.3: two RTL mends by ECO'). Neither
+E2 nor E3 was caught by the bench of 1.2: its random runs took only 2 of 69
+walks under an older unresolved branch, and never an undo step from L2 of a
+value younger than one, and a zero-delay simulation cannot show E3. Each case
+below fails on 1.2's RTL with the bench of 1.3 (``eco/1.3/bench.patch``) and
+passes on 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - An exception is taken while an older branch b is unresolved, and an
+       undo step brings back a value W from L2. The undo step settled the
+       record's own start tag, so b's later mispredict kept W's row: the
+       entry stayed in the free list with a valid row, a squashed value
+       could be copied back, and entries were lost until rename stalled.
+     - severe
+     - The record keeps its own start tag and settled bit; the granted row's
+       settled start tag stands only until the landing, which writes the
+       record's tag ('Mispredict', 'Exception walk').
+     - exception: the three cases at the pins (W spilled, landed, then b
+       mispredicts; W spilled again before b mispredicts; the copy-back
+       still waiting for its write port), each with r3 named, entry 3 woken
+       and entry 32 free afterwards; the run's random part takes undo steps
+       from L2 under older unresolved branches
+   * - E3
+     - ``rst_n`` falls shortly before the ``ctl_clk`` edge at which a core
+       register's read is performed. The response registers took the core
+       reset's asynchronous assertion as data, each at its own time, so the
+       answer could be OKAY with part of the value zeroed, or SLVERR with
+       data that is not 0, or metastable.
+     - severe
+     - The response takes SLVERR from a two-stage copy of the core reset on
+       ``ctl_clk`` (`Core reset at the control port`); a write answered
+       SLVERR clears nothing.
+     - axi: reads and writes performed at E1 to E4 after ``rst_n`` falls
+       and at the first edges after the core leaves reset, against the
+       table's answers; equivalence of the ECO netlist (sign-off,
+       ``signoff/prf_eco13.toml``)
+   * - E4
+     - A control reset asserts while a write is held on both channels.
+       ``clear_toggle``, which only the core reset resets, took the control
+       reset's assertion through ``write_go``, so the clear could be
+       performed, dropped or metastable.
+     - moderate
+     - ``write_go`` no longer takes ``ctl_rst``: the held write is performed
+       at the next edge, and its clear takes effect ('Resets').
+     - axi: a ``SPILL_COUNT`` clear held on both channels as
+       ``ctl_rst_n`` falls, the count read as 0 afterwards

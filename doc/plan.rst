@@ -1502,7 +1502,10 @@ RTL change
   ``core_rst_ctl``. ``write_go`` no longer takes ``ctl_rst``: every register
   that the control reset resets gives the reset priority anyway, and
   ``clear_toggle``, which only the core reset resets, must not see the
-  control reset's assertion.
+  control reset's assertion. ``clear_toggle`` flips only while
+  ``core_rst_ctl`` is low, so that a write answered SLVERR clears nothing,
+  also in the two ``ctl_clk`` edges after the core leaves reset, while the
+  copy still stands.
 
 We read the RTL for other registers that take a reset's assertion as data
 without being reset by it. ``awaddr_q``, ``wdata_q`` and ``araddr_q`` load
@@ -1551,7 +1554,7 @@ script (``make eco13-find`` writes it again and compares):
      - 4
      - ``_103992_/A``, ``_104015_/A``, ``_104018_/A``, ``_104019_/A``,
        moved from ``write_go`` (``_032285_``, ``net3746``) to the new
-       strobe of both held flags
+       clear strobe
 
 .. list-table::
    :header-rows: 1
@@ -1576,9 +1579,10 @@ script (``make eco13-find`` writes it again and compares):
    * - ``ctl.eco_core_rst_ctl_inv``
      - INVx1
      - ``core_rst_ctl`` from its QN, to ``_089368_/C`` and ``_104042_/A``
-   * - ``ctl.eco_write_both``
-     - NOR2x1
-     - ``aw_held`` and ``w_held`` from their QN, without ``ctl_rst``
+   * - ``ctl.eco_write_clear``
+     - NOR3x1
+     - the clear strobe: ``aw_held`` and ``w_held`` from their QN, and
+       ``core_rst_ctl`` low, without ``ctl_rst``
 
 The chain of ``rresp_q[1]`` grows by two flops. Equivalence with the
 resynthesized RTL is sign-off's ``equiv`` check of
@@ -1608,16 +1612,16 @@ flow's timing of 1.2's extracted wires and after the ECO
      - 1.3 setup, hold (ps)
    * - ``_089368_/C`` (to ``rdata_q``, ``rresp_q[1]``)
      - 228.6, 211.9
-     - 1,634.2, 82.0
+     - 1,622.7, 86.1
    * - ``_104042_/A`` (to ``bresp_q[1]``)
      - 491.4, 206.4
-     - 1,898.7, 77.4
+     - 1,885.2, 81.5
    * - ``_103992_/A`` (to ``clear_toggle[0]``)
      - 1,586.3, 112.6
-     - 1,840.7, 86.5
+     - 1,803.8, 85.5
    * - ``_104015_/A`` and the other two clear bits
      - 1,611.3, 124.4
-     - 1,831.6, 103.1
+     - 1,780.6, 104.1
    * - ``ctl.rresp_q[1]/SI``
      - 2,069.4, 20.6
      - 2,037.9, 33.0
@@ -1629,7 +1633,7 @@ The tied pins have a constant input and no path. The plan's counts, which
 ``signoff/prf_eco13.toml`` holds as goals: no start cell moved or removed;
 69 cells added and at most eight hold buffers; at most 170 nets routed
 again (141 in the ECO as built: the 70 changed pins' old and new nets, the
-copy's and strobe's nets, the clock leaf and scan enable of ``rresp_q[1]``,
+copy's and clear strobe's nets, the clock leaf and scan enable of ``rresp_q[1]``,
 and any that the router moves beside them). The ``[frozen]`` table keeps
 1.2's ports, pin shapes and order, outline, placement and clock tree, with
 the copy's two flops, new sinks of the control clock leaf, as its
