@@ -68,13 +68,14 @@
          for (int p = 0; p < 4; p++)
            if (rd_valid_q[p] && !rd_release_q[p] && rd_name_q[p] == entry)
              cov_cb_read_meet++;
-@@ -1397,10 +1408,23 @@
+@@ -1397,10 +1408,25 @@
      r_resp = '0;
    endtask
  
-+  // A clearing write is lost while the core is in reset.
-+  task automatic clear_write(input logic core_down);
-+    if (!core_down)
++  // A clearing write is lost while the core is in reset, and also while the
++  // copy on ctl_clk still holds the reset, when the write answers SLVERR.
++  task automatic clear_write(input logic core_down, input logic answer_down);
++    if (!core_down && !answer_down)
 +      case (aw_addr[11:2])
 +        10'h004: clear_request[0] = w_data[31];
 +        10'h005: clear_request[1] = 1'b1;
@@ -89,13 +90,14 @@
 -  task automatic ctl_step(input logic core_down, input logic [31:0] log_word, input logic [15:0] parities,
 -                          input logic [31:0] spills, input logic [31:0] copybacks);
 +  // Core-domain values are those before this edge. The answer of a core
-+  // register follows core_reset_ctl, the clears follow the core reset.
++  // register follows core_reset_ctl, and a clear needs both it and the core
++  // reset low.
 +  task automatic ctl_step(input logic core_down, input logic answer_down, input logic [31:0] log_word,
 +                          input logic [15:0] parities, input logic [31:0] spills, input logic [31:0] copybacks);
      logic [5:0] wm_before;
      logic       enable_before;
      logic       gates_before;
-@@ -1421,16 +1445,9 @@
+@@ -1421,16 +1447,9 @@
            gates_open = w_data[1];
          end
          10'h004, 10'h005, 10'h006, 10'h007: begin
@@ -110,11 +112,11 @@
 -              default: clear_request[3] = 1'b1;
 -            endcase
 -          end
-+          clear_write(core_down);
++          clear_write(core_down, answer_down);
          end
          default: ;
        endcase
-@@ -1464,7 +1481,7 @@
+@@ -1464,7 +1483,7 @@
          10'h007: r_data = copybacks;
          default: r_data = 32'h0;
        endcase
@@ -123,7 +125,7 @@
          r_resp = 2'b10;
          r_data = 32'h0;
        end
-@@ -1481,6 +1498,7 @@
+@@ -1481,6 +1500,7 @@
      logic        ctl_edge;
      logic        core_down;
      logic        ctl_down;
@@ -131,7 +133,7 @@
      logic [31:0] log_word;
      logic [15:0] parities;
      logic [31:0] spills;
-@@ -1496,8 +1514,17 @@
+@@ -1496,8 +1516,17 @@
      if (core_down) core_reset();
      else           core_step();
      if (ctl_edge) begin
@@ -143,7 +145,7 @@
 +      // a write held on both channels is still performed as the reset acts
 +      if (ctl_down) begin
 +        if (aw_held && w_held && !b_valid)
-+          clear_write(core_down);
++          clear_write(core_down, answer_down);
 +        ctl_reset();
 +      end else begin
 +        ctl_step(core_down, answer_down, log_word, parities, spills, copybacks);
