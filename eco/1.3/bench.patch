@@ -20,7 +20,15 @@
        end else begin
          rob_undo_prev_name[6*u +: 6] = val_entry[p];
        end
-@@ -1719,11 +1725,14 @@
+@@ -1694,6 +1700,7 @@
+   logic [31:0] ax_last_data;
+   logic [1:0]  ax_last_resp;
+   bit          ctl_up = 1'b0;
++  bit          ctl_paused = 1'b0;      // ctl_phase held low, so that a control cycle stretches
+   bit          edge_before = 1'b0;
+   bit          pre_awready;
+   bit          pre_wready;
+@@ -1719,11 +1726,14 @@
      ax_tail++;
    endtask
  
@@ -38,7 +46,16 @@
      if (ax_write[i] && resp == 2'b00) begin
        if (ax_addr[i][11:2] == 10'h001) wm_view = ax_data[i][5:0];
        if (ax_addr[i][11:2] == 10'h002) ctrl_view = ax_data[i][1:0];
-@@ -2688,6 +2697,104 @@
+@@ -1830,7 +1840,7 @@
+         else                     axi_rready = chance(700);
+       end
+     end
+-    ctl_phase = cyc[0];
++    ctl_phase = cyc[0] && !ctl_paused;
+     edge_before = ctl_phase;
+     if (ctl_phase) begin
+       pre_awready = d_axi_awready;
+@@ -2688,6 +2698,104 @@
      hold_commit_seq = -1;
    endtask
  
@@ -143,7 +160,7 @@
    // PARITY SEQUENCES
    // Every spilled value of a live set is corrupted, and both write ports are
    // held after the mispredict, so that the copy-backs land one at a time and
-@@ -4078,6 +4185,113 @@
+@@ -4078,6 +4186,148 @@
      expect_seen(landing_before_oldest, "a copy-back landing in the cycle before oldest reaches its start tag");
    endtask
  
@@ -222,6 +239,41 @@
 +    axi_idle_odd_cycle();
 +  endtask
 +
++  // A clear of SPILL_COUNT performed at D`j`, the j-th control edge from
++  // the clk edge at which the core leaves reset, answers SLVERR and clears
++  // nothing. With a control edge every other cycle no count can be above 0
++  // there, because the first event to count is a spill, at the seventh clk
++  // edge after the core leaves reset at the earliest, while a clear from D2
++  // would act by the fourth. So the control clock is held before D`j`
++  // until a spill of the old values of r0 to r3 has moved.
++  task automatic clear_as_core_leaves_reset(input int j);
++    int moves_before;
++    int first;
++    axi_idle_odd_cycle();
++    core_reset_fall();
++    run(8);
++    moves_before = moves_seen;
++    ax_order_next = 0;
++    axi_queue(1'b1, 12'h018, 32'h0, 2'b10, 1'b0, '0);
++    if (j == 1) begin
++      run(2);
++      ctl_paused = 1'b1;
++      core_reset_rise();
++    end else begin
++      core_reset_rise();
++      step();
++      ctl_paused = 1'b1;
++    end
++    offer_group(4'b1111, 4'b1111, {5'd3, 5'd2, 5'd1, 5'd0}, '0, '0, '0, first);
++    for (int waited = 0; waited < 40 && moves_seen == moves_before; waited++)
++      step();
++    if (moves_seen == moves_before)
++      fail($sformatf("clear as the core leaves reset: no spill moved before D%0d", j));
++    ctl_paused = 1'b0;
++    quiesce(3000);
++    axi_read(12'h018, 2'b00, 1'b1, 32'(moves_seen - moves_before));
++  endtask
++
 +  // A clear of SPILL_COUNT whose address and data are both held when
 +  // ctl_rst_n falls is still performed, with no response, and the count
 +  // then reads as cleared.
@@ -257,7 +309,7 @@
    // RUNS
    task automatic test_random();
      k_mispredict = 25;
-@@ -4164,15 +4378,21 @@
+@@ -4164,15 +4414,21 @@
  
    // Exception walks at random, with and without a mispredict first, over
    // few registers so that undo steps often restore a value that the next
@@ -281,7 +333,7 @@
      k_lregs = 32;
      exception_after_wrap(1'b0);
      exception_after_wrap(1'b1);
-@@ -4181,6 +4401,10 @@
+@@ -4181,6 +4437,10 @@
      for (int offset = 0; offset < 8; offset++)
        for (int steps = 1; steps <= 2; steps++)
          undo_through_move(offset, steps);
@@ -292,7 +344,7 @@
      expect_seen(walks - walks_after_mispredict, "a walk with no mispredict first");
      expect_seen(walks_after_mispredict, "a walk after a mispredict");
      expect_seen(model.cov_undo_l2 - model.cov_undo_moved, "an undo step that names a slot");
-@@ -4286,6 +4510,7 @@
+@@ -4286,6 +4546,7 @@
      core_reset(24);
      if (ax_active >= 0 || ax_head != ax_tail)
        fail("the read of PARITY_LOG queued during the core reset did not finish inside it");
@@ -300,7 +352,7 @@
      axi_read(12'h010, 2'b00, 1'b1, 32'h0);
    endtask
  
-@@ -4335,6 +4560,18 @@
+@@ -4335,6 +4596,21 @@
      axi_read(12'h018, 2'b00, 1'b1, 32'(moves_seen - moves_before));
      axi_read(12'h01c, 2'b00, 1'b1, 32'(wakes_seen - wakes_before));
  
@@ -314,12 +366,15 @@
 +      access_as_core_resets(k, 1'b1, 12'h018, 32'h0);
 +    for (int j = 1; j <= 3; j++)
 +      read_as_core_leaves_reset(j, 12'h018);
++    axi_write(12'h004, 32'd30, 2'b00);
++    for (int j = 1; j <= 2; j++)
++      clear_as_core_leaves_reset(j);
 +    ax_order_next = 0;
 +
      // back to back
      for (int i = 0; i < 12; i++) begin
        if (i % 3 == 2)
-@@ -4357,6 +4594,8 @@
+@@ -4357,6 +4633,8 @@
      core_reset(120);
      if (ax_active >= 0 || ax_head != ax_tail)
        fail("control accesses queued during the core reset did not finish inside it");
