@@ -570,8 +570,11 @@ passes on 1.3's.
        SLVERR clears nothing.
      - axi: reads and writes performed at E1 to E4 after ``rst_n`` falls
        and at the first edges after the core leaves reset, against the
-       table's answers; equivalence of the ECO netlist (sign-off,
-       ``signoff/prf_eco13.toml``)
+       table's answers; a ``SPILL_COUNT`` clear performed at D1 and at D2
+       answered SLVERR and clearing nothing (with ``ctl_phase`` held low
+       until a move is counted, since with a control edge every other cycle
+       no count is above 0 by D2); equivalence of the ECO netlist
+       (sign-off, ``signoff/prf_eco13.toml``)
    * - E4
      - A control reset asserts while a write is held on both channels.
        ``clear_toggle``, which only the core reset resets, took the control
