@@ -362,6 +362,30 @@ cell libraries list no gate-array cell, so spare cells would have to be
 added to a later base. The new flop is on the scan chain of log_valid, which
 is one flop longer; the other 15 chains are unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two RTL mends (plan, 'Release 1.3: two RTL
+mends by ECO'). Ports, pin shapes and places, outline, bumps, clocks, modes
+and port budgets are as in 1.2, and the views of 1.3 replace those of 1.2
+as a set. What software and the chip see change only in three places:
+
+- A value brought back from L2 by an undo step is freed by a later
+  mispredict of a branch older than its writer, as the specification has
+  always said; 1.2 could lose entries there.
+- The control port answers a core-register access from a copy of the core
+  reset taken on ``ctl_clk``: OKAY at the first two ``ctl_clk`` edges
+  after ``rst_n`` falls, either answer at the third, SLVERR from the
+  fourth, and SLVERR for two edges after the core leaves reset (interface specification, `Core reset at the control port`). The
+  chip may still drive ``rst_n`` from any clock domain.
+- A write held on both channels when ``ctl_rst_n`` falls is performed
+  ('Resets' above).
+
+The ECO adds 64 tie cells, two scan flops, two inverters and a NOR3 in free
+sites; no placed cell moved. The two flops are on the chain of
+``rresp_q[1]``, which is two flops longer. As for 1.2, the base had no
+spare cells, so the change uses every layer.
+
 Open items
 ----------
 
