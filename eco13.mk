@@ -67,7 +67,7 @@ $(ECO13_LAYOUT)/final.gds: scripts/merge_gds.py $(ECO13_LAYOUT)/final.def
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) -o $@ 2>&1 | tee $(ECO13_LOGS)/gds.log
 
 # UNITS PICTURE OF THE ECO
-ECO13_MARKED = copy.eco_start_tie_* ctl.core_rst_meta* ctl.core_rst_ctl* ctl.eco_core_rst_* ctl.eco_write_clear mend_hold*
+ECO13_MARKED = copy.eco_start_tie_* ctl.core_rst_meta* ctl.core_rst_ctl* ctl.eco_core_rst_* ctl.eco_write_clear
 eco13-picture: runs/pictures/layout-units-1.3.png
 
 runs/pictures/layout-units-1.3.png: scripts/layout_units.py $(ECO13_LAYOUT)/final.def

@@ -325,7 +325,9 @@ def main():
     if marked:
         bottom = top_y - (rows + 1) * row_height
         top.shapes(layers["mark"]).insert(db.DBox(x0, bottom, x0 + text_height * 1.6, bottom + text_height))
-        text(f"{args.mark_label}: {len(marked)} ({', '.join(marked)})", x0 + text_height * 2.2, bottom)
+        # Past a few cells the legend names the patterns, not every cell
+        names = marked if len(marked) <= 8 else args.mark
+        text(f"{args.mark_label}: {len(marked)} ({', '.join(names)})", x0 + text_height * 2.2, bottom)
         rows += 1
     text("cells without a module path in their name are given the unit of the nearest named cell in the netlist",
          x0, top_y - rows * row_height - row_height)
