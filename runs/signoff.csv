@@ -29,3 +29,18 @@ prf_eco,setup_slack_ns,0.021776
 prf_eco,synth_cells,69032
 prf_eco,timed_endpoints,40899
 prf_eco,wire_length_um,818280
+prf_eco13,bench_copy_backs_per_cycle,2
+prf_eco13,bench_l1_reads_per_cycle,4
+prf_eco13,cell_area_um2,11064.5
+prf_eco13,core_area_um2,23351.3
+prf_eco13,die_area_um2,24186.5
+prf_eco13,excepted_endpoints,16
+prf_eco13,exceptions,7
+prf_eco13,hold_slack_ns,0.017716
+prf_eco13,max_delays_ns,1.111
+prf_eco13,period_ns,1.111
+prf_eco13,power_mw,35.2953
+prf_eco13,setup_slack_ns,0.018679
+prf_eco13,synth_cells,68943
+prf_eco13,timed_endpoints,40908
+prf_eco13,wire_length_um,818045
