@@ -288,3 +288,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,061 (sign-off)
      - `20-signoff-1.2.rst`
+   * - 21
+     - 39886ff, clean checkout (1.1's and 1.2's databases rebuilt byte-equal; ECO of release 1.3)
+     - ECO of 1.3 (69 cells, 0 moved, 158 nets); full sign-off with ``--record``: prf_eco13 SIGNOFF PASS (29); own checks pass; hand-off from 741ceca, readback 24 of 27
+     - +18.7
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,064 (sign-off)
+     - `21-signoff-1.3.rst`
