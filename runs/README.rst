@@ -298,3 +298,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,064 (sign-off)
      - `21-signoff-1.3.rst`
+   * - 22
+     - a42cc78, the clone of run 21 (only run 21's rows of ``runs/signoff.csv`` added)
+     - release run of 1.3: prf_eco13 SIGNOFF PASS (30), record equal to run 21; own checks pass
+     - +18.7
+     - 0
+     - +17.7
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 11,064 (sign-off)
+     - `22-release-1.3.rst`

@@ -4,24 +4,26 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
 
-**Release 1.2 (release 1.1 with one change, `PARITY_LOG` bit 30 `overflow`, made as an ECO on 1.1's routed database) has SIGNOFF PASS in its full run and no release run yet.** Run 20 (`make NUM_CORES=14 signoff` on a clean checkout of fe4194a) signed off both configurations with `--record`: `signoff/prf.toml` (1.1's database, rebuilt byte-equal from its sources) gave SIGNOFF PASS with 28 passed, and `signoff/prf_eco.toml` (the ECO's database, `final.def` 1fb115a3), run again alone after the side-by-side run ran out of memory, gave SIGNOFF PASS with 29 passed, frozen and goals included; every own check passes on each (`runs/20-signoff-1.2.rst`). The release runs (`--release`) of the two configurations are open. The hand-off of 1.2 was built from df0736f and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.2').
+**Release 1.3 (release 1.2 with two RTL mends, made as an ECO on 1.2's routed database) is the current release.** Full run 21 (`make NUM_CORES=14 signoff SIGNOFF_CONFIGS=prf_eco13` on a clean checkout of 39886ff, `--record`) gives SIGNOFF PASS with 29 passed, frozen and goals included, and every own check passes on its results (`runs/21-signoff-1.3.rst`). Its release run 22 (`SIGNOFF_FLAGS=--release` on a42cc78, which adds only run 21's rows of `runs/signoff.csv`) gives SIGNOFF PASS with 30 passed, the record check finding every figure equal to run 21's, and the own checks pass again (`runs/22-release-1.3.rst`). The hand-off of 1.3 was built from 741ceca and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.3').
+
+**Release 1.2 (release 1.1 with one change, `PARITY_LOG` bit 30 `overflow`, made as an ECO on 1.1's routed database) has SIGNOFF PASS in its full run and no release run; 1.3 replaces it.** Run 20 (`make NUM_CORES=14 signoff` on a clean checkout of fe4194a) signed off both configurations with `--record`: `signoff/prf.toml` (1.1's database, rebuilt byte-equal from its sources) gave SIGNOFF PASS with 28 passed, and `signoff/prf_eco.toml` (the ECO's database, `final.def` 1fb115a3), run again alone after the side-by-side run ran out of memory, gave SIGNOFF PASS with 29 passed, frozen and goals included; every own check passes on each (`runs/20-signoff-1.2.rst`). No release run of 1.2 was made. The hand-off of 1.2 was built from df0736f and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.2').
 
 **Release 1.1 (area and power recovery, same behaviour at the pins) is signed off.** Its release run 19 (`make signoff SIGNOFF_FLAGS=--release` on 74545a1, a clean checkout with the layout of a7aa701) gives SIGNOFF PASS: 29 checks pass, none fails, and the record check finds all 15 figures equal to those of full run 18 (`make signoff`, `--record`, on d199237), which also gave SIGNOFF PASS; every own check passes after each run (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`). Between a7aa701 and the release only the testbench, the pending list, the names of the drop maps that the hand-off copies (`flow/backend.mk`) and documents changed. The bench was revised for this release: the random-seed failures of the final check were the bench's own, and it now catches two more mutants (see 'Release 1.1'). **Release 1.0 is signed off.** Release run 11 (`signoff run signoff/prf.toml --release`, on a clean checkout of 4b99671 with the layout that `make gds` builds from 1250da7) gives SIGNOFF PASS, with every figure equal to the record of full run 10, and every own check after the run passes (`runs/11-release.rst`); the floorplan check reports its one open row, the start utilization. The hand-off views were built from the same checkout; their readback fails on one timing arc of the Liberty views (open, below).
 
 ## Targets and results
 
-Figures come from release run 19 of release 1.1 and the project's own checks after it (`runs/19-release-1.1.rst`), on commit 74545a1 with the layout that a clean checkout of a7aa701 builds; every figure equals that of full run 18 on d199237 (`runs/18-bench-1.1.rst`) and of 1.1's half of run 20 on fe4194a. Release 1.2 has no release run yet; its full run 20 (fe4194a) meets every target below with the same figures but setup at SS (+21.8 ps), power (35.29 mW, 0.002 mW more) and the cell counts, which 'Release 1.2' gives. Release 1.0's figures are in 'Release 1.0' and `runs/11-release.rst`.
+Figures come from release run 22 of release 1.3 and the project's own checks after it (`runs/22-release-1.3.rst`), on commit a42cc78 with the layout that a clean checkout builds from empty (`final.def` 07846e81); every figure equals that of full run 21 on 39886ff (`runs/21-signoff-1.3.rst`). Release 1.1's figures (release run 19 on 74545a1) are in `runs/19-release-1.1.rst`, 1.2's (full run 20 on fe4194a) in 'Release 1.2', and 1.0's in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, func and shift | 0 ps | +18.6 ps func, +777.7 ps shift | met |
+| Setup at SS, 5% OCV, func and shift | 0 ps | +18.7 ps func, +777.7 ps shift | met |
 | Hold at FF, func and shift | 0 ps | +17.7 ps | met |
 | Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass | met |
 | Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 27.2 ps at TT (limit 60), port-register spread 18.7 ps at SS (limit 55.6) | met |
-| Core-domain skew | 80 ps | 37.5 ps SS, 23.3 ps FF (own script) | met |
+| Core-domain skew | 80 ps | 40.5 ps SS, 23.3 ps FF (own script) | met |
 | Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.041% VDD, 0.953% VSS (1.30% and 1.19% at 1.25 times, scaled) | met |
 | Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.041% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
-| Power in the workload run, TT | none | 35.29 mW, of it 16.29 mW in the macros | recorded |
+| Power in the workload run, TT | none | 35.30 mW, of it 16.29 mW in the macros | recorded |
 | DRC, LVS, routing | clean | pass; the kit has no antenna rules | met |
 | Equivalence, RTL to routed netlist | proved | pass | met |
 | Bench runs | 12 at most | 12 of 12 pass | met |
@@ -31,13 +33,53 @@ Figures come from release run 19 of release 1.1 and the project's own checks aft
 | Coverage | 90% of lines and branches | 100% and 100%, one item excluded with its reason | met |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 20 of 20 | met |
 | Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met |
-| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 or 485 flops each (own script) | met |
+| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 to 486 flops each (own script) | met |
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
 | SLVT share | 25% of cells | 0.26% | met |
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
 | Start utilization | 46 +- 1% | 45.60% | met |
 | Cells, 1.1 | at most 70,000 synthesized, set in `doc/plan.rst` from the census where 62,000 was asked; fewer placed cells than 1.0 by as many | 69,744 synthesized (1.0: 73,440), 85,878 placed (1.0: 90,871) | met |
-| Cells, estimate | about 50,000 | 69,744 synthesized | over |
+| Cells, estimate | about 50,000 | 69,744 synthesized (1.1; the layout of 1.3 is 1.1's netlist with 74 ECO cells, 85,952 placed) | over |
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with two RTL mends and nothing else (`doc/plan.rst`, 'Release 1.3: two RTL mends by ECO'; design review E2 to E4):
+
+- An undo step that brings a value back from L2 no longer settles the record's own start tag, so a later mispredict of a branch older than the value's writer frees it, as `doc/interface.rst` ('Mispredict', 'Exception walk') requires. In 1.2 the value kept its row: entries were lost and squashed values copied back until rename stalled.
+- The control port's response registers take SLVERR from a two-stage copy of the core reset on `ctl_clk`, not from the core reset's asynchronous assertion, so a read performed as `rst_n` falls gets one answer for the whole transfer (`Core reset at the control port`, with the answer at each edge). A write answered SLVERR clears nothing. The same pattern, the control reset's assertion reaching `clear_toggle` through the write strobe, is mended too: a write held on both channels when `ctl_rst_n` falls is performed.
+
+It is made as 1.2 was: `make` still rebuilds 1.1's and 1.2's databases; the RTL, model and bench changes are patches in `eco/1.3` that `make eco13-sources` applies after those of `eco/`, and the ECO stage (`flow/mend_eco.tcl`, `make eco13-layout eco13-gds`) changes 1.2's routed database. The 64 records' changes sit in 64 differently shaped cones of 1.2's netlist, so `scripts/eco_find.py` finds them by simulating 1.2's routed netlist and 1.3's resynthesized RTL on the same random values and trying every input pin in front of each register that differs; its table of 70 pin changes (`flow/mend_eco.changes`) is committed and `make eco13-find` writes it again and compares. Sign-off judges the result with `signoff/prf_eco13.toml`, which shares the common limits, proves the netlist against the resynthesized RTL, freezes 1.2's ports, pins, outline, placement and clock tree (the two new flops excepted) and holds the plan's counts as goals.
+
+| Figure | 1.2 (run 20, fe4194a) | 1.3 (run 21, 39886ff) |
+|---|---|---|
+| Cells added, moved, removed; nets routed again (sign-off's frozen figures) | 5, 0, 0; 16 | 69 (64 TIELO, two scan flops, two INV, NOR3), 0, 0; 158; goals 77, 0, 0, 170 |
+| Setup at SS | +21.8 ps, `exe_wb_name[1]` to `bank.column[23].port[2].operand_q` | +18.7 ps, the same path; the port budgets' reference register moved with the two new sinks |
+| Hold at FF | +17.7 ps | +17.7 ps, the same path |
+| Skew SS, FF (own script) | 37.5, 23.3 ps | 40.5, 23.3 ps (the new `ctl.core_rst_meta` is the latest sink at SS) |
+| IR drop VDD, VSS; clock-cell drop | 1.041%, 0.953%; 1.041% | the same, at the same cells |
+| SLVT share | 0.26% | 0.26% |
+| Power in the workload run, TT | 35.293 mW | 35.295 mW |
+| Placed cells, cell area, wire length | 85,883, 11,060.7 um2, 818,280 um | 85,952, 11,064.5 um2, 818,045 um |
+| Scan | 16 chains, 7,749 flops | 16 chains, 7,751 flops; the chain of `rresp_q[1]` 484 to 486 |
+| Bench, mutants, coverage (patched bench on patched RTL) | 12 of 12; 27 of 30, 20 of 20; 100%, 100% | 12 of 12; 27 of 30, 20 of 20; 100%, 100% |
+
+![Routed ECO layout of 1.3 (final.def 07846e81) by unit, the 69 added cells ringed (scripts/layout_units.py)](runs/pictures/layout-units-1.3.png)
+
+Closed in 1.3:
+
+- Both mends, their specification (`doc/interface.rst`, with the answers of the control port around both resets), plan and design-review rows E2 to E4. The bench of 1.3 (`eco/1.3/bench.patch`) holds the three cases of the undo fault at the pins in the exception run, whose random part now takes undo steps from L2 under older unresolved branches, and the accesses at each edge around the core reset and the held write across a control reset in the axi run; each fails on 1.2's RTL and passes on 1.3's, in both simulators. The model carries the same mends (`eco/1.3/model.patch`).
+- The ECO: 69 cells in free sites, no placed cell moved, no hold buffer needed, 141 nets routed again with no router violation; the stage gives `final.def` 07846e81 in every build folder it ran in (run 21).
+- Full sign-off with `--record` (run 21) and release run (run 22, record equal), SIGNOFF PASS each, own checks passing after each.
+- Hand-off of 1.3 from 741ceca, its manifest naming that commit with a clean tree; readback 24 passed and 3 failed on the `axi_bready` arc (run 21).
+
+Open in 1.3:
+
+- The readback's `axi_bready` arc (7.53 ps at SS), as for 1.2; its cause lies in the view writer (`tests/cases/bready_view`).
+- No differential run of 1.3 against 1.2 at every pin was built.
+- `awaddr_q`, `wdata_q` and `araddr_q` still load on handshakes that the control reset's assertion cuts, and the core's data registers on `~rst`; the values so torn are never read (`doc/plan.rst`, 'Release 1.3'), an argument from reading the RTL and not a check.
+- Every open item of 1.1 stands for 1.3.
+
+To rebuild 1.3: a clean checkout of 39886ff or later, `build/` linked to an empty folder, `make eco13-gds eco13-synth eco-synth power-view` (all three databases, about 20 minutes at 4 threads), then `make NUM_CORES=14 signoff SIGNOFF_CONFIGS=prf_eco13` (about 35 minutes) and `make handoff handoff-readback`.
 
 ## Release 1.2
 
@@ -70,7 +112,7 @@ Closed in 1.2:
 
 Open in 1.2:
 
-- Release runs: `make NUM_CORES=14 signoff SIGNOFF_FLAGS=--release` was not run for 1.2; the two configurations now run one after the other, about three hours.
+- Release runs: none was made for 1.2, which 1.3 replaces.
 - The readback's `axi_bready` arc, as above; no tool row stands, since the check is the project's own.
 - The 1.1 base has no spare cells, so the ECO changed every layer; a fix after tapeout on metal alone would need spare cells placed in a later base (`doc/integration.rst`, 'Release 1.2').
 - Every open item of 1.1 stands for 1.2.
@@ -146,9 +188,10 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
 - The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
-- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) and for release 1.1 from 74545a1 (`runs/19-release-1.1.rst`).
+- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) for release 1.1 from 74545a1 (`runs/19-release-1.1.rst`), and for release 1.3 from 741ceca (`runs/21-signoff-1.3.rst`).
 - Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
 - Release 1.1: full run 18 on d199237 and release run 19 on 74545a1, SIGNOFF PASS, with the revised bench (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`).
+- Release 1.3: full run 21 on 39886ff and release run 22 on a42cc78, SIGNOFF PASS, hand-off from 741ceca (`runs/21-signoff-1.3.rst`, `runs/22-release-1.3.rst`).
 - Start utilization: release 1.1 starts at 45.60% of the frozen core, within the 46 +- 1 that the floorplan check holds (47.20% in 1.0), so the check passes with no open row. Its placement density is 0.68, which keeps the copy engine beside the usage rows instead of spreading it over the bank (`runs/zones-1.1.rst`).
 
 ## What is open
@@ -168,7 +211,7 @@ The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the lock, design and bench checks of release 1.2's configuration on its patched sources, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and the ECO, runs the whole sign-off of both configurations with `--record` and the project's own checks on each (`checks.mk`); `make signoff SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make eco-sources eco-synth eco-layout eco-gds` builds release 1.2 from 1.1's database, `make eco-picture` draws its picture, and `make -f checks.mk diff-1.1` runs release 1.2 beside 1.1 at every pin. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the lock, design and bench checks of the configurations of releases 1.2 and 1.3 on their patched sources, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and both ECOs, runs the whole sign-off of each configuration in `SIGNOFF_CONFIGS` (1.1, 1.2 and 1.3 by default; `SIGNOFF_CONFIGS=prf_eco13` for the current release alone) with `--record` and the project's own checks on each (`checks.mk`); `SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make eco-sources eco-synth eco-layout eco-gds` builds release 1.2 from 1.1's database and `make eco13-sources eco13-synth eco13-layout eco13-gds` release 1.3 from 1.2's, `make eco-picture` and `make eco13-picture` draw their pictures, `make eco13-find` checks the committed table of 1.3's pin changes, and `make -f checks.mk diff-1.1` runs release 1.2 beside 1.1 at every pin. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
 
 ## Tools
 
@@ -183,9 +226,9 @@ The project needs the installed `signoff` command, which is its sign-off; only i
 | `model/`, `tb/` | the reference model and the lockstep testbench |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and utility scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, records and pictures |
-| `eco/` | the patches of release 1.2 to RTL, model, bench and reset bench |
+| `eco/` | the patches of release 1.2 to RTL, model, bench and reset bench, and in `eco/1.3` those of release 1.3 |
 | `tools/` | everything that names a particular tool |
