@@ -28,3 +28,10 @@ skew 40.5 ps at SS and 23.3 ps at FF, clock-cell drop 1.041%, SLVT 0.26%,
 control.
 
 Nothing was open: ``signoff/pending`` holds no row for ``prf_eco13``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 709a096 with an empty ``HOME`` passes 7 of 7
+steps in about 13 minutes, release 1.3's lock, design and bench checks
+among them.
