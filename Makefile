@@ -136,4 +136,5 @@ clean-flow:
 	rm -rf $(BUILD)
 include eco.mk
 include eco13.mk
+include eco14.mk
 include flow/backend.mk

@@ -33,7 +33,7 @@ ECO13_FIND_LIBERTY = $(foreach lib,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nl
   OA_RVT_TT_nldm_211120.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))
 .PHONY: eco13-find
 eco13-find: $(ECO_LAYOUT)/final.v eco13-synth
-	python3 scripts/eco_find.py --old $(ECO_LAYOUT)/final.v --new $(ECO13_DIR)/synth/synth.v \
+	python3 scripts/eco_find.py --mend 1.3 --old $(ECO_LAYOUT)/final.v --new $(ECO13_DIR)/synth/synth.v \
 	  --liberty $(ECO13_FIND_LIBERTY) -o $(ECO13_DIR)/mend_eco.changes | tee $(ECO13_DIR)/find.log
 	diff $(ECO13_CHANGES) $(ECO13_DIR)/mend_eco.changes
 

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Find the netlist changes of release 1.3's ECO by simulating two netlists.
+"""Find the netlist changes of a release's ECO by simulating two netlists.
 
-The old netlist is release 1.2's routed netlist, the new one release 1.3's
-RTL synthesized. Registers keep their names in both, so the script gives
+The old netlist is the routed netlist of the release that the ECO changes
+(1.2 for 1.3, 1.3 for 1.4), the new one the next release's RTL synthesized.
+Registers keep their names in both, or are renamed by the mend's table, so
+the script gives
 every register, macro output and input port the same random values in both,
 evaluates the logic between them bit-parallel from the cells' Liberty
 functions, and compares the next state of every register.
@@ -24,14 +26,37 @@ import re
 import sys
 
 # CHANGES SOUGHT
-# Registers whose next state the mends change, and what may stand in for a
-# pin: a constant, or a new signal given by registers of both netlists.
-TIES = ["copy.rec_start_settled_q["]
-REWIRES = {
-    "core_rst_ctl": ["ctl.rdata_q[", "ctl.rresp_q[", "ctl.bresp_q["],
-    "write_clear": ["ctl.clear_toggle["],
+# For each release, the registers whose next state its mends change, and
+# what may stand in for a pin: a constant, or a new signal given by registers
+# of both netlists. Renamed registers take their old name's values.
+MENDS = {
+    "1.3": {
+        "ties": ["copy.rec_start_settled_q["],
+        "rewires": {
+            "core_rst_ctl": ["ctl.rdata_q[", "ctl.rresp_q[", "ctl.bresp_q["],
+            "write_clear": ["ctl.clear_toggle["],
+        },
+        "new": {"ctl.core_rst_meta", "ctl.core_rst_ctl"},
+        "renamed": {},
+    },
+    "1.4": {
+        "ties": [],
+        "rewires": {
+            "core_clear": ["ctl.spill_count[", "ctl.copyback_count[", "ctl.parity_count[", "ctl.log_valid",
+                           "ctl.log_overflow", "ctl.log_former[", "ctl.log_lreg[", "ctl.log_slot["],
+            "aw_load": ["ctl.awaddr_q["],
+            "aw_free": ["ctl.awaddr_q["],
+            "w_load": ["ctl.wdata_q["],
+            "w_free": ["ctl.wdata_q["],
+            "ar_load": ["ctl.araddr_q["],
+            "ar_free": ["ctl.araddr_q["],
+        },
+        "new": {"ctl.core_rst_clk_sync.first_q", "ctl.core_rst_clk_sync.second_q"},
+        "renamed": {"ctl.core_rst_ctl_sync.first_q": "ctl.core_rst_meta",
+                    "ctl.core_rst_ctl_sync.second_q": "ctl.core_rst_ctl"},
+    },
 }
-NEW_REGISTERS = {"ctl.core_rst_meta", "ctl.core_rst_ctl"}
+RENAMED = {}
 ADDRESSES = [0x000, 0x004, 0x008, 0x010, 0x014, 0x018, 0x01C]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeregfile|fakeram)")
 NOT_NEXT_STATE = {"CLK", "clk", "rclk", "wclk", "SE", "SI", "SETN", "RESETN"}
@@ -147,7 +172,8 @@ def bus(net):
 
 
 def register(name):
-    return name.split("$")[0]
+    name = name.split("$")[0]
+    return RENAMED.get(name, name)
 
 
 class Vectors:
@@ -199,6 +225,7 @@ class Vectors:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mend", required=True, choices=sorted(MENDS), help="release whose changes are sought")
     parser.add_argument("--old", required=True, help="netlist that the ECO changes")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -208,6 +235,8 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    mend = MENDS[args.mend]
+    RENAMED.update(mend["renamed"])
     functions = read_functions(args.liberty)
     old = Netlist(args.old, functions)
     new = Netlist(args.new, functions)
@@ -226,11 +255,25 @@ def main():
     test_mode = state("port test_mode")
     core_rst = ~state("clocks.core_sync.second_q") & ~test_mode & mask
     ctl_rst = ~state("clocks.ctl_sync.second_q") & ~test_mode & mask
-    signals = {
-        "core_rst_ctl": (core_rst, state("ctl.core_rst_ctl")),
-        "write_clear": (state("ctl.aw_held") & state("ctl.w_held") & ~ctl_rst & mask,
-                        state("ctl.aw_held") & state("ctl.w_held") & ~state("ctl.core_rst_ctl") & mask),
-    }
+    if args.mend == "1.3":
+        signals = {
+            "core_rst_ctl": (core_rst, state("ctl.core_rst_ctl")),
+            "write_clear": (state("ctl.aw_held") & state("ctl.w_held") & ~ctl_rst & mask,
+                            state("ctl.aw_held") & state("ctl.w_held") & ~state("ctl.core_rst_ctl") & mask),
+        }
+    else:
+        # A channel's load enable is its valid and its ready without the
+        # control reset; either may stand in, where the netlist forms the
+        # enable from the ready output.
+        write_free = ~state("ctl.bvalid_q") & mask
+        aw_free = ~state("ctl.aw_held") & write_free
+        w_free = ~state("ctl.w_held") & write_free
+        ar_free = ~state("ctl.ar_held") & ~state("ctl.rvalid_q") & mask
+        signals = {"core_clear": (core_rst, core_rst & state("ctl.core_rst_clk_sync.second_q"))}
+        for channel, free in (("aw", aw_free), ("w", w_free), ("ar", ar_free)):
+            load = state(f"port axi_{channel}valid") & free
+            signals[f"{channel}_load"] = (load & ~ctl_rst & mask, load)
+            signals[f"{channel}_free"] = (free & ~ctl_rst & mask, free)
 
     def agrees(key, get):
         return get(old_inputs[key]) == new_values[new_inputs[key]]
@@ -268,20 +311,36 @@ def main():
                 stack.extend(c for c, p in old.loads.get(net, []) if not old.cells[c][3])
         return sorted(cells, key=old.position.get), reached
 
-    def trial(cell, pin, value):
-        order, reached = fan_out(cell)
+    def trial(held):
+        cells = set()
+        reached = set()
+        for cell, pin in held:
+            more, keys = fan_out(cell)
+            cells.update(more)
+            reached.update(keys)
         changed = {}
 
         def get(net):
             return changed[net] if net in changed else old_values[net]
-        for name in order:
-            changed.update(old.evaluate(name, get, mask, {(cell, pin): value}))
+        for name in sorted(cells, key=old.position.get):
+            changed.update(old.evaluate(name, get, mask, held))
         return get, reached
+
+    def group_loads(net, prefixes):
+        """the loads of a net through which it reaches only registers of the group"""
+        loads = []
+        for cell, pin in old.loads.get(net, []):
+            if old.cells[cell][3]:
+                return []
+            reached = fan_out(cell)[1]
+            if reached and all(any(k[0].startswith(p) for p in prefixes) for k in reached):
+                loads.append((cell, pin))
+        return loads
 
     # REGISTERS THAT DIFFER
     differ = sorted(k for k, net in new_inputs.items()
                     if k in old_inputs and old_values[old_inputs[k]] != new_values[net])
-    missing = sorted({k[0] for k in new_inputs if k not in old_inputs} - NEW_REGISTERS)
+    missing = sorted({k[0] for k in new_inputs if k not in old_inputs} - mend["new"])
     if missing:
         sys.exit(f"eco_find: registers of the new netlist missing in the old one: {missing[:8]}")
 
@@ -290,9 +349,9 @@ def main():
     for key in differ:
         if key in settled:
             continue
-        kind = "tie" if any(key[0].startswith(p) for p in TIES) else None
-        signal = next((s for s, prefixes in REWIRES.items() if any(key[0].startswith(p) for p in prefixes)), None)
-        if kind is None and signal is None:
+        kind = "tie" if any(key[0].startswith(p) for p in mend["ties"]) else None
+        candidates = [s for s, prefixes in mend["rewires"].items() if any(key[0].startswith(p) for p in prefixes)]
+        if kind is None and not candidates:
             sys.exit(f"eco_find: {key[0]}/{key[1]} differs, and no change is sought for it")
         found = None
         for cell in fan_in(old_inputs[key]):
@@ -302,29 +361,70 @@ def main():
                 tries = []
                 if kind:
                     tries = [("tie0", 0), ("tie1", mask)]
-                else:
+                for signal in candidates:
                     was, now = signals[signal]
                     if old_values[net] == was:
-                        tries = [(signal, now)]
+                        tries.append((signal, now))
                     elif old_values[net] == ~was & mask:
-                        tries = [(f"~{signal}", ~now & mask)]
+                        tries.append((f"~{signal}", ~now & mask))
                 for change, value in tries:
                     if value == old_values[net]:
                         continue
-                    get, reached = trial(cell, pin, value)
+                    get, reached = trial({(cell, pin): value})
                     if agrees(key, get) and all(agrees(k, get) for k in reached if k in new_inputs):
-                        found = (cell, master, pin, net, change, reached)
+                        found = ([(cell, pin)], net, change, reached)
                         break
                 if found:
                     break
             if found:
                 break
+
+        # Where the signal, or its inverse, also feeds registers outside the
+        # group, every pin in the cone that carries it and reaches only the
+        # group moves together.
+        if found:
+            found = [found]
+        else:
+            for signal in candidates:
+                was, now = signals[signal]
+                moves = []
+                nets = []
+                for cell in fan_in(old_inputs[key]):
+                    master, base, pins, sequential, outputs = old.cells[cell]
+                    for pin in sorted(p for p in pins if p not in outputs):
+                        net = pins[pin]
+                        if net in nets or old_values[net] not in (was, ~was & mask):
+                            continue
+                        nets.append(net)
+                        change, value = (signal, now) if old_values[net] == was else (f"~{signal}", ~now & mask)
+                        loads = group_loads(net, mend["rewires"][signal])
+                        if loads:
+                            moves.append((loads, net, change, value))
+                if not moves or now == was:
+                    continue
+                def mends(moves):
+                    get, reached = trial({load: value for loads, net, change, value in moves for load in loads})
+                    return agrees(key, get) and all(agrees(k, get) for k in reached if k in new_inputs)
+                if not mends(moves):
+                    continue
+
+                # Drop the nets that the others already change, the largest first.
+                for move in sorted(moves, key=lambda m: -len(m[0])):
+                    fewer = [m for m in moves if m is not move]
+                    if fewer and mends(fewer):
+                        moves = fewer
+                found = []
+                for loads, net, change, value in moves:
+                    found.append((loads, net, change, trial({load: value for load in loads})[1]))
+                break
         if not found:
-            sys.exit(f"eco_find: no single pin mends {key[0]}/{key[1]}")
-        cell, master, pin, net, change, reached = found
-        settled.update(k for k in reached if k in differ)
-        changes.append((register(key[0]), cell, master, pin, net, change))
-        print(f"{key[0]:32s} {cell:16s} {master:24s} {pin:3s} {net:12s} {change}", flush=True)
+            sys.exit(f"eco_find: no pin or group of pins mends {key[0]}/{key[1]}")
+        for loads, net, change, reached in found:
+            settled.update(k for k in reached if k in differ)
+            for cell, pin in loads:
+                master = old.cells[cell][0]
+                changes.append((register(key[0]), cell, master, pin, net, change))
+                print(f"{key[0]:32s} {cell:16s} {master:24s} {pin:3s} {net:12s} {change}", flush=True)
 
     # CHECK
     # Every change at once, on the whole old netlist: every register of both

@@ -50,13 +50,14 @@ def main():
     def moved(path):
         return prefix + path if path.split("/")[0] in COPIED else path
 
-    # The RTL's file list names the copies.
+    # The RTL's file list names the copies. A patch that adds an RTL file
+    # adds it to the list, and the design description takes the patched list.
     file_list = src / "rtl" / "files.f"
     lines = file_list.read_text().splitlines()
     file_list.write_text("".join(moved(line) + "\n" if line.strip() else "\n" for line in lines))
 
     design = json.loads((ROOT / args.design).read_text())
-    design["files"] = [moved(path) for path in design["files"]]
+    design["files"] = [moved(line.strip()) for line in lines if line.strip()]
     design["inc"] = [moved(path) for path in design.get("inc", [])]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
