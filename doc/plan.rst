@@ -271,8 +271,8 @@ whose edges are known at the boundary.
 
 ``rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released through a
 two-stage synchronizer, the core reset on ``clk`` and the control reset on
-``ctl_clk``, so that the AXI outputs that the control reset gates change only
-at control-clock edges. All other flops reset synchronously,
+``ctl_clk``, so that the AXI outputs that the control reset gates rise again
+only at a control-clock edge. All other flops reset synchronously,
 because ASAP7's scan flops have no asynchronous reset. The synchronized core
 reset reaches about 6,800 flops through five levels of buffers (8^5 > 6,800),
 about 340 ps with 40 ps of wire along the strip. With clock-to-Q and the reset
