@@ -24,3 +24,7 @@ RELEASE_DIFF_JOBS = 2
 # A small bench around one unit, which must end with exit status 1 when one of
 # the unit's assertions fails.
 UNIT_CASE_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1
+
+# RESET ASSERTION AT THE CONTROL UNIT
+RESET_ASSERT_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1 \
+  --top prf_ctl_assert_tb
