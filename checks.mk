@@ -11,7 +11,7 @@ CHECK_SDC ?= constraints/prf_func.sdc
 CHECK_RTL ?= rtl/files.f
 
 .PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases \
-  diff-1.0 diff-1.0-case diff-1.1 diff-1.1-case
+  diff-1.0 diff-1.0-case diff-1.1 diff-1.1-case reset-assert-sim reset-assert-before
 
 CHECK_TARGETS = check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
 
@@ -143,4 +143,35 @@ diff-1.1-case:
 	  --only test=parity --patch tests/cases/diff_1.1_overflow_bit_29.patch --out $(CHECKS_OUT)/cases/diff_1.1_bit_29); \
 	$(call expect_fail,diff_1.1_overflow_on_count,^FAIL run/test=parity mismatch at axi_rdata ,$(release_diff_1_1) \
 	  --only test=parity --patch tests/cases/diff_1.1_overflow_on_count.patch --out $(CHECKS_OUT)/cases/diff_1.1_count); \
+	exit $$failed
+
+# RESET ASSERTION AT THE CONTROL UNIT
+# The bench runs two copies of prf_ctl whose reset rises just before and just
+# after one clk edge, and right after that edge gives each register bit of
+# the first copy the value of one or the other. It comes with release 1.4's
+# patches and takes the RTL of either release; 1.3's register names need
+# RELEASE_1_3. Release 1.4 must pass every case.
+ASSERT_SOURCES ?= build/eco14/src
+ASSERT_BENCH = $(ASSERT_SOURCES)/tb/assert/prf_ctl_assert_tb.sv
+ASSERT_SEED ?= 1
+
+reset-assert-sim:
+	@$(MAKE) --no-print-directory eco14-sources > /dev/null
+	@$(call check_run,reset_assert,$(RESET_ASSERT_SIMULATOR) +seed=$(ASSERT_SEED) $(ASSERT_BENCH) \
+	  $(ASSERT_SOURCES)/rtl/prf_sync_level.v $(ASSERT_SOURCES)/rtl/prf_ctl.v)
+
+# On release 1.3 the read at E1 in phase A returns part of a count, and a
+# control reset at an address or data beat clears a core register, so these
+# three cases must fail.
+reset-assert-before:
+	@$(MAKE) --no-print-directory eco13-sources eco14-sources > /dev/null
+	@failed=0; \
+	$(call expect_fail,reset_assert_1.3,^FAIL core/A ,$(RESET_ASSERT_SIMULATOR) +seed=$(ASSERT_SEED) \
+	  +define+RELEASE_1_3 $(ASSERT_BENCH) build/eco13/src/rtl/prf_ctl.v); \
+	for name in control/address control/data; do \
+	  if ! grep -q "^FAIL $$name " $(CHECKS_OUT)/cases/reset_assert_1.3.log; then \
+	    echo "case reset_assert_1.3: $$name NOT caught"; failed=1; \
+	  fi; \
+	done; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/cases/reset_assert_1.3.log; \
 	exit $$failed
