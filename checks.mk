@@ -11,7 +11,8 @@ CHECK_SDC ?= constraints/prf_func.sdc
 CHECK_RTL ?= rtl/files.f
 
 .PHONY: checks check-skew check-clock-drop check-vt-mix scan-shift-sim scan-shift-break reset-x-sim check-cases \
-  diff-1.0 diff-1.0-case diff-1.1 diff-1.1-case reset-assert-sim reset-assert-before
+  diff-1.0 diff-1.0-case diff-1.1 diff-1.1-case reset-assert-sim reset-assert-before reset-assert-cone \
+  reset-assert-cone-before
 
 CHECK_TARGETS = check-skew check-clock-drop check-vt-mix scan-shift-sim reset-x-sim
 
@@ -174,4 +175,29 @@ reset-assert-before:
 	  fi; \
 	done; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS_OUT)/cases/reset_assert_1.3.log; \
+	exit $$failed
+
+# RESET ASSERTION IN THE NETLIST
+# The control unit's registers evaluated from random values with each reset
+# released and asserted, its copies inside the unit still low: a register
+# that the port returns must not change, and any other must not change or be
+# reset. Release 1.3's routed netlist must fail on both resets.
+FLOW_HOME ?= /opt/orfs/flow
+ASSERT_LIBERTY = $(foreach lib,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz \
+  OA_RVT_TT_nldm_211120.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib, \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))
+ASSERT_NETLIST_1_3 = build/eco13/layout/final.v
+
+reset-assert-cone:
+	@$(call check_run,reset_assert_cone,python3 scripts/check_reset_assertion.py --netlist $(CHECK_NETLIST) \
+	  --liberty $(ASSERT_LIBERTY))
+
+reset-assert-cone-before:
+	@$(MAKE) --no-print-directory eco13-gds > /dev/null
+	@failed=0; \
+	$(call expect_fail,reset_assert_cone_1.3,^FAIL core reset: ctl.spill_count,python3 scripts/check_reset_assertion.py \
+	  --netlist $(ASSERT_NETLIST_1_3) --liberty $(ASSERT_LIBERTY)); \
+	grep -q '^FAIL control reset: ctl.awaddr_q' $(CHECKS_OUT)/cases/reset_assert_cone_1.3.log || \
+	  { echo "case reset_assert_cone_1.3: the control reset at awaddr_q NOT caught"; failed=1; }; \
+	tail -1 $(CHECKS_OUT)/cases/reset_assert_cone_1.3.log; \
 	exit $$failed

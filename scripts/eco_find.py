@@ -40,7 +40,7 @@ MENDS = {
         "renamed": {},
     },
     "1.4": {
-        "ties": [],
+        "ties": ["ctl.copyback_count[", "ctl.parity_count[", "ctl.log_"],
         "rewires": {
             "core_clear": ["ctl.spill_count[", "ctl.copyback_count[", "ctl.parity_count[", "ctl.log_valid",
                            "ctl.log_overflow", "ctl.log_former[", "ctl.log_lreg[", "ctl.log_slot["],
@@ -311,7 +311,18 @@ def main():
                 stack.extend(c for c, p in old.loads.get(net, []) if not old.cells[c][3])
         return sorted(cells, key=old.position.get), reached
 
+    # Pins changed so far for registers that need more than one change; the
+    # old netlist's values are simulated again with them after each one.
+    given = {}
+
+    def resimulate():
+        values = vectors.sources(old)
+        for name in old.order:
+            values.update(old.evaluate(name, values.__getitem__, mask, given))
+        return values
+
     def trial(held):
+        held = {**given, **held}
         cells = set()
         reached = set()
         for cell, pin in held:
@@ -347,7 +358,7 @@ def main():
     changes = []
     settled = set()
     for key in differ:
-        if key in settled:
+        if key in settled or agrees(key, lambda net: old_values[net]):
             continue
         kind = "tie" if any(key[0].startswith(p) for p in mend["ties"]) else None
         candidates = [s for s, prefixes in mend["rewires"].items() if any(key[0].startswith(p) for p in prefixes)]
@@ -417,7 +428,52 @@ def main():
                 for loads, net, change, value in moves:
                     found.append((loads, net, change, trial({load: value for load in loads})[1]))
                 break
-        if not found:
+        # A register that needs two changes (a term of its own and one of a
+        # strobe that it shares) takes them one at a time: each must leave
+        # the register wrong on fewer vectors and on no new one, and leave no
+        # other register that it reaches wrong on a new vector.
+        if not found and not agrees(key, lambda net: old_values[net]):
+            found = []
+            for step in range(3):
+                def wrong(k, get):
+                    return get(old_inputs[k]) ^ new_values[new_inputs[k]]
+                before = wrong(key, lambda net: old_values[net])
+                best = None
+                for cell in fan_in(old_inputs[key]):
+                    master, base, pins, sequential, outputs = old.cells[cell]
+                    for pin in sorted(p for p in pins if p not in outputs and (cell, p) not in given):
+                        net = pins[pin]
+                        tries = [("tie0", 0), ("tie1", mask)] if kind else []
+                        for signal in candidates:
+                            was, now = signals[signal]
+                            if old_values[net] == was:
+                                tries.append((signal, now))
+                            elif old_values[net] == ~was & mask:
+                                tries.append((f"~{signal}", ~now & mask))
+                        for change, value in tries:
+                            if value == old_values[net]:
+                                continue
+                            get, reached = trial({(cell, pin): value})
+                            after = wrong(key, get)
+                            if after == before or after & ~before:
+                                continue
+                            if any(wrong(k, get) & ~wrong(k, lambda n: old_values[n])
+                                   for k in reached if k in new_inputs and k != key):
+                                continue
+                            gain = bin(before & ~after).count("1")
+                            if best is None or gain > best[0]:
+                                best = (gain, cell, pin, net, change, value, reached)
+                if best is None:
+                    break
+                gain, cell, pin, net, change, value, reached = best
+                given[(cell, pin)] = value
+                old_values = resimulate()
+                found.append(([(cell, pin)], net, change, reached))
+                if agrees(key, lambda net: old_values[net]):
+                    break
+            if not agrees(key, lambda net: old_values[net]):
+                found = None
+        if found is None or (not found and not agrees(key, lambda net: old_values[net])):
             sys.exit(f"eco_find: no pin or group of pins mends {key[0]}/{key[1]}")
         for loads, net, change, reached in found:
             settled.update(k for k in reached if k in differ)
