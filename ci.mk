@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# Releases 1.2 and 1.3 add the lock, design and bench checks of their
+# Releases 1.2, 1.3 and 1.4 add the lock, design and bench checks of their
 # configurations on their patched sources, beside the function checks of 1.1.
 # The function checks run beside the layout, and the constraint check beside
 # the equivalence and floorplan checks, each tool on at most NUM_CORES
@@ -10,7 +10,7 @@ CI_SIGNOFF = signoff run signoff/prf.toml -j $(NUM_CORES)
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_ECO_CHECKS = lock,design,bench
 CI_LOGS = build/ci
-CI_STEPS = function eco-function eco13-function placement equivalence constraints floorplan
+CI_STEPS = function eco-function eco13-function eco14-function placement equivalence constraints floorplan
 
 ci_step = echo "=== $(1) started"; \
   ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; \
@@ -25,6 +25,8 @@ ci:
 	  --only $(CI_ECO_CHECKS) --out build/signoff/ci-eco-function); } & \
 	{ $(call ci_step,eco13-function,$(MAKE) eco13-sources && signoff run signoff/prf_eco13.toml -j $(NUM_CORES) \
 	  --only $(CI_ECO_CHECKS) --out build/signoff/ci-eco13-function); } & \
+	{ $(call ci_step,eco14-function,$(MAKE) eco14-sources && signoff run signoff/prf_r14.toml -j $(NUM_CORES) \
+	  --only $(CI_ECO_CHECKS) --out build/signoff/ci-eco14-function); } & \
 	$(call ci_step,placement,$(MAKE) place power-view); \
 	if [ "$$(cat $(CI_LOGS)/placement.status)" = 0 ]; then \
 	  { $(call ci_step,constraints,$(CI_SIGNOFF) --early $(BUILD)/placed.def --out build/signoff/ci-early); } & \

@@ -182,14 +182,14 @@ runs/pictures/layout-units.png: scripts/layout_units.py $(BUILD)/final.def
 	  --title '$(DESIGN_NAME), routed layout' --commit $$(git rev-parse --short=7 HEAD) -o $@
 
 # HAND-OFF
-# The hand-off is of the current release, 1.3: its ECO's database, with the
-# sources of eco/ and eco/1.3 for the workload run and the ECO's last timing
-# report for the readback. HANDOFF_LAYOUT=$(ECO_LAYOUT) with
-# HANDOFF_DESIGN=$(ECO_DIR)/design.json and
-# HANDOFF_FLOW_REPORT=$(ECO_LAYOUT)/reports/overflow_eco.rpt hands off 1.2.
-HANDOFF_LAYOUT ?= $(ECO13_LAYOUT)
-HANDOFF_DESIGN ?= $(ECO13_DIR)/design.json
-HANDOFF_FLOW_REPORT ?= $(ECO13_LAYOUT)/reports/mend_eco.rpt
+# The hand-off is of the current release, 1.4: its layout's database, with
+# the sources of eco/, eco/1.3 and eco/1.4 for the workload run and the
+# flow's last timing report for the readback. HANDOFF_LAYOUT=$(ECO13_LAYOUT)
+# with HANDOFF_DESIGN=$(ECO13_DIR)/design.json and
+# HANDOFF_FLOW_REPORT=$(ECO13_LAYOUT)/reports/mend_eco.rpt hands off 1.3.
+HANDOFF_LAYOUT ?= $(LAYOUT14)
+HANDOFF_DESIGN ?= $(ECO14_DIR)/design.json
+HANDOFF_FLOW_REPORT ?= $(LAYOUT14)/reports/eco_timing.rpt
 
 # The layout stages' stamps and logs stay in the layout's build folder, and
 # the hand-off keeps its own, so that views can be written from a layout
@@ -346,23 +346,28 @@ endef
 # log beside its report folder: two side by side ran out of memory on a
 # machine of 47 GB (run 20). The project's own checks then read each run's
 # results; they run even where sign-off fails, and any failure fails the
-# target. SIGNOFF_CONFIGS=prf_eco13 signs off release 1.3 alone.
-SIGNOFF_CONFIGS ?= prf prf_eco prf_eco13
+# target. SIGNOFF_CONFIGS=prf_r14 signs off release 1.4 alone.
+SIGNOFF_CONFIGS ?= prf prf_eco prf_eco13 prf_r14
 SIGNOFF_ECO = build/signoff/eco
 SIGNOFF_ECO13 = build/signoff/eco13
+SIGNOFF_R14 = build/signoff/r14
 
 SIGNOFF_OUT_prf = $(SIGNOFF_FULL)
 SIGNOFF_OUT_prf_eco = $(SIGNOFF_ECO)
 SIGNOFF_OUT_prf_eco13 = $(SIGNOFF_ECO13)
+SIGNOFF_OUT_prf_r14 = $(SIGNOFF_R14)
 SIGNOFF_NEEDS_prf = $(BUILD)/final.def $(BUILD)/final.gds
 SIGNOFF_NEEDS_prf_eco = eco-synth eco-gds
 SIGNOFF_NEEDS_prf_eco13 = eco13-synth eco13-gds
+SIGNOFF_NEEDS_prf_r14 = layout14
 SIGNOFF_CHECKS_prf = $(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL)
 SIGNOFF_CHECKS_prf_eco = ( $(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
   CHECK_RTL=$(ECO_SRC)/rtl/files.f; checked=$$?; $(MAKE) -f checks.mk diff-1.1 CHECKS_OUT=build/checks-eco || checked=1; \
   exit $$checked )
 SIGNOFF_CHECKS_prf_eco13 = $(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO13) CHECKS_OUT=build/checks-eco13 \
   CHECK_RTL=$(ECO13_SRC)/rtl/files.f
+SIGNOFF_CHECKS_prf_r14 = $(MAKE) -k -f checks.mk checks reset-assert-sim reset-assert-before reset-assert-cone \
+  reset-assert-cone-before SIGNOFF_OUT=$(SIGNOFF_R14) CHECKS_OUT=build/checks-r14 CHECK_RTL=$(ECO14_SRC)/rtl/files.f
 
 signoff: power-view $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@mkdir -p build/signoff

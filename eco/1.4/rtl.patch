@@ -6,6 +6,30 @@
  rtl/prf_clkgate.v
  rtl/prf_clocks.v
  rtl/prf_sram_32x46.v
+--- a/rtl/prf_copy.v
++++ b/rtl/prf_copy.v
+@@ -743,7 +743,7 @@
+       assign head_slot[6*k +: 6] = {head_row[5*k +: 5], BANK};
+       assign cb_valid[k] = held_valid_q[2*k + head_q[k]] & ~held_read_q[2*k + head_q[k]] & ~compare & ~head_freed[k];
+       assign cb_data[64*k +: 64] = held_value_q[64*(2*k + head_q[k]) +: 64];
+-      assign landing[k] = cb_landed[k];
++      assign landing[k] = cb_landed[k] & ~rst;
+ 
+       for (g = 0; g < 8; g = g + 1) begin : byte_check
+         assign byte_error[g] = ^{l2_rdata[83*k+64+g], l2_rdata[83*k+8*g +: 8]};
+@@ -825,8 +825,10 @@
+   assign sch_wake_valid = wake_valid_q;
+   assign sch_wake_name = wake_name_q;
+   assign rob_parity_error = parity_error_q;
+-  assign landed_event = landing;
+-  assign parity_event = landing & head_error;
++  // The control port counts landings without the reset, whose asynchronous
++  // assertion it must not take as data.
++  assign landed_event = cb_landed;
++  assign parity_event = cb_landed & head_error;
+   assign parity_slot = head_slot;
+   assign parity_lreg = head_lreg;
+   assign parity_former = head_former;
 --- a/rtl/prf_ctl.v
 +++ b/rtl/prf_ctl.v
 @@ -58,18 +58,34 @@
@@ -131,6 +155,19 @@
        araddr_q <= axi_araddr;
    end
  
+--- a/rtl/prf_l1_bank.v
++++ b/rtl/prf_l1_bank.v
+@@ -172,7 +172,9 @@
+     end
+   endgenerate
+ 
+-  assign cb_landed = cb_valid & ~wb_valid & ~{2{rst}};
++  // The copy unit gates the landing with the reset for the core, and passes
++  // it ungated to the control port's counters.
++  assign cb_landed = cb_valid & ~wb_valid;
+ 
+   // WRITE NAME PREDECODE
+   // The writeback name arrives at half the period and ends at the entry gate
 --- /dev/null
 +++ b/rtl/prf_sync_level.v
 @@ -0,0 +1,20 @@
