@@ -585,3 +585,57 @@ passes on 1.3's.
        at the next edge, and its clear takes effect ('Resets').
      - axi: a ``SPILL_COUNT`` clear held on both channels as
        ``ctl_rst_n`` falls, the count read as 0 afterwards
+
+Release 1.4
+-----------
+
+Rows E5 to E7 are what release 1.4 mends, laid out again on 1.3's outline
+(plan, 'Release 1.4: whole values as a reset asserts'). E5 and E6 lie only in
+the timing of a reset's asynchronous assertion, so a zero-delay simulation
+cannot show them; the reset-assertion bench models them at the control unit,
+and the netlist check finds every register that a reset reaches. Each fails
+on release 1.3 and passes on 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - ``rst_n`` falls shortly before a ``clk`` edge that is not a
+       ``ctl_clk`` edge, with a core register holding a count. Its bits
+       took the core reset at that edge or the next, directly and through
+       the landing strobe, and a read performed at the next ``ctl_clk``
+       edge returned the mix with OKAY (0x0000_00F0 for 255).
+     - severe
+     - The counters and the log clear from a two-stage copy of the core
+       reset on ``clk``, whole at one edge, and count the landing strobe
+       without the reset (`Core reset at the control port`).
+     - reset-assertion bench: reads at E1 to E4 in both phases, bits mixed
+       between the edges; netlist check: no counter or log input reached
+       by the core reset; axi: reads at E1 to E4 in both phases at the pins
+   * - E6
+     - An address beat (or data beat) is offered as ``ctl_rst_n`` falls,
+       with the other beat held. ``aw_held`` could take it while only some
+       bits of ``awaddr_q`` loaded, so the write performed at the next edge
+       cleared the register that the mixed address named, or decided a log
+       clear from a stale data bit.
+     - moderate
+     - ``awaddr_q``, ``wdata_q`` and ``araddr_q`` load while their channel
+       is free, by enables without the control reset ('Resets').
+     - reset-assertion bench: address, data and read beats at the edge of
+       the assertion, no core register changed; netlist check: no register
+       of the unit that the control reset does not reset takes it
+   * - E7
+     - The copy of the core reset on ``ctl_clk`` was written inline in the
+       control unit, and its comment, the integration notes and the layout
+       disagreed on whether its stages were on scan.
+     - minor
+     - Both copies are ``prf_sync_level`` synchronizers, whose stages are
+       scan flops; the crossing's reason names both copies.
+     - sign-off crossings; ``scan_chains.rpt`` and the scan shift run
+       through every chain (own checks)

@@ -167,10 +167,12 @@ over at least two rising edges of its domain's clock.
 Scan
 ----
 
-Scan is full: every flop but the four reset synchronizer stages is a scan
-flop. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the
-layout by location and by clock branch. Each chain holds 484 or 485 flops on
-the routed layout (``scan_chains.rpt`` of the scan stitch stage). ``scan_en``
+Scan is full: every flop but the four stages of the two reset synchronizers
+is a scan flop, the stages of the core reset's two copies in the control unit
+included. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in
+the layout by location and by clock branch. In release 1.4 each chain holds
+484 or 485 flops, 7,753 in all (``scan_chains.rpt`` of the scan stitch
+stage). ``scan_en``
 high shifts every chain on the rising edge of ``clk`` and opens every clock
 gate. ``test_mode`` high holds both resets released and opens the control
 clock gate. Shift is timed at 100 MHz. The chains invert, since the kit's
@@ -385,6 +387,31 @@ The ECO adds 64 tie cells, two scan flops, two inverters and a NOR3 in free
 sites; no placed cell moved. The two flops are on the chain of
 ``rresp_q[1]``, which is two flops longer. As for 1.2, the base had no
 spare cells, so the change uses every layer.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the control port's values made whole as a
+reset asserts (plan, 'Release 1.4: whole values as a reset asserts'). It is
+laid out again on 1.3's outline: ports, pin shapes and places, outline,
+bumps, clocks, modes and port budgets are as in 1.3, and the views of 1.4
+replace those of 1.3 as a set, placement and clock tree included. What
+software and the chip see change only here:
+
+- The core-domain registers clear whole at the third ``clk`` edge after
+  ``rst_n`` falls, or the fourth, rather than at the first. A read at E1
+  returns the count as the core took the reset, one at E2 that count or 0,
+  and one at E3 SLVERR or 0 with OKAY (interface specification, `Core reset
+  at the control port`). In 1.3 a read at E1 could return part of a count.
+- The control port counts a landing that the core signals in the cycle in
+  which it takes the reset; the core itself ignores it, as before.
+- A beat offered as ``ctl_rst_n`` falls is taken whole or not at all. In 1.3
+  a write could be performed with part of its address, and clear another
+  register.
+
+The core reset's two copies in the control unit are scan flops; the chains
+hold 484 or 485 flops each ('Scan' above). The chip may still drive
+``rst_n`` and ``ctl_rst_n`` from any clock domain.
 
 Open items
 ----------

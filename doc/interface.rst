@@ -527,34 +527,47 @@ in the cycle between is lost.
 Core reset at the control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The response registers take SLVERR from a two-stage copy of the core reset on
-``ctl_clk``, so the port answers a core reset some edges after the core has
-taken it. We count E1, E2, ... as the ``ctl_clk`` edges after ``rst_n`` falls,
-with the core out of reset before, and D1, D2, ... as the ``ctl_clk`` edges
-at or after the ``clk`` edge at which the core leaves reset, the third after
-``rst_n`` rises. The core registers reset at the first ``clk`` edge after
-``rst_n`` falls. A read or write of a core-domain register answers by the edge
-at which it is performed:
+A read answers with one value for the whole transfer: a value that the
+register held, with OKAY, or 0 with SLVERR. Because ``rst_n`` asserts
+asynchronously, the core-domain registers do not take it directly. They clear
+from a two-stage copy of the core reset on ``clk``, all bits at one edge: the
+third ``clk`` edge after ``rst_n`` falls, or the fourth when the copy takes
+the reset one edge late. Until then they keep counting the events that the
+core signals, which stop once the core has taken the reset. The response
+registers take SLVERR from a second two-stage copy of the core reset, on
+``ctl_clk``.
+
+We count E1, E2, ... as the ``ctl_clk`` edges after ``rst_n`` falls, with the
+core out of reset before, and D1, D2, ... as the ``ctl_clk`` edges at or after
+the ``clk`` edge at which the core leaves reset, the third after ``rst_n``
+rises. A read or write of a core-domain register answers by the edge at which
+it is performed:
 
 .. list-table::
    :header-rows: 1
 
    * - Performed at
      - Answer
-   * - E1, E2
-     - OKAY; a read returns the register's value as it stands at that edge,
-       which the core reset may already have cleared, in whole or in part
+   * - E1
+     - OKAY, with the register's count as the core took the reset
+   * - E2
+     - OKAY, with that count or 0
    * - E3
-     - OKAY or SLVERR, since ``rst_n`` is not synchronous to ``ctl_clk``
-       and the copy may take it at E1 or at E2
+     - SLVERR with data 0, or OKAY with 0, since ``rst_n`` is not
+       synchronous to ``ctl_clk`` and the copy may take it at E1 or at E2
    * - E4 to D2
      - SLVERR with data 0
    * - D3 and later
      - OKAY
 
-A write performed from E1 to D2 changes nothing that the core reset does
-not, whatever it answers. A reset held low over only two or three ``clk``
-edges can make D1 the same edge as E3, and the E3 row then holds.
+Like any read, one performed at E1 returns the register as it stood before
+that edge, so when E1 is the first ``clk`` edge after ``rst_n`` falls it
+does not include the events of the cycle that ends there. When that first
+edge is not a ``ctl_clk`` edge, E2 returns 0 unless the copy on ``clk`` took
+the reset late; when it is, E2 returns the count. A write performed from E1
+to D2 changes nothing that the core reset does not, whatever it answers. A
+reset held low over only two or three ``clk`` edges can make D1 the same
+edge as E3, and the E3 row then holds.
 
 Parity log overflow
 ~~~~~~~~~~~~~~~~~~~
@@ -625,7 +638,10 @@ and ends any AXI transfer in progress without a response. A write whose
 address and data beats were both taken before ``ctl_rst_n`` falls is still
 performed at the next ``ctl_clk`` edge, even if the reset has asserted by
 then: a clearing write clears its core register, but no response is given
-and every control register returns to its reset value. While it lasts,
+and every control register returns to its reset value. A beat offered at
+the ``ctl_clk`` edge at which the control reset asserts may or may not be
+taken, since the ready outputs fall with the reset; a write is performed
+with the whole address and data of its own beats or not at all. While it lasts,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low. The core runs on.
 

@@ -1507,14 +1507,9 @@ RTL change
   also in the two ``ctl_clk`` edges after the core leaves reset, while the
   copy still stands.
 
-We read the RTL for other registers that take a reset's assertion as data
-without being reset by it. ``awaddr_q``, ``wdata_q`` and ``araddr_q`` load
-on the AXI handshakes, whose ready outputs fall with ``ctl_rst``; a load
-torn by the reset's assertion is never read, since ``aw_held``, ``w_held``
-and ``ar_held``, which the control reset clears, gate every use and the next
-handshake loads them again. The core's data registers that load under
-``~rst`` are read only behind valid bits that the core reset clears. Neither
-is changed.
+Release 1.3 leaves the counters, the parity log and the AXI address and
+data registers as they were; release 1.4 changes them (see `Release 1.4:
+whole values as a reset asserts`_).
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -1638,3 +1633,139 @@ and any that the router moves beside them). The ``[frozen]`` table keeps
 1.2's ports, pin shapes and order, outline, placement and clock tree, with
 the copy's two flops, new sinks of the control clock leaf, as its
 exceptions.
+
+Release 1.4: whole values as a reset asserts
+--------------------------------------------
+
+Release 1.4 mends the control port where a reset's asynchronous assertion
+could reach a value that the port returns or a write that it performs, and
+puts the core reset's copy on ``ctl_clk`` behind a synchronizer wrapper. It
+changes nothing else. The RTL, model and bench changes are patches in
+``eco/1.4``, which ``make eco14-sources`` applies after those of ``eco/`` and
+``eco/1.3`` to a copy under ``build/eco14/src``.
+
+Faults of 1.3
+~~~~~~~~~~~~~
+
+* The counters and the parity log cleared on ``core_rst``, which rises as
+  soon as ``rst_n`` falls. Near a ``clk`` edge some of their bits took it at
+  that edge and the others one edge later, and a read performed at the next
+  ``ctl_clk`` edge (E1, when the first ``clk`` edge after the fall is not a
+  ``ctl_clk`` edge) loaded the mix with OKAY, since the port's own copy of the
+  reset was still low.
+* The same assertion reached ``copyback_count``, ``parity_count`` and the log
+  through the landing strobe, which the L1 bank gated with the reset: a
+  landing in the cycle of the assertion could be counted by some bits and not
+  by others, and logged in part.
+* ``awaddr_q``, ``wdata_q`` and ``araddr_q`` loaded on the handshakes, whose
+  ready outputs fall with ``ctl_rst``, while ``aw_held`` and ``w_held`` took
+  the beat by paths of their own. With the data beat held, an address beat
+  offered as the control reset asserts could set ``aw_held`` with only some
+  bits of ``awaddr_q`` loaded, and the write performed at the next edge then
+  cleared the counter that the mixed address named (a write of
+  ``WATERMARK``, 0x004, after a clear of ``SPILL_COUNT``, 0x018, could clear
+  ``COPYBACK_COUNT``, 0x01C). A data beat could likewise leave a stale
+  ``wdata_q[31]`` to decide a clear of the log.
+
+RTL change
+~~~~~~~~~~
+
+* ``prf_sync_level.v`` (new): a two-stage synchronizer of a level, without
+  reset. Its stages are ordinary flops, so scan replaces them like any other.
+* ``prf_ctl.v``: the copy on ``ctl_clk`` of 1.3 (``core_rst_meta``,
+  ``core_rst_ctl``) is now the wrapper ``core_rst_ctl_sync``, and a second
+  one, ``core_rst_clk_sync``, gives ``core_rst_seen`` on ``clk``. The
+  counters and the log clear on ``core_clear = core_rst & core_rst_seen``:
+  it rises at the second or third ``clk`` edge after ``core_rst``, so the
+  registers clear whole at one edge, and falls with ``core_rst``, so they
+  count from the first cycle after the reset as before. ``awaddr_q``,
+  ``wdata_q`` and ``araddr_q`` load whenever their channel is free
+  (``valid``, not held, no response pending), with no reset in the enable:
+  a beat that the held flag takes is then held whole.
+* ``prf_l1_bank.v`` and ``prf_copy.v``: the L1 bank's landing strobe takes no
+  reset; the copy unit gates it with the reset for every use in the core, as
+  before, and passes it ungated to the port's landing and parity events.
+
+``core_rst`` still reaches ``core_clear`` directly in one case: a core reset
+that asserts again before ``core_rst_seen`` has fallen, within two ``clk``
+edges of its release. The registers may then clear in part at one edge
+(T3 or T4, counting from the release's first ``clk`` edge T1 after
+``rst_n`` rises), and a read can load that only at the next edge, T5 at the
+latest, which is D2 or earlier and answers SLVERR while the port's copy
+stands. Where the first reset was short enough for D1 to answer OKAY, the
+registers had counted for one cycle only, at most 2, which a partial clear
+leaves at 0 or itself, and no copy-back can land in the first cycle after a
+core reset, so the log is empty.
+
+Not changed: ``watermark_q``, ``spill_enable_q`` and ``gates_open_q`` reset
+on ``ctl_rst`` and may take it at different edges for one control cycle,
+which the core sees as a spill threshold for that cycle (any threshold is
+safe); the port never returns them then, since ``read_go`` takes
+``ctl_rst``. The core's data registers that load under ``~rst`` are read
+only behind valid bits that the core reset clears. A landing that the core
+signals in the cycle in which it takes the reset, from flops of which some
+have taken it, may be counted or logged whole.
+
+Checks
+~~~~~~
+
+* ``scripts/check_reset_assertion.py`` (``make -f checks.mk
+  reset-assert-cone``) on the final netlist: with the unit's copies of a
+  reset held low and ``test_mode`` low, it follows the reset synchronizer's
+  output forward through every gate whose output it can still change, and
+  evaluates the register inputs that it reaches from 4,096 random values,
+  with the reset released and asserted. No counter or log input may be
+  reached by the core reset; any other register of the unit may change only
+  as a reset. On 1.3's routed netlist it fails on 130 register inputs
+  (``reset-assert-cone-before``).
+* The reset-assertion bench (``make -f checks.mk reset-assert-sim``) runs two
+  copies of ``prf_ctl`` whose reset rises just before and just after one
+  ``clk`` edge, and right after that edge gives every register bit of the
+  first copy the value of either copy. It checks reads at E1 to E4 in both
+  phases against the interface specification, and control resets that meet
+  an address, data or read beat. On 1.3 it fails the E1 read and the address
+  and data cases (``reset-assert-before``). It leaves out the synchronizers,
+  the buffer trees and the netlist, and stops the core's events at the edge.
+* The bench's axi run checks the reads at E1 to E4 in both phases at the
+  pins, in zero delay.
+
+Why a new layout
+~~~~~~~~~~~~~~~~
+
+The change was first made as an ECO on 1.3's routed database
+(``flow/mend_eco14.tcl``, its table ``flow/mend_eco14.changes``; it builds
+at commit 386376f): nine cells in free sites, 32 pins moved, 24 nets routed
+again, no router violation. Its netlist still failed
+``reset-assert-cone`` on 67 register inputs, every bit of
+``copyback_count`` and ``parity_count`` and the whole log, through the
+landing strobe. In 1.3's netlist the strobe's reset gating is merged into
+gates that feed the copy and usage units' registers as well, and no set of
+pin moves that ``scripts/eco_find.py`` tried (single pins, groups on one
+net, or changes one at a time) gives the port an ungated strobe while
+leaving the core as it is. Copying the strobe's cone into the database was
+not attempted. Release 1.4 is therefore laid out again from its sources
+(``make layout14``, the flow of release 1.1 in ``build/eco14/flow``), on
+1.3's outline and pins, which ``signoff/prf_r14.toml`` holds as
+``[frozen]``.
+
+The flow's own timing of the new layout, after its ECO stage
+(``build/eco14/flow/reports/eco_timing.rpt``), against 1.1's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 layout
+     - Release 1.4 layout
+   * - setup at SS (ps)
+     - 23.0
+     - 37.9
+   * - hold at FF (ps)
+     - 18.1
+     - 17.2
+   * - nets routed again by the ECO stage
+     - 2,212
+     - 2,221
+   * - scan flops, on 16 chains of 484 or 485
+     - 7,748
+     - 7,753 (the overflow bit of 1.2 and the four synchronizer stages)

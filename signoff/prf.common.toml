@@ -217,7 +217,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through their own two-stage synchronizer, on clk for the core and on ctl_clk for the control domain"
+reason = "both resets are asserted asynchronously and released through their own two-stage synchronizer, on clk for the core and on ctl_clk for the control domain; the control port's responses take the core reset's assertion only through a two-stage copy on ctl_clk (from release 1.3), and its core-domain registers only through a second copy on clk (from release 1.4)"
 
 [[crossing]]
 scheme = "other"
