@@ -359,7 +359,7 @@ SIGNOFF_OUT_prf_r14 = $(SIGNOFF_R14)
 SIGNOFF_NEEDS_prf = $(BUILD)/final.def $(BUILD)/final.gds
 SIGNOFF_NEEDS_prf_eco = eco-synth eco-gds
 SIGNOFF_NEEDS_prf_eco13 = eco13-synth eco13-gds
-SIGNOFF_NEEDS_prf_r14 = layout14
+SIGNOFF_NEEDS_prf_r14 = layout14 eco13-layout
 SIGNOFF_CHECKS_prf = $(MAKE) -f checks.mk checks check-cases SIGNOFF_OUT=$(SIGNOFF_FULL)
 SIGNOFF_CHECKS_prf_eco = ( $(MAKE) -f checks.mk checks SIGNOFF_OUT=$(SIGNOFF_ECO) CHECKS_OUT=build/checks-eco \
   CHECK_RTL=$(ECO_SRC)/rtl/files.f; checked=$$?; $(MAKE) -f checks.mk diff-1.1 CHECKS_OUT=build/checks-eco || checked=1; \

@@ -27,7 +27,7 @@ The bench is `tb/prf_tb.sv`, with its twelve runs listed in `design.json`. It dr
 
 Sign-off is the installed `signoff` command, run on a clean checkout with the machine to itself:
 
-1. `make NUM_CORES=14 signoff` builds any stage that is out of date (release 1.1, the ECO of release 1.2 on it and the ECO of release 1.3 on that), signs off each configuration of `SIGNOFF_CONFIGS` in turn (`signoff/prf.toml`, `signoff/prf_eco.toml`, `signoff/prf_eco13.toml` by default) with `--record` (which writes their rows of `runs/signoff.csv`) and then runs the project's own checks on each. `SIGNOFF_CONFIGS=prf_eco13` signs off the current release alone. Commit `runs/signoff.csv` and the run record.
+1. `make NUM_CORES=14 signoff` builds any stage that is out of date (release 1.1, the ECO of release 1.2 on it, the ECO of release 1.3 on that, and release 1.4's own layout), signs off each configuration of `SIGNOFF_CONFIGS` in turn (`signoff/prf.toml`, `signoff/prf_eco.toml`, `signoff/prf_eco13.toml`, `signoff/prf_r14.toml` by default) with `--record` (which writes their rows of `runs/signoff.csv`) and then runs the project's own checks on each. `SIGNOFF_CONFIGS=prf_r14` signs off the current release alone. Build the layouts first with `make NUM_CORES=4 layout14 eco13-gds`, so that they are built at the thread count of the records. Commit `runs/signoff.csv` and the run record.
 2. `make NUM_CORES=14 signoff SIGNOFF_FLAGS=--release` on the same commit, or a later one with only documents changed. Its record check compares the figures with `runs/signoff.csv`. The four timing audits at the end of each configuration's run take one thread each, so plan about 90 minutes a configuration. The configurations run one after the other: two side by side need more than the 47 GB of memory of the machine in use.
 3. `make handoff handoff-readback` from the same checkout builds and reads back the views for chip integration; `build/handoff/manifest.tsv` names the commit.
 
