@@ -1,6 +1,6 @@
 --- a/tb/prf_tb.sv
 +++ b/tb/prf_tb.sv
-@@ -4328,6 +4328,157 @@
+@@ -4328,6 +4328,176 @@
      ax_order_next = -1;
    endtask
  
@@ -14,6 +14,7 @@
 +  int          fill_wakes;
 +  int          fill_parity;
 +  int          moves_at_first_edge = 0;  // reads of SPILL_COUNT whose answer counts a move of the cycle that ends at X
++  int          changed_at_first_edge = 0;  // reads whose register counted a move or a landing at X
 +  logic [31:0] least_full [4] = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff};
 +
 +  task automatic fill_core_registers();
@@ -38,6 +39,17 @@
 +    run(fill_cycles);
 +  endtask
 +
++  // The same registers as the model holds them
++  function automatic logic [31:0] model_register_value(input int index);
++    case (index)
++      0:       return {model.plog_valid, model.plog_overflow, 8'd0, model.plog_former, 3'd0, model.plog_lreg,
++                       2'd0, model.plog_slot};
++      1:       return {16'd0, model.parity_count};
++      2:       return model.spill_count;
++      default: return model.copyback_count;
++    endcase
++  endfunction
++
 +  // PARITY_LOG, PARITY_COUNT, SPILL_COUNT and COPYBACK_COUNT by index
 +  function automatic logic [31:0] core_register_value(input int index);
 +    case (index)
@@ -53,9 +65,10 @@
 +  // that E1 is X or X+1. The registers clear at X+2 and answer SLVERR from
 +  // E3. E1 returns the value before X on a control edge and the value after
 +  // X otherwise, E2 the value after X+1 or 0 after X+2. The two values
-+  // differ by the moves reported in the cycle that ends at X, which count
-+  // at X, while landings stop as the reset asserts. A read of the same
-+  // register at D3 then returns 0.
++  // differ by the moves and landings of the cycle that ends at X, which the
++  // port counts at X though the core keeps no landing; the model gives the
++  // value after X, and the bench's tallies the value before. A read of the
++  // same register at D3 then returns 0.
 +  task automatic read_full_as_core_resets(input int k, input bit off_edge, input int index);
 +    logic [11:0] addr;
 +    logic [31:0] after_first;
@@ -93,17 +106,21 @@
 +        axi_queue(1'b0, addr, '0, 2'b11, 1'b0, '0);
 +      if (cyc == fall_at) begin
 +        inject_left = 0;
-+        after_first = core_register_value(index);
-+        before_first = after_first;
++        before_first = core_register_value(index);
 +        if (index == 2) begin
-+          before_first = after_first - 32'($countones(d_rob_move_valid));
++          before_first = before_first - 32'($countones(d_rob_move_valid));
 +          moved = d_rob_move_valid != 2'b00;
 +        end
++        if (before_first !== model_register_value(index))
++          fail($sformatf("full core register: 0x%03h tallies %h and the model holds %h before X", addr,
++                         before_first, model_register_value(index)));
 +        core_reset_fall();
 +      end
 +      if (cyc == performed && !(model.ar_held && !model.r_valid))
 +        fail($sformatf("full core register: the read of 0x%03h is not due at E%0d", addr, k));
 +      step();
++      if (cyc == fall_at + 1)
++        after_first = model_register_value(index);
 +    end
 +    if (!model.r_valid)
 +      fail($sformatf("full core register: the read of 0x%03h was not performed at E%0d", addr, k));
@@ -113,6 +130,8 @@
 +      fail($sformatf("full core register: PARITY_LOG holds %h, without its valid and overflow bits", after_first));
 +    if (moved && (k == 1 || (k == 2 && !off_edge)))
 +      moves_at_first_edge++;
++    if (after_first != before_first && (k == 1 || (k == 2 && !off_edge)))
++      changed_at_first_edge++;
 +    if (before_first < least_full[index])
 +      least_full[index] = before_first;
 +    for (int waited = 0; waited < 400 && (ax_active >= 0 || ax_head != ax_tail); waited++)
@@ -158,7 +177,7 @@
    // RUNS
    task automatic test_random();
      k_mispredict = 25;
-@@ -4611,6 +4762,18 @@
+@@ -4611,6 +4781,18 @@
        clear_as_core_leaves_reset(j);
      ax_order_next = 0;
  
@@ -169,8 +188,8 @@
 +        for (int index = 0; index < 4; index++)
 +          read_full_as_core_resets(k, off_edge, index);
 +    expect_seen(moves_at_first_edge, "a read of SPILL_COUNT at E1 or E2 after a move in the cycle that ends at X");
-+    $display("core registers read as the core resets: least PARITY_LOG %h, PARITY_COUNT %0d, SPILL_COUNT %0d, COPYBACK_COUNT %0d; %0d reads after a move at X",
-+             least_full[0], least_full[1], least_full[2], least_full[3], moves_at_first_edge);
++    $display("core registers read as the core resets: least PARITY_LOG %h, PARITY_COUNT %0d, SPILL_COUNT %0d, COPYBACK_COUNT %0d; %0d reads after a move at X, %0d after a move or landing",
++             least_full[0], least_full[1], least_full[2], least_full[3], moves_at_first_edge, changed_at_first_edge);
 +    k_lregs = 32;
 +    quiesce(3000);
 +
