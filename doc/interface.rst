@@ -532,8 +532,12 @@ register held, with OKAY, or 0 with SLVERR. Because ``rst_n`` asserts
 asynchronously, the core-domain registers do not take it directly. They clear
 from a two-stage copy of the core reset on ``clk``, all bits at one edge: the
 third ``clk`` edge after ``rst_n`` falls, or the fourth when the copy takes
-the reset one edge late. Until then they keep counting the events that the
-core signals, which stop once the core has taken the reset. The response
+the reset one edge late. A register that software has cleared an odd number
+of times since the last core reset can clear at the second, since the two
+halves of its clear request reset on different clocks. Until then the
+registers keep counting the events that the core signals, moves and
+landings of the cycle in which it takes the reset included; the core
+signals none after that. The response
 registers take SLVERR from a second two-stage copy of the core reset, on
 ``ctl_clk``.
 

@@ -1678,7 +1678,11 @@ RTL change
   counters and the log clear on ``core_clear = core_rst & core_rst_seen``:
   it rises at the second or third ``clk`` edge after ``core_rst``, so the
   registers clear whole at one edge, and falls with ``core_rst``, so they
-  count from the first cycle after the reset as before. ``awaddr_q``,
+  count from the first cycle after the reset as before. ``clear_toggle`` on
+  ``ctl_clk`` and ``clear_seen`` on ``clk`` still reset on ``core_rst``, at
+  different edges when the first ``clk`` edge of the reset is not a
+  ``ctl_clk`` edge; a register whose toggle stands then clears one edge
+  early, whole, which the interface specification allows. ``awaddr_q``,
   ``wdata_q`` and ``araddr_q`` load whenever their channel is free
   (``valid``, not held, no response pending), with no reset in the enable:
   a beat that the held flag takes is then held whole.
