@@ -83,10 +83,10 @@ HANDOFF_CORNERS = ss tt ff
 LIB_FILES_ss = $(SLOW_LIB_FILES)
 LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 LIB_FILES_ff = $(FAST_LIB_FILES)
-# Drop maps of each rail, PREFIX then the net, from sign-off run 21 on the
-# ECO layout of release 1.3 (runs/21-signoff-1.3.rst)
-HANDOFF_IR_RUN = 21
-HANDOFF_IR_PREFIX = runs/pictures/ir-1.3-
+# Drop maps of each rail, PREFIX then the net, from sign-off run 23 on the
+# layout of release 1.4 (runs/23-signoff-1.4.rst)
+HANDOFF_IR_RUN = 23
+HANDOFF_IR_PREFIX = runs/pictures/ir-1.4-
 
 # SIGN-OFF
 SIGNOFF_FULL = build/signoff/full
