@@ -308,3 +308,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 11,064 (sign-off)
      - `22-release-1.3.rst`
+   * - 23
+     - 8a1ccbc, clean checkout (1.1's, 1.2's and 1.3's databases rebuilt byte-equal; release 1.4 laid out again)
+     - new layout of 1.4 on 1.3's outline; full sign-off with ``--record``: prf_r14 SIGNOFF PASS (29); own checks and the reset-assertion checks pass
+     - +46.2
+     - 0
+     - +14.5
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 10,943 (sign-off)
+     - `23-signoff-1.4.rst`

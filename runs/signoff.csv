@@ -44,3 +44,18 @@ prf_eco13,setup_slack_ns,0.018679
 prf_eco13,synth_cells,68943
 prf_eco13,timed_endpoints,40908
 prf_eco13,wire_length_um,818045
+prf_r14,bench_copy_backs_per_cycle,2
+prf_r14,bench_l1_reads_per_cycle,4
+prf_r14,cell_area_um2,10942.5
+prf_r14,core_area_um2,23351.3
+prf_r14,die_area_um2,24186.5
+prf_r14,excepted_endpoints,16
+prf_r14,exceptions,7
+prf_r14,hold_slack_ns,0.014479
+prf_r14,max_delays_ns,1.111
+prf_r14,period_ns,1.111
+prf_r14,power_mw,35.0553
+prf_r14,setup_slack_ns,0.04618
+prf_r14,synth_cells,69477
+prf_r14,timed_endpoints,40917
+prf_r14,wire_length_um,769876
