@@ -318,3 +318,13 @@ macros' 1,021 um2 on top.
      - 0 (sign-off drc, lvs, routing pass)
      - 10,943 (sign-off)
      - `23-signoff-1.4.rst`
+   * - 24
+     - 943d96d (run 23's record and rows added)
+     - release run of 1.4: prf_r14 SIGNOFF PASS (30), record equal to run 23; own checks pass; hand-off from 943d96d, readback 27 of 27
+     - +46.2
+     - 0
+     - +14.5
+     - 0
+     - 0 (sign-off drc, lvs, routing pass)
+     - 10,943 (sign-off)
+     - `24-release-1.4.rst`

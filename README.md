@@ -2,9 +2,11 @@
 
 The first level is a bank of 48 entries of 64 bits in flops with four read ports, two write ports and a writeback bypass. The second level holds 64 values in four 32x46 SRAM macros, in two banks. The block also holds the rename map with 32 checkpoints in six more macros, a usage row for every first-level entry, a copy engine that spills dead values and copies live ones back after a mispredict (one record a bank a cycle, so two a cycle from a set split over both banks), and an AXI4-Lite control port. The behaviour is specified in `doc/interface.rst`, the physical plan in `doc/plan.rst`, and what chip integration needs in `doc/integration.rst`.
 
-![Routed layout with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units.png)
+![Routed layout of release 1.4 with each unit in its own colour, 311.04 x 77.76 um, macros outlined and pins on each edge (scripts/layout_units.py)](runs/pictures/layout-units-1.4.png)
 
-**Release 1.3 (release 1.2 with two RTL mends, made as an ECO on 1.2's routed database) is the current release.** Full run 21 (`make NUM_CORES=14 signoff SIGNOFF_CONFIGS=prf_eco13` on a clean checkout of 39886ff, `--record`) gives SIGNOFF PASS with 29 passed, frozen and goals included, and every own check passes on its results (`runs/21-signoff-1.3.rst`). Its release run 22 (`SIGNOFF_FLAGS=--release` on a42cc78, which adds only run 21's rows of `runs/signoff.csv`) gives SIGNOFF PASS with 30 passed, the record check finding every figure equal to run 21's, and the own checks pass again (`runs/22-release-1.3.rst`). The hand-off of 1.3 was built from 741ceca and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.3').
+**Release 1.4 (release 1.3 with the control port's values made whole as a reset asserts, laid out again on 1.3's outline) is the current release.** Full run 23 (`make NUM_CORES=12 signoff SIGNOFF_CONFIGS=prf_r14` on a clean checkout of 8a1ccbc pulled to 3bf0143, `--record`) gives SIGNOFF PASS with 29 passed, frozen and goals included, and every own check and the four reset-assertion checks pass on its results (`runs/23-signoff-1.4.rst`). Its release run 24 (`SIGNOFF_FLAGS=--release` on 943d96d, which adds only run 23's rows of `runs/signoff.csv` and its record) gives SIGNOFF PASS with 30 passed, the record check finding every figure equal to run 23's, and the own checks pass again (`runs/24-release-1.4.rst`). The hand-off of 1.4 was built from 943d96d with a clean tree and reads back 27 of 27.
+
+**Release 1.3 (release 1.2 with two RTL mends, made as an ECO on 1.2's routed database) is signed off; 1.4 replaces it.** Full run 21 (`make NUM_CORES=14 signoff SIGNOFF_CONFIGS=prf_eco13` on a clean checkout of 39886ff, `--record`) gives SIGNOFF PASS with 29 passed, frozen and goals included, and every own check passes on its results (`runs/21-signoff-1.3.rst`). Its release run 22 (`SIGNOFF_FLAGS=--release` on a42cc78, which adds only run 21's rows of `runs/signoff.csv`) gives SIGNOFF PASS with 30 passed, the record check finding every figure equal to run 21's, and the own checks pass again (`runs/22-release-1.3.rst`). The hand-off of 1.3 was built from 741ceca and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.3').
 
 **Release 1.2 (release 1.1 with one change, `PARITY_LOG` bit 30 `overflow`, made as an ECO on 1.1's routed database) has SIGNOFF PASS in its full run and no release run; 1.3 replaces it.** Run 20 (`make NUM_CORES=14 signoff` on a clean checkout of fe4194a) signed off both configurations with `--record`: `signoff/prf.toml` (1.1's database, rebuilt byte-equal from its sources) gave SIGNOFF PASS with 28 passed, and `signoff/prf_eco.toml` (the ECO's database, `final.def` 1fb115a3), run again alone after the side-by-side run ran out of memory, gave SIGNOFF PASS with 29 passed, frozen and goals included; every own check passes on each (`runs/20-signoff-1.2.rst`). No release run of 1.2 was made. The hand-off of 1.2 was built from df0736f and reads back 24 of 27, the known `axi_bready` arc (see 'Release 1.2').
 
@@ -12,18 +14,18 @@ The first level is a bank of 48 entries of 64 bits in flops with four read ports
 
 ## Targets and results
 
-Figures come from release run 22 of release 1.3 and the project's own checks after it (`runs/22-release-1.3.rst`), on commit a42cc78 with the layout that a clean checkout builds from empty (`final.def` 07846e81); every figure equals that of full run 21 on 39886ff (`runs/21-signoff-1.3.rst`). Release 1.1's figures (release run 19 on 74545a1) are in `runs/19-release-1.1.rst`, 1.2's (full run 20 on fe4194a) in 'Release 1.2', and 1.0's in 'Release 1.0' and `runs/11-release.rst`.
+Figures come from release run 24 of release 1.4 and the project's own checks after it (`runs/24-release-1.4.rst`), on commit 943d96d with the layout that a clean checkout builds from empty (`final.def` d6adcb33); every figure equals that of full run 23 (`runs/23-signoff-1.4.rst`). Release 1.3's figures (release run 22 on a42cc78) are in 'Release 1.3' and `runs/22-release-1.3.rst`, 1.1's in `runs/19-release-1.1.rst`, 1.2's in 'Release 1.2', and 1.0's in 'Release 1.0' and `runs/11-release.rst`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, func and shift | 0 ps | +18.7 ps func, +777.7 ps shift | met |
-| Hold at FF, func and shift | 0 ps | +17.7 ps | met |
+| Setup at SS, 5% OCV, func and shift | 0 ps | +46.2 ps func, +950.9 ps shift | met |
+| Hold at FF, func and shift | 0 ps | +14.5 ps | met |
 | Port budgets, slew, capacitance, port buffers | sign-off's electrical and sdc checks | pass | met |
-| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 27.2 ps at TT (limit 60), port-register spread 18.7 ps at SS (limit 55.6) | met |
-| Core-domain skew | 80 ps | 40.5 ps SS, 23.3 ps FF (own script) | met |
-| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.041% VDD, 0.953% VSS (1.30% and 1.19% at 1.25 times, scaled) | met |
-| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.041% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
-| Power in the workload run, TT | none | 35.30 mW, of it 16.29 mW in the macros | recorded |
+| Clock tree (slew, port-register spread) | sign-off's clocks check | clock slew 29.3 ps at TT (limit 60), port-register spread 18.5 ps (limit 55.6) | met |
+| Core-domain skew | 80 ps | 32.1 ps SS, 29.5 ps FF (own script) | met |
+| Static IR drop at the virus power, a rail (estimate) | 2.4% (3% at 1.25 times) | 1.036% VDD, 0.878% VSS (1.30% and 1.10% at 1.25 times, scaled) | met |
+| Drop at clock-tree cells (estimate) | 1.6% (2% at 1.25 times) | 1.036% at clock_macro_11_buf (1.30% at 1.25 times, scaled) (own script) | met |
+| Power in the workload run, TT | none | 35.06 mW, of it 16.29 mW in the macros | recorded |
 | DRC, LVS, routing | clean | pass; the kit has no antenna rules | met |
 | Equivalence, RTL to routed netlist | proved | pass | met |
 | Bench runs | 12 at most | 12 of 12 pass | met |
@@ -33,13 +35,54 @@ Figures come from release run 22 of release 1.3 and the project's own checks aft
 | Coverage | 90% of lines and branches | 100% and 100%, one item excluded with its reason | met |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 20 of 20 | met |
 | Flush to an accepted rename | 5 cycles | bench assertion holds in every run | met |
-| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 to 486 flops each (own script) | met |
+| Scan chains | 16, every flop but the synchronizers | 16 of 16 shift, 484 to 485 flops each, 7,753 in all (own script) | met |
 | Control outputs known after reset | none unknown | 0 of 11 (own four-state run) | met |
-| SLVT share | 25% of cells | 0.26% | met |
+| Whole values at the control port as a reset asserts | none taken in part | no counter or log input reached by the core reset, no unreset register by the control reset (own netlist check); 5 of 5 cases of the reset-assertion bench | met |
+| SLVT share | 25% of cells | 0.92% | met |
 | Die area, 4:1 strip fixed at freeze | 24,187 um2 | 24,186 um2, 311.04 x 77.76 um | met |
-| Start utilization | 46 +- 1% | 45.60% | met |
+| Start utilization | 46 +- 1% | 45.56% (floorplan check on 1.4's layout, 34 of 34 pass) | met |
 | Cells, 1.1 | at most 70,000 synthesized, set in `doc/plan.rst` from the census where 62,000 was asked; fewer placed cells than 1.0 by as many | 69,744 synthesized (1.0: 73,440), 85,878 placed (1.0: 90,871) | met |
-| Cells, estimate | about 50,000 | 69,744 synthesized (1.1; the layout of 1.3 is 1.1's netlist with 74 ECO cells, 85,952 placed) | over |
+| Cells, estimate | about 50,000 | 69,477 synthesized and 83,001 placed (1.4) | over |
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with the control port made whole as a reset asserts, and nothing else (`doc/plan.rst`, 'Release 1.4: whole values as a reset asserts'; design review E5 to E7):
+
+- The counters and the parity log clear from a two-stage copy of the core reset on `clk`, all bits at one edge, and count the core's landing strobe without the reset; in 1.3 their bits took the reset's asynchronous assertion at different edges, directly and through the strobe, and a read at E1 could return part of a count with OKAY. The interface specification's table now gives E1 the count as the core took the reset and E2 that count or 0 (`Core reset at the control port`).
+- `awaddr_q`, `wdata_q` and `araddr_q` load while their channel is free, by enables without the control reset, so a beat offered as `ctl_rst_n` falls is taken whole or not at all; in 1.3 a held write could be performed with part of its address and clear another register.
+- Both copies of the core reset in the control unit are `prf_sync_level` synchronizers, whose stages are scan flops, as the comments, the integration notes and the layout now agree.
+
+The RTL, model and bench changes are patches in `eco/1.4` that `make eco14-sources` applies after those of `eco/` and `eco/1.3`. The change was first made as an ECO on 1.3's database (`flow/mend_eco14.tcl`, which builds at 386376f with `make eco14-gds`), but the landing strobe's reset gating is spread by synthesis through logic shared with the copy and usage units, and the ECO's netlist failed the new netlist check on 67 register inputs. So 1.4 is laid out again with 1.1's flow on its patched sources (`make layout14`, in `build/eco14/flow`), on 1.3's outline and pins, which `signoff/prf_r14.toml` holds as `[frozen]` (`runs/23-signoff-1.4.rst`).
+
+| Figure | 1.3 (run 21, 39886ff) | 1.4 (run 23, 3bf0143) |
+|---|---|---|
+| Setup at SS | +18.7 ps | +46.2 ps, `exe_wb_name[2]` to `bank.column[28].port[3].operand_q` |
+| Hold at FF | +17.7 ps | +14.5 ps, a scan path inside the usage rows |
+| Skew SS, FF (own script) | 40.5, 23.3 ps | 32.1, 29.5 ps |
+| IR drop VDD, VSS; clock-cell drop | 1.041%, 0.953%; 1.041% | 1.036%, 0.878%; 1.036% |
+| SLVT share | 0.26% | 0.92% |
+| Power in the workload run, TT | 35.295 mW | 35.055 mW |
+| Synthesized cells, registers | 68,943, 7,755 | 69,477, 7,757 |
+| Placed cells, cell area, wire length | 85,952, 11,064.5 um2, 818,045 um | 83,001, 10,942.5 um2, 769,876 um |
+| Scan | 16 chains, 7,751 flops, 484 to 486 a chain | 16 chains, 7,753 flops, 484 to 485 a chain |
+| Bench, mutants, coverage | 12 of 12; 27 of 30, 20 of 20; 100%, 100% | 12 of 12; 27 of 30, 20 of 20; 100%, 100% |
+
+Closed in 1.4:
+
+- Both mends and the wrapper, with their specification, plan, integration notes and design-review rows. The axi run of the bench (`eco/1.4/bench.patch`) reads each of the four core registers, full, at E1 to E4 in both phases of the reset against the control clock and at D3, against the table and the exact zero-delay answer; on 1.3's RTL it fails at E1 between control edges and at E2 on a control edge. The model carries the same change (`eco/1.4/model.patch`). All 12 runs pass in both simulators.
+- A reset's asynchronous assertion, which no zero-delay run can show, is checked twice: the reset-assertion bench (`eco/1.4/assert.patch`, `make -f checks.mk reset-assert-sim`) gives each register bit of the control unit the value of a copy that took the reset one edge earlier or later, and passes its five cases on 1.4 while 1.3 fails three (`reset-assert-before`); the netlist check (`scripts/check_reset_assertion.py`, `reset-assert-cone`) follows each reset through the routed netlist with the unit's copies low and finds no counter or log input that the core reset reaches, and no register of the unit that the control reset reaches without resetting it, while 1.3's netlist fails on 130 register inputs (`reset-assert-cone-before`).
+- Full sign-off with `--record` (run 23) and release run (run 24, record equal), SIGNOFF PASS each, own checks and the reset-assertion checks passing after each.
+- Hand-off of 1.4 from 943d96d, its manifest naming that commit with a clean tree; readback 27 of 27. The `axi_bready` arc that failed on every earlier layout lies within 2 ps on this one; its cause in the view writer is not found (run 24).
+
+Open in 1.4:
+
+- No differential run of 1.4 against 1.3 at every pin; the new directed cases and the checks above stand for it.
+- A landing that the core signals in the cycle in which it takes the reset may be counted and logged whole, from flops of which some have taken the reset; `WATERMARK` and `CTRL` may take a control reset at different edges for one control cycle, which the core sees as its spill threshold for that cycle; the core's data registers that load under `~rst` are read only behind valid bits. Each is argued in `doc/plan.rst` ('Release 1.4'), not checked.
+- The netlist check's second stage draws 4,096 random values, so it proves a dependence where it finds one but only suggests independence; its first stage, which follows the reset through the gates with the copies held low, found no path to the counters and the log.
+- The axi run's core-reset cases of 1.3 need a non-zero count before the reset; with `+seed=8` the traffic makes none and the run fails on that precondition (the committed runs use the default seed; the bench before 1.4's patch fails the same way).
+- Every open item of 1.1 stands for 1.4, the mutant survivors under new numbers (6, 12, 21).
+
+To rebuild 1.4: a clean checkout of 943d96d or later, `build/` linked to an empty folder, `make NUM_CORES=4 layout14 eco13-gds power-view` (every database, about 16 minutes), then `make NUM_CORES=12 signoff SIGNOFF_CONFIGS=prf_r14` (about 48 minutes) and `make handoff handoff-readback`.
 
 ## Release 1.3
 
@@ -76,7 +119,7 @@ Open in 1.3:
 
 - The readback's `axi_bready` arc (7.53 ps at SS), as for 1.2; its cause lies in the view writer (`tests/cases/bready_view`).
 - No differential run of 1.3 against 1.2 at every pin was built.
-- `awaddr_q`, `wdata_q` and `araddr_q` still load on handshakes that the control reset's assertion cuts, and the core's data registers on `~rst`; the values so torn are never read (`doc/plan.rst`, 'Release 1.3'), an argument from reading the RTL and not a check.
+- A read performed as `rst_n` falls can return part of a count with OKAY, and a write performed as `ctl_rst_n` falls part of its address; both are mended in 1.4 (design review E5, E6).
 - Every open item of 1.1 stands for 1.3.
 
 To rebuild 1.3: a clean checkout of 39886ff or later, `build/` linked to an empty folder, `make eco13-gds eco13-synth eco-synth power-view` (all three databases, about 20 minutes at 4 threads), then `make NUM_CORES=14 signoff SIGNOFF_CONFIGS=prf_eco13` (about 35 minutes) and `make handoff handoff-readback`.
@@ -188,17 +231,18 @@ One RTL change was made after freeze for an unmet requirement: the copy-back lan
 - Mutants: 0, 10 and a new survivor 13 are caught by extended runs; 6 and 9 have bench assertions of the invariants that make them equivalent (`runs/bench-closure.rst`).
 - The spill victim that indexes the usage rows cannot reach 48 to 63 (one-hot pick over 48 entries); the bench fails any move or wake that names an entry of 48 or more.
 - IR rounds: no strap, via, feed-point or clock-buffer change was made since the first IR maps, and the grid was judged again on the final layout with no round called for (`runs/ir-rounds.rst`).
-- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) for release 1.1 from 74545a1 (`runs/19-release-1.1.rst`), and for release 1.3 from 741ceca (`runs/21-signoff-1.3.rst`).
+- Hand-off views with manifest and readback (`runs/handoff-views.rst`, `make handoff handoff-readback`), built for release 1.0 from 4b99671 (`runs/11-release.rst`) for release 1.1 from 74545a1 (`runs/19-release-1.1.rst`), for release 1.3 from 741ceca (`runs/21-signoff-1.3.rst`), and for release 1.4 from 943d96d (`runs/24-release-1.4.rst`, 27 of 27).
 - Release 1.0: release run 11 on 4b99671, SIGNOFF PASS.
 - Release 1.1: full run 18 on d199237 and release run 19 on 74545a1, SIGNOFF PASS, with the revised bench (`runs/18-bench-1.1.rst`, `runs/19-release-1.1.rst`).
 - Release 1.3: full run 21 on 39886ff and release run 22 on a42cc78, SIGNOFF PASS, hand-off from 741ceca (`runs/21-signoff-1.3.rst`, `runs/22-release-1.3.rst`).
+- Release 1.4: full run 23 on 3bf0143 and release run 24 on 943d96d, SIGNOFF PASS, hand-off from 943d96d (`runs/23-signoff-1.4.rst`, `runs/24-release-1.4.rst`).
 - Start utilization: release 1.1 starts at 45.60% of the frozen core, within the 46 +- 1 that the floorplan check holds (47.20% in 1.0), so the check passes with no open row. Its placement density is 0.68, which keeps the copy engine beside the usage rows instead of spreading it over the bank (`runs/zones-1.1.rst`).
 
 ## What is open
 
 - Cell count: 69,744 synthesized and 85,878 placed in 1.1 (73,440 and 90,871 in 1.0) against the estimate of about 50,000, at every entry count from 40 to 56 (`runs/03-entry-count.rst`, `doc/plan.rst` 'Block and sizes'). Nothing was added or cut to move it.
 - Mutants without a proof: 6 (checkpoint read enable held high) and 11 (`rec_written[45]` in the pending update; 9 in 1.0's draw) survive in 1.0 and 1.1, and 20 (bit 4 of a row's end tag in the compare with `oldest`) in 1.1. Each is believed equivalent: the first two have bench assertions of their invariants in every run (`runs/bench-closure.rst`), and 20 changes the compare only for an unsettled end tag 48 or more tags ahead of `oldest`, which the tag window never holds (`runs/18-bench-1.1.rst`). These are arguments, not proofs. The drop sequence reaches 2,512 of 3,072 record and entry pairs (not entries 42 to 47), and rows kept closed across the wrap miss rows 26, 28 and 30 to 34.
-- Hand-off readback: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
+- Hand-off readback, releases 1.0 to 1.3: the Liberty views read the rising-input setup of `axi_bready` up to 9.9 ps below flat timing at SS (pessimistic), outside the readback's 2 ps tolerance, and `rn_valid` and `rn_dst_valid` up to 8.1 ps above it within allowances set on layout C; `make handoff-readback` fails on the first. On release 1.4's layout every arc lies within 2 ps and the readback passes (run 24), which does not show the cause mended. The same figure comes out of the view writer with the full constraints or with only the clock and derates, from the database or from the netlist and parasitics, so the fault lies in the view writer; its cause inside it was not found (`runs/handoff-views.rst`).
 - In 1.0 only (cured in 1.1, see 'Release 1.1'): skew rose from 23.7 and 28.0 ps (layout C) to 50.5 and 60.0 ps at SS and FF; it meets 80 ps. The routed clock spine that feeds every tap but the bank's carries 31% more capacitance than on layout C, its slew at the taps rose from 57 to 73 ps, and every unit behind it arrives 20 to 30 ps later while the bank's gated branches do not move. The tree stage levels the taps on estimated wires before routing. A cure (spine routed first, or levelled on the extracted spine) needs a new layout and was not made (`runs/skew-trace.rst`).
 - In 1.0 only (cured in 1.1 by buffers that share no rail, see 'Release 1.1'): the worst drop on every 1.0 layout sits at the two macro clock buffers of the north-west checkpoint column (1.279%, 1.60% at 1.25 times against 2%); a buffer sized to its pin would remove most of it and has not been built (`runs/ir-rounds.rst`).
 - The workload run reads L2 only through copy-backs, which it does not make in its window, and writes a checkpoint in about half its cycles; IR is judged at the power sign-off measures from that run plus 1.5 mW a macro, as the plan's activity rule gives. Every IR figure is an estimate on that macro figure.
@@ -211,7 +255,7 @@ The checks that run on every landing are started from the root of a checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the lock, design and bench checks of the configurations of releases 1.2 and 1.3 on their patched sources, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS and both ECOs, runs the whole sign-off of each configuration in `SIGNOFF_CONFIGS` (1.1, 1.2 and 1.3 by default; `SIGNOFF_CONFIGS=prf_eco13` for the current release alone) with `--record` and the project's own checks on each (`checks.mk`); `SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, and `make layout-picture` draws the picture above. `make eco-sources eco-synth eco-layout eco-gds` builds release 1.2 from 1.1's database and `make eco13-sources eco13-synth eco13-layout eco13-gds` release 1.3 from 1.2's, `make eco-picture` and `make eco13-picture` draw their pictures, `make eco13-find` checks the committed table of 1.3's pin changes, and `make -f checks.mk diff-1.1` runs release 1.2 beside 1.1 at every pin. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the lock, design and bench checks of the configurations of releases 1.2, 1.3 and 1.4 on their patched sources, the flow through detailed placement, the equivalence check of the placed netlist against the RTL, the sign-off command's early constraint check on the placed design, and the floorplan and scan check. `make signoff` rebuilds every stage to GDS, both ECOs and release 1.4's layout, runs the whole sign-off of each configuration in `SIGNOFF_CONFIGS` (1.1, 1.2, 1.3 and 1.4 by default; `SIGNOFF_CONFIGS=prf_r14` for the current release alone) with `--record` and the project's own checks on each (`checks.mk`); `SIGNOFF_FLAGS=--release` runs the release. `make handoff handoff-readback` builds and reads back the views for chip integration, `make layout14-picture` draws the picture above, and `make layout-picture` that of 1.1. `make eco-sources eco-synth eco-layout eco-gds` builds release 1.2 from 1.1's database and `make eco13-sources eco13-synth eco13-layout eco13-gds` release 1.3 from 1.2's, `make eco-picture` and `make eco13-picture` draw their pictures, `make eco13-find` checks the committed table of 1.3's pin changes, `make eco14-sources layout14` builds release 1.4 and `make layout14-picture` draws it, `make -f checks.mk reset-assert-sim reset-assert-cone` (with `reset-assert-before` and `reset-assert-cone-before` on 1.3) run 1.4's reset-assertion checks, and `make -f checks.mk diff-1.1` runs release 1.2 beside 1.1 at every pin. `make -f checks.mk diff-1.0` runs the bench on the RTL and release 1.0 side by side and compares every output in every cycle; it finds no difference and passes every run, seeds 3 to 50 of the random run included (`runs/release-diff.rst`, `runs/18-bench-1.1.rst`). `DEVELOPERS.md` says how to set up a build folder and run a release. Build results go to `build/`, which may be a link to a folder elsewhere.
 
 ## Tools
 
@@ -230,5 +274,5 @@ The project needs the installed `signoff` command, which is its sign-off; only i
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, records and pictures |
-| `eco/` | the patches of release 1.2 to RTL, model, bench and reset bench, and in `eco/1.3` those of release 1.3 |
+| `eco/` | the patches of release 1.2 to RTL, model, bench and reset bench, in `eco/1.3` those of release 1.3, and in `eco/1.4` those of release 1.4 with its reset-assertion bench |
 | `tools/` | everything that names a particular tool |
