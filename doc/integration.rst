@@ -316,10 +316,11 @@ Arcs that pass through a macro come from its typical-only view, stretched by
 10% at SS, and are estimates in each corner's view. The timing views read
 up to 9.5 ps optimistic on setup at ``rn_valid`` and ``rn_dst_valid`` against
 the flat netlist (runs/handoff-views.rst), where the flat netlist keeps more
-than 30 ps of setup slack. They read the setup of a rising ``axi_bready``
-4.6 to 9.9 ps pessimistic (FF to SS), a fault of the view writer that the
-hand-off's readback reports as a failure. Flat timing of the routed netlist
-with its SPEF is the reference where the two differ.
+than 30 ps of setup slack. In releases 1.0 to 1.3 they read the setup of a
+rising ``axi_bready`` 3.5 to 9.9 ps pessimistic (FF to SS), a fault of the
+view writer that the hand-off's readback reports as a failure; the views of
+release 1.4 agree with flat timing within 2 ps at every arc. Flat timing of
+the routed netlist with its SPEF is the reference where the two differ.
 
 The axi_bready setup in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +420,7 @@ Open items
 The open items of the block are listed in the README, with the run that
 shows each. Those that touch integration:
 
-- The timing views' setup at ``rn_valid``, ``rn_dst_valid`` and ``axi_bready``
+- The timing views' setup at ``rn_valid``, ``rn_dst_valid`` and, before 1.4, ``axi_bready``
   (above).
 - Every IR and power figure is an estimate on the assumed macro power.
 - The workload run reads L2 only through copy-backs and writes a checkpoint
