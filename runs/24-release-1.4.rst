@@ -60,3 +60,11 @@ A first hand-off, built beside run 23's audits at c812fe9, read back 27 of
 27 as well but named a tree with ``runs/signoff.csv`` changed; its
 manifest was not rewritten by a later ``make handoff``, since the manifest
 depends only on the views, so the hand-off folder was emptied first.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ecad8f1 (run 24's record, README and
+integration notes added), with an empty ``HOME`` and a new build folder:
+8 of 8 steps pass in 10 minutes, release 1.4's function step (lock, design
+and the twelve bench runs on its patched sources, 177 s) included.
